@@ -1,0 +1,320 @@
+Chinquapin-KVQ interface
+========================
+
+This is what the block shows at its ports and registers. A testbench can be
+written from it alone. Times are in ``clk`` cycles unless a port belongs to
+``cfg_clk``. A transfer on a valid/ready port takes place at a rising edge at
+which both are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - synchronous reset of the data path and every ``clk`` interface, low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register clock, 500 MHz, ``clk`` divided by two from the same root
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - ``cfg_clk``
+     - synchronous reset of the AXI4-Lite side, low
+   * - ``kv_tvalid``, ``kv_tready``
+     - in, out
+     - 1
+     - ``clk``
+     - AXI4-Stream handshake
+   * - ``kv_tdata``
+     - in
+     - 128
+     - ``clk``
+     - eight BF16 channels, channel ``8b+i`` in bits ``[16i+15:16i]``
+   * - ``kv_tlast``
+     - in
+     - 1
+     - ``clk``
+     - high on beat 31 of every token
+   * - ``attn_req_valid``, ``attn_req_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - attention read request handshake
+   * - ``attn_req_addr``
+     - in
+     - 10
+     - ``clk``
+     - ``{kv, slot, token[4:0], word[2:0]}``; ``kv`` is 0 for keys
+   * - ``attn_rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - one cycle per answer, in request order; no back-pressure
+   * - ``attn_rsp_data``
+     - out
+     - 256
+     - ``clk``
+     - the window word, 16 BF16 channels as stored
+   * - ``attn_win_valid``
+     - out
+     - 2
+     - ``clk``
+     - bit ``s``: slot ``s`` holds a published group
+   * - ``attn_win_closed``
+     - out
+     - 2
+     - ``clk``
+     - bit ``s``: the group in slot ``s`` has closed (all 32 tokens)
+   * - ``attn_win_tokens``
+     - out
+     - 12
+     - ``clk``
+     - bits ``[6s+5:6s]``: tokens of slot ``s`` readable, 0 to 32
+   * - ``attn_win_seq``
+     - out
+     - 32
+     - ``clk``
+     - bits ``[16s+15:16s]``: sequence number of the group in slot ``s``
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1
+     - ``clk``
+     - AXI4 write address handshake
+   * - ``m_axi_awaddr``
+     - out
+     - 40
+     - ``clk``
+     - burst address, 256-byte aligned
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - ``clk``
+     - 15, or 7 for the last burst of a page
+   * - ``m_axi_awsize``, ``m_axi_awburst``
+     - out
+     - 3, 2
+     - ``clk``
+     - always 4 (16 bytes) and 1 (INCR)
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - 1
+     - ``clk``
+     - AXI4 write data handshake
+   * - ``m_axi_wdata``, ``m_axi_wstrb``, ``m_axi_wlast``
+     - out
+     - 128, 16, 1
+     - ``clk``
+     - page beat, all strobes high, last beat of a burst
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1
+     - ``clk``
+     - AXI4 write response handshake
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - ``clk``
+     - anything but OKAY (0) marks the page's record
+   * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``
+     - 
+     - 
+     - ``cfg_clk``
+     - AXI4-Lite slave: ``awaddr`` and ``araddr`` 8 bits, ``wdata`` and ``rdata``
+       32, ``wstrb`` 4, ``bresp`` and ``rresp`` 2
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - completion record handshake
+   * - ``cpl_data``
+     - out
+     - 64
+     - ``clk``
+     - completion record
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - level interrupt, ``|(IRQ_STATUS & IRQ_ENABLE)``, registered
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - both
+     - scan shift; ``scan_en`` is 0 in functional use
+
+Completion record
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - page address bits 39:8
+   * - 47:32
+     - group sequence number
+   * - 48
+     - write error: some B response of the page was not OKAY
+   * - 49
+     - framing error: ``kv_tlast`` did not match beat 31 somewhere in the group
+   * - 50
+     - special inputs: a NaN, infinity or subnormal was cleaned in the group
+   * - 63:51
+     - zero
+
+Records leave in group order. A page's record is posted after the last B
+response of the page.
+
+Registers
+---------
+
+All registers are 32 bits at 4-byte offsets. ``wstrb`` is ignored: every write
+writes the whole register. An access to an offset not listed here gets SLVERR,
+and a read of it returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 1
+     - [0] ``enable``: ingest accepts beats only while set
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 
+     - [0] flush busy, [1] free list empty, [2] completion queue full,
+       [3] ingest stalled by the window
+   * - 0x08
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] page done, [1] write error, [2] framing error, [3] posting refused,
+       [4] writer waiting on an empty free list
+   * - 0x0C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x10
+     - ``FREE_LO``
+     - RW
+     - 0
+     - page address bits 31:0 of the next posting
+   * - 0x14
+     - ``FREE_HI``
+     - WO
+     - 
+     - [7:0] page address bits 39:32; the write posts ``{FREE_HI, FREE_LO}``
+   * - 0x18
+     - ``FREE_COUNT``
+     - RO
+     - 0
+     - [5:0] addresses in the free list, 0 to 32
+   * - 0x1C
+     - ``GROUP_SEQ``
+     - RO
+     - 0
+     - [15:0] sequence number of the group being filled
+   * - 0x20
+     - ``PAGES``
+     - RO
+     - 0
+     - pages completed, wraps
+   * - 0x24
+     - ``ERRORS``
+     - RO
+     - 0
+     - [15:0] refused postings, [31:16] pages with a write error; each saturates
+   * - 0x28
+     - ``ID``
+     - RO
+     - 
+     - 0x4B565101
+
+A write to ``FREE_HI`` is refused with SLVERR, and counted, when ``FREE_LO``
+bits 7:0 are not zero or when the free list already holds 32 addresses. A
+refused posting changes nothing else. ``FREE_HI`` reads as 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - attention read of a word whose write is still queued
+     - the read returns the macro's contents, the old word; a token is
+       published only once all its words are written, so a read inside the
+       published window never meets this
+   * - attention read of a token outside the published window
+     - returns whatever the macro holds; no error
+   * - attention read accepted while ``attn_win_valid[s]`` is high, or up to 3
+       cycles after it falls, for slot ``s``
+     - returns the old group's word; the refill's first write comes at least
+       4 cycles after the fall and after every such read
+   * - posting and pop of the free list in the same cycle
+     - both take place; a posting is refused if the list held 32 before the
+       cycle, whatever the pop
+   * - ``IRQ_STATUS`` bit set by an event in the cycle in which software
+       clears it
+     - the bit stays set
+   * - two events of one ``IRQ_STATUS`` bit before software clears it
+     - one bit; ``PAGES`` and ``ERRORS`` count them
+   * - ``CTRL.enable`` cleared during a token
+     - ingest stops at the next beat boundary and resumes where it left off;
+       the flush and the page writer go on
+   * - register access while ``rst_n`` is low, or accepted at the edge at which
+       the ``clk`` side's reset flag rose
+     - answered SLVERR, without effect; ``s_axil_awready``, ``wready`` and
+       ``arready`` are low while the flag is set
+   * - ``rst_n`` low for one cycle between two ``cfg_clk`` edges
+     - as above; the flag lasts until the ``cfg_clk`` side has seen it, so no
+       earlier request is executed again
+   * - any access in the first cycle after ``rst_n`` rises
+     - every ``clk`` port accepts from the first cycle on (``CTRL.enable`` resets
+       to 1); AXI4-Lite accepts once the flag has cleared, within 4 ``clk``
+       cycles
+   * - ``cfg_rst_n`` alone low
+     - the AXI4-Lite side is reset and answers nothing; the data path and all
+       ``clk`` registers keep running with their settings
+
+Reset
+-----
+
+While ``rst_n`` is low, every ``clk`` port accepts nothing: ``kv_tready``,
+``attn_req_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``,
+``cpl_valid``, ``attn_rsp_valid`` and ``irq`` are low. An interrupted burst,
+record or read is abandoned, and the partners are reset with ``rst_n`` (it is
+the ``ARESETn`` of every ``clk`` interface). Reset empties the free list, the
+window and the staging ring, and restarts the sequence number at 0.
+``CTRL``, ``IRQ_ENABLE`` and the counters are ``clk`` registers and are reset by
+``rst_n`` only.
+
+While ``cfg_rst_n`` is low, ``s_axil_awready``, ``wready``, ``arready``,
+``bvalid`` and ``rvalid`` are low.

@@ -1,0 +1,341 @@
+Chinquapin-KVQ specification
+============================
+
+Chinquapin-KVQ is the KV-cache quantize-and-page unit of one KV head. It takes
+each new token's key and value (128 BF16 channels each) from the projection
+engine, keeps the two most recent 32-token groups at full precision for the
+attention engine, and turns every closed group into a 4,736-byte INT4 page that
+it writes to DRAM. It is one flat ASAP7 macro clocked at 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C). The NPU places eight copies.
+
+The ports, the registers and every case where two requests meet on one
+resource are specified in the interface specification (doc/interface.rst).
+This document covers how the block works inside: units, memories, arithmetic,
+clocking and floorplan. The reference model in ``model/`` follows this text and
+is the arbiter of every bit of a page.
+
+Data flow
+---------
+
+A token arrives as 32 AXI4-Stream beats of 128 bits: 16 key beats and then 16
+value beats. Beat ``b`` of the key half carries channels ``8b`` to ``8b+7``,
+channel ``8b+i`` in bits ``[16i+15:16i]``. The value half is laid out the same
+way. ``kv_tlast`` marks beat 31 of every token.
+
+Two beats form one 256-bit window word of 16 channels, the even beat in the low
+half. A token is 8 key words and 8 value words. A 32-token group fills exactly
+one 256x256 macro for its keys and one for its values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingest
+     - ``kvq_ingest``
+     - AXI4-Stream slave, beat and token counters, framing check, word pairing,
+       forwards every beat to the statistics unit
+   * - window
+     - ``kvq_window``
+     - four 256x256 macros, write queues, per-macro arbiters, attention read
+       path, slot states and the published window
+   * - channel statistics
+     - ``kvq_stats``
+     - two 64x256 macros: running key min/max, value token min/max, key and
+       value parameters; drives the divider
+   * - divider
+     - ``kvq_divider``
+     - one pipelined divider for ``r = 15/d`` and ``scale = d/15``
+   * - flush controller
+     - ``kvq_flush``
+     - reads the closed group and its parameters in flush order and feeds the
+       lanes and the packer
+   * - quantizer lanes
+     - ``kvq_lane``
+     - ``LANES`` lanes: subtract, multiply, round, clamp
+   * - page writer
+     - ``kvq_page_writer``
+     - packs codes and parameters into pages in three 256x128 staging macros,
+       AXI4 master, free list, completion queue
+   * - registers
+     - ``kvq_regs``
+     - AXI4-Lite slave on ``cfg_clk``, control, status, interrupt
+
+Groups and slots
+----------------
+
+Groups are numbered from 0 after reset by a 16-bit sequence number that wraps.
+Group ``g`` uses slot ``g mod 2``: macros ``K[s]`` and ``V[s]`` and parameter set
+``s``. A window macro is in one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+     - left when
+   * - filling
+     - the first word of its group is written
+     - its group closes (the last beat of token 31 is accepted)
+   * - closed
+     - its group closes
+     - the flush has read its last word of that macro (released)
+   * - released
+     - the flush releases it
+     - the first word of the group two later is written
+
+A macro is never filling and closed at once. A refill write to a macro that is
+still closed waits in the write queue, so ingest stalls while the flush is
+behind. With eight lanes the flush of a group takes 1,024 cycles, exactly as
+long as the next group takes to fill.
+
+Flush order
+-----------
+
+The flush of group ``g`` reads, in this order:
+
+1. the values of tokens 0 to 17, token by token, words 0 to 7 (144 words);
+2. all keys channel-group-major: for channel group ``c`` from 0 to 7 (channels
+   ``16c`` to ``16c+15``, window word ``c``), tokens 0 to 31 (256 words);
+3. the values of tokens 18 to 31 (112 words).
+
+``K[s]`` is released after step 2, ``V[s]`` after step 3. A word is read once
+per ``16/LANES`` cycles. The flush of a group starts when the group has closed,
+no word of it is still queued for ``V[s]``, the value parameters of tokens 0 to
+15 are written, and the page writer has a free staging page. Key flushing of a
+channel group waits until its key parameters are written.
+
+Window and arbitration
+----------------------
+
+Each window macro has one port and serves one access a cycle. Requests are
+registered; the arbiter decides in the next cycle from the registered requests
+and drives the macro pins; the read data is registered in the cycle after.
+
+The K and V sides each have a write queue of five words. On a macro that is
+filling, attention wins over ingest, except that ingest wins while its queue
+holds three or more words, holds a token's last word, or holds a word older
+than 8 cycles. Words still queued for a macro whose group has just closed win
+over attention. On a closed macro the flush read wins and attention takes the
+other cycles. A released macro serves attention alone until its refill starts.
+
+The published window (``attn_win_*``) counts a token only once both its key
+word 7 and its value word 7 are in the macros. Before the first refill write
+into slot ``s``, ``attn_win_valid[s]`` falls and the refill waits a further 4
+cycles, so that every read accepted while the engine could still see the old
+group (up to 3 cycles after the fall) is served with the old group's word. The
+exact outcome is given in the interface specification.
+
+Attention reads
+---------------
+
+The attention address is ``{kv, slot, token[4:0], word[2:0]}``. An accepted
+request is answered after 4 cycles when it meets no contention: request
+register, arbitration, macro read, output register at the north edge. Under
+contention the answer is later; answers always return in request order.
+
+Channel statistics memories
+---------------------------
+
+The macros ``S0`` and ``S1`` are 64 words of 256 bits and have no write mask.
+
+Running key statistics
+~~~~~~~~~~~~~~~~~~~~~~
+
+A word holds the running minimum and maximum of eight channels: channel
+``8b+i`` has its minimum in bits ``[32i+15:32i]`` and its maximum in bits
+``[32i+31:32i+16]``. Token ``t`` reads the word of key beat ``b`` from
+``S[t mod 2]`` and writes the updated word to ``S[(t+1) mod 2]``, at address
+``16p + b``, where ``p`` is the group's parity. Token 0 writes without reading.
+The final statistics of a group are therefore in ``S0``, words ``16p`` to
+``16p+15``, after token 31.
+
+Value token statistics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum and maximum over a token's 128 value channels are kept in
+registers while its value beats arrive.
+
+Parameters
+~~~~~~~~~~
+
+Set ``p`` lives in ``S[p]`` from word 32 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 32 to 47
+     - key ``r`` and zero point, eight channels a word: channel ``8w+i`` of word
+       ``32+w`` has ``r`` in ``[32i+15:32i]`` and the zero point in
+       ``[32i+31:32i+16]``
+   * - 48 to 55
+     - key scale, sixteen channels a word: channel ``16w+i`` in bits
+       ``[16i+15:16i]`` of word ``48+w``
+   * - 56 to 59
+     - value ``r`` and zero point, eight tokens a word, laid out like keys
+   * - 60 to 61
+     - value scale, sixteen tokens a word
+   * - 62 to 63
+     - not used
+
+Value parameters are collected in a register and written as a whole word once
+eight tokens (or sixteen, for scales) are complete. All parameter writes and
+flush reads use the cycles that key beats leave free.
+
+Arithmetic
+----------
+
+All arithmetic is defined by the reference model, bit for bit. Rounding is
+round-to-nearest-even (RNE) everywhere.
+
+Input cleaning
+~~~~~~~~~~~~~~
+
+The window stores the input words as received. Before statistics and codes,
+every BF16 input is cleaned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - read as
+   * - NaN
+     - +0
+   * - +infinity, -infinity
+     - +max, -max (``0x7F7F``, ``0xFF7F``)
+   * - subnormal
+     - +0
+   * - -0
+     - +0
+   * - normal
+     - itself
+
+NaN, infinity and subnormal inputs set the group's ``special`` status bit.
+Minimum and maximum are taken over the cleaned values, which are all finite.
+
+Range, reciprocal and scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each key channel over the group, and for each value token over its 128
+channels, ``min`` and ``max`` give:
+
+1. ``d = fp32(max - min)``, rounded RNE to FP32; on overflow ``d`` is the largest
+   finite FP32 value (``0x7F7FFFFF``).
+2. When ``d < 2^-122`` the range is flat. This covers ``max = min``, every
+   subnormal ``d``, and every ``d`` for which ``15/d`` would overflow BF16 or
+   ``d/15`` would fall below the normal BF16 range.
+3. Otherwise ``r = bf16(15/d)`` and ``scale = bf16(d/15)``, each rounded once
+   RNE from the exact quotient. Both are normal BF16 values.
+4. A flat range gets ``r = 0`` and ``scale = 0``.
+
+The zero point is ``min``, stored as BF16.
+
+Codes
+~~~~~
+
+For an input ``x`` (cleaned) with zero point ``zp`` and reciprocal ``r``:
+
+1. ``y = fp32(x - zp)``, RNE; a subnormal ``y`` is flushed to +0, and an overflow
+   gives +infinity.
+2. ``q = fp32(y * r)``, RNE.
+3. ``code = clamp(rne_int(q), 0, 15)``; +infinity gives 15.
+
+A flat range (``r = 0``) gives code 0 for every input. ``y`` is never negative,
+because ``zp`` is the minimum of the values that it codes.
+
+Divider
+~~~~~~~
+
+One divider computes one BF16 result a cycle, either ``15/d`` or ``d/15``, with
+``d`` formed from the BF16 ``max`` and ``min`` in its first stages. A closed key
+group takes 256 operations and each value token 2, about 320 in 1,024 cycles.
+
+Quantizer lanes
+---------------
+
+Each lane is a pipeline of five stages: FP32 subtract in two, multiply in two,
+round and clamp in one. Lane ``i`` takes value ``i`` of each ``LANES``-value
+slice of a window word, so a word is coded in ``16/LANES`` cycles. ``LANES`` is
+4 or 8; other counts would split a word unevenly across cycles.
+
+Page layout
+-----------
+
+A page is 296 beats of 16 bytes, bytes little-endian within a beat. Code
+``n`` of a byte is in its low nibble when ``n`` is even.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beats
+     - bytes
+     - content
+   * - 0 to 127
+     - 0 to 2,047
+     - key codes: channel group ``c``, token ``t`` at byte ``(32c + t) * 8``,
+       channel ``16c+i`` as code ``i``
+   * - 128 to 255
+     - 2,048 to 4,095
+     - value codes: token ``t``, channel ``j`` at byte ``2048 + 64t + j/2``
+   * - 256 to 287
+     - 4,096 to 4,607
+     - key parameters: channel ``j`` at byte ``4096 + 4j``, scale then zero
+       point, each BF16
+   * - 288 to 295
+     - 4,608 to 4,735
+     - value parameters: token ``t`` at byte ``4608 + 4t``, scale then zero
+       point
+
+The page is written to DRAM at an address from the free list, which is 256-byte
+aligned, in 18 bursts of 16 beats and one of 8, in address order.
+
+Page writer
+-----------
+
+The three 256x128 staging macros form one ring of 768 beats that holds two
+pages, one being packed and one being written. The packer collects codes from
+the lanes into beats (two window words a beat) and writes whole beats. The
+writer takes an address from the free list when it starts a page, and frees the
+staging page after the last W beat. B responses are counted per page; any
+response other than OKAY marks the page's completion record. The record waits
+in a four-entry queue while ``cpl_ready`` is low, and the writer stops taking
+new pages while the queue is full.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) come from one root, and every rising
+edge of ``cfg_clk`` coincides with one of ``clk``. Paths between them are timed
+as ordinary synchronous paths in one ``clk`` period. All architectural state is
+in the ``clk`` domain. The ``cfg_clk`` domain holds the AXI4-Lite channel logic
+and one request and one response register.
+
+A register access crosses by a request toggle on the ``cfg_clk`` side that the
+``clk`` side compares with its own copy, and returns by a response toggle the
+same way. Both resets are synchronous. ``rst_n`` resets every ``clk`` interface
+and the data path. The ``clk`` side stretches ``rst_n`` into a flag that stays
+set for at least two ``clk`` cycles and until the ``cfg_clk`` side has seen it
+and cleared its toggles; while the flag is set the ``clk`` side holds its
+toggles and copies at zero and executes nothing. ``cfg_rst_n`` alone resets the
+AXI4-Lite side; the data path keeps running with its settings.
+
+Clock gating
+------------
+
+Registers that load wide data sit behind clock gates, instantiated through
+``kvq_clock_gate`` around the kit's strong ICG cell with ``scan_en`` on its test
+pin. Each pipeline stage is gated by its own valid, registered one stage ahead.
+The lanes' input registers hold their value when no valid arrives, which also
+isolates the lane arithmetic.
+
+Scan
+----
+
+Scan has 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) stitched by
+location after the first global placement, with lengths within one flop. In
+the ``shift`` mode both clocks run at 100 MHz. A lockup latch sits where a chain
+passes from ``cfg_clk`` flops to ``clk`` flops. Until stitching, ``scan_out`` is
+tied low.
