@@ -339,3 +339,102 @@ location after the first global placement, with lengths within one flop. In
 the ``shift`` mode both clocks run at 100 MHz. A lockup latch sits where a chain
 passes from ``cfg_clk`` flops to ``clk`` flops. Until stitching, ``scan_out`` is
 tied low.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.8 to 1 with the long edges north and south.
+The core is sized from the first estimate of 7,500 um2 of cells and 18,500 um2
+of macros (four 33.25 x 84 um, three 16.72 x 84 um, two 33.25 x 46.8 um).
+Utilization is (cells + macros) / (core - keep-out), so 53% needs about
+49,000 um2 plus the 900 um2 keep-out, or about 300 x 167 um. The outline is
+measured again at the first placement and frozen at RTL freeze.
+
+::
+
+   north: attention pins, none in the last 30 um                       +------+
+   +-------------------------------------------------------------------| keep |
+   | [K0 MY]|K ch|[K1 R0] [V0 MY]|V ch|[V1 R0]  attention output regs   | out  |
+   |                                                                    +------+
+  W| ingest      divider                                      registers |E
+   | [S0][S1]    lanes (flush side, between window and staging)         |
+   | stats                page packer           [P0][P1][P2] staging    |
+   +--------------------------------------------------------------------+
+     south: AXI4 master pins under the page writer
+
+The window macros form a row along the north edge, west of the keep-out, in
+two mirrored pairs whose pin edges (the fakeram's left edge, on M4) face a
+shared channel. Each channel holds its pair's arbiters, write-queue outputs and
+read registers, and the attention output registers sit at the north end of the
+channels. The statistics macros sit in the west near ingest, the staging macros
+in the south-east near the AXI4 master pins, and the lanes in the band between
+the window row and the staging macros. Macros are unrotated or mirrored only,
+on the placement grid, with halos that leave room for hold buffers on their
+inputs.
+
+The keep-out (30 x 30 um at the northeast corner) is a placement blockage and
+an M1 to M4 routing blockage, and appears as an obstruction in the LEF. No pin
+lies within 30 um of that corner on either edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``kv_*``
+   * - north
+     - ``attn_*``
+   * - south
+     - ``m_axi_*``
+   * - east
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*``, ``cpl_*``,
+       ``irq``, ``scan_*``
+
+Power grid
+----------
+
+Signals use M1 to M7, and the block's own grid ends on M7: M1 and M2 rails, M5
+and M6 straps, and M7 straps that are the block's supply pins, for the top's M8
+and M9 to land on. Over the macros, M5 straps join their M4 supply pins. The
+requirement allows 3% static drop per rail at the typical corner. The top's M8
+and M9 drop adds to the block's own, so we size the grid for about 1.5% from
+the M7 pins. The SRAMs draw 42 mW at 1 GHz (6 mW per 256x256, 4 mW per
+256x128, 3 mW per 64x256, all estimates), a large share of the total, so the
+strap pitch over the macro row is sized from them.
+
+Timing budget
+-------------
+
+At the slow corner a cycle holds roughly 35 FO4 after clock-to-output, setup,
+30 ps of uncertainty and 5% OCV. Every path that crosses the die is registered
+at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - plan
+   * - window macro to the north pins (256 bits)
+     - macro read (218 ps typical, derated 10% as a typical-only view) into a
+       read register in the channel, 4:1 select into the output register at
+       the north edge, 450 ps output budget
+   * - ingest beat to the K and V channels
+     - input register at the west edge, then a full cycle of wire (up to about
+       170 um) into the write queue
+   * - arbitration
+     - registered requests, a three-way priority and the macro's address and
+       enable; the path that must stay short, and may use SLVT
+   * - gate enables and isolation
+     - registered a stage ahead and duplicated per 32 flops, never derived from
+       the arbitration result in the same cycle
+   * - lanes
+     - FP32 subtract in two stages, multiply in two, round and clamp in one
+   * - divider
+     - radix 2, about 12 stages, one result a cycle
+   * - ``clk`` to ``cfg_clk``
+     - ordinary one-cycle ``clk`` paths; the ``cfg_clk`` root is delayed to the
+       ``clk`` tree's mean insertion within 20 ps at each corner
+
+SLVT cells are kept for the paths that need them; the share (at most 32% of
+cells) is measured by the project's script.

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+saw only the requirements and the plan. Each finding below came with a failing
+case. The plan was fixed as the table says, and no requirement was eased. The
+second table holds the cases of a later reading of the plan and the
+requirements.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - The last token's value words can still be queued when its macro goes
+       under flush. Flush and attention then take every cycle, the words are
+       stranded, and ingest stalls for about 490 cycles a group or the flush
+       reads stale words.
+     - high
+     - Words queued for a just-closed macro win over attention, and the flush
+       of a macro starts only when no word for it is queued.
+     - bench run ``workload``: attention at 3 of 4 cycles on the filling group
+       across every group close, bit-exact pages, ingest rate figure
+   * - DR2
+     - With a value-then-key flush, the key macro of slot ``s`` is still under
+       flush when the group two later starts writing keys into it. The real
+       margin was about 9 cycles, not 78.
+     - high
+     - Flush order values 0 to 17, all keys, values 18 to 31. Macros are
+       released whole. The key macro is free 224 cycles before its refill, and
+       the value macro needs a flush start delay under 19 cycles. The window
+       state publishes removals.
+     - bench run ``workload`` over five groups at 8 lanes (``ingest_permille``
+       1000, bit-exact pages); RTL assertion that no write reaches a macro that
+       is not released
+   * - DR3
+     - The attention rates of the requirements (3 of 4 cycles on the filling
+       group, every other cycle on the group under flush) add up to 1.25 words
+       a cycle on one 256-bit port.
+     - high
+     - The rates are read as the most that attention asks of each group, not
+       at the same time. The specification says so, and the full-load workload
+       alternates phases that reach each rate.
+     - bench run ``workload`` phases; specification, Window and arbitration
+   * - DR4
+     - With attention asking every cycle, a 3-word threshold leaves up to two
+       words of a token queued, so the last token before a pause is never
+       published.
+     - medium
+     - Ingest also wins when its queue holds a token's last word or a word
+       older than 8 cycles.
+     - bench run ``attn_every``: the published count reaches the last token
+       within a bound after the pause
+   * - DR5
+     - With one set of key parameters, below 8 lanes or with a stalled flush,
+       the next group's divider run overwrites them while the previous key
+       flush still reads them.
+     - high
+     - Two key-parameter sets, selected by group parity (124 of 128 statistics
+       words).
+     - bench run ``freelist``: free list empty across a group close, bit-exact
+       pages. A run at ``LANES = 4`` is not in the bench, because the bench may
+       not override parameters; it stays open.
+   * - DR6
+     - ``rst_n`` alone in mid-burst leaves the NoC expecting W beats and owing
+       B responses, so the next page's data lands at the old address, and
+       dropping ``cpl_valid`` breaks valid/ready.
+     - high
+     - ``rst_n`` is the ``ARESETn`` of every ``clk`` interface, and its
+       partners are reset with it.
+     - bench run ``rst_core``: ``rst_n`` alone mid-burst, mid-record and
+       mid-read, partners reset together, an access in the first cycle after
+   * - DR7
+     - A one-cycle ``rst_n`` pulse between ``cfg_clk`` edges is missed by the
+       ``cfg_clk`` side, whose request toggle stays 1. The ``clk`` side sees a
+       new request and replays the last write.
+     - medium
+     - The ``clk`` side stretches its reset into a flag of at least two cycles
+       that the ``cfg_clk`` side samples. An access accepted at the edge at which
+       it rose gets SLVERR without effect.
+     - bench run ``rst_cfg``: one-cycle ``rst_n`` at each phase of ``cfg_clk``
+       after a posting, free-list count checked
+   * - DR8
+     - Finite inputs can give ``max - min`` as an FP32 subnormal (``r`` infinite,
+       scale zero, 0 times infinity is NaN) or as an overflow (``r`` zero).
+     - medium
+     - The specification defines the flat range and the saturated range, and
+       the model computes every case without exceptions.
+     - model unit tests; bench run ``special``
+   * - DR9
+     - A macro both under flush and filling has no priority rule, so the
+       arbiter can deadlock or overwrite an unread word.
+     - medium
+     - Removed by DR2: a macro is never filling and closed at once.
+     - RTL assertion that no macro is in both states, active in every bench run
+   * - DR10
+     - The size estimate left out about 1,700 flops and the hold, scan and tree
+       cells. Placed cells come to about 50,000 to 56,000, and the core did not
+       add back the keep-out.
+     - medium
+     - Size table revised, ``LANES`` set from the placed count at the trial
+       placement, core about 300 x 167 um, macro clock pins about 25 ps early.
+     - trial synthesis and placement runs in the run table
+   * - DR11
+     - An ICGx1 driving 32 flops gives about 210 ps of clock slew against the
+       60 ps limit, and eight-flop groups with an enable flop each would leave
+       only 79% of flops gated.
+     - medium
+     - A strong ICG in the wrapper, a tree-built subtree behind each gate, one
+       enable register per stage.
+     - the gating-share script (at least 90%) and the sign-off clocks check on
+       the first routed layout
+   * - DR12
+     - The block could use the whole 3% IR budget, while the top's M8 and M9
+       drop adds to it.
+     - medium
+     - The limit stays 3%. The grid is sized for about 1.5% from the M7 pins,
+       and the integration notes give the block's own figure.
+     - sign-off ir check; own figure with feed points at the top's strap pitch
+   * - DR13
+     - The ``cfg_clk`` tree (about 150 flops) is about 230 ps shorter than the
+       ``clk`` tree, so the crossing paths need about 300 hold buffers.
+     - low
+     - The ``cfg_clk`` root is delayed to match the ``clk`` tree's mean insertion
+       within 20 ps at each corner.
+     - skew script after clock tree synthesis; hold slack in both modes
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RR1
+     - An attention read accepted while slot ``s`` is still published, in the
+       cycle in which the refill writes the same word, is arbitrated after the
+       write and returns the new group's key as the old one's.
+     - high
+     - ``attn_win_valid[s]`` falls at least 4 cycles before the refill's first
+       write, and every read accepted up to 3 cycles after the fall is served
+       with the old word.
+     - bench run ``attn_every``: reads issued at the removal
+   * - RR2
+     - The rule that sets ``LANES`` nearest to the cell target leads to 5, 6 or
+       7 lanes, which split a 16-value word unevenly and cannot reach
+       ``LANES/8`` beats a cycle.
+     - medium
+     - ``LANES`` is 4 or 8 only, chosen after the trial synthesis.
+     - specification, Quantizer lanes; package parameter
+   * - RR3
+     - A one-cycle ``rst_n`` pulse clears the ``clk`` side's copy of the request
+       toggle while the ``cfg_clk`` side still holds 1, so the last request
+       (a free-list posting) runs again, twice.
+     - high
+     - The ``clk`` side's toggles, copies and request handling stay in reset
+       while the stretched flag is set, and the flag holds until the
+       ``cfg_clk`` side has cleared its toggles.
+     - bench run ``rst_cfg``
+   * - RR4
+     - For normal ranges from ``2^-126`` to about ``4.4e-38``, ``r = 15/d``
+       overflows BF16 although ``d`` is not subnormal. The minimum then codes
+       as NaN and mid-range inputs as 15.
+     - medium
+     - A range is flat when ``d < 2^-122``, which covers every ``d`` whose
+       reciprocal would overflow and whose scale would fall below the normal
+       range.
+     - model unit tests on both sides of ``2^-122``; bench run ``special``
