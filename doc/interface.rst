@@ -298,8 +298,11 @@ Where requests meet
        earlier request is executed again
    * - any access in the first cycle after ``rst_n`` rises
      - every ``clk`` port accepts from the first cycle on (``CTRL.enable`` resets
-       to 1); AXI4-Lite accepts once the flag has cleared, within 4 ``clk``
-       cycles
+       to 1). AXI4-Lite accepts once the flag has cleared and the ``cfg_clk``
+       side has seen it: an access offered in the first cycle after ``rst_n``
+       rises is taken by the sixth ``clk`` edge (the flag's two cycles, up to two
+       more until a ``cfg_clk`` edge samples its fall, and one ``cfg_clk`` cycle
+       for the handshake)
    * - ``cfg_rst_n`` alone low
      - the AXI4-Lite side is reset and answers nothing; the data path and all
        ``clk`` registers keep running with their settings
