@@ -258,7 +258,21 @@ and a read of it returns 0.
 
 A write to ``FREE_HI`` is refused with SLVERR, and counted, when ``FREE_LO``
 bits 7:0 are not zero or when the free list already holds 32 addresses. A
-refused posting changes nothing else. ``FREE_HI`` reads as 0.
+refused posting changes nothing else. ``FREE_HI`` reads as 0 with OKAY. A write
+to a read-only register answers OKAY and changes nothing. An offset that is
+not listed, or not a multiple of 4, answers SLVERR and reads 0.
+
+The AXI4-Lite port serves one access at a time. AW and W may arrive in either
+order. When both a read and a write wait, the write goes first. An access is
+decoded, executed and answered on three ``clk`` edges, and a posting counts at
+its execute edge.
+
+``IRQ_STATUS`` bit 0 is set when a completion record is posted. Bit 1 and
+``ERRORS[31:16]`` count once per page that had any error response, at the
+page's last B response. Bit 4 is set in every cycle in which a full page waits
+on an empty free list. A completion-queue entry is reserved when the writer
+starts a page, so ``STATUS[2]`` and the writer's stop count pages still waiting
+for B responses as well as records waiting to leave.
 
 Where requests meet
 -------------------

@@ -100,10 +100,13 @@ The flush of group ``g`` reads, in this order:
    ``16c`` to ``16c+15``, window word ``c``), tokens 0 to 31 (256 words);
 3. the values of tokens 18 to 31 (112 words).
 
-``K[s]`` is released after step 2, ``V[s]`` after step 3. A word is read once
+``K[s]`` is released when the data of its last key word has returned, ``V[s]``
+likewise after step 3. A word is read once
 per ``16/LANES`` cycles. The flush of a group starts when the group has closed,
-no word of it is still queued for ``V[s]``, the value parameters of tokens 0 to
-15 are written, and the page writer has a free staging page. Key flushing of a
+no word of it is still queued for ``V[s]`` or ``K[s]``, the value parameters of
+tokens 0 to 15 are written, and the page writer has a free staging page. With
+the flush running back to back, the first read comes 2 cycles after the close
+is seen, and the next page may start in the cycle that ends the previous one. Key flushing of a
 channel group waits until its key parameters are written.
 
 Window and arbitration
@@ -120,12 +123,23 @@ than 8 cycles. Words still queued for a macro whose group has just closed win
 over attention. On a closed macro the flush read wins and attention takes the
 other cycles. A released macro serves attention alone until its refill starts.
 
+On a closed macro the order is: queued words of its own group, then the flush,
+then attention. On a released macro it is a pending flush read, then the
+refill's first write once the removal wait is over, then attention. The "three
+or more words" rule counts complete words, and a word becomes urgent in its
+ninth cycle in the queue. Up to two closed groups can wait for the flush.
+
 The published window (``attn_win_*``) counts a token only once both its key
-word 7 and its value word 7 are in the macros. Before the first refill write
-into slot ``s``, ``attn_win_valid[s]`` falls and the refill waits a further 4
-cycles, so that every read accepted while the engine could still see the old
-group (up to 3 cycles after the fall) is served with the old group's word. The
-exact outcome is given in the interface specification.
+word 7 and its value word 7 are in the macros, one cycle after the later of the
+two writes. ``attn_win_valid[s]`` falls when the first beat of the group two
+later is accepted, so a slot stays readable through a pause between groups. At
+that edge ``attn_win_seq[s]`` takes the new group's number and the token count
+and ``attn_win_closed[s]`` clear; valid rises again with the first published
+token, and closed means 32 tokens. The refill's first write waits at least 4
+cycles after the fall and until every read that was accepted while the slot
+was valid, or less than 4 cycles after the fall, has been served. Those reads
+return the old group's word. Later reads do not hold the refill back, so a
+steady stream of them cannot starve it.
 
 Attention reads
 ---------------
@@ -183,7 +197,33 @@ Set ``p`` lives in ``S[p]`` from word 32 on.
 
 Value parameters are collected in a register and written as a whole word once
 eight tokens (or sixteen, for scales) are complete. All parameter writes and
-flush reads use the cycles that key beats leave free.
+flush reads use the cycles that key beats leave free. Key parameter work starts
+at the close, and value work takes the divider first. A set's progress is
+cleared when the flush releases that slot's macro.
+
+The flush loads parameters in eleven units a group, into two banks of 16
+entries that alternate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - words read
+     - parameter beats written
+   * - values, tokens 0 to 7
+     - 56
+     - value beats 0 and 1
+   * - values, tokens 8 to 17
+     - 58, 57
+     - value beats 2 to 5
+   * - key channel group ``c`` (8 units)
+     - ``32+2c``, ``33+2c``
+     - key beats ``4c`` to ``4c+3``
+   * - values, tokens 18 to 31
+     - 58, 59
+     - value beats 6 and 7
+
+A parameter beat is built from a scale word and the zero points in the bank.
 
 Arithmetic
 ----------
@@ -231,7 +271,11 @@ channels, ``min`` and ``max`` give:
    RNE from the exact quotient. Both are normal BF16 values.
 4. A flat range gets ``r = 0`` and ``scale = 0``.
 
-The zero point is ``min``, stored as BF16.
+The zero point is ``min``, stored as BF16, for flat ranges too. It is never
+``-0``. Over the non-flat ranges ``r`` lies between ``0x0170`` and ``0x7E70``
+and the scale between ``0x0089`` and ``0x7D89``. The quotient ``15/d`` never
+falls exactly half-way between two BF16 values, while ``d/15`` can (``d = 3855``
+gives 256).
 
 Codes
 ~~~~~
@@ -239,7 +283,8 @@ Codes
 For an input ``x`` (cleaned) with zero point ``zp`` and reciprocal ``r``:
 
 1. ``y = fp32(x - zp)``, RNE; a subnormal ``y`` is flushed to +0, and an overflow
-   gives +infinity.
+   gives +infinity. Differences of BF16 values below ``2^-126`` are exact, so
+   flushing before or after rounding is the same.
 2. ``q = fp32(y * r)``, RNE.
 3. ``code = clamp(rne_int(q), 0, 15)``; +infinity gives 15.
 
@@ -295,8 +340,11 @@ aligned, in 18 bursts of 16 beats and one of 8, in address order.
 Page writer
 -----------
 
-The three 256x128 staging macros form one ring of 768 beats that holds two
-pages, one being packed and one being written. The packer collects codes from
+The three 256x128 staging macros hold two page slots, one being packed and one
+being written. Slot ``s`` keeps its code beats in macro ``s`` and its parameter
+beats in macro 2 at rows ``128s`` to ``128s+39``, so code and parameter writes
+never collide and the writer waits only on macro 2. A packer write always wins
+over a writer read. The packer collects codes from
 the lanes into beats (two window words a beat) and writes whole beats. The
 writer takes an address from the free list when it starts a page, and frees the
 staging page after the last W beat. B responses are counted per page; any
