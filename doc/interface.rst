@@ -292,6 +292,10 @@ Where requests meet
        cycles after it falls, for slot ``s``
      - returns the old group's word; the refill's first write comes at least
        4 cycles after the fall and after every such read
+   * - attention requests in every cycle while a token's last beat is
+       accepted
+     - the token is counted in ``attn_win_tokens`` at most 8 cycles after its
+       last beat is accepted, whatever attention asks
    * - posting and pop of the free list in the same cycle
      - both take place; a posting is refused if the list held 32 before the
        cycle, whatever the pop

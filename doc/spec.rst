@@ -367,8 +367,11 @@ same way. Both resets are synchronous. ``rst_n`` resets every ``clk`` interface
 and the data path. The ``clk`` side stretches ``rst_n`` into a flag that stays
 set for at least two ``clk`` cycles and until the ``cfg_clk`` side has seen it
 and cleared its toggles; while the flag is set the ``clk`` side holds its
-toggles and copies at zero and executes nothing. ``cfg_rst_n`` alone resets the
-AXI4-Lite side; the data path keeps running with its settings.
+toggles and copies at zero and executes nothing. A register write whose address
+or data alone is taken at the first ``cfg_clk`` edge that sees the flag is
+refused whole, with SLVERR and without effect, even when its other half comes
+after the flag has cleared. ``cfg_rst_n`` alone resets the AXI4-Lite side; the
+data path keeps running with its settings.
 
 Clock gating
 ------------

@@ -156,6 +156,21 @@ MULTIPLY_TIES = [
     (0xB91F, 0x4095, 0x4029),
 ]
 
+# Ranges (min, max) whose d carries bits far below its leading one. The sixth
+# divider step then holds a remainder with bit 12 set, and the rounding of the
+# scale (first three) or of r (last three) depends on that bit.
+REMAINDER_RANGES = [
+    (0xBD33, 0x3F80),
+    (0xBC6C, 0x3F80),
+    (0x3CF2, 0x3F80),
+    (0xBBCE, 0x3F80),
+    (0x3AC7, 0x3F81),
+    (0xBB66, 0x3F89),
+]
+
+# inputs whose y overflows against a zero point of -max
+OVERFLOWING = [BF16_MAX, 0x7F00]
+
 
 def special_group_0(sampler):
     group = realistic_tokens(sampler, TOKENS)
@@ -187,6 +202,15 @@ def special_group_0(sampler):
     key(17, [MINUS_ZERO] * 3)
     key(18, [NEAR_OVERFLOW_MIN, BF16_MAX])
     key(19, [MINUS_ZERO] * 16 + [ZERO] * 16)
+    for channel, (low, high) in zip(range(20, 26), REMAINDER_RANGES):
+        key(channel, [low, high], between(low, high))
+
+    # Lane i codes channels i and i+8 of a window word, one in each cycle, so
+    # sixteen neighbouring channels give every lane both of its positions.
+    for channel in range(32, 48):
+        key(channel, [BF16_LOWEST] + OVERFLOWING)
+    for channel in range(48, 64):
+        key(channel, [0x3F00 + channel] * TOKENS)
 
     # value tokens
     value(0, [0xC0A0] * CHANNELS)
@@ -204,6 +228,9 @@ def special_group_0(sampler):
     value(12, list(SCALE_TIES[0]), between(*SCALE_TIES[0]))
     value(13, [OVERFLOW_MIN, BF16_MAX, 0x7F00])
     value(14, [FLAT_LIMIT, ZERO], between(ZERO, FLAT_LIMIT))
+    value(15, [BF16_LOWEST] + OVERFLOWING * 63 + [BF16_MAX])
+    for token, (low, high) in zip(range(16, 22), REMAINDER_RANGES):
+        value(token, [low, high], between(low, high))
     return group
 
 

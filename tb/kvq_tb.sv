@@ -170,6 +170,7 @@ module kvq_tb;
   int   noc_error_burst_a;
   int   noc_error_burst_b;
   int   noc_error_burst_c;
+  int   noc_error_burst_d;
   logic noc_arm;
   logic noc_arm_on;
   int   noc_arm_slot;
@@ -194,6 +195,7 @@ module kvq_tb;
   int     cpl_errors;
   int     axil_errors;
   longint axil_address_cycle;
+  longint axil_data_cycle;
   longint axil_write_cycle;
 
   kvq_tb_stream u_stream (
@@ -248,6 +250,7 @@ module kvq_tb;
     .error_burst_a(noc_error_burst_a),
     .error_burst_b(noc_error_burst_b),
     .error_burst_c(noc_error_burst_c),
+    .error_burst_d(noc_error_burst_d),
     .arm(noc_arm),
     .arm_on(noc_arm_on),
     .arm_slot(noc_arm_slot),
@@ -312,6 +315,7 @@ module kvq_tb;
     .s_axil_rresp(s_axil_rresp),
     .errors(axil_errors),
     .address_cycle(axil_address_cycle),
+    .data_cycle(axil_data_cycle),
     .write_cycle(axil_write_cycle)
   );
 
@@ -353,6 +357,51 @@ module kvq_tb;
     end
   end
 
+  // every token published within the bound after its last beat
+  localparam int PUBLISH_BOUND = 8;
+
+  int     publish_group [$];
+  int     publish_count [$];
+  longint publish_beat_cycle [$];
+  int     publish_worst;
+  int     publish_slot;
+  logic   publish_seen;
+
+  initial publish_worst = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !checks_on) begin
+      publish_group.delete();
+      publish_count.delete();
+      publish_beat_cycle.delete();
+    end else begin
+      while (publish_group.size() > 0) begin
+        publish_slot = publish_group[0] % 2;
+        publish_seen = attn_win_valid[publish_slot] === 1'b1
+                       && int'(attn_win_seq[16 * publish_slot +: 16]) == (publish_group[0] & 16'hFFFF)
+                       && int'(attn_win_tokens[6 * publish_slot +: 6]) >= publish_count[0];
+        if (publish_seen) begin
+          if (cycle - publish_beat_cycle[0] > publish_worst) begin
+            publish_worst = int'(cycle - publish_beat_cycle[0]);
+          end
+        end else if (cycle - publish_beat_cycle[0] > PUBLISH_BOUND) begin
+          fail($sformatf("token %0d of group %0d not published %0d cycles after its last beat", publish_count[0] - 1,
+                         publish_group[0], PUBLISH_BOUND));
+        end else begin
+          break;
+        end
+        void'(publish_group.pop_front());
+        void'(publish_count.pop_front());
+        void'(publish_beat_cycle.pop_front());
+      end
+      if (kv_tvalid && kv_tready && stream_beats % 32 == 31) begin
+        publish_group.push_back(stream_beats / GROUP_BEATS);
+        publish_count.push_back(stream_beats % GROUP_BEATS / 32 + 1);
+        publish_beat_cycle.push_back(cycle);
+      end
+    end
+  end
+
   // shared with forked branches of a sequence
   logic        fork_stop;
   logic        fork_done;
@@ -377,6 +426,7 @@ module kvq_tb;
 
   task automatic finish_bench();
     repeat (4) @(negedge clk);
+    $display("INFO tokens published at most %0d cycles after their last beat", publish_worst);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -610,6 +660,7 @@ module kvq_tb;
     noc_error_burst_a = -1;
     noc_error_burst_b = -1;
     noc_error_burst_c = -1;
+    noc_error_burst_d = -1;
     noc_arm = 1'b0;
     noc_arm_on = 1'b0;
     noc_arm_slot = 0;
@@ -1122,6 +1173,42 @@ module kvq_tb;
                axil_address_cycle, pulse);
     end
     reg_expect(REG_FREE_COUNT, 32'h3F, 32'd0, "FREE_COUNT after a posting at the reset edge");
+
+    // Half a write is taken at the first cfg_clk edge that sees the reset
+    // flag and the other half after the flag has cleared. The one-cycle rst_n
+    // pulse is sampled two clk edges before that edge, then one.
+    for (int trial = 0; trial < 2; trial++) begin
+      align_to_cfg();
+      pulse = cycle + 2;
+      if (trial == 0) begin
+        rst_n = 1'b0;
+        forget_pages();
+      end
+      step(1);
+      if (trial == 1) begin
+        rst_n = 1'b0;
+        forget_pages();
+      end else begin
+        rst_n = 1'b1;
+      end
+      fork
+        u_axil.write_apart(REG_IRQ_ENABLE, 32'h1F, trial == 1, 6, fork_response);
+        begin
+          step(1);
+          rst_n = 1'b1;
+        end
+      join
+      if ((trial == 0 ? axil_address_cycle : axil_data_cycle) != pulse) begin
+        fail($sformatf("the %s of a write met the reset flag at cycle %0d instead of %0d",
+                       trial == 0 ? "address" : "data", trial == 0 ? axil_address_cycle : axil_data_cycle, pulse));
+      end
+      if (fork_response != SLVERR) begin
+        fail($sformatf("write whose %s was taken at the reset flag's edge answered %0d, expected SLVERR",
+                       trial == 0 ? "address" : "data", fork_response));
+      end
+      reg_expect(REG_IRQ_ENABLE, 32'h1F, 32'h0, $sformatf("IRQ_ENABLE after a write whose %s met the reset flag",
+                                                         trial == 0 ? "address" : "data"));
+    end
     reg_expect(REG_ERRORS, 32'hFFFF_FFFF, 32'd0, "ERRORS after the rst_n pulses");
     check_window(2'b00, 2'b00, 0, 0, 0, 0);
   endtask
@@ -1134,15 +1221,16 @@ module kvq_tb;
     reg_write(REG_IRQ_ENABLE, 32'h2, OKAY);
     post_pages(8);
 
-    // slow NoC, error responses on pages 1 and 3, records held back
+    // slow NoC, error responses on pages 1, 3 and 4, records held back
     noc_ready_percent = 60;
     noc_b_delay_max = 24;
     noc_error_burst_a = BURSTS_PER_PAGE + 5;
     noc_error_burst_b = 4 * BURSTS_PER_PAGE - 1;
     noc_error_burst_c = 3 * BURSTS_PER_PAGE;
+    noc_error_burst_d = 4 * BURSTS_PER_PAGE + 6;
     cpl_ready_percent = 0;
     attn_mode = ATTN_FILL_3OF4;
-    stream_limit = 5 * GROUP_BEATS;
+    stream_limit = 6 * GROUP_BEATS;
     stream_offer = 1'b1;
 
     // the queue fills and the writer stops
@@ -1157,7 +1245,7 @@ module kvq_tb;
         break;
       end
     end
-    wait_beats(5 * GROUP_BEATS, 6 * GROUP_BEATS);
+    wait_beats(6 * GROUP_BEATS, 6 * GROUP_BEATS);
     step(2500);
     started = noc_pages_started;
     if (started != CPL_DEPTH) begin
@@ -1168,13 +1256,30 @@ module kvq_tb;
       fail("record taken while cpl_ready was low");
     end
 
-    // records drain with random back-pressure
+    // Records drain with random back-pressure. Page 4 takes the queue entry
+    // of page 0 and keeps its error through the start of page 5, which waits
+    // for its last B response.
     cpl_ready_percent = 40;
     attn_mode = ATTN_OFF;
-    wait_records(5, 12000);
+    noc_b_allow = 5 * BURSTS_PER_PAGE - 1;
+    waited = 0;
+    while (noc_pages_started < 6) begin
+      step(1);
+      waited++;
+      if (waited > 4000) begin
+        fail("page 5 never started while page 4 waited for its last B response");
+        break;
+      end
+    end
+    step(20);
+    if (records != 4) begin
+      fail($sformatf("%0d records taken with the last B response of page 4 held back, expected 4", records));
+    end
+    noc_b_allow = 1 << 30;
+    wait_records(6, 12000);
     wait_attention_idle(200);
-    reg_expect(REG_PAGES, 32'hFFFF_FFFF, 32'd5, "PAGES");
-    reg_expect(REG_ERRORS, 32'hFFFF_FFFF, 32'h0002_0000, "ERRORS");
+    reg_expect(REG_PAGES, 32'hFFFF_FFFF, 32'd6, "PAGES");
+    reg_expect(REG_ERRORS, 32'hFFFF_FFFF, 32'h0003_0000, "ERRORS");
     reg_expect(REG_IRQ_STATUS, 32'h1F, 32'h3, "IRQ_STATUS");
     step(4);
     if (irq !== 1'b1) begin

@@ -25,6 +25,7 @@ module kvq_tb_axil (
   input  logic [1:0]  s_axil_rresp,
   output int          errors,
   output longint      address_cycle,
+  output longint      data_cycle,
   output longint      write_cycle
 );
 
@@ -92,6 +93,7 @@ module kvq_tb_axil (
       end
       if (s_axil_wvalid && s_axil_wready) begin
         data_done = 1'b1;
+        data_cycle = cycle;
       end
       if (address_done && data_done) begin
         write_cycle = cycle;
@@ -105,6 +107,63 @@ module kvq_tb_axil (
       s_axil_awvalid = s_axil_awvalid && !address_done;
       s_axil_wvalid = s_axil_wvalid && !data_done;
     end
+    await_response(address, waited, response);
+  endtask
+
+  // The address and the data go out apart: one half first, and the other
+  // gap cfg_clk cycles after the first was taken.
+  task automatic write_apart(input logic [7:0] address, input logic [31:0] data, input logic data_first, input int gap,
+                             output int response);
+    int waited;
+    waited = 0;
+    response = TIMED_OUT;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = write_strobe;
+    for (int half = 0; half < 2; half++) begin
+      @(negedge clk);
+      if ((half == 0) == data_first) begin
+        s_axil_wvalid = 1'b1;
+      end else begin
+        s_axil_awvalid = 1'b1;
+      end
+      forever begin
+        @(posedge cfg_clk);
+        if (!cfg_rst_n) begin
+          @(negedge clk);
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          response = ABANDONED;
+          return;
+        end
+        if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)) begin
+          if (s_axil_awvalid) begin
+            address_cycle = cycle;
+          end else begin
+            data_cycle = cycle;
+          end
+          if (half == 1) begin
+            write_cycle = cycle;
+          end
+          break;
+        end
+        waited++;
+        if (waited > TIMEOUT) begin
+          fail($sformatf("write to %02h not accepted", address));
+          return;
+        end
+      end
+      @(negedge clk);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      if (half == 0) begin
+        repeat (gap) @(posedge cfg_clk);
+      end
+    end
+    await_response(address, waited, response);
+  endtask
+
+  task automatic await_response(input logic [7:0] address, input int waited, output int response);
     s_axil_bready = 1'b1;
     forever begin
       @(posedge cfg_clk);

@@ -12,6 +12,7 @@ module kvq_tb_noc
   input  int           error_burst_a,
   input  int           error_burst_b,
   input  int           error_burst_c,
+  input  int           error_burst_d,
   input  logic         arm,
   input  logic         arm_on,
   input  int           arm_slot,
@@ -230,7 +231,7 @@ module kvq_tb_noc
         beat++;
         if (beat > int'(aw_length[0])) begin
           code = 2'b00;
-          if (done == error_burst_a || done == error_burst_c) begin
+          if (done == error_burst_a || done == error_burst_c || done == error_burst_d) begin
             code = 2'b10;
           end else if (done == error_burst_b) begin
             code = 2'b11;
