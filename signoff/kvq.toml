@@ -39,8 +39,18 @@ reason = "scan chains are stitched after the first global placement"
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_awsize*", "m_axi_awburst*", "m_axi_wstrb*"]
-reason = "AXI4 fields that are fixed for full 16-byte INCR beats"
+names = ["m_axi_awsize*", "m_axi_awburst*", "m_axi_wstrb*", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]", "m_axi_awlen[0]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]", "cpl_data[55]", "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]", "cpl_data[63]"]
+reason = "AXI4 fields fixed by full 16-byte INCR bursts on 256-byte boundaries, 16 or 8 beats long, and the completion record's zero bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb*"]
+reason = "every register write writes the whole register, as the interface specifies"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from cfg_clk flops to clk flops"
 
 [power]
 workload = "test=workload"

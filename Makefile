@@ -1,0 +1,186 @@
+# Chinquapin-KVQ build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := kvq
+THREADS := 4
+BUILD := build/$(TOP)
+RTL_FILES := rtl/kvq_pkg.sv $(sort $(filter-out rtl/kvq_pkg.sv,$(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/kvq_func.sdc
+SHIFT_SDC := constraints/kvq_shift.sdc
+SIGNOFF_CONFIG := signoff/kvq.toml
+SIGNOFF_DIR := /opt/signoff
+PYTHON := python3
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM)/lib/NLDM
+VTS := RVT LVT SLVT
+CELL_LIBS := $(foreach vt,$(VTS),\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_64x256
+MACRO_LIBS := $(MACROS:%=$(KIT_LIB)/%.lib)
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(MACROS:%=$(PLATFORM)/lef/%.lef)
+
+# Cells that synthesis and repair leave alone. DFFHQx4 has no scan twin, the scan
+# flops and the lockup latch come in by the scan scripts only, and of the clock
+# gates only the one behind the clock-gate wrapper is wanted.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* \
+  ICGx1_* ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+SCAN_OUTPUTS := scan_out
+
+export TOP THREADS BUILD RTL_FILES FUNC_SDC SHIFT_SDC SIGNOFF_DIR PLATFORM CELL_LIBS MACRO_LIBS \
+  TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+
+include tools/tools.mk
+
+# Each stage runs again only when the content of its inputs changes: its stamp
+# holds their checksums and is rewritten only when these differ.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define timed
+	@start=$$(date +%s); $(1); echo "$$(( $$(date +%s) - start )) s" > $(@D)/seconds.txt
+endef
+
+define timed_here
+start=$$(date +%s); $(1); echo "$$(( $$(date +%s) - start )) s" > seconds.txt
+endef
+
+.PHONY: ci all synth floorplan pdn place equivalence early floorplan-check floorplan-check-bad place-check-bad equivalence-bad picture clean FORCE
+all: place
+
+# the flow's part of continuous integration
+ci:
+	scripts/ci.sh
+
+# synthesis
+SYNTH := $(BUILD)/synth
+synth: $(SYNTH)/$(TOP).v
+
+$(SYNTH)/inputs.sha: FORCE
+	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS),$(TOP) $(THREADS) $(RTL_FILES) $(DONT_USE))
+
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
+	rm -rf $(SYNTH)/stages
+	$(call timed,NETLIST=$@.tmp STAGES=$(SYNTH)/stages SDC=$(FUNC_SDC) $(run_synthesis) > $(SYNTH)/log.txt 2>&1)
+	$(PYTHON) scripts/count_cells.py $@.tmp > $(SYNTH)/cells.txt
+	mv $@.tmp $@
+
+# layout stages; each leaves a database and a DEF
+FLOORPLAN := $(BUILD)/floorplan
+PDN := $(BUILD)/pdn
+PLACE := $(BUILD)/place
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+floorplan: $(FLOORPLAN)/floorplan.odb
+pdn: $(PDN)/pdn.odb
+place: $(PLACE)/place.odb
+
+$(FLOORPLAN)/inputs.sha: $(SYNTH)/$(TOP).v FORCE
+	$(call write_stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS) $(DONT_USE))
+
+$(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
+	$(call timed,STAGE_DIR=$(@D) NETLIST=$(SYNTH)/$(TOP).v $(call run_layout,flow/floorplan.tcl,$(@D)/log.txt))
+
+$(PDN)/inputs.sha: $(FLOORPLAN)/floorplan.odb FORCE
+	$(call write_stamp,$< flow/pdn.tcl $(LAYOUT_COMMON),$(THREADS) $(DONT_USE))
+
+$(PDN)/pdn.odb: $(PDN)/inputs.sha
+	$(call timed,STAGE_DIR=$(@D) DATABASE=$(FLOORPLAN)/floorplan.odb $(call run_layout,flow/pdn.tcl,$(@D)/log.txt))
+
+$(PLACE)/inputs.sha: $(PDN)/pdn.odb FORCE
+	$(call write_stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON),$(THREADS) $(DONT_USE))
+
+$(PLACE)/place.odb: $(PLACE)/inputs.sha
+	$(call timed,STAGE_DIR=$(@D) DATABASE=$(PDN)/pdn.odb $(call run_layout,flow/place.tcl,$(@D)/log.txt))
+	$(PYTHON) scripts/count_cells.py $(@D)/$(TOP).v > $(@D)/cells.txt
+
+# equivalence of the placed netlist with the RTL, scan held off and its outputs left out
+# Where the reference holds unknown values (reads past the end of an array), the
+# check lets them take any value, as the reference's findings ask, and says so.
+EQUIVALENCE := $(BUILD)/equivalence
+EQUIVALENCE_BUDGET := 1200
+comma := ,
+equivalence: $(PLACE)/place.odb
+	rm -rf $(EQUIVALENCE)
+	mkdir -p $(EQUIVALENCE)/in
+	$(call write_reference,$(EQUIVALENCE)/in/ref.v,$(EQUIVALENCE)/in/findings.txt) > $(EQUIVALENCE)/reference.log 2>&1
+	$(PYTHON) scripts/strip_ports.py $(PLACE)/$(TOP).v $(EQUIVALENCE)/in/netlist.v $(SCAN_OUTPUTS)
+	cp -r $(SYNTH)/stages $(EQUIVALENCE)/in/stages
+	unknown=free; if grep -q '^x ' $(EQUIVALENCE)/in/findings.txt; then unknown=dont_care; \
+	  echo "unknown values in the reference, taken as any value:"; grep -E '^(x |warning .* can pass the end)' $(EQUIVALENCE)/in/findings.txt; fi; \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|g' \
+	  -e "s|@GOLDEN_X@|$$unknown|" \
+	  -e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)'))|" \
+	  $(EQUIVALENCE_JOB) > $(EQUIVALENCE)/job.yaml
+	cd $$(realpath $(EQUIVALENCE)) && $(call timed_here,$(call run_equivalence,job.yaml))
+
+# the equivalence job on a netlist whose irq output is inverted; only "not
+# equivalent" (exit 1) passes this test
+BAD_EQUIVALENCE := $(BUILD)/equivalence_bad
+equivalence-bad: equivalence
+	rm -rf $(BAD_EQUIVALENCE)
+	mkdir -p $(BAD_EQUIVALENCE)
+	cp -r $(EQUIVALENCE)/in $(EQUIVALENCE)/job.yaml $(BAD_EQUIVALENCE)/
+	$(PYTHON) tests/cases/equivalence_bad/invert_output.py $(EQUIVALENCE)/in/netlist.v $(BAD_EQUIVALENCE)/in/netlist.v irq
+	cd $$(realpath $(BAD_EQUIVALENCE)) && { $(call run_equivalence,job.yaml) > run.log 2>&1 && status=0 || status=$$?; } ; \
+	  grep Verdict run.log | tail -1; test $$status -eq 1
+
+# floorplan and scan targets on the placed layout, and once on a bad input
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+BAD_FLOORPLAN := tests/cases/floorplan_bad
+
+floorplan-check: $(PLACE)/place.odb
+	$(FLOORPLAN_CHECK) --def $(PLACE)/place.def --settings flow/settings.tcl | tee $(PLACE)/floorplan_check.txt
+
+floorplan-check-bad:
+	mkdir -p $(BUILD)
+	if $(FLOORPLAN_CHECK) --def $(BAD_FLOORPLAN)/bad.def --settings $(BAD_FLOORPLAN)/settings.tcl \
+	  > $(BUILD)/floorplan_check_bad.txt; then \
+	  echo "the floorplan check passed a bad layout"; exit 1; fi
+	grep -v "^#" $(BAD_FLOORPLAN)/expected.txt | diff - $(BUILD)/floorplan_check_bad.txt
+	@echo "the floorplan check failed on the bad layout, as expected"
+
+# the placement stage's own checks, each seen to stop on a planted fault
+BAD_PLACE := tests/cases/place_bad
+place-check-bad: $(PLACE)/place.odb
+	mkdir -p $(BUILD)/place_bad
+	sed 's/cpl_data\[\*\] irq}\]/cpl_data[*]}]/' $(FUNC_SDC) > $(BUILD)/place_bad/unconstrained.sdc
+	grep -q 'cpl_data\[\*\]}\]' $(BUILD)/place_bad/unconstrained.sdc
+	{ cat $(FUNC_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(BUILD)/place_bad/unmatched.sdc
+	DATABASE=$(PLACE)/place.odb UNMATCHED_SDC=$(BUILD)/place_bad/unmatched.sdc \
+	  UNCONSTRAINED_SDC=$(BUILD)/place_bad/unconstrained.sdc \
+	  $(call run_layout,$(BAD_PLACE)/faults.tcl,$(BUILD)/place_bad/log.txt)
+	grep -E '^(caught|MISSED|every)' $(BUILD)/place_bad/log.txt
+
+# sign-off's early checks (constraints, exceptions, taps) on the placed layout
+early: $(PLACE)/place.odb
+	$(call run_early,$(PLACE)/place.def)
+
+# picture of the placed block
+picture: $(PLACE)/place.png
+$(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(PLACE)/place.def PICTURE=$@ openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit flow/picture.tcl > $(PLACE)/picture.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# back end
+include flow/backend.mk

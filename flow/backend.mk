@@ -1,0 +1,90 @@
+# Back end of the kvq build: clock trees, routing, ECO, GDS, hand-off views and
+# the routed picture, included by the Makefile
+
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS))
+export FAST_CELL_LIBS
+
+CTS := $(BUILD)/cts
+ROUTE := $(BUILD)/route
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
+BACKEND_COMMON := flow/analysis.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) $(FAST_CELL_LIBS)
+
+# The router takes eight threads; the private setting keeps the stages before
+# it at THREADS when they run as its prerequisites.
+ROUTE_THREADS := 8
+
+.PHONY: cts route eco gds views views-check-bad picture-routed
+cts: $(CTS)/cts.odb
+route: $(ROUTE)/route.odb
+eco: $(FINAL)/final.odb
+gds: $(FINAL)/$(TOP).gds
+views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+picture-routed: $(FINAL)/layout.png
+
+# clock trees and repair at both corners
+$(CTS)/inputs.sha: $(PLACE)/place.odb FORCE
+	$(call write_stamp,$< flow/cts.tcl $(BACKEND_COMMON),$(THREADS) $(DONT_USE))
+
+$(CTS)/cts.odb: $(CTS)/inputs.sha
+	$(call timed,STAGE_DIR=$(@D) DATABASE=$(PLACE)/place.odb $(call run_layout,flow/cts.tcl,$(@D)/log.txt))
+
+# global and detailed route, fill
+$(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
+	$(call write_stamp,$< flow/route.tcl $(BACKEND_COMMON),$(ROUTE_THREADS))
+
+$(ROUTE)/route.odb: private THREADS := $(ROUTE_THREADS)
+$(ROUTE)/route.odb: $(ROUTE)/inputs.sha
+	$(call timed,STAGE_DIR=$(@D) DATABASE=$(CTS)/cts.odb $(call run_layout,flow/route.tcl,$(@D)/log.txt))
+
+# ECO on extracted parasitics; its DEF is the one that sign-off reads
+$(FINAL)/inputs.sha: $(ROUTE)/route.odb FORCE
+	$(call write_stamp,$< flow/eco.tcl $(BACKEND_COMMON),$(ROUTE_THREADS))
+
+$(FINAL)/final.odb: private THREADS := $(ROUTE_THREADS)
+$(FINAL)/final.odb: $(FINAL)/inputs.sha
+	$(call timed,STAGE_DIR=$(@D) DATABASE=$(ROUTE)/route.odb $(call run_layout,flow/eco.tcl,$(@D)/log.txt))
+	ln -f $(@D)/final.def $(@D)/$(TOP).def
+
+# GDS: the final DEF with the kit's cell layouts; the SRAMs have none in the
+# kit and stay empty cells, as in the stock flow
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FINAL)/$(TOP).gds: $(FINAL)/final.odb flow/gds.py $(CELL_GDS) $(PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON) flow/gds.py --def $(FINAL)/final.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' \
+	  --out $@.tmp > $(FINAL)/gds.log
+	mv $@.tmp $@
+
+# hand-off views, one corner a session, from constraints without driving cells
+VIEW_SDC := $(VIEWS)/$(TOP)_views.sdc
+$(VIEW_SDC): $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(@D)/
+
+# parasitics of the final layout from OpenROAD's own extraction, which reads
+# the DEF; they agreed with the router's within 4 ps of slack
+$(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/extract.tcl
+	mkdir -p $(@D)
+	LAYOUT=$(FINAL)/final.def SPEF=$@.tmp openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	  > $(@D)/extract.log
+	mv $@.tmp $@
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(VIEWS)/$(TOP).spef $(VIEW_SDC) flow/views.tcl
+	$(call timed,VIEW_CORNER=$* VIEWS=$(@D) VIEW_SDC=$(VIEW_SDC) DATABASE=$(FINAL)/final.odb SPEF=$(VIEWS)/$(TOP).spef \
+	  $(call run_layout,flow/views.tcl,$(@D)/log_$*.txt))
+
+# the abstract's keep-out check, seen to stop once on an abstract whose M1
+# obstruction is taken out
+views-check-bad: $(VIEWS)/$(TOP)_slow.lib
+	sed '/^    LAYER M1 ;$$/,/^    LAYER M2 ;$$/{/^    LAYER M2 ;$$/!d}' $(VIEWS)/$(TOP).lef > $(VIEWS)/keepout_bad.lef
+	if DATABASE=$(FINAL)/final.odb VIEW_CHECK_LEF=$(VIEWS)/keepout_bad.lef \
+	  $(call run_layout,flow/views.tcl,$(VIEWS)/check_bad.log); then \
+	  echo "the keep-out check passed a bad abstract"; exit 1; fi
+	grep -q 'the keep-out is not blocked on M1' $(VIEWS)/check_bad.log
+	@echo "the keep-out check failed on the bad abstract, as expected"
+
+# picture of the routed block
+$(FINAL)/layout.png: $(FINAL)/final.odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(FINAL)/final.def PICTURE=$@ PICTURE_WIDTH=800 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture_routed.tcl > $(FINAL)/picture.log

@@ -1,0 +1,90 @@
+# Placement of kvq
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_libraries
+read_db $::env(DATABASE)
+read_constraints $::env(FUNC_SDC)
+set_wire_values
+set_dont_use $::env(DONT_USE)
+
+# global placement, pins placed again once the cells have found their places
+# scan_en is left unbuffered here, as its tree is built by location after the chains.
+set_dont_touch [get_nets $scan_enable_port]
+global_placement -skip_io -density $place_density
+place_block_pins
+global_placement -timing_driven -density $place_density
+
+# scan
+stitch_scan_chains
+unset_dont_touch [get_nets $scan_enable_port]
+set scan_enable_buffers [build_scan_enable_tree]
+global_connect
+set stitched [cell_count]
+
+# repair
+estimate_parasitics -placement
+buffer_ports
+set ported [cell_count]
+repair_design
+set designed [cell_count]
+repair_timing -setup
+set timed [cell_count]
+
+# detailed placement
+detailed_placement
+check_placement -verbose
+
+# checks
+require_constrained
+require_legal_macros
+require_supplies
+
+# reports
+estimate_parasitics -placement
+puts "cells added: port buffers [expr {$ported - $stitched}], design repair [expr {$designed - $ported}],\
+ timing repair [expr {$timed - $designed}], scan_en tree $scan_enable_buffers"
+set metrics [open $::env(STAGE_DIR)/metrics.txt w]
+foreach {name command} {
+  setup_ps {report_worst_slack -max -digits 1}
+  hold_ps {report_worst_slack -min -digits 1}
+  setup_tns_ps {report_tns -digits 1}
+  area {report_design_area}
+} {
+  tee -variable ::report_text $command
+  regexp {(-?[0-9]+(?:\.[0-9]+)?)} [lindex [split [string trim $::report_text] \n] end] -> value
+  puts $metrics "$name $value"
+}
+puts $metrics "port_buffers [expr {$ported - $stitched}]"
+puts $metrics "design_repair_cells [expr {$designed - $ported}]"
+puts $metrics "timing_repair_cells [expr {$timed - $designed}]"
+puts $metrics "scan_enable_buffers $scan_enable_buffers"
+close $metrics
+report_checks -path_delay max -group_path_count 30 -format summary -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# supply drop, an estimate with the SRAM powers of the specification
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0
+report_power
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL
+}
+
+write_stage place
+write_verilog -remove_cells [list $tap_cell] $::env(STAGE_DIR)/$::env(TOP).v
+
+# shift mode, held to the same rules on the stitched chains
+set_mode shift
+read_constraints $::env(SHIFT_SDC)
+require_constrained

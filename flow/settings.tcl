@@ -1,0 +1,91 @@
+# Layout settings of kvq, by stage; lengths in um
+
+# kit
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set lowest_layer M1
+set highest_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# floorplan: core of 5556 sites by 618 rows, about 300 x 167
+set core_sites 5556
+set core_rows 618
+set core_margin 2.16
+set utilization_target 53
+set utilization_tolerance 6
+
+# keep-out at the northeast corner, a placement and an M1-M4 routing blockage
+set keepout_width 30
+set keepout_height 30
+set keepout_layers {M1 M2 M3 M4}
+set pin_corner_clearance 30
+
+# pins by side
+set pin_sides {
+  west {kv_*}
+  north {attn_* rst_n}
+  south {m_axi_*}
+  east {clk cfg_clk cfg_rst_n s_axil_* cpl_* irq scan_*}
+}
+
+# rst_n gates kv_tready and attn_req_ready without a register (both must be low
+# in the first cycle of a reset), so the three pins meet at the K channel's
+# north end and the west edge's top; x or y in um on the die
+set fixed_pins {
+  rst_n          M5 {46.0 171.0}
+  attn_req_ready M5 {47.5 171.0}
+  kv_tready      M4 {0.1 76.0}
+}
+
+# macros: slot, master, instance pattern, orientation, core x and y of the lower
+# left; x on the site grid and y on 2.16, where rows and M4 tracks meet, so that
+# the macro pins sit on tracks
+set macro_halo 2
+set macro_grid_halo 1
+set macro_y_grid 2.16
+set macros {
+  K0 fakeram7_256x256 {u_window.u_k0.*} MY 0 82.08
+  K1 fakeram7_256x256 {u_window.u_k1.*} R0 57.24 82.08
+  V0 fakeram7_256x256 {u_window.u_v0.*} MY 92.502 82.08
+  V1 fakeram7_256x256 {u_window.u_v1.*} R0 149.796 82.08
+  S0 fakeram7_64x256 {u_stats.u_s0.*} MY 16.2 0
+  S1 fakeram7_64x256 {u_stats.u_s1.*} R0 69.498 0
+  P0 fakeram_256x128 {u_page_writer.u_staging.g_macro?0?.*} MY 214.92 0
+  P1 fakeram_256x128 {u_page_writer.u_staging.g_macro?1?.*} R0 249.696 0
+  P2 fakeram_256x128 {u_page_writer.u_staging.g_macro?2?.*} MY 266.436 0
+}
+set macro_orientations {R0 MY}
+
+# scan
+set scan_chains 16
+set scan_flops {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.0}
+set strap_m6 {width 0.288 spacing 0.096 pitch 8.64 offset 1.0}
+set strap_m7 {width 0.544 spacing 0.16 pitch 10.8 offset 2.0}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set cut_pitch_m6_m7 0.078
+set supply_voltage 0.63
+set macro_power {fakeram7_256x256 0.006 fakeram_256x128 0.004 fakeram7_64x256 0.003}
+
+# placement
+set place_density 0.62
+set place_seed 1

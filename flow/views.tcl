@@ -1,0 +1,68 @@
+# Hand-off views of the routed block for one corner: Liberty, and on the slow corner the LEF abstract and netlist
+
+source [file join [file dirname [info script]] common.tcl]
+
+# the keep-out stands as an obstruction on M1 to M4 in the abstract
+proc require_blocked_keepout {lef} {
+  lassign [keepout_box] keep_x0 keep_y0 keep_x1 keep_y1
+  set text [read [open $lef]]
+  if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
+    error "$lef: no obstructions"
+  }
+  foreach layer $::keepout_layers {
+    set covered 0
+    if {[regexp "LAYER $layer ;\n((?:\\s+RECT\[^\n\]*\n)+)" "$obstructions\n" -> rects]} {
+      foreach {-> x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $rects] {
+        if {[microns $x0] <= $keep_x0 && [microns $y0] <= $keep_y0 && [microns $x1] >= $keep_x1 && [microns $y1] >= $keep_y1} {
+          set covered 1
+        }
+      }
+    }
+    if {!$covered} {
+      error "$lef: the keep-out is not blocked on $layer"
+    }
+  }
+  puts "abstract: the keep-out is blocked on $::keepout_layers"
+}
+
+# The check alone runs on the abstract that VIEW_CHECK_LEF names.
+if {[info exists ::env(VIEW_CHECK_LEF)]} {
+  read_db $::env(DATABASE)
+  require_blocked_keepout $::env(VIEW_CHECK_LEF)
+} else {
+  # One corner a session: with both loaded, the fast view would take the slow
+  # corner's clock-to-output and hide hold misses at the top.
+  set corner $::env(VIEW_CORNER)
+  set libraries [dict get [dict create slow $::env(CELL_LIBS) fast $::env(FAST_CELL_LIBS)] $corner]
+  foreach lib [concat $libraries $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+  read_db $::env(DATABASE)
+  set_wire_values
+
+  # The constraints come without the driving cells on the inputs, which would
+  # count a slow library cell into every arc of the model, clock included. They
+  # are read once before the tree counts, so that the timer is built and its
+  # warnings on linking come out before the port budgets are measured.
+  read_constraints $::env(VIEW_SDC)
+  read_spef $::env(SPEF)
+  report_worst_slack -max -digits 1
+  set ::clock_tree_built 1
+  read_constraints $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEWS)/$::env(TOP)_$corner.lib
+
+  # abstract and netlist, once
+  if {$corner eq "slow"} {
+    # abstract: pins, and every layer in use blocked over the die
+    set lef $::env(VIEWS)/$::env(TOP).lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    require_blocked_keepout $lef
+
+    write_verilog -remove_cells [concat [list $tap_cell] {*}[lmap flavour {R L SL} {
+      list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]] $::env(VIEWS)/$::env(TOP).v
+  }
+}

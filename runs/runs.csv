@@ -1,0 +1,10 @@
+run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
+trial-1,087f46f-dirty,place,35.1,0.0,21.0,,,27308,48935
+trial-2,a19f54d-dirty,place,-96.7,-432.5,21.1,,,27255,48061
+trial-3,a19f54d-dirty,place,-95.3,-454.3,21.1,,,27228,47667
+trial-4,a19f54d-dirty,place,-79.9,-249.2,21.1,,,27121,46409
+final-1,4d65da5-dirty,place,-69.9,-354.7,21.0,,,27120,46427
+layout-1,296dcad-dirty,route,-77.4,-147.5,-14.6,0,1,,
+layout-1,296dcad-dirty,eco,-73.4,-163.4,10.4,0,1,27638,52136
+layout-2,4d65da5-dirty,route,-59.7,-109.5,-7.0,0,1,,
+layout-2,4d65da5-dirty,eco,-56.5,-109.0,10.5,0,1,27510,51292

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Every CI step in turn; the last line counts them
+cd "$(dirname "$0")/.." || exit 2
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL, last lines of build/ci/$name.log:"
+    tail -n 15 "build/ci/$name.log" | sed 's/^/   /'
+  fi
+}
+
+# model and vectors
+step model-tests python3 -m pytest -q model
+step vectors python3 model/gen_vectors.py --check
+
+# lock, design, bench, coverage and mutants
+step signoff-function signoff run signoff/kvq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+
+# unknown outputs after reset, on the RTL
+step xcheck-rtl scripts/xcheck
+
+# the flow through placement, with its own checks and their bad inputs
+step place make place
+step floorplan-check make floorplan-check floorplan-check-bad
+step place-checks make place-check-bad
+step equivalence make equivalence equivalence-bad
+step early make early
+step gating-share scripts/gating_share build/kvq/place/kvq.v
+step vt-share scripts/vt_share build/kvq/place/place.def
+step utilization scripts/utilization build/kvq/place/place.def
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
