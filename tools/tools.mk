@@ -1,0 +1,21 @@
+# Tool command lines of the flow, included by the Makefile
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+SIGNOFF_TOOL := signoff
+
+# synthesis: tools/synth.tcl reads its inputs from the environment
+run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# layout: one script a stage, $(1) the script, $(2) the log
+run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) >/dev/null
+
+# equivalence: reference of the RTL without the scan outputs, and the job file
+write_reference = $(SYNTHESIS_TOOL) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o $(1) --findings $(2) $(RTL_FILES)
+run_equivalence = $(EQUIVALENCE_TOOL) --config $(1)
+EQUIVALENCE_JOB := tools/eqcheck.yaml.in
+
+# sign-off, early checks on a placed layout
+run_early = $(SIGNOFF_TOOL) run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(1)
