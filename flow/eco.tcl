@@ -66,6 +66,30 @@ proc bypass {inst} {
   odb::dbNet_destroy $output
 }
 
+# Counts of each kind of root cell, each up to its limit, whose delays taken
+# off (sign 1) or added (sign -1) leave the least gap at either corner
+proc best_counts {gaps sign typical limits} {
+  set best [list [worst_gap $gaps] {} $gaps]
+  set counts [lrepeat [llength $limits] 0]
+  while {1} {
+    set left [lmap gap $gaps corner {0 1} {
+      expr {$gap + $sign * [tcl::mathop::+ 0 {*}[lmap count $counts step $typical {
+        expr {$count * [lindex $step $corner]}}]]}
+    }]
+    if {[worst_gap $left] < [lindex $best 0]} {
+      set best [list [worst_gap $left] $counts $left]
+    }
+    set index 0
+    while {$index < [llength $counts] && [lindex $counts $index] == [lindex $limits $index]} {
+      lset counts $index 0
+      incr index
+    }
+    if {$index == [llength $counts]} break
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+  }
+  return $best
+}
+
 extract eco_in
 set metrics [open $::env(STAGE_DIR)/metrics_before.txt w]
 report_scenes $metrics
@@ -107,25 +131,10 @@ if {[worst_gap $gaps] > $root_tolerance} {
     list [mean [lmap cell $cells {lindex $cell 1}]] [mean [lmap cell $cells {lindex $cell 2}]]
   }]
   set sign [expr {[lindex $gaps 0] < 0 ? 1 : -1}]
-  set best [list [worst_gap $gaps] {}]
-  proc choose {index counts} {
-    upvar classes classes typical typical gaps gaps sign sign best best delays delays
-    if {$index == [llength $classes]} {
-      set left [lmap gap $gaps corner {0 1} {
-        expr {$gap + $sign * [tcl::mathop::+ 0 {*}[lmap count $counts step $typical {
-          expr {$count * [lindex $step $corner]}}]]}
-      }]
-      if {[worst_gap $left] < [lindex $best 0]} {
-        set best [list [worst_gap $left] $counts $left]
-      }
-      return
-    }
-    set most [expr {$sign > 0 ? [llength [dict get $delays [lindex $classes $index]]] : 8}]
-    for {set count 0} {$count <= $most} {incr count} {
-      choose [expr {$index + 1}] [concat $counts $count]
-    }
-  }
-  choose 0 {}
+  set limits [lmap master $classes {
+    expr {$sign > 0 ? [llength [dict get $delays $master]] : 8}
+  }]
+  set best [best_counts $gaps $sign $typical $limits]
   lassign $best worst counts left
   if {[llength $counts]} {
     set kept [concat {*}[lmap inst $chain {list [$inst getName] [[[$inst findITerm Y] getNet] getName]}]]

@@ -58,7 +58,7 @@ set macros {
   S1 fakeram7_64x256 {u_stats.u_s1.*} R0 69.498 0
   P0 fakeram_256x128 {u_page_writer.u_staging.g_macro?0?.*} MY 214.92 0
   P1 fakeram_256x128 {u_page_writer.u_staging.g_macro?1?.*} R0 249.696 0
-  P2 fakeram_256x128 {u_page_writer.u_staging.g_macro?2?.*} MY 266.436 0
+  P2 fakeram_256x128 {u_page_writer.u_staging.g_macro?2?.*} MY 266.544 0
 }
 set macro_orientations {R0 MY}
 
