@@ -130,6 +130,10 @@ set candidates [tree_nets clk]
 set sram_report {}
 foreach {inst net_name} $sram_clocks {
   set name [string map {\\ {}} [$inst getName]]
+  # New objects keep the escaped brackets of the SRAM's own name, as every other
+  # cell and net under a generate block does; read flat, "g_macro[0]" would be
+  # a bit of a bus, and sign-off found no parasitics on such nets.
+  set base [$inst getName]
   set registers [fanin_registers $inst]
   if {![llength $registers]} {
     error "SRAM $name: no register drives its inputs"
@@ -147,10 +151,10 @@ foreach {inst net_name} $sram_clocks {
   }
   lassign [core_box] core_x0 core_y0 core_x1 core_y1
   set y [expr {min(max($pin_y, $core_y0), $core_y1 - [microns $row_height])}]
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_buffer] "${name}_clock_buffer"]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_buffer] "${base}_clock_buffer"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create [block] "${name}_clock"]
+  set net [odb::dbNet_create [block] "${base}_clock"]
   [$buffer findITerm Y] connect $net
   $term connect $net
 
