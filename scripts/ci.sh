@@ -24,6 +24,7 @@ step() {
 
 # model and vectors
 step model-tests python3 -m pytest -q model
+step script-tests python3 -m pytest -q scripts
 step vectors python3 model/gen_vectors.py --check
 
 # lock, design, bench, coverage and mutants

@@ -52,5 +52,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from cfg_clk flops to clk flops"
 
+# Power over the sustained full load: groups 1 to 4 streaming at one beat a
+# cycle, with attention reads and flushes; the bench prints the window.
 [power]
 workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

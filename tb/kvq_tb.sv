@@ -547,6 +547,8 @@ module kvq_tb;
   // ingest rate over groups 1 to 4 of an unbroken stream
   longint ingest_first_cycle;
   longint ingest_last_cycle;
+  realtime ingest_first_time;
+  realtime ingest_last_time;
   int     stalled_cycles [MAX_CASE_GROUPS];
 
   always @(posedge clk) begin
@@ -560,9 +562,11 @@ module kvq_tb;
     if (rst_n && kv_tvalid && kv_tready) begin
       if (stream_beats == GROUP_BEATS) begin
         ingest_first_cycle <= cycle;
+        ingest_first_time <= $realtime;
       end
       if (stream_beats == 5 * GROUP_BEATS - 1) begin
         ingest_last_cycle <= cycle;
+        ingest_last_time <= $realtime;
       end
     end
   end
@@ -933,6 +937,8 @@ module kvq_tb;
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE ingest_permille %0d", permille);
     $display("FIGURE attn_latency_cycles %0d", attn_max_single_latency);
+    // window of the sustained full load (groups 1 to 4 streaming), for power
+    print_power_window(ingest_first_time, ingest_last_time);
     $display("INFO groups 1 to 4 took %0d cycles for %0d beats; %0d reads checked", cycles, 4 * GROUP_BEATS,
              attn_checked);
     $display("INFO cycles with a beat offered and refused, groups 0 to 4: %0d %0d %0d %0d %0d", stalled_cycles[0],
@@ -953,6 +959,16 @@ module kvq_tb;
     end
   endtask
 
+  // The window over which a run's activity gives its power: the steady part of
+  // the load that the run is named after, without reset, set-up and drain.
+  realtime window_from;
+  realtime window_to;
+
+  task automatic print_power_window(input realtime from_time, input realtime to_time);
+    $display("FIGURE power_from_ns %0d", longint'(from_time));
+    $display("FIGURE power_to_ns %0d", longint'(to_time));
+  endtask
+
   task automatic run_attn_only();
     start_test("short", 2, 20000);
     post_pages(2);
@@ -964,13 +980,18 @@ module kvq_tb;
     wait_records(1, 4000);
     step(50);
 
-    // reads alone
+    // reads alone; the power window leaves out the first and last 100 cycles
     attn_mode = ATTN_ANY_3OF4;
-    step(4000);
+    step(100);
+    window_from = $realtime;
+    step(3800);
+    window_to = $realtime;
+    step(100);
     attn_mode = ATTN_OFF;
     wait_attention_idle(200);
     check_window(2'b01, 2'b01, 32, 0, 0, 0);
     $display("INFO %0d reads answered, %0d checked", attn_answered, attn_checked);
+    print_power_window(window_from, window_to);
     if (attn_checked < 2500) begin
       fail($sformatf("only %0d attention answers checked", attn_checked));
     end
@@ -978,6 +999,7 @@ module kvq_tb;
 
   task automatic run_idle();
     start_test("", 0, 10000);
+    window_from = $realtime;
     for (int i = 0; i < 3000; i++) begin
       @(posedge clk);
       if ({m_axi_awvalid, m_axi_wvalid, cpl_valid, attn_rsp_valid, irq, attn_win_valid, s_axil_bvalid, s_axil_rvalid}
@@ -989,6 +1011,8 @@ module kvq_tb;
         fail($sformatf("idle block not ready: kv_tready %b attn_req_ready %b", kv_tready, attn_req_ready));
       end
     end
+    window_to = $realtime;
+    print_power_window(window_from, window_to);
     step(1);
     check_reset_registers();
   endtask
