@@ -177,6 +177,22 @@ $(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PLACE)/place.def PICTURE=$@ openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit flow/picture.tcl > $(PLACE)/picture.log
 
+# Every result from a clean build: the layout to GDS, its views and picture,
+# the whole sign-off run, then the project's own checks. Both verdicts are
+# printed; the target fails if either fails.
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_JOBS := 12
+.PHONY: signoff own-checks
+signoff:
+	rm -rf $(BUILD) $(SIGNOFF_OUT) build/checks
+	$(MAKE) gds views picture-routed
+	status=0; $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=$$?; \
+	  $(MAKE) own-checks || status=1; \
+	  tail -n 1 $(SIGNOFF_OUT).log; tail -n 1 build/checks/summary.txt; exit $$status
+
+own-checks:
+	scripts/own_checks.sh
+
 clean:
 	rm -rf $(BUILD)
 

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# The project's own checks on the routed block, each in turn; every one runs,
+# its CHECK line is kept in build/checks/summary.txt, and the last line counts
+# them. A check that cannot run fails.
+cd "$(dirname "$0")/.." || exit 2
+
+BUILD=${BUILD:-build/kvq}
+OUT=${CHECKS:-build/checks}
+NETLIST=$BUILD/views/kvq.v
+SPEF=$BUILD/views/kvq.spef
+DEF=$BUILD/final/kvq.def
+
+mkdir -p "$OUT"
+summary=$OUT/summary.txt
+: > "$summary"
+passed=0
+failed=0
+
+check() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  if ! grep '^CHECK ' "$OUT/$name.log" | tee -a "$summary"; then
+    echo "CHECK $name FAIL no-verdict (see $OUT/$name.log)" | tee -a "$summary"
+  fi
+}
+
+check xcheck-rtl scripts/xcheck --work "$OUT/xcheck_rtl"
+check xcheck-netlist scripts/xcheck --netlist "$NETLIST" --work "$OUT/xcheck_netlist"
+check scan-shift scripts/scan_shift "$NETLIST" --top kvq --chain-report "$BUILD/place/log.txt" --work "$OUT/scan_shift"
+
+# the scan shift on a copy with one chain cut must fail
+echo "== scan-shift-cut"
+if scripts/scan_shift "$NETLIST" --top kvq --test-mode --work "$OUT/scan_shift_cut" > "$OUT/scan-shift-cut.log" 2>&1; then
+  failed=$((failed + 1))
+  echo "CHECK scan_shift_cut FAIL the shift passed a netlist with a cut chain" | tee -a "$summary"
+elif grep -q '^CHECK scan_shift FAIL' "$OUT/scan-shift-cut.log"; then
+  passed=$((passed + 1))
+  echo "CHECK scan_shift_cut PASS the shift failed on a cut chain, as it should" | tee -a "$summary"
+else
+  failed=$((failed + 1))
+  echo "CHECK scan_shift_cut FAIL no verdict (see $OUT/scan-shift-cut.log)" | tee -a "$summary"
+fi
+check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --simulate --work "$OUT/power"
+check gating-share scripts/gating_share "$NETLIST" --top kvq
+check vt-share scripts/vt_share "$DEF"
+check utilization scripts/utilization "$DEF"
+check skew scripts/skew --def "$DEF" --spef "$SPEF" --work "$OUT/skew"
+
+echo "$passed passed, $failed failed" | tee -a "$summary"
+[ "$failed" -eq 0 ]
