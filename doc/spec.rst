@@ -435,12 +435,37 @@ lies within 30 um of that corner on either edge.
    * - west
      - ``kv_*``
    * - north
-     - ``attn_*``
+     - ``attn_*``, ``rst_n``
    * - south
      - ``m_axi_*``
    * - east
-     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*``, ``cpl_*``,
-       ``irq``, ``scan_*``
+     - ``clk``, ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*``, ``cpl_*``, ``irq``,
+       ``scan_*``
+
+``rst_n`` is the one port off its clock's edge. It holds ``kv_tready`` and
+``attn_req_ready`` low in the cycle it is low, through a gate with no register
+(the interface's reset rule), so both are port-to-port paths from ``rst_n``.
+On the east edge these crossed the die twice and missed setup by 70 ps at the
+first placement. ``rst_n`` therefore stands on the north edge in the K channel,
+next to ``attn_req_ready``, and ``kv_tready`` stands on the west edge at the
+north end of the ``kv_*`` pins, the nearest point to it; the AND gates sit
+between them.
+
+The first layout measured the floorplan as follows (layout flow settings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 5,556 sites x 618 rows, 300.0 x 166.9 um, 2.16 um from the die edge
+   * - channels between the window pairs
+     - 24 um
+   * - power grid
+     - M5 straps 0.12 um at 4.32 um, M6 0.288 um at 8.64 um, M7 0.544 um at
+       10.8 um; M5 at 2.16 um over the macros; M6 to M7 vias at a cut pitch of
+       0.078 um
 
 Power grid
 ----------
