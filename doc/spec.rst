@@ -135,7 +135,10 @@ two writes. ``attn_win_valid[s]`` falls when the first beat of the group two
 later is accepted, so a slot stays readable through a pause between groups. At
 that edge ``attn_win_seq[s]`` takes the new group's number and the token count
 and ``attn_win_closed[s]`` clear; valid rises again with the first published
-token, and closed means 32 tokens. The refill's first write waits at least 4
+token, and closed means 32 tokens. With no attention read or flush on the
+filling macros, a token is counted at most 4 cycles after its last beat is
+accepted: the words are written as they arrive, and the token's last word
+waits for nothing. The refill's first write waits at least 4
 cycles after the fall and until every read that was accepted while the slot
 was valid, or less than 4 cycles after the fall, has been served. Those reads
 return the old group's word. Later reads do not hold the refill back, so a

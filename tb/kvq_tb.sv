@@ -359,6 +359,10 @@ module kvq_tb;
 
   // every token published within the bound after its last beat
   localparam int PUBLISH_BOUND = 8;
+  // With no attention read or flush on the filling macros the specification
+  // gives 4 cycles; a run that streams alone sets this bound.
+  localparam int PUBLISH_BOUND_ALONE = 4;
+  int     publish_bound;
 
   int     publish_group [$];
   int     publish_count [$];
@@ -368,6 +372,7 @@ module kvq_tb;
   logic   publish_seen;
 
   initial publish_worst = 0;
+  initial publish_bound = PUBLISH_BOUND;
 
   always @(posedge clk) begin
     if (!rst_n || !checks_on) begin
@@ -384,9 +389,9 @@ module kvq_tb;
           if (cycle - publish_beat_cycle[0] > publish_worst) begin
             publish_worst = int'(cycle - publish_beat_cycle[0]);
           end
-        end else if (cycle - publish_beat_cycle[0] > PUBLISH_BOUND) begin
+        end else if (cycle - publish_beat_cycle[0] > publish_bound) begin
           fail($sformatf("token %0d of group %0d not published %0d cycles after its last beat", publish_count[0] - 1,
-                         publish_group[0], PUBLISH_BOUND));
+                         publish_group[0], publish_bound));
         end else begin
           break;
         end
@@ -973,10 +978,13 @@ module kvq_tb;
     start_test("short", 2, 20000);
     post_pages(2);
 
-    // one group in, flushed and written
+    // one group in, flushed and written; no read meets the ingest writes
+    publish_bound = PUBLISH_BOUND_ALONE;
     stream_limit = GROUP_BEATS;
     stream_offer = 1'b1;
     wait_beats(GROUP_BEATS, 4 * GROUP_BEATS);
+    step(PUBLISH_BOUND_ALONE + 1);
+    publish_bound = PUBLISH_BOUND;
     wait_records(1, 4000);
     step(50);
 
