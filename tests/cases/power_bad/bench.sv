@@ -31,6 +31,9 @@ module power_bad_tb;
       load <= ($urandom % 100) < percent;
       data <= percent == 0 ? 8'd0 : 8'($urandom);
     end
+    // the power window, as the block's bench prints it
+    $display("FIGURE power_from_ns 100");
+    $display("FIGURE power_to_ns 900");
     $display("BENCH PASS");
     $finish;
   end
