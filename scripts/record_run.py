@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Append a row for the last placement run to runs/runs.csv."""
+"""Append a row for the last run of a stage (placement, routing or the ECO) to runs/runs.csv."""
 
 import argparse
 import csv
@@ -31,24 +31,44 @@ def main():
     parser.add_argument("run", help="name of the run")
     parser.add_argument("--build", default="build/kvq")
     parser.add_argument("--table", default="runs/runs.csv")
+    parser.add_argument("--stage", choices=["place", "route", "eco"], default="place",
+                        help="the stage whose metrics make the row")
     args = parser.parse_args()
 
-    place = pathlib.Path(args.build) / "place"
-    metrics = read_metrics(place / "metrics.txt")
-    cells = re.search(r"^cells (\d+)", (place / "cells.txt").read_text(), re.M)
-    if not cells:
-        sys.exit(f"{place / 'cells.txt'}: no cell count")
+    build = pathlib.Path(args.build)
+    if args.stage == "place":
+        metrics = read_metrics(build / "place" / "metrics.txt")
+        setup, tns, hold = metrics["setup_ps"], metrics["setup_tns_ps"], metrics["hold_ps"]
+        overflow = drc = ""
+        area = metrics["area"]
+        counted = build / "place" / "cells.txt"
+    else:
+        folder = build / ("route" if args.stage == "route" else "final")
+        metrics = read_metrics(folder / "metrics.txt")
+        # the worse of the two corners for hold; setup at the slow corner
+        setup, tns = metrics["slow_setup_ps"], metrics["slow_setup_tns_ps"]
+        hold = str(min(float(metrics["slow_hold_ps"]), float(metrics["fast_hold_ps"])))
+        overflow = metrics.get("overflow", "")
+        drc = metrics.get("drc", "")
+        area = metrics.get("area", "")
+        counted = None
+    cells = ""
+    if counted is not None:
+        found = re.search(r"^cells (\d+)", counted.read_text(), re.M)
+        if not found:
+            sys.exit(f"{counted}: no cell count")
+        cells = found.group(1)
     row = {
         "run": args.run,
         "commit": commit(),
-        "stage": "place",
-        "setup_wns_ps": metrics["setup_ps"],
-        "setup_tns_ps": metrics["setup_tns_ps"],
-        "hold_wns_ps": metrics["hold_ps"],
-        "overflow": "",
-        "drc": "",
-        "area_um2": metrics["area"],
-        "cells": cells.group(1),
+        "stage": args.stage,
+        "setup_wns_ps": setup,
+        "setup_tns_ps": tns,
+        "hold_wns_ps": hold,
+        "overflow": overflow,
+        "drc": drc,
+        "area_um2": area,
+        "cells": cells,
     }
     table = pathlib.Path(args.table)
     with table.open("a", newline="") as handle:
