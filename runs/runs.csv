@@ -8,3 +8,9 @@ layout-1,296dcad-dirty,route,-77.4,-147.5,-14.6,0,1,,
 layout-1,296dcad-dirty,eco,-73.4,-163.4,10.4,0,1,27638,52136
 layout-2,4d65da5-dirty,route,-59.7,-109.5,-7.0,0,1,,
 layout-2,4d65da5-dirty,eco,-56.5,-109.0,10.5,0,1,27510,51292
+layout-3,7af2ab5,place,9.5,0.0,21.0,,,27117,46354
+layout-3,7af2ab5,route,0.50,0.0,-9.65,0,0,,
+layout-3,7af2ab5,eco,0.20,0.0,-6.85,,0,27595,
+layout-4,f7aa4d2,place,9.5,0.0,21.0,,,27117,46354
+layout-4,f7aa4d2,route,0.50,0.0,-9.65,0,0,,
+layout-4,f7aa4d2,eco,0.20,0.0,-6.85,,0,27595,

@@ -1,0 +1,162 @@
+Verification
+============
+
+What is run on the design, what it found and what it leaves out. Figures name
+the run that made them: the whole sign-off run is runs/signoff-1.rst, on the
+layout of commit f7aa4d2.
+
+Testbench
+---------
+
+The self-checking top-level testbench (``tb/``) was written from the
+specification and the interface, and checks the block against the reference
+model's vectors (``tests/cases/``, written by ``model/gen_vectors.py``). It has
+ten runs, each with a watchdog:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+   * - ``workload``
+     - sustained full load: five groups at one beat a cycle, attention reads
+       in alternating phases, every page compared bit for bit; prints the
+       locked figures ``lanes``, ``ingest_permille`` and
+       ``attn_latency_cycles``, and the power window
+   * - ``attn_only``
+     - one group in, then 3,800 cycles of attention reads alone; the power
+       window is the reads alone. While the group streams with no read, every
+       token must be published within 4 cycles of its last beat.
+   * - ``idle``
+     - 3,000 cycles with no traffic; nothing may move, both readies high
+   * - ``rst_core``, ``rst_cfg``
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after it ends (design review RR3)
+   * - ``freelist``, ``noc``, ``framing``, ``special``, ``attn_every``
+     - the free list and completion queue, NoC errors and back-pressure,
+       stream framing errors, special values and degenerate ranges (DR8,
+       RR4), reads at every slot state around the removal (RR1)
+
+In every run each token must be published within 8 cycles of its last beat.
+``tb/run.sh`` runs all ten in Verilator in about 1.5 s; the four-state
+simulator runs them on the RTL too (``tools/bench_four_state.sh``, in CI), and
+sign-off runs them on the synthesis and final netlists (``gatesim``, 20 of 20
+items in sign-off run 1).
+
+Coverage and mutants
+--------------------
+
+Sign-off run 1: lines 99.47% (1,499 of 1,507) and branches 98% (588 of 600),
+over all runs together; mutants 27 of 30 caught over all modules and 17 of 20
+in control logic. Each survivor was read in the RTL; none of these readings is
+a proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reading
+   * - 11
+     - ``kvq_flush_port``: the flush port's spare request register loads when
+       the head is free instead of when it is busy
+     - The flush read has the macro's second priority and is refused only
+       while own-group words drain, and the flush of a macro starts only once
+       none is queued, so the head is never busy when a request arrives and
+       the spare register never holds a request. Not reachable in any run.
+   * - 16
+     - ``kvq_lane``: ``force_full`` ignores a zero reciprocal
+     - A zero reciprocal also sets ``force_zero``, which takes priority over
+       ``force_full`` in the code select. Equivalent.
+   * - 28
+     - ``kvq_flush``: one index bit of the rest-slice select of lane 4 inverted
+     - With 8 lanes the rest slice is always 0, and the inverted bit selects a
+       value past the end of the register. A copy of the RTL with this change
+       passed the ``workload`` and ``special`` runs in Verilator, which runs
+       the mutants, and failed the ``workload`` run in the four-state
+       simulator (pages differ from the model), which CI runs. The RTL's
+       reads past the end of an array are the same ones that the equivalence
+       job lets take any value (below).
+   * - 90
+     - ``kvq_window_arbiter``: a filling macro counts as released
+     - A write of another group to a filling macro would need group N+2 while
+       the same slot fills group N, which the two-slot window cannot hold.
+       Not reachable.
+   * - 92
+     - ``kvq_window``: ``cl_v_drained`` resets to 1
+     - It is read only together with ``cl_valid``, which resets to 0, and it is
+       written every cycle after reset. Equivalent.
+   * - 106
+     - ``kvq_window_arbiter``: with no attention read, a filling macro waits
+       for an urgent ingest word
+     - The drawn mutant is in the arbiter of K0 only. Key words wait until
+       urgent, but a token's key words arrive 16 beats before its value words
+       and the key queue's last word is urgent at once, so every key word is
+       written before the token can be published, and the queue never fills:
+       nothing at the ports changes. The ``attn_only`` run now holds every
+       token to the specification's 4 cycles while it streams alone; a copy
+       of the RTL with the change in all four arbiters fails it (32 tokens
+       late), and sign-off's draw on K0 still survives.
+
+The project's own checks
+------------------------
+
+``scripts/own_checks.sh`` runs them on the routed block (``make signoff`` and
+``make own-checks``); each was seen to fail on the bad input in
+``tests/cases/*_bad``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+     - layout 4
+   * - four-state run after reset, RTL and final netlist (``scripts/xcheck``)
+     - no unknown control output
+     - 0 and 0
+   * - scan shift through the 16 chains of the final netlist
+       (``scripts/scan_shift``), and the same with one chain cut
+     - 16 chains shift; the cut one fails
+     - 16; fails as it should
+   * - power over each run's window (``scripts/power``), typical corner,
+       routed netlist with its parasitics
+     - idle 15%, attention-only 45% of full load
+     - 12.2% and 22.4% (full load 20.57 mW of standard cells)
+   * - flops behind clock gates (``scripts/gating_share``)
+     - at least 90%
+     - 94.2% (13,119 of 13,927 bits behind 210 gates)
+   * - SLVT cells (``scripts/vt_share``)
+     - at most 32%
+     - 3.9%
+   * - utilization (``scripts/utilization``)
+     - 53% within 3 points
+     - 56.0%
+   * - clk mean insertion less cfg_clk mean (``scripts/skew``)
+     - 20 ps at each corner
+     - 4.5 ps slow, -2.2 ps fast
+
+Over each whole bench run instead of its window, the same netlist gives idle
+15.5% and attention-only 39.7%: the workload run's average includes reset,
+set-up, drain and a latency phase, and the attention-only run one group's
+ingest and flush.
+
+Not run, or left out
+--------------------
+
+- ``LANES`` = 4 is allowed by the specification and the package, but only 8
+  has been simulated, synthesized and laid out.
+- The equivalence job in CI lets the reference's unknown values take any
+  value. They come from reads past the end of an array in the write queue
+  (``kvq_write_queue``) and the flush's rest-slice select (``kvq_flush``);
+  without that, the job gave no answer within 40 minutes. Sign-off's own
+  ``equiv`` and ``rtl`` checks passed on the final netlist.
+- No run offers an AXI4-Lite write exactly at the ``clk`` edge at which
+  ``rst_n`` is first sampled low. A mutant of an earlier draw, under which
+  such a write still took effect, was not caught; the interface's rule for
+  that edge (answered SLVERR, without effect) is therefore not checked there.
+- Glitch power is not counted: activity comes from runs without cell delays.
+- Sign-off run 1's DRC deck ran on 112 of the die's 558 windows.
+- Flat timing across a hierarchy does not apply: the block is flat, with no
+  hardened partition inside it.
+- Equivalence, the RTL comparison and the four-state checks hold ``scan_en``
+  at 0; the scan path is covered by the scan shift simulation only.
