@@ -18,7 +18,7 @@ CHANNELS = model.CHANNELS
 TOKENS = model.TOKENS
 
 
-# BF16 helpers
+# BF16 functions
 
 def bf16_of(value):
     value = Fraction(value)

@@ -95,7 +95,7 @@ every generated file and is never committed.
 | `model/` | the bit-exact reference model, its tests and the vector generator |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | the layout scripts, one a stage |
-| `scripts/` | the project's own checks and report helpers |
+| `scripts/` | the project's own checks and report scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
