@@ -55,9 +55,17 @@ Budgets count from the mean clock arrival at the block's registers.
    * - interface
      - edge
      - budget inside the block
-   * - KV ingest, resets
-     - west, east
+   * - KV ingest
+     - west
      - 400 ps of 1 ns
+   * - ``rst_n``
+     - north, beside ``attn_req_ready``
+     - 400 ps; it also gates ``kv_tready`` and ``attn_req_ready`` through a
+       gate with no register, so the top should register it close to the
+       block
+   * - ``cfg_rst_n``
+     - east
+     - 400 ps of 2 ns
    * - attention read
      - north
      - 450 ps
