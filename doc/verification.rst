@@ -38,6 +38,9 @@ ten runs, each with a watchdog:
        RR4), reads at every slot state around the removal (RR1)
 
 In every run each token must be published within 8 cycles of its last beat.
+The runs' time-outs and watchdogs are given for 8 lanes and scale with
+8/``LANES``: fewer lanes flush more slowly, and the stream and the records
+wait for the flush.
 ``tb/run.sh`` runs all ten in Verilator in about 1.5 s; the four-state
 simulator runs them on the RTL too (``tools/bench_four_state.sh``, in CI), and
 sign-off runs them on the synthesis and final netlists (``gatesim``, 20 of 20
@@ -143,8 +146,10 @@ ingest and flush.
 Not run, or left out
 --------------------
 
-- ``LANES`` = 4 is allowed by the specification and the package, but only 8
-  has been simulated, synthesized and laid out.
+- ``LANES`` = 4 is allowed by the specification and the package. The ten
+  runs pass with it in Verilator (``sh tb/run.sh 4``, in CI; the workload
+  run measures 572 per mille, at least 500 required), but it has not been
+  synthesized or laid out, and sign-off's checks ran with 8 only.
 - The equivalence job in CI lets the reference's unknown values take any
   value. They come from reads past the end of an array in the write queue
   (``kvq_write_queue``) and the flush's rest-slice select (``kvq_flush``);

@@ -33,6 +33,7 @@ step signoff-function signoff run signoff/kvq.toml --only lock,design,bench,cove
 # unknown outputs after reset, on the RTL
 step xcheck-rtl scripts/xcheck
 step bench-four-state tools/bench_four_state.sh
+step bench-lanes4 sh tb/run.sh 4
 
 # the flow through placement, with its own checks and their bad inputs
 step place make place

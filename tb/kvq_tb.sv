@@ -650,7 +650,7 @@ module kvq_tb;
   // both resets from time zero, then the register port answers
   task automatic start_test(input string name, input int groups, input longint watchdog);
     logic [31:0] value;
-    watchdog_cycles = watchdog;
+    watchdog_cycles = watchdog * 8 / LANES;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -772,13 +772,15 @@ module kvq_tb;
     end
   endtask
 
+  // Time-outs are given for 8 lanes; fewer lanes flush more slowly, and the
+  // stream and the records wait for the flush in proportion.
   task automatic wait_beats(input int count, input int timeout);
     int waited;
     waited = 0;
     while (stream_beats < count) begin
       step(1);
       waited++;
-      if (waited > timeout) begin
+      if (waited > timeout * 8 / LANES) begin
         fail($sformatf("stream stuck at beat %0d of %0d", stream_beats, count));
         return;
       end
@@ -791,7 +793,7 @@ module kvq_tb;
     while (records < count) begin
       step(1);
       waited++;
-      if (waited > timeout) begin
+      if (waited > timeout * 8 / LANES) begin
         fail($sformatf("%0d of %0d completion records arrived", records, count));
         return;
       end
@@ -1445,21 +1447,31 @@ module kvq_tb;
 
   task automatic run_freelist();
     int          stalled;
+    logic        writer_waiting;
+    logic [31:0] status;
     int          slot;
     int          response;
     logic [39:0] address;
     start_test("workload", 5, 80000);
     reg_write(REG_IRQ_ENABLE, 32'h1F, OKAY);
 
-    // no address: the writer waits and ingest backs up
+    // no address: the writer waits and ingest backs up. With fewer than 8
+    // lanes ingest also stalls while a slot waits for its flush, so a stall
+    // counts only once the writer waits (IRQ_STATUS bit 4).
     attn_mode = ATTN_FILL_3OF4;
     stream_limit = 5 * GROUP_BEATS;
     stream_offer = 1'b1;
     stalled = 0;
-    while (stalled < 300) begin
+    writer_waiting = 1'b0;
+    while (!writer_waiting) begin
       step(1);
       stalled = kv_tvalid && !kv_tready ? stalled + 1 : 0;
-      if (cycle > 12 * GROUP_BEATS) begin
+      if (stalled >= 300) begin
+        reg_read(REG_IRQ_STATUS, status);
+        writer_waiting = status[4];
+        stalled = 0;
+      end
+      if (cycle > 12 * GROUP_BEATS * 8 / LANES) begin
         fail("ingest never backed up with an empty free list");
         break;
       end

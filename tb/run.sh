@@ -2,11 +2,29 @@
 # Build the bench with Verilator and run every test from the project root
 cd "$(dirname "$0")/.." || exit 1
 
+# With an argument, the RTL is built with that many lanes (4 or 8, as the
+# package allows) from a copy of rtl/ whose package sets LANES.
+lanes=${1:-}
 out=build/bench/verilator
+files=tb/files.f
 tests="workload attn_only idle rst_core rst_cfg freelist noc framing special attn_every"
 
+if [ -n "$lanes" ]; then
+  out=build/bench/lanes$lanes
+  rm -rf "$out/rtl"
+  mkdir -p "$out/rtl"
+  cp rtl/*.sv "$out/rtl/"
+  sed -i "s/localparam int LANES = [0-9]*;/localparam int LANES = $lanes;/" "$out/rtl/kvq_pkg.sv"
+  if ! grep -q "localparam int LANES = $lanes;" "$out/rtl/kvq_pkg.sv"; then
+    echo "could not set LANES to $lanes in the package"
+    exit 1
+  fi
+  sed "s#^rtl/#$out/rtl/#" tb/files.f > "$out/files.f"
+  files=$out/files.f
+fi
+
 mkdir -p "$out"
-if ! verilator --binary --timing -Wno-fatal -j 4 --top-module kvq_tb -f tb/files.f --Mdir "$out" \
+if ! verilator --binary --timing -Wno-fatal -j 4 --top-module kvq_tb -f "$files" --Mdir "$out" \
     >"$out/build.log" 2>&1; then
   echo "build failed, see $out/build.log"
   exit 1

@@ -53,7 +53,8 @@ every own check (`scripts/own_checks.sh`), on the routed layout of f7aa4d2.
 
 - The outline for RTL freeze: 56.0% against the 53% target; the proposal is a
   308.2 x 171.5 um core (runs/freeze.rst).
-- `LANES` = 4 is allowed but has never been simulated or built.
+- `LANES` = 4 is allowed; the ten bench runs pass with it (572 per mille
+  ingest, at least 500 required), but it has not been built or signed off.
 - CI's equivalence job lets the RTL's reads past the end of an array take any
   value; sign-off's own equivalence checks pass without that allowance.
 - The flow's own timer reports a 6.8 ps hold miss on the port-to-port path
@@ -71,7 +72,7 @@ every own check (`scripts/own_checks.sh`), on the routed layout of f7aa4d2.
 |---|---|
 | `bash .ci/run` | the test command: everything CI runs (installs what it needs first) |
 | `make ci` | the same, without the installs |
-| `sh tb/run.sh` | builds the testbench in Verilator and runs its ten runs |
+| `sh tb/run.sh` | builds the testbench in Verilator and runs its ten runs; `sh tb/run.sh 4` does it with 4 lanes |
 | `tools/bench_four_state.sh` | the same ten runs in the four-state simulator |
 | `python3 -m pytest -q model` | the reference model's unit tests |
 | `python3 model/gen_vectors.py` | writes the testbench vectors in `tests/cases/` |
