@@ -160,7 +160,10 @@ Not run, or left out
   such a write still took effect, was not caught; the interface's rule for
   that edge (answered SLVERR, without effect) is therefore not checked there.
 - Glitch power is not counted: activity comes from runs without cell delays.
-- Sign-off run 1's DRC deck ran on 112 of the die's 558 windows.
+- Sign-off's DRC deck runs on 112 of the die's 558 windows a run. Seven
+  draws on the layout-4 GDS passed (runs/drc-seeds.rst); the windows that
+  they reached together are not listed, so the rest of the die may be
+  unchecked.
 - Flat timing across a hierarchy does not apply: the block is flat, with no
   hardened partition inside it.
 - Equivalence, the RTL comparison and the four-state checks hold ``scan_en``

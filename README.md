@@ -10,9 +10,11 @@ nine fakeram SRAMs. The NPU places eight copies.
 
 ![routed block, layout 4](doc/layout.png)
 
-**Status.** The routed block of commit f7aa4d2 passes the whole sign-off run
-(SIGNOFF PASS, runs/signoff-1.rst) and every own check. The RTL is not yet
-frozen: the outline for the freeze is proposed in runs/freeze.rst.
+**Status.** The routed block passes the whole sign-off run (SIGNOFF PASS)
+and every own check: first on commit f7aa4d2 (runs/signoff-1.rst), then from
+`make signoff` on a clean build at 94a6d89 (runs/signoff-3.rst), which
+repeated every figure. The RTL is not yet frozen: the outline for the freeze
+is proposed in runs/freeze.rst.
 
 ## Targets and results
 
@@ -60,8 +62,9 @@ every own check (`scripts/own_checks.sh`), on the routed layout of f7aa4d2.
 - The flow's own timer reports a 6.8 ps hold miss on the port-to-port path
   from `rst_n` to `attn_req_ready` that sign-off times at +42.5 ps
   (runs/layout-4.rst).
-- Sign-off's DRC deck ran on 112 of the die's 558 windows; glitch power is
-  not counted.
+- Sign-off's DRC deck checks 112 of the die's 558 windows a run; seven
+  draws passed (runs/drc-seeds.rst), but which windows they reached together
+  is not known. Glitch power is not counted.
 - Surviving mutants and the other checks that are not run are listed in
   doc/verification.rst. `signoff/pending` lists the misses of the last whole
   run; it holds none.
