@@ -58,7 +58,7 @@ every own check (`scripts/own_checks.sh`), on the routed layout of f7aa4d2.
 - `LANES` = 4 is allowed; the ten bench runs pass with it (572 per mille
   ingest, at least 500 required), but it has not been built or signed off.
 - CI's equivalence job lets the RTL's reads past the end of an array take any
-  value; sign-off's own equivalence checks pass without that allowance.
+  value; sign-off's own equivalence checks passed.
 - The flow's own timer reports a 6.8 ps hold miss on the port-to-port path
   from `rst_n` to `attn_req_ready` that sign-off times at +42.5 ps
   (runs/layout-4.rst).
