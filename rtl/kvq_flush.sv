@@ -60,6 +60,7 @@ module kvq_flush (
   localparam int WORD_CYCLES = 16 / LANES;
   localparam int SLICE_WIDTH = $clog2(WORD_CYCLES);
   localparam int REST_WIDTH = 256 - 16 * LANES;
+  localparam int REST_SPAN = 16 * LANES * (2 ** SLICE_WIDTH);
 
   localparam logic [SLICE_WIDTH-1:0] LAST_SLICE = SLICE_WIDTH'(WORD_CYCLES - 1);
 
@@ -435,12 +436,17 @@ module kvq_flush (
   logic [3:0]             feed_token;
   logic [REST_WIDTH-1:0]  rest;
   logic [SLICE_WIDTH-1:0] rest_slice;
+  logic [REST_SPAN-1:0]   rest_span;
 
   assign feed_now = fr_data_valid | (feed_slice != '0);
   assign slice = fr_data_valid ? '0 : feed_slice;
   assign feed_last_slice = feed_now & (slice == LAST_SLICE);
   assign feed_key = (feed_word >= 9'd144) && (feed_word < 9'd400);
   assign rest_slice = (feed_slice == '0) ? '0 : feed_slice - SLICE_WIDTH'(1);
+
+  // The rest is widened with zeros to every slice that rest_slice can name,
+  // so that the lane select never reads past its end.
+  assign rest_span = REST_SPAN'(rest);
 
   // Tokens 0-17 and 18-31 both keep their low four bits in word bits 6:3.
   assign feed_token = feed_word[6:3];
@@ -496,7 +502,7 @@ module kvq_flush (
       if (fr_data_valid) begin
         value = fr_data[16*i +: 16];
       end else begin
-        value = rest[16*(LANES*32'(rest_slice) + i) +: 16];
+        value = rest_span[16*(LANES*32'(rest_slice) + i) +: 16];
       end
       if (feed_key) begin
         entry = feed_entries[31*(LANES*32'(slice) + i) +: 31];

@@ -43,6 +43,16 @@ module kvq_write_queue (
   logic [DEPTH-1:0][4:0]   tag_token;
   logic [DEPTH-1:0][2:0]   tag_word;
 
+  // Pointer reads see all eight codes of a 3-bit pointer. The three codes past
+  // the queue read as an empty entry, so that no read depends on a value that
+  // the language leaves open.
+  localparam int SLOTS = 8;
+  logic [SLOTS-1:0][255:0] slot_data;
+  logic [SLOTS-1:0][1:0]   slot_seq;
+  logic [SLOTS-1:0][4:0]   slot_token;
+  logic [SLOTS-1:0][2:0]   slot_word;
+  logic [SLOTS-1:0]        slot_filled_next;
+
   logic         write_low;
   logic         write_high;
   logic [DEPTH-1:0] low_enable;
@@ -109,6 +119,23 @@ module kvq_write_queue (
     assign tag_word[i] = word;
   end
 
+  // entries by pointer
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    if (i < DEPTH) begin : g_entry
+      assign slot_data[i] = {data_high[i], data_low[i]};
+      assign slot_seq[i] = tag_seq[i];
+      assign slot_token[i] = tag_token[i];
+      assign slot_word[i] = tag_word[i];
+      assign slot_filled_next[i] = filled_next[i];
+    end else begin : g_none
+      assign slot_data[i] = '0;
+      assign slot_seq[i] = '0;
+      assign slot_token[i] = '0;
+      assign slot_word[i] = '0;
+      assign slot_filled_next[i] = 1'b0;
+    end
+  end
+
   // pointers and occupancy
   assign tail_next = write_high ? step(tail) : tail;
   assign head_next = pop ? step(head) : head;
@@ -157,7 +184,7 @@ module kvq_write_queue (
       end
     end
     if (partial_next) begin
-      seq_present_next[write_low ? beat_seq : tag_seq[tail]] = 1'b1;
+      seq_present_next[write_low ? beat_seq : slot_seq[tail]] = 1'b1;
     end
   end
 
@@ -175,7 +202,7 @@ module kvq_write_queue (
       head <= head_next;
       partial <= partial_next;
       filled <= filled_next;
-      request_valid <= filled_next[head_next];
+      request_valid <= slot_filled_next[head_next];
       request_urgent <= filled_count_next >= 3'(URGENT_WORDS) || last_word_next || old_word_next;
       pop_q <= pop;
     end
@@ -185,13 +212,13 @@ module kvq_write_queue (
     for (int i = 0; i < DEPTH; i++) begin
       age[i] <= age_next[i];
     end
-    request_seq <= tag_seq[head_next];
-    request_address <= {tag_token[head_next], tag_word[head_next]};
+    request_seq <= slot_seq[head_next];
+    request_address <= {slot_token[head_next], slot_word[head_next]};
   end
 
   // head word to the macro write pins
   always_comb begin
-    request_data = {data_high[head], data_low[head]};
+    request_data = slot_data[head];
   end
 
   // checks
@@ -204,6 +231,11 @@ module kvq_write_queue (
     @(posedge clk) disable iff (!rst_n) write_high |-> partial;
   endproperty
   assert property (high_after_low);
+
+  property pointers_in_range;
+    @(posedge clk) disable iff (!rst_n) head < 3'(DEPTH) && tail < 3'(DEPTH);
+  endproperty
+  assert property (pointers_in_range);
 
   property pop_only_valid;
     @(posedge clk) disable iff (!rst_n) pop |-> request_valid;
