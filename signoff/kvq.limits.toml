@@ -99,3 +99,16 @@ min = 0
 [[goal]]
 figure = "bench_attn_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 53% utilization of the core less the keep-out at
+# the measured 27,594 um2 of cells and macros, die 1.8:1 (314.44 x 174.69 um)
+[[goal]]
+figure = "die_area_um2"
+min = 54800
+max = 55060
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.795
+max = 1.805
