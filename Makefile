@@ -110,8 +110,9 @@ $(PLACE)/place.odb: $(PLACE)/inputs.sha
 	$(PYTHON) scripts/count_cells.py $(@D)/$(TOP).v > $(@D)/cells.txt
 
 # equivalence of the placed netlist with the RTL, scan held off and its outputs left out
-# Where the reference holds unknown values (reads past the end of an array), the
-# check lets them take any value, as the reference's findings ask, and says so.
+# The netlist must agree whatever value an unknown of the reference takes. The
+# RTL reads no array past its end, so its only unknowns are the defaults of
+# multiplexers whose register does not load then; the findings are printed.
 EQUIVALENCE := $(BUILD)/equivalence
 EQUIVALENCE_BUDGET := 1200
 comma := ,
@@ -121,10 +122,8 @@ equivalence: $(PLACE)/place.odb
 	$(call write_reference,$(EQUIVALENCE)/in/ref.v,$(EQUIVALENCE)/in/findings.txt) > $(EQUIVALENCE)/reference.log 2>&1
 	$(PYTHON) scripts/strip_ports.py $(PLACE)/$(TOP).v $(EQUIVALENCE)/in/netlist.v $(SCAN_OUTPUTS)
 	cp -r $(SYNTH)/stages $(EQUIVALENCE)/in/stages
-	unknown=free; if grep -q '^x ' $(EQUIVALENCE)/in/findings.txt; then unknown=dont_care; \
-	  echo "unknown values in the reference, taken as any value:"; grep -E '^(x |warning .* can pass the end)' $(EQUIVALENCE)/in/findings.txt; fi; \
+	grep -E '^(x |warning )' $(EQUIVALENCE)/in/findings.txt || true
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|g' \
-	  -e "s|@GOLDEN_X@|$$unknown|" \
 	  -e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)'))|" \
 	  $(EQUIVALENCE_JOB) > $(EQUIVALENCE)/job.yaml
 	cd $$(realpath $(EQUIVALENCE)) && $(call timed_here,$(call run_equivalence,job.yaml))
