@@ -401,8 +401,10 @@ The outline is a rectangle of 1.8 to 1 with the long edges north and south.
 The core is sized from the first estimate of 7,500 um2 of cells and 18,500 um2
 of macros (four 33.25 x 84 um, three 16.72 x 84 um, two 33.25 x 46.8 um).
 Utilization is (cells + macros) / (core - keep-out), so 53% needs about
-49,000 um2 plus the 900 um2 keep-out, or about 300 x 167 um. The outline is
-measured again at the first placement and frozen at RTL freeze.
+49,000 um2 plus the 900 um2 keep-out, or about 300 x 167 um. The outline was
+measured again on the first layouts and fixed at RTL freeze from the 27,594 um2
+of cells and macros that layout 4 measured: die 314.44 x 174.69 um (1.8:1), core
+5,743 sites x 631 rows (310.12 x 170.37 um) inside a 2.16 um margin, for 53.0%.
 
 ::
 
@@ -452,19 +454,43 @@ On the east edge these crossed the die twice and missed setup by 70 ps at the
 first placement. ``rst_n`` therefore stands on the north edge in the K channel,
 next to ``attn_req_ready``, and ``kv_tready`` stands on the west edge at the
 north end of the ``kv_*`` pins, the nearest point to it; the AND gates sit
-between them.
+between them. The layout keeps ``rst_n``'s port buffer, the two gates and their
+output buffers as synthesis left them. At the frozen outline, timing repair had
+otherwise fed the ``attn_req_ready`` gate from the reset tree's inverter 70 um
+into the die, and the path missed setup by 23 ps at placement.
 
-The first layout measured the floorplan as follows (layout flow settings).
+At the frozen outline the floorplan keeps the plan's order and puts the extra
+10.1 um of width and 3.5 um of height where layout 4 ran short. Its global route
+was tightest at the south end of the K channel, at K1's lower-left corner, where
+the channel's arbiters, queue outputs and read registers meet the lanes' feed
+(122% of what detailed routing can fill there, 2.2% of the die above 100%). Its
+worst setup paths lay inside the lanes and on the ``rst_n`` paths, neither of
+which the outline changes. So each window channel is 4.32 um wider, the window
+row keeps the north edge and the band below it, where the channels open,
+gains 2.16 um. The staging macros move east by 8.64 um and every macro moves
+by whole M5 strap pitches (4.32 um), so that each one keeps its place in the
+power grid. The 2.13 um strip between the window row and the core's north edge
+is too thin for a tap row, so it is blocked for placement.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
+   * - die
+     - 314.44 x 174.69 um, 54,930 um2, 1.80:1
    * - core
-     - 5,556 sites x 618 rows, 300.0 x 166.9 um, 2.16 um from the die edge
+     - 5,743 sites x 631 rows, 310.12 x 170.37 um, 2.16 um from the die edge
+   * - window row
+     - K0 at x 0, K1 at 61.56, V0 at 96.82, V1 at 158.44 um (core), all at
+       y 84.24 um, 2.13 um below the core's north edge
    * - channels between the window pairs
-     - 24 um
+     - 28.3 um
+   * - band between the window row and the south macros
+     - 37.4 um
+   * - south row
+     - S0 at x 16.2, S1 at 69.5, P0 at 223.56, P1 at 258.34, P2 at 275.18 um,
+       all at y 0
    * - power grid
      - M5 straps 0.12 um at 4.32 um, M6 0.288 um at 8.64 um, M7 0.544 um at
        10.8 um; M5 at 2.16 um over the macros; M6 to M7 vias at a cut pitch of

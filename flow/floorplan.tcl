@@ -35,6 +35,42 @@ foreach {slot master pattern orientation x y} $macros {
   puts "macro $slot [$inst getName] $orientation at $x $y"
 }
 
+# strips between a macro and the core edge
+# tapcell leaves a macro's halo without taps, so rows in a strip thinner than
+# two halos between a macro and the core edge would hold cells with no tap
+# near them. Such a strip is blocked for placement. Today this is the 2.13 um
+# above the window macros.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set strip_limit [microns [expr {2 * $macro_halo}]]
+set halo [microns $macro_halo]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set strips {}
+  set gap [expr {$core_y1 - [$box yMax]}]
+  if {$gap > 0 && $gap < $strip_limit} {
+    lappend strips [list [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] $core_y1]
+  }
+  set gap [expr {[$box yMin] - $core_y0}]
+  if {$gap > 0 && $gap < $strip_limit} {
+    lappend strips [list [expr {[$box xMin] - $halo}] $core_y0 [expr {[$box xMax] + $halo}] [$box yMin]]
+  }
+  set gap [expr {[$box xMin] - $core_x0}]
+  if {$gap > 0 && $gap < $strip_limit} {
+    lappend strips [list $core_x0 [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]]
+  }
+  set gap [expr {$core_x1 - [$box xMax]}]
+  if {$gap > 0 && $gap < $strip_limit} {
+    lappend strips [list [$box xMax] [expr {[$box yMin] - $halo}] $core_x1 [expr {[$box yMax] + $halo}]]
+  }
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    create_blockage -region [list [to_microns [expr {max($x0, $core_x0)}]] [to_microns [expr {max($y0, $core_y0)}]] \
+      [to_microns [expr {min($x1, $core_x1)}]] [to_microns [expr {min($y1, $core_y1)}]]]
+    puts "strip blocked beside [$inst getName]: [lmap value $strip {format %.2f [to_microns $value]}]"
+  }
+}
+
 # keep-out
 # Rows are cut back from the keep-out before the taps go in, since the taps
 # would otherwise fill the rows that the placement blockage leaves empty.

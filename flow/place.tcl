@@ -28,6 +28,27 @@ set stitched [cell_count]
 estimate_parasitics -placement
 buffer_ports
 set ported [cell_count]
+
+# rst_n to the readies
+# rst_n gates kv_tready and attn_req_ready without a register. Its port buffer,
+# the two gates and their output buffers are kept as they stand, so that repair
+# does not hang the gates on the reset tree's inverter out in the die.
+set reset_buffer [[lindex [[[block] findNet rst_n] getITerms] 0] getInst]
+set reset_path [list [$reset_buffer getName]]
+set reset_nets [list [[[$reset_buffer findITerm Y] getNet] getName]]
+foreach port {kv_tready attn_req_ready} {
+  set output_buffer [[lindex [[[block] findNet $port] getITerms] 0] getInst]
+  set gate_net [[$output_buffer findITerm A] getNet]
+  set gate [[lindex [lmap term [$gate_net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set term
+  }] 0] getInst]
+  lappend reset_path [$output_buffer getName] [$gate getName]
+  lappend reset_nets [$gate_net getName]
+}
+set_dont_touch [get_cells $reset_path]
+set_dont_touch [get_nets $reset_nets]
+puts "rst_n paths held: $reset_path"
 repair_design
 set designed [cell_count]
 repair_timing -setup

@@ -13,12 +13,15 @@ set highest_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# floorplan: core of 5556 sites by 618 rows, about 300 x 167
-set core_sites 5556
-set core_rows 618
+# floorplan: the outline fixed at RTL freeze, die 314.44 x 174.69 um (1.8:1),
+# core 5743 sites by 631 rows, 310.12 x 170.37 um
+set core_sites 5743
+set core_rows 631
 set core_margin 2.16
+set die_area_range {54800 55060}
+set die_aspect_range {1.795 1.805}
 set utilization_target 53
-set utilization_tolerance 6
+set utilization_tolerance 1
 
 # keep-out at the northeast corner, a placement and an M1-M4 routing blockage
 set keepout_width 30
@@ -38,9 +41,9 @@ set pin_sides {
 # in the first cycle of a reset), so the three pins meet at the K channel's
 # north end and the west edge's top; x or y in um on the die
 set fixed_pins {
-  rst_n          M5 {46.0 171.0}
-  attn_req_ready M5 {47.5 171.0}
-  kv_tready      M4 {0.1 76.0}
+  rst_n          M5 {46.0 174.5}
+  attn_req_ready M5 {47.5 174.5}
+  kv_tready      M4 {0.1 78.16}
 }
 
 # macros: slot, master, instance pattern, orientation, core x and y of the lower
@@ -50,15 +53,15 @@ set macro_halo 2
 set macro_grid_halo 1
 set macro_y_grid 2.16
 set macros {
-  K0 fakeram7_256x256 {u_window.u_k0.*} MY 0 82.08
-  K1 fakeram7_256x256 {u_window.u_k1.*} R0 57.24 82.08
-  V0 fakeram7_256x256 {u_window.u_v0.*} MY 92.502 82.08
-  V1 fakeram7_256x256 {u_window.u_v1.*} R0 149.796 82.08
+  K0 fakeram7_256x256 {u_window.u_k0.*} MY 0 84.24
+  K1 fakeram7_256x256 {u_window.u_k1.*} R0 61.56 84.24
+  V0 fakeram7_256x256 {u_window.u_v0.*} MY 96.822 84.24
+  V1 fakeram7_256x256 {u_window.u_v1.*} R0 158.436 84.24
   S0 fakeram7_64x256 {u_stats.u_s0.*} MY 16.2 0
   S1 fakeram7_64x256 {u_stats.u_s1.*} R0 69.498 0
-  P0 fakeram_256x128 {u_page_writer.u_staging.g_macro?0?.*} MY 214.92 0
-  P1 fakeram_256x128 {u_page_writer.u_staging.g_macro?1?.*} R0 249.696 0
-  P2 fakeram_256x128 {u_page_writer.u_staging.g_macro?2?.*} MY 266.544 0
+  P0 fakeram_256x128 {u_page_writer.u_staging.g_macro?0?.*} MY 223.56 0
+  P1 fakeram_256x128 {u_page_writer.u_staging.g_macro?1?.*} R0 258.336 0
+  P2 fakeram_256x128 {u_page_writer.u_staging.g_macro?2?.*} MY 275.184 0
 }
 set macro_orientations {R0 MY}
 

@@ -332,6 +332,21 @@ def main():
             return [f"utilization {percent:.1f}% is outside {target:g} +- {tolerance:g}"]
         return []
 
+    def outline():
+        width = die[2] - die[0]
+        height = die[3] - die[1]
+        area = width * height
+        aspect = width / height
+        area_low, area_high = (float(word) for word in setting(settings, "die_area_range").split())
+        aspect_low, aspect_high = (float(word) for word in setting(settings, "die_aspect_range").split())
+        print(f"      die {width:.2f} x {height:.2f} um, {area:.0f} um2, aspect {aspect:.4f}")
+        faults = []
+        if not area_low <= area <= area_high:
+            faults.append(f"die area {area:.0f} um2 is outside {area_low:g} to {area_high:g}")
+        if not aspect_low <= aspect <= aspect_high:
+            faults.append(f"die aspect {aspect:.4f} is outside {aspect_low:g} to {aspect_high:g}")
+        return faults
+
     def core_and_rows():
         faults = []
         for x0, y, x1 in layout["rows"]:
@@ -564,6 +579,7 @@ def main():
                     faults.append(f"pin {name} on {layer}")
         return faults
 
+    checks.run("outline: die area and aspect", outline)
     checks.run("utilization", utilization)
     checks.run("rows inside the core", core_and_rows)
     checks.run("keep-out: no cell", keepout_cells)

@@ -15,8 +15,10 @@ set pin_layer_vertical M5
 set core_sites 1000
 set core_rows 200
 set core_margin 2.16
-set utilization_target 30
-set utilization_tolerance 6
+set die_area_range {54800 55060}
+set die_aspect_range {1.795 1.805}
+set utilization_target 54
+set utilization_tolerance 1
 
 # keep-out
 set keepout_width 10
