@@ -14,3 +14,6 @@ layout-3,7af2ab5,eco,0.20,0.0,-6.85,,0,27595,
 layout-4,f7aa4d2,place,9.5,0.0,21.0,,,27117,46354
 layout-4,f7aa4d2,route,0.50,0.0,-9.65,0,0,,
 layout-4,f7aa4d2,eco,0.20,0.0,-6.85,,0,27595,
+layout-5,48d80e9,place,5.3,0.0,21.1,,,27168,47051
+layout-5,48d80e9,route,-36.54,-56.9,-33.81,0,0,,
+layout-5,48d80e9,eco,-30.31,-59.0,9.03,,0,27472,
