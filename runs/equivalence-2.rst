@@ -40,7 +40,7 @@ difference.
      - the netlist must agree whatever the value is
    * - placed netlist against the RTL
      - equivalent, 22 s
-     - equivalent, 9 s (layout 5's placement, commit 48d80e9)
+     - equivalent, 9 s (a placement of commit 2e84005's RTL)
 
 Not checked: the assertion on the pointers runs in the four-state simulator
 only, since the Verilator bench is built without assertions.
