@@ -88,3 +88,11 @@ views-check-bad: $(VIEWS)/$(TOP)_slow.lib
 $(FINAL)/layout.png: $(FINAL)/final.odb flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(FINAL)/final.def PICTURE=$@ PICTURE_WIDTH=800 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture_routed.tcl > $(FINAL)/picture.log
+
+# floorplan picture of the final layout: outline, macro slots, keep-out, and the
+# standard cells coloured by unit
+.PHONY: picture-floorplan
+picture-floorplan: $(FINAL)/floorplan.png
+$(FINAL)/floorplan.png: $(FINAL)/final.odb flow/picture_floorplan.py scripts/check_floorplan.py flow/settings.tcl
+	$(PYTHON) flow/picture_floorplan.py --def $(FINAL)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --settings flow/settings.tcl --width 800 --out $@ > $(FINAL)/picture_floorplan.log
