@@ -16,13 +16,21 @@ Views
    * - GDS
      - ``make gds``
    * - LEF abstract, with the keep-out as an obstruction on M1 to M4
-     - ``make views``
+     - ``make views``, committed in ``views/`` by ``make views-commit``
    * - Liberty timing views, SS and FF, one corner per session
-     - ``make views``
-   * - gate-level netlist, SPEF, SDC of both modes
+     - ``make views``, committed in ``views/`` by ``make views-commit``
+   * - gate-level netlist, SPEF of the slow and the fast corner, SDC of both
+       modes
      - ``make views``
    * - reference model
      - ``model/kvq_model.py``
+
+ASAP7 has one set of extraction rules, so the slow and the fast corner's SPEF
+are the same extraction under two names. Sign-off's parasitics check reads the
+same single set for both corners.
+
+The committed LEF and Liberty files equal the ones built from the layout, which
+sign-off's ``rebuilt`` check compares.
 
 Clocks
 ------
@@ -47,7 +55,14 @@ alone (the interface specification, section Reset).
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's registers.
+Budgets count from the mean clock arrival at the block's registers. Each
+Liberty view gives that arrival in its header, early and late, in ps after the
+edge at the block's clock pin. The block's constraints set each port's delay
+outside the block, the figure in the table below, from the late arrival for
+setup and from the early one for hold. The top may therefore deliver an input
+as late as the late arrival plus that figure, and may change it from the early
+arrival on. An output settles one period after the late arrival less that
+figure, and holds until the early arrival.
 
 .. list-table::
    :header-rows: 1

@@ -14,12 +14,12 @@ BACKEND_COMMON := flow/analysis.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(L
 # it at THREADS when they run as its prerequisites.
 ROUTE_THREADS := 8
 
-.PHONY: cts route eco gds views views-check-bad picture-routed
+.PHONY: cts route eco gds views views-commit views-check-bad picture-routed
 cts: $(CTS)/cts.odb
 route: $(ROUTE)/route.odb
 eco: $(FINAL)/final.odb
 gds: $(FINAL)/$(TOP).gds
-views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+views: $(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 picture-routed: $(FINAL)/layout.png
 
 # clock trees and repair at both corners
@@ -70,9 +70,23 @@ $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/extract.tcl
 	  > $(@D)/extract.log
 	mv $@.tmp $@
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(VIEWS)/$(TOP).spef $(VIEW_SDC) flow/views.tcl
-	$(call timed,VIEW_CORNER=$* VIEWS=$(@D) VIEW_SDC=$(VIEW_SDC) DATABASE=$(FINAL)/final.odb SPEF=$(VIEWS)/$(TOP).spef \
+# ASAP7 has one set of extraction rules, so the slow and the fast corner's
+# parasitics are the same extraction, given under each corner's name.
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).spef
+	ln -f $< $@
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(VIEWS)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl
+	$(call timed,VIEW_CORNER=$* VIEWS=$(@D) VIEW_SDC=$(VIEW_SDC) DATABASE=$(FINAL)/final.odb SPEF=$(VIEWS)/$(TOP)_$*.spef \
 	  $(call run_layout,flow/views.tcl,$(@D)/log_$*.txt))
+
+# the abstract and the netlist come from the slow corner's session
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_slow.lib ;
+
+# the copies that chip integration receives, committed under views/
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+views-commit: $(COMMITTED_VIEWS:%=$(VIEWS)/%)
+	mkdir -p views
+	cp $^ views/
 
 # the abstract's keep-out check, seen to stop once on an abstract whose M1
 # obstruction is taken out

@@ -25,6 +25,45 @@ proc require_blocked_keepout {lef} {
   puts "abstract: the keep-out is blocked on $::keepout_layers"
 }
 
+# clock arrival at the registers that the port budgets count from, early and late
+proc budget_arrivals {} {
+  set arrivals {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set words [at_mean_arrival $name]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      error "clock $name: the port budgets have no reference register"
+    }
+    set pin [lindex $words $at+1]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "clock $name: no arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [format "%s %.2f %.2f" $name $early $late]
+  }
+  return $arrivals
+}
+
+# The writer's own comment lines give way to a header of ours, so that the built
+# view and its committed copy are equal files.
+proc write_header {path comment header} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {$comment eq "#"} {
+    regsub -all -line {^#.*\n} $text {} text
+    set lines [lmap line $header { string cat "# " $line }]
+  } else {
+    regsub -all -line {^[ \t]*/\*.*\*/[ \t]*\n} $text {} text
+    set lines [lmap line $header { string cat "/* " $line " */" }]
+  }
+  set handle [open $path w]
+  puts -nonewline $handle "[join $lines \n]\n$text"
+  close $handle
+}
+
 # The check alone runs on the abstract that VIEW_CHECK_LEF names.
 if {[info exists ::env(VIEW_CHECK_LEF)]} {
   read_db $::env(DATABASE)
@@ -53,13 +92,30 @@ if {[info exists ::env(VIEW_CHECK_LEF)]} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
-  write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEWS)/$::env(TOP)_$corner.lib
+  set arrivals [budget_arrivals]
+  puts "budget arrivals, early and late: [join $arrivals {, }]"
+
+  set lib $::env(VIEWS)/$::env(TOP)_$corner.lib
+  write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $lib
+  set header [list \
+    "$::env(TOP) timing model, $corner corner, made by make views from the routed layout" \
+    "refreshed in views/ by make views-commit; not edited by hand" \
+    "port budgets count from the clock arrival at the registers (clock early late, ps): [join $arrivals {, }]"]
+  set handle [open $lib]
+  if {[string match *sdf_cond* [read $handle]]} {
+    lappend header "early delays stand in the timing groups with an sdf_cond, late ones in the others"
+  }
+  close $handle
+  write_header $lib "/*" $header
 
   # abstract and netlist, once
   if {$corner eq "slow"} {
     # abstract: pins, and every layer in use blocked over the die
     set lef $::env(VIEWS)/$::env(TOP).lef
     write_abstract_lef -bloat_occupied_layers $lef
+    write_header $lef "#" [list \
+      "$::env(TOP) abstract, made by make views from the routed layout" \
+      "refreshed in views/ by make views-commit; not edited by hand"]
     require_blocked_keepout $lef
 
     write_verilog -remove_cells [concat [list $tap_cell] {*}[lmap flavour {R L SL} {

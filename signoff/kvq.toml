@@ -58,3 +58,16 @@ reason = "lockup latch where a scan chain passes from cfg_clk flops to clk flops
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# hand-off views that chip integration receives, refreshed by make views-commit
+[[rebuilt]]
+committed = "views/kvq.lef"
+built = "build/kvq/views/kvq.lef"
+
+[[rebuilt]]
+committed = "views/kvq_slow.lib"
+built = "build/kvq/views/kvq_slow.lib"
+
+[[rebuilt]]
+committed = "views/kvq_fast.lib"
+built = "build/kvq/views/kvq_fast.lib"

@@ -81,6 +81,7 @@ every own check (`scripts/own_checks.sh`), on the routed layout of f7aa4d2.
 | `python3 model/gen_vectors.py` | writes the testbench vectors in `tests/cases/` |
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make gds views` | clock trees, routing, ECO, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
 | `make own-checks` | the project's own checks on the routed block |
 | `make signoff` | the whole flow from a clean build to GDS, then sign-off and the own checks |
 
