@@ -30,7 +30,10 @@ are the same extraction under two names. Sign-off's parasitics check reads the
 same single set for both corners.
 
 The committed LEF and Liberty files equal the ones built from the layout, which
-sign-off's ``rebuilt`` check compares.
+sign-off's ``rebuilt`` check compares. ``scripts/views_check`` reads the three
+back into the timer with a top that only instantiates the block, and checks
+that every port meets its budget below at both corners. The views are those of
+the ``func`` mode, so the ``shift`` mode's budgets are not checked on them.
 
 Clocks
 ------

@@ -88,15 +88,29 @@ views-commit: $(COMMITTED_VIEWS:%=$(VIEWS)/%)
 	mkdir -p views
 	cp $^ views/
 
-# the abstract's keep-out check, seen to stop once on an abstract whose M1
-# obstruction is taken out
-views-check-bad: $(VIEWS)/$(TOP)_slow.lib
+# The abstract's keep-out check, seen to stop once on an abstract whose M1
+# obstruction is taken out. Then the views' budget check, seen to fail on a slow
+# model with the arcs of kv_tvalid cut and the delays of kv_tready 500 ps longer,
+# and on a model cut off halfway.
+VIEWS_BAD := $(VIEWS)/bad
+views-check-bad: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 	sed '/^    LAYER M1 ;$$/,/^    LAYER M2 ;$$/{/^    LAYER M2 ;$$/!d}' $(VIEWS)/$(TOP).lef > $(VIEWS)/keepout_bad.lef
 	if DATABASE=$(FINAL)/final.odb VIEW_CHECK_LEF=$(VIEWS)/keepout_bad.lef \
 	  $(call run_layout,flow/views.tcl,$(VIEWS)/check_bad.log); then \
 	  echo "the keep-out check passed a bad abstract"; exit 1; fi
 	grep -q 'the keep-out is not blocked on M1' $(VIEWS)/check_bad.log
 	@echo "the keep-out check failed on the bad abstract, as expected"
+	rm -rf $(VIEWS_BAD)
+	$(PYTHON) tests/cases/views_bad/make_bad.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD) --cut kv_tvalid --shift kv_tready 500
+	if scripts/views_check --views $(VIEWS) --slow $(VIEWS_BAD)/arcs.lib --work $(VIEWS_BAD)/arcs \
+	  > $(VIEWS_BAD)/arcs.txt; then echo "the views check passed a model with a bad arc"; exit 1; fi
+	grep -x 'error: slow: kv_tvalid has no arc in the model' $(VIEWS_BAD)/arcs.txt
+	grep '^error: slow: kv_tready misses its setup budget by ' $(VIEWS_BAD)/arcs.txt
+	grep '^CHECK views FAIL ' $(VIEWS_BAD)/arcs.txt
+	if scripts/views_check --views $(VIEWS) --slow $(VIEWS_BAD)/cut_off.lib --work $(VIEWS_BAD)/cut_off \
+	  > $(VIEWS_BAD)/cut_off.txt; then echo "the views check passed a cut-off model"; exit 1; fi
+	grep -x 'CHECK views FAIL unreadable >=0ps' $(VIEWS_BAD)/cut_off.txt
+	@echo "the views check failed on both bad models, as expected"
 
 # picture of the routed block
 $(FINAL)/layout.png: $(FINAL)/final.odb flow/picture_routed.tcl

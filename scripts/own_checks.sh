@@ -51,6 +51,7 @@ check gating-share scripts/gating_share "$NETLIST" --top kvq
 check vt-share scripts/vt_share "$DEF"
 check utilization scripts/utilization "$DEF"
 check skew scripts/skew --def "$DEF" --spef "$SPEF" --work "$OUT/skew"
+check views scripts/views_check --views "$BUILD/views" --work "$OUT/views"
 
 echo "$passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
