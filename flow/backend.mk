@@ -14,12 +14,12 @@ BACKEND_COMMON := flow/analysis.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(L
 # it at THREADS when they run as its prerequisites.
 ROUTE_THREADS := 8
 
-.PHONY: cts route eco gds views views-check-bad picture-routed
+.PHONY: cts route eco gds views views-commit views-check-bad picture-routed
 cts: $(CTS)/cts.odb
 route: $(ROUTE)/route.odb
 eco: $(FINAL)/final.odb
 gds: $(FINAL)/$(TOP).gds
-views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+views: $(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 picture-routed: $(FINAL)/layout.png
 
 # clock trees and repair at both corners
@@ -70,19 +70,47 @@ $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/extract.tcl
 	  > $(@D)/extract.log
 	mv $@.tmp $@
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(VIEWS)/$(TOP).spef $(VIEW_SDC) flow/views.tcl
-	$(call timed,VIEW_CORNER=$* VIEWS=$(@D) VIEW_SDC=$(VIEW_SDC) DATABASE=$(FINAL)/final.odb SPEF=$(VIEWS)/$(TOP).spef \
+# ASAP7 has one set of extraction rules, so the slow and the fast corner's
+# parasitics are the same extraction, given under each corner's name.
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).spef
+	ln -f $< $@
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(VIEWS)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl
+	$(call timed,VIEW_CORNER=$* VIEWS=$(@D) VIEW_SDC=$(VIEW_SDC) DATABASE=$(FINAL)/final.odb SPEF=$(VIEWS)/$(TOP)_$*.spef \
 	  $(call run_layout,flow/views.tcl,$(@D)/log_$*.txt))
 
-# the abstract's keep-out check, seen to stop once on an abstract whose M1
-# obstruction is taken out
-views-check-bad: $(VIEWS)/$(TOP)_slow.lib
+# the abstract and the netlist come from the slow corner's session
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_slow.lib ;
+
+# the copies that chip integration receives, committed under views/
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+views-commit: $(COMMITTED_VIEWS:%=$(VIEWS)/%)
+	mkdir -p views
+	cp $^ views/
+
+# The abstract's keep-out check, seen to stop once on an abstract whose M1
+# obstruction is taken out. Then the views' budget check, seen to fail on a slow
+# model with the arcs of kv_tvalid cut and the delays of kv_tready 500 ps longer,
+# and on a model cut off halfway.
+VIEWS_BAD := $(VIEWS)/bad
+views-check-bad: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 	sed '/^    LAYER M1 ;$$/,/^    LAYER M2 ;$$/{/^    LAYER M2 ;$$/!d}' $(VIEWS)/$(TOP).lef > $(VIEWS)/keepout_bad.lef
 	if DATABASE=$(FINAL)/final.odb VIEW_CHECK_LEF=$(VIEWS)/keepout_bad.lef \
 	  $(call run_layout,flow/views.tcl,$(VIEWS)/check_bad.log); then \
 	  echo "the keep-out check passed a bad abstract"; exit 1; fi
 	grep -q 'the keep-out is not blocked on M1' $(VIEWS)/check_bad.log
 	@echo "the keep-out check failed on the bad abstract, as expected"
+	rm -rf $(VIEWS_BAD)
+	$(PYTHON) tests/cases/views_bad/make_bad.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD) --cut kv_tvalid --shift kv_tready 500
+	if scripts/views_check --views $(VIEWS) --slow $(VIEWS_BAD)/arcs.lib --work $(VIEWS_BAD)/arcs \
+	  > $(VIEWS_BAD)/arcs.txt; then echo "the views check passed a model with a bad arc"; exit 1; fi
+	grep -x 'error: slow: kv_tvalid has no arc in the model' $(VIEWS_BAD)/arcs.txt
+	grep '^error: slow: kv_tready misses its setup budget by ' $(VIEWS_BAD)/arcs.txt
+	grep '^CHECK views FAIL ' $(VIEWS_BAD)/arcs.txt
+	if scripts/views_check --views $(VIEWS) --slow $(VIEWS_BAD)/cut_off.lib --work $(VIEWS_BAD)/cut_off \
+	  > $(VIEWS_BAD)/cut_off.txt; then echo "the views check passed a cut-off model"; exit 1; fi
+	grep -x 'CHECK views FAIL unreadable >=0ps' $(VIEWS_BAD)/cut_off.txt
+	@echo "the views check failed on both bad models, as expected"
 
 # picture of the routed block
 $(FINAL)/layout.png: $(FINAL)/final.odb flow/picture_routed.tcl
