@@ -58,3 +58,70 @@ reason = "lockup latch where a scan chain passes from cfg_clk flops to clk flops
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Faults of this design. Each patch undoes one fix of the design review, or
+# leaves a register without reset for the four-state run after reset.
+
+# undoes RR1: the refill no longer waits for the slot's removal
+# A listed miss in sign-off's bench: all runs pass, attn_every with 2 reads
+# checked after each removal. The runs of tb/run.sh and of the four-state
+# bench fail attn_every on a read that returns the new group's word.
+[[fault]]
+name = "refill_before_removal"
+patch = "tests/faults/refill_before_removal.patch"
+fails = "bench:run/test=attn_every"
+
+# RR1 undone, four-state bench
+[[fault]]
+name = "refill_before_removal_four_state"
+patch = "tests/faults/refill_before_removal.patch"
+command = "tools/bench_four_state.sh"
+says = "attn_every FAIL"
+
+# undoes DR7: the reset flag is not stretched for the cfg_clk side
+[[fault]]
+name = "short_reset_flag"
+patch = "tests/faults/short_reset_flag.patch"
+fails = "bench:run/test=rst_cfg"
+
+# undoes RR3: the request copy is not held while the reset flag is set
+[[fault]]
+name = "crossing_not_held"
+patch = "tests/faults/crossing_not_held.patch"
+fails = "bench:run/test=rst_cfg"
+
+# undoes DR1: closing words lose to flush and attention, flush starts first
+# A listed miss: all runs pass in sign-off's bench, tb/run.sh (8 and 4
+# lanes) and the four-state bench. In the workload and attn_every runs of
+# tb/run.sh a closed macro is offered one queued word in all, written at
+# once, so no flush waits and no word is stranded.
+[[fault]]
+name = "stranded_close_words"
+patch = "tests/faults/stranded_close_words.patch"
+fails = "bench:run/test=workload"
+
+# undoes RR4 in the RTL: flat only below 2^-126
+[[fault]]
+name = "flat_below_normal"
+patch = "tests/faults/flat_below_normal.patch"
+fails = "bench:run/test=special"
+
+# undoes RR4 in the reference model: flat only below 2^-126
+[[fault]]
+name = "model_flat_below_normal"
+patch = "tests/faults/model_flat_below_normal.patch"
+command = "python3 -m pytest -q model/test_kvq_model.py"
+says = "FAILED model/test_kvq_model.py::test_flat_limit"
+
+# undoes DR4: urgency only from three queued words
+[[fault]]
+name = "urgent_only_when_full"
+patch = "tests/faults/urgent_only_when_full.patch"
+fails = "bench:run/test=attn_every"
+
+# s_axil_bvalid without reset
+[[fault]]
+name = "bvalid_without_reset"
+patch = "tests/faults/bvalid_without_reset.patch"
+command = "scripts/xcheck --work build/faults/xcheck"
+says = "unknown s_axil_bvalid[0]"
