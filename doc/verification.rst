@@ -143,6 +143,54 @@ Over each whole bench run instead of its window, the same netlist gives idle
 set-up, drain and a latency phase, and the attention-only run one group's
 ingest and flush.
 
+Planted faults
+--------------
+
+Each patch in ``tests/faults/`` undoes one fix of the Design review, or
+leaves an output register without reset, and sign-off's ``faults`` check
+plants it in a copy of the project. Run alone (``--only faults``) on commit
+3590dc5, it caught 7 of 9 entries; the two misses stay listed in the
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it undoes
+     - what catches it
+   * - ``refill_before_removal``
+     - RR1: the refill waits neither for the slot's removal nor for the
+       protected reads
+     - the four-state bench, run ``attn_every``; missed by sign-off's bench,
+       whose ``attn_every`` run passes
+   * - ``short_reset_flag``
+     - DR7: the reset flag lasts only while ``rst_n`` is low
+     - bench run ``rst_cfg`` (a posting replayed)
+   * - ``crossing_not_held``
+     - RR3: the ``clk`` side's request copy is not held while the flag is set
+     - bench run ``rst_cfg`` (a posting replayed twice)
+   * - ``stranded_close_words``
+     - DR1: a closed macro's queued words lose to flush and attention, and
+       the flush starts with them queued
+     - missed: every run passes in every bench, and with 4 lanes; in the
+       workload and attn_every runs a closed macro is offered one queued word
+       in all, written at once
+   * - ``flat_below_normal``
+     - RR4 in the RTL: a range is flat only below 2^-126
+     - bench run ``special`` (page parameters differ)
+   * - ``model_flat_below_normal``
+     - RR4 in the reference model
+     - the model's unit tests (``test_flat_limit`` and five more)
+   * - ``urgent_only_when_full``
+     - DR4: a queue is urgent only with three words waiting
+     - bench run ``attn_every`` (token not published within 8 cycles)
+   * - ``bvalid_without_reset``
+     - no design review fix: ``s_axil_bvalid`` out of the ``cfg_clk`` reset
+     - the four-state run after reset (``scripts/xcheck``)
+
+The DR1 miss means that no run reaches the case that DR1 describes, so the
+bench does not show that its fix is needed.
+
 Not run, or left out
 --------------------
 
