@@ -317,9 +317,21 @@ def main():
     for box in design["blockages"]:
         blocked.insert(db.Box(*box))
     blocked.merge()
+
+    # The keep-out is the blockage at the northeast corner; the others
+    # (strips too thin for taps) are drawn faintly and not labelled.
+    polygons = list(blocked.each())
+    right = max((polygon.bbox().right for polygon in polygons), default=0)
+    top = max((polygon.bbox().top for polygon in polygons), default=0)
+    keepout = db.Region([polygon for polygon in polygons
+                         if polygon.bbox().right == right and polygon.bbox().top == top])
+    strips = blocked - keepout
     keepout_layer = picture.layer(blend(KEEPOUT, 0.6), KEEPOUT, pattern=5, width=2)
-    for polygon in blocked.each():
+    for polygon in keepout.each():
         picture.top.shapes(keepout_layer).insert(polygon)
+    strip_layer = picture.layer(blend(FAINT, 0.5), FAINT, pattern=5)
+    for polygon in strips.each():
+        picture.top.shapes(strip_layer).insert(polygon)
 
     # macros, tinted by their unit
     for name, (slot, bounds) in placed.items():
@@ -332,7 +344,7 @@ def main():
     # keep-out label
     backing = picture.layer(WHITE)
     plain = picture.text_layer(WHITE)
-    for polygon in blocked.each():
+    for polygon in keepout.each():
         centre = polygon.bbox().to_dtype(picture.layout.dbu).center()
         half = len("keep-out") * CAPTION * CHARACTER / 2 + 1
         picture.box(backing, db.DBox(centre.x - half, centre.y - CAPTION, centre.x + half, centre.y + CAPTION))
