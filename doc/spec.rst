@@ -393,9 +393,8 @@ cell delays, so they leave out glitches in the combinational logic. A
 simulation of layout 4 with its routed delays at the typical corner puts glitch
 power at full load at 1.95 mW, 9.6% above the 20.3 mW of standard-cell power
 without delays (run record "Glitch power at full load, layout 4"). The lanes
-give 1.24 mW of it, the two
-multiply stages 0.46 mW and the first subtract stage 0.59 mW. We do not balance
-arrival times at the lane multipliers. Removing all of their glitches would
+give 1.24 mW of it, the two multiply stages 0.46 mW and the first subtract
+stage 0.59 mW. We do not balance arrival times at the lane multipliers. Removing all of their glitches would
 save less than 0.5 mW, 2.1% of full-load cell power, while the delay cells that
 balancing adds would cost area, leakage and slack on paths that close at 1 GHz
 at the slow corner. Glitches raise full-load power only, so they do not hurt
