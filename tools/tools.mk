@@ -11,6 +11,10 @@ run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl
 # layout: one script a stage, $(1) the script, $(2) the log
 run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) >/dev/null
 
+# layout: the timer's own settings, which flow/analysis.tcl sources
+TIMER_SETTINGS := tools/timer.tcl
+export TIMER_SETTINGS
+
 # equivalence: reference of the RTL without the scan outputs, and the job file
 write_reference = $(SYNTHESIS_TOOL) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
   $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o $(1) --findings $(2) $(RTL_FILES)
