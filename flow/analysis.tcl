@@ -9,6 +9,22 @@ proc read_corners {} {
   foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
   }
+  source $::env(TIMER_SETTINGS)
+}
+
+# Parasitics of a written layout come from OpenROAD's extractor, with the kit's
+# rules and via resistances. The layout tool's own extraction gave 7% more
+# capacitance than sign-off's, and up to 10 ps less slack. The kit has one set
+# of rules, so the one file serves both corners and every scene.
+set extract_script [file join [file dirname [info script]] extract.tcl]
+proc read_extracted {layout name} {
+  set spef $::env(STAGE_DIR)/$name.spef
+  set log $::env(STAGE_DIR)/extract_$name.log
+  if {[catch {exec env LAYOUT=$layout SPEF=$spef openroad -no_init -no_splash -threads $::env(THREADS) \
+      -exit $::extract_script > $log 2>@1}]} {
+    error "extraction of $layout failed, see $log"
+  }
+  read_spef $spef
 }
 
 # func with the scenes slow and fast, shift with shift_slow and shift_fast; the

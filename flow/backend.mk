@@ -8,16 +8,17 @@ CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
-BACKEND_COMMON := flow/analysis.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) $(FAST_CELL_LIBS)
+BACKEND_COMMON := flow/analysis.tcl flow/checks.tcl flow/extract.tcl $(TIMER_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) \
+  $(LAYOUT_COMMON) $(FAST_CELL_LIBS)
 
 # The router takes eight threads; the private setting keeps the stages before
 # it at THREADS when they run as its prerequisites.
 ROUTE_THREADS := 8
 
-.PHONY: cts route eco gds views views-check-bad picture-routed
+.PHONY: cts route eco timing gds views views-check-bad picture-routed
 cts: $(CTS)/cts.odb
 route: $(ROUTE)/route.odb
-eco: $(FINAL)/final.odb
+eco: $(FINAL)/final.odb timing
 gds: $(FINAL)/$(TOP).gds
 views: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 picture-routed: $(FINAL)/layout.png
@@ -46,6 +47,19 @@ $(FINAL)/final.odb: $(FINAL)/inputs.sha
 	$(call timed,STAGE_DIR=$(@D) DATABASE=$(ROUTE)/route.odb $(call run_layout,flow/eco.tcl,$(@D)/log.txt))
 	ln -f $(@D)/final.def $(@D)/$(TOP).def
 
+# Timing of the final layout at each corner and mode, each in a session of its
+# own as sign-off times it. The layout tool's timer takes an output budget's
+# reference clock on the capture side of the check, where sign-off takes it on
+# the side of the data, and reads the port paths 15 to 50 ps worse.
+TIMING_SCENES := func_slow func_fast shift_slow shift_fast
+timing: $(TIMING_SCENES:%=$(FINAL)/timing_%.txt)
+
+$(FINAL)/timing_%.txt: $(FINAL)/final.odb flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	scene=$*; TIMING_MODE=$${scene%_*} TIMING_CORNER=$${scene#*_} LAYOUT=$(FINAL)/final.def \
+	  SPEF=$(FINAL)/final.spef TIMING_METRICS=$@.tmp openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit flow/timing.tcl > $(FINAL)/timing_$*.log
+	mv $@.tmp $@
+
 # GDS: the final DEF with the kit's cell layouts; the SRAMs have none in the
 # kit and stay empty cells, as in the stock flow
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -62,8 +76,7 @@ $(VIEW_SDC): $(FUNC_SDC) $(SHIFT_SDC)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(@D)/
 
-# parasitics of the final layout from OpenROAD's own extraction, which reads
-# the DEF; they agreed with the router's within 4 ps of slack
+# parasitics of the final layout, extracted as for the stages after routing
 $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/extract.tcl
 	mkdir -p $(@D)
 	LAYOUT=$(FINAL)/final.def SPEF=$@.tmp openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \

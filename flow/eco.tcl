@@ -9,12 +9,6 @@ read_db $::env(DATABASE)
 set_layout_wire_values
 read_modes_after_tree
 
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-  write_spef $::env(STAGE_DIR)/$name.spef
-  read_spef $::env(STAGE_DIR)/$name.spef
-}
-
 # master, place and connections of each cell, to find what the ECO touched
 proc cell_states {} {
   set states {}
@@ -90,7 +84,7 @@ proc best_counts {gaps sign typical limits} {
   return $best
 }
 
-extract eco_in
+read_extracted [file rootname $::env(DATABASE)].def eco_in
 set metrics [open $::env(STAGE_DIR)/metrics_before.txt w]
 report_scenes $metrics
 close $metrics
@@ -233,7 +227,7 @@ write_verilog -remove_cells [concat [list $tap_cell] {*}[lmap flavour {R L SL} {
   list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]] $::env(STAGE_DIR)/final.v
 
 # reports on extracted parasitics
-extract final
+read_extracted $::env(STAGE_DIR)/final.def final
 measure_clk_means
 set gaps [root_gaps]
 puts "cfg_clk root, final: clk - cfg_clk mean [lmap gap $gaps {format %.1f $gap}] ps"

@@ -51,10 +51,7 @@ check_placement -verbose
 write_stage route
 
 # reports on extracted parasitics
-# The database is written before extraction, which drops the router's patches.
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/route.spef
-read_spef $::env(STAGE_DIR)/route.spef
+read_extracted $::env(STAGE_DIR)/route.def route
 set metrics [open $::env(STAGE_DIR)/metrics.txt w]
 report_scenes $metrics
 puts $metrics "drc $violations"
