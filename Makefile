@@ -184,7 +184,7 @@ SIGNOFF_JOBS := 12
 .PHONY: signoff own-checks
 signoff:
 	rm -rf $(BUILD) $(SIGNOFF_OUT) build/checks
-	$(MAKE) gds views picture-routed picture-floorplan
+	$(MAKE) eco gds views picture-routed picture-floorplan
 	status=0; $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  tail -n 1 $(SIGNOFF_OUT).log; tail -n 1 build/checks/summary.txt; exit $$status
