@@ -33,6 +33,7 @@ foreach side {max min} name {setup hold} {
   }
   lappend figures ${name}_ps $worst port_to_port_${name}_ps [get_property [lindex $paths 0] slack]
 }
+lappend figures setup_tns_ps [total_negative_slack -max]
 set metrics [open $::env(TIMING_METRICS) w]
 foreach {name value} $figures {
   puts $metrics "$name [format %.2f $value]"

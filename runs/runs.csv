@@ -17,3 +17,6 @@ layout-4,f7aa4d2,eco,0.20,0.0,-6.85,,0,27595,
 layout-5,48d80e9,place,5.3,0.0,21.1,,,27168,47051
 layout-5,48d80e9,route,-36.54,-56.9,-33.81,0,0,,
 layout-5,48d80e9,eco,-30.31,-59.0,9.03,,0,27472,
+layout-6,6197a00,place,5.3,0.0,21.1,,,27168,47051
+layout-6,6197a00,route,-34.75,-57.5,-20.71,0,0,,
+layout-6,6197a00-dirty,eco,15.09,0.00,8.96,,0,27507,

@@ -52,6 +52,13 @@ def main():
         drc = metrics.get("drc", "")
         area = metrics.get("area", "")
         counted = None
+        # After the ECO the per-corner timing step, which reads the layout as
+        # sign-off does, gives the slacks where it has run.
+        scenes = [folder / f"timing_func_{corner}.txt" for corner in ("slow", "fast")]
+        if args.stage == "eco" and all(scene.exists() for scene in scenes):
+            slow, fast = (read_metrics(scene) for scene in scenes)
+            setup, tns = slow["setup_ps"], slow["setup_tns_ps"]
+            hold = str(min(float(slow["hold_ps"]), float(fast["hold_ps"])))
     cells = ""
     if counted is not None:
         found = re.search(r"^cells (\d+)", counted.read_text(), re.M)
