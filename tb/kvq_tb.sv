@@ -982,8 +982,32 @@ module kvq_tb;
 
     // one group in, flushed and written; no read meets the ingest writes
     publish_bound = PUBLISH_BOUND_ALONE;
-    stream_limit = GROUP_BEATS;
+    stream_limit = 32;
     stream_offer = 1'b1;
+    wait_beats(32, 4 * 32);
+
+    // uncontended key reads while K0 fills
+    // The stream stops after each key word of token 1 but the last. With no
+    // read the word is written as it arrives, so a burst of reads of K0 that
+    // starts 4 or more cycles later meets no ingest word and every read is
+    // answered in 4 cycles. A word still held in the queue would take one of
+    // those cycles once it turns urgent.
+    for (int word = 0; word < 7; word++) begin
+      stream_limit = 32 + 2 * word + 2;
+      wait_beats(stream_limit, 4 * 32);
+      step(4 + word);
+      attn_target_slot = 1'b0;
+      attn_mode = ATTN_KEY_BURST;
+      step(16);
+      attn_mode = ATTN_OFF;
+      wait_attention_idle(50);
+    end
+    if (attn_max_single_latency != 4) begin
+      fail($sformatf("key reads of the filling K0 answered after up to %0d cycles, 4 expected",
+                     attn_max_single_latency));
+    end
+
+    stream_limit = GROUP_BEATS;
     wait_beats(GROUP_BEATS, 4 * GROUP_BEATS);
     step(PUBLISH_BOUND_ALONE + 1);
     publish_bound = PUBLISH_BOUND;

@@ -236,7 +236,7 @@ module kvq_tb_attn
         pending_cycle.push_back(cycle);
         pending_check.push_back(check);
         pending_group.push_back(group);
-        pending_single.push_back(mode == ATTN_SINGLE);
+        pending_single.push_back(mode == ATTN_SINGLE || mode == ATTN_KEY_BURST);
         accepted_count++;
       end
 
@@ -291,6 +291,10 @@ module kvq_tb_attn
           ATTN_ANY_3OF4: begin
             want = cycle % 4 != 3;
             address = pick(published_slot(), 1'b0);
+          end
+          ATTN_KEY_BURST: begin
+            want = 1'b1;
+            address = {1'b0, target_slot, 5'($urandom_range(31)), 3'($urandom_range(7))};
           end
           default: begin
             want = 1'b0;
