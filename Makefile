@@ -192,6 +192,15 @@ signoff:
 own-checks:
 	scripts/own_checks.sh
 
+# proofs behind the surviving mutants, their bad inputs, and their
+# assumptions asserted in the bench's runs
+.PHONY: mutant-proofs
+mutant-proofs:
+	sh tests/mutants/prove.sh
+	sh tests/mutants/prove.sh --bad
+	sh tests/mutants/check_assumptions.sh
+	sh tests/mutants/check_assumptions.sh --bad
+
 clean:
 	rm -rf $(BUILD)
 
