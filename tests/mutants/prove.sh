@@ -66,7 +66,7 @@ for entry in lane: flush_port: arbiter:90 window_reset:; do
   name=${entry%%:*}
   change=${entry#*:}
   if ! prepare "$name" "$change"; then
-    report 1 "$name" "inputs could not be prepared"
+    report 2 "$name" "inputs could not be prepared"
     continue
   fi
   fill "tests/mutants/$name.sby" "$out/$name.sby"
@@ -82,10 +82,15 @@ for entry in lane: flush_port: arbiter:90 window_reset:; do
   fi
 done
 
-# equivalence of the flush with its masked copy
-name=flush_mask
-if prepare "$name" 92-mask; then
-  fill tests/mutants/flush_mask.ys "$out/$name.ys"
+# equivalence runs: name, copy compared with gold
+for entry in window_equiv:92 flush_mask:92-mask; do
+  name=${entry%%:*}
+  change=${entry#*:}
+  if ! prepare "$name" "$change"; then
+    report 2 "$name" "inputs could not be prepared"
+    continue
+  fi
+  fill "tests/mutants/$name.ys" "$out/$name.ys"
   (cd "$out" && timeout "$limit" yosys -q -l "$name.log" -s "$name.ys" > /dev/null 2>&1)
   status=$?
   if [ "$status" -ne 0 ] && grep -q 'unproven \$equiv' "$out/$name.log"; then
@@ -95,9 +100,7 @@ if prepare "$name" 92-mask; then
   else
     report 0 "$name" "$out/$name.log"
   fi
-else
-  report 1 "$name" "inputs could not be prepared"
-fi
+done
 
 echo "$failed failed"
 [ "$failed" -eq 0 ]
