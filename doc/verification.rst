@@ -26,7 +26,9 @@ ten runs, each with a watchdog:
    * - ``attn_only``
      - one group in, then 3,800 cycles of attention reads alone; the power
        window is the reads alone. While the group streams with no read, every
-       token must be published within 4 cycles of its last beat.
+       token must be published within 4 cycles of its last beat. The stream
+       stops after each of seven key words of token 1, and reads of K0 on
+       every cycle must then be answered in 4 cycles.
    * - ``idle``
      - 3,000 cycles with no traffic; nothing may move, both readies high
    * - ``rst_core``, ``rst_cfg``
@@ -41,65 +43,90 @@ In every run each token must be published within 8 cycles of its last beat.
 The runs' time-outs and watchdogs are given for 8 lanes and scale with
 8/``LANES``: fewer lanes flush more slowly, and the stream and the records
 wait for the flush.
-``tb/run.sh`` runs all ten in Verilator in about 1.5 s; the four-state
-simulator runs them on the RTL too (``tools/bench_four_state.sh``, in CI), and
-sign-off runs them on the synthesis and final netlists (``gatesim``, 20 of 20
-items in sign-off run 1).
+``tb/run.sh`` runs all ten in Verilator in about 1.3 s (8 lanes, commit
+c3d2b2d); the four-state simulator runs them on the RTL too
+(``tools/bench_four_state.sh``, in CI), and sign-off runs them on the synthesis
+and final netlists (``gatesim``, 20 of 20 items in sign-off run 1).
 
 Coverage and mutants
 --------------------
 
-Sign-off run 1: lines 99.47% (1,499 of 1,507) and branches 98% (588 of 600),
-over all runs together; mutants 27 of 30 caught over all modules and 17 of 20
-in control logic. Each survivor was read in the RTL; none of these readings is
-a proof:
+Sign-off run 1 (RTL before the array reads were made total) gave lines 99.47%
+(1,499 of 1,507), branches 98% (588 of 600), and mutants 27 of 30 caught over
+all modules and 17 of 20 in control logic. The mutants check on commit acb085c
+drew the same survivors but one: the rest-slice mutant 28 is no longer drawn,
+since its expression changed, and the new mutant 28 (in ``kvq_stats``) is
+caught. That gave 28 of 30 and 17 of 20.
+
+The bench, coverage and mutants checks on commit c3d2b2d give lines 99.47%
+(1,499 of 1,507) and branches 98% (588 of 600), and mutants 28 of 30 caught
+over all modules (one more proved equivalent and one set aside by sign-off)
+and 18 of 20 in control logic (two more proved equivalent). Mutant 106 is now
+caught by ``attn_only``. The four that sign-off still counts as survivors have
+proofs of our own (``tests/mutants/``, ``make mutant-proofs``), made with the
+open formal tools from a start of zeros with ``scan_en`` at 0. The proof
+figures below come from ``prove.sh`` on commit b51e0e2.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - reading
+     - answer
    * - 11
-     - ``kvq_flush_port``: the flush port's spare request register loads when
-       the head is free instead of when it is busy
-     - The flush read has the macro's second priority and is refused only
-       while own-group words drain, and the flush of a macro starts only once
-       none is queued, so the head is never busy when a request arrives and
-       the spare register never holds a request. Not reachable in any run.
+     - ``kvq_flush_port``: the spare request register loads when the head is
+       free instead of when it is busy
+     - Proof ``flush_port``: with no request accepted while the head is valid
+       and ungranted, the spare register is never valid. It is read only when
+       valid, so its load condition changes nothing at the ports.
    * - 16
-     - ``kvq_lane``: ``force_full`` ignores a zero reciprocal
-     - A zero reciprocal also sets ``force_zero``, which takes priority over
-       ``force_full`` in the code select. Equivalent.
+     - ``kvq_lane`` of lane 5: ``force_full`` is never set (the reciprocal's
+       zero flag is stuck at 1 under its inversion)
+     - Proof ``lane``, on the frozen lane: whenever the code stage loads a
+       forced full code that is not forced to zero, the rounding path already
+       gives 15 or more, so a lane without ``force_full`` codes the same. This
+       holds while r is 0x0170 for an overflowing y and y times r stays below
+       16 otherwise, which follows from zero point and r being the range's
+       minimum and 15/d.
    * - 28
-     - ``kvq_flush``: one index bit of the rest-slice select of lane 4 inverted
-     - With 8 lanes the rest slice is always 0, and the inverted bit selects a
-       value past the end of the register. A copy of the RTL with this change
-       passed the ``workload`` and ``special`` runs in Verilator, which runs
-       the mutants, and failed the ``workload`` run in the four-state
-       simulator (pages differ from the model), which CI runs. The RTL's
-       reads past the end of an array are the same ones that the equivalence
-       job lets take any value (below).
+     - ``kvq_flush``: one index bit of the rest-slice select of lane 4
+       inverted (draw of sign-off run 1)
+     - No longer drawn. The same change, put by hand into a copy of the RTL
+       (``tests/mutants/apply.py 28``), now reads the zeros that widen the
+       rest and fails 9 of the 10 runs in Verilator, all but ``idle``. The
+       ``workload`` run fails at group 0's first page beat, which differs from
+       the model in lane 4's code.
    * - 90
-     - ``kvq_window_arbiter``: a filling macro counts as released
-     - A write of another group to a filling macro would need group N+2 while
-       the same slot fills group N, which the two-slot window cannot hold.
-       Not reachable.
+     - ``kvq_window_arbiter`` of K0: a filling macro counts as released
+     - Proof ``arbiter``: a miter of the mutated arbiter against the frozen one
+       gives equal outputs for all inputs in which a filling macro is offered
+       only words of its own group.
    * - 92
      - ``kvq_window``: ``cl_v_drained`` resets to 1
-     - It is read only together with ``cl_valid``, which resets to 0, and it is
-       written every cycle after reset. Equivalent.
+     - Proof ``window_equiv``: the window with the mutant equals the frozen
+       one on all 7,022 matched signals but ``cl_v_drained``, which differs
+       only in the cycle after a reset cycle. Proof ``window_reset``:
+       ``cl_valid`` is low in that cycle. Proof ``flush_mask``: ``kvq_flush``
+       is equivalent to a copy whose ``cl_v_drained`` takes any value while
+       ``cl_valid`` is low.
    * - 106
-     - ``kvq_window_arbiter``: with no attention read, a filling macro waits
-       for an urgent ingest word
-     - The drawn mutant is in the arbiter of K0 only. Key words wait until
-       urgent, but a token's key words arrive 16 beats before its value words
-       and the key queue's last word is urgent at once, so every key word is
-       written before the token can be published, and the queue never fills:
-       nothing at the ports changes. The ``attn_only`` run now holds every
-       token to the specification's 4 cycles while it streams alone; a copy
-       of the RTL with the change in all four arbiters fails it (32 tokens
-       late), and sign-off's draw on K0 still survives.
+     - ``kvq_window_arbiter`` of K0: with no attention read, a filling macro
+       waits for an urgent ingest word
+     - Caught by ``attn_only``: after each of seven key words of token 1 the
+       stream stops, and reads of K0 on every cycle must be answered in 4
+       cycles, since the word was written as it arrived. With the mutant the
+       word waits until urgent and one read takes 5 cycles.
+
+Each proof fails on its bad input in ``tests/cases/mutant_proofs_bad``
+(``prove.sh --bad``). The assumptions of proofs ``flush_port``, ``lane`` and
+``arbiter`` are not proved. They are asserted over all ten bench runs by
+checkers bound into ``kvq_flush_port``, ``kvq_lane`` and ``kvq_window``
+(``tests/mutants/check_assumptions.sh``), and no run fails. Sign-off's bench
+may not reach inside the block, so these checkers run in a separate build of
+the same bench. Each checker fails on its bad input in
+``tests/cases/mutant_assumptions_bad``. In the ``special`` run of that build
+(commit c3d2b2d) every lane codes 19 to 24 overflowing differences under the
+lane checker.
 
 The project's own checks
 ------------------------
@@ -145,6 +172,25 @@ ingest and flush.
 
 Not run, or left out
 --------------------
+
+- The assumptions behind the proofs for mutants 11, 16 and 90 are asserted
+  over the ten bench runs, not proved. That a filling macro sees only its own
+  group's words, and that no flush request meets a waiting head, rest on the
+  ingest order and the flush's start rule. The lane's assumption rests on the
+  statistics and the divider.
+- The proofs ``window_equiv`` and ``flush_mask`` use the open synthesis
+  tool's equivalence commands. Their induction step covers every cycle, reset
+  cycles included, but their base rests on both copies starting from the same
+  state. Of the matched signals, 26 (window) and 54 (flush) were proved by the
+  induction step alone.
+- A miter of the whole lane with mutant 16 against the frozen lane gave no
+  answer within 15 minutes (property-directed reachability) and was dropped.
+  The single-copy proof ``lane`` stands in its place.
+- Sign-off's own proofs still count mutants 11, 16, 90 and 92 as survivors,
+  and its mutant runs do not use the bound checkers.
+- The key reads added to ``attn_only`` have run in Verilator only, with 8
+  and 4 lanes. The four-state simulator and sign-off's ``gatesim`` have not
+  run the changed bench.
 
 - ``LANES`` = 4 is allowed by the specification and the package. The ten
   runs pass with it in Verilator (``sh tb/run.sh 4``, in CI; the workload
