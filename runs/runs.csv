@@ -19,4 +19,4 @@ layout-5,48d80e9,route,-36.54,-56.9,-33.81,0,0,,
 layout-5,48d80e9,eco,-30.31,-59.0,9.03,,0,27472,
 layout-6,6197a00,place,5.3,0.0,21.1,,,27168,47051
 layout-6,6197a00,route,-34.75,-57.5,-20.71,0,0,,
-layout-6,6197a00-dirty,eco,15.09,0.00,8.96,,0,27507,
+layout-6,6197a00,eco,15.09,0.00,8.96,,0,27507,
