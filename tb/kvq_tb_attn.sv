@@ -93,9 +93,12 @@ module kvq_tb_attn
     logic kv;
     kv = 1'($urandom_range(1));
     tokens = attn_win_valid[slot_index] ? int'(attn_win_tokens[6 * slot_index +: 6]) : 0;
+    // The refill of a slot writes key word 0 of token 0 first, so a probe
+    // of the removal reads that word alone, whatever the seed.
     if (head_only) begin
+      kv = 1'b0;
       token = 0;
-      word = $urandom_range(1);
+      word = 0;
     end else begin
       word = $urandom_range(7);
       if (tokens > 32) begin
