@@ -1423,6 +1423,49 @@ module kvq_tb;
     end
   endtask
 
+  // Attention reads the value macro of the closing slot in every cycle, from
+  // two tokens before the close until the flush runs. Ingest words then wait
+  // until three are queued, so the last token's value words are still queued
+  // when the group closes, and they must reach the macro ahead of the flush
+  // and the reads.
+  task automatic read_through_close(input int group);
+    int slot;
+    int close_beat;
+    int refused;
+    int waited;
+    slot = group % 2;
+    close_beat = (group + 1) * GROUP_BEATS;
+    wait_beats(close_beat - 64, 4 * GROUP_BEATS);
+    attn_target_slot = 1'(slot);
+    attn_mode = ATTN_SLOT_VALUES;
+    refused = 0;
+    waited = 0;
+    while (stream_beats < close_beat + 64) begin
+      @(posedge clk);
+      refused += int'(kv_tvalid && !kv_tready);
+      waited++;
+      if (waited > 4 * GROUP_BEATS) begin
+        fail($sformatf("stream stuck at beat %0d across the close of group %0d", stream_beats, group));
+        break;
+      end
+    end
+    step(1);
+    attn_mode = ATTN_FILL_EVERY;
+    $display("INFO close of group %0d with its value macro read in every cycle: %0d beats refused", group, refused);
+
+    // With eight lanes the flush keeps pace with the stream, so a refused
+    // beat here is a word held up at the close.
+    if (LANES == 8 && refused != 0) begin
+      fail($sformatf("%0d beats refused across the close of group %0d", refused, group));
+    end
+    if (attn_win_valid[slot] !== 1'b1 || attn_win_closed[slot] !== 1'b1
+        || int'(attn_win_tokens[6 * slot +: 6]) != 32 || int'(attn_win_seq[16 * slot +: 16]) != group) begin
+      fail($sformatf("after the close of group %0d slot %0d shows valid %b closed %b, %0d tokens of group %0d", group,
+                     slot, attn_win_valid[slot], attn_win_closed[slot], attn_win_tokens[6 * slot +: 6],
+                     attn_win_seq[16 * slot +: 16]));
+    end
+  endtask
+
   task automatic run_attn_every();
     start_test("workload", 5, 40000);
     post_pages(8);
@@ -1438,6 +1481,7 @@ module kvq_tb;
     stream_limit = 5 * GROUP_BEATS;
     probe_removal(0, 2 * GROUP_BEATS - 24);
     probe_removal(1, 3 * GROUP_BEATS - 24);
+    read_through_close(3);
     wait_beats(5 * GROUP_BEATS, 4 * GROUP_BEATS);
     attn_mode = ATTN_OFF;
     wait_records(5, 6000);

@@ -287,6 +287,11 @@ module kvq_tb_attn
             want = 1'b1;
             address = pick(int'(target_slot), 1'b1);
           end
+          ATTN_SLOT_VALUES: begin
+            want = 1'b1;
+            address = pick(int'(target_slot), 1'b0);
+            address[9] = 1'b1;
+          end
           ATTN_SINGLE: begin
             want = pending_address.size() == 0 && !attn_req_valid;
             address = pick(published_slot(), 1'b0);

@@ -9,6 +9,7 @@ package kvq_tb_pkg;
   localparam int ATTN_SLOT_HEAD = 4;
   localparam int ATTN_SINGLE = 5;
   localparam int ATTN_ANY_3OF4 = 6;
+  localparam int ATTN_SLOT_VALUES = 7;
 
   // stream and page geometry
   localparam int GROUP_BEATS = 1024;
