@@ -76,9 +76,9 @@ built = "build/kvq/views/kvq_fast.lib"
 # leaves a register without reset for the four-state run after reset.
 
 # undoes RR1: the refill no longer waits for the slot's removal
-# A listed miss in sign-off's bench: all runs pass, attn_every with 2 reads
-# checked after each removal. The runs of tb/run.sh and of the four-state
-# bench fail attn_every on a read that returns the new group's word.
+# attn_every reads the refill's first word in every cycle around each
+# removal, whatever the seed, and a read accepted before the removal returns
+# the new group's word.
 [[fault]]
 name = "refill_before_removal"
 patch = "tests/faults/refill_before_removal.patch"
@@ -105,13 +105,15 @@ fails = "bench:run/test=rst_cfg"
 
 # undoes DR1: closing words lose to flush and attention, flush starts first
 # A listed miss: all runs pass in sign-off's bench, tb/run.sh (8 and 4
-# lanes) and the four-state bench. In the workload and attn_every runs of
-# tb/run.sh a closed macro is offered one queued word in all, written at
-# once, so no flush waits and no word is stranded.
+# lanes) and the four-state bench. attn_every reads the closing value macro
+# in every cycle across the close of group 3, so three words of the last
+# token are still queued at the close. The queue then holds the group's last
+# word, so the urgency rule of DR4 writes all three ahead of attention before
+# the flush's first read, and no port outcome changes.
 [[fault]]
 name = "stranded_close_words"
 patch = "tests/faults/stranded_close_words.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=attn_every"
 
 # undoes RR4 in the RTL: flat only below 2^-126
 [[fault]]
