@@ -35,7 +35,9 @@ ten runs, each with a watchdog:
    * - ``freelist``, ``noc``, ``framing``, ``special``, ``attn_every``
      - the free list and completion queue, NoC errors and back-pressure,
        stream framing errors, special values and degenerate ranges (DR8,
-       RR4), reads at every slot state around the removal (RR1)
+       RR4), reads of the refill's first word in every cycle around each
+       removal (RR1), and value reads in every cycle across a group close
+       (DR1)
 
 In every run each token must be published within 8 cycles of its last beat.
 The runs' time-outs and watchdogs are given for 8 lanes and scale with
@@ -148,9 +150,9 @@ Planted faults
 
 Each patch in ``tests/faults/`` undoes one fix of the Design review, or
 leaves an output register without reset, and sign-off's ``faults`` check
-plants it in a copy of the project. Run alone (``--only faults``) on commit
-3590dc5, it caught 7 of 9 entries; the two misses stay listed in the
-configuration.
+plants it in a copy of the project. Run with the bench and coverage checks
+(``--only bench,coverage,faults``) on commit 3f7539a, it caught 8 of 9
+entries. The miss stays listed in the configuration.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +163,9 @@ configuration.
    * - ``refill_before_removal``
      - RR1: the refill waits neither for the slot's removal nor for the
        protected reads
-     - the four-state bench, run ``attn_every``; missed by sign-off's bench,
-       whose ``attn_every`` run passes
+     - bench run ``attn_every`` (a read of key word 0 of token 0 accepted
+       before the removal returns the new group's word), in sign-off's bench
+       and the four-state bench
    * - ``short_reset_flag``
      - DR7: the reset flag lasts only while ``rst_n`` is low
      - bench run ``rst_cfg`` (a posting replayed)
@@ -172,9 +175,9 @@ configuration.
    * - ``stranded_close_words``
      - DR1: a closed macro's queued words lose to flush and attention, and
        the flush starts with them queued
-     - missed: every run passes in every bench, and with 4 lanes; in the
-       workload and attn_every runs a closed macro is offered one queued word
-       in all, written at once
+     - missed. Every run passes in every bench, and with 4 lanes. The
+       ``attn_every`` run reaches the case, and the words still reach the
+       macro before the flush reads it.
    * - ``flat_below_normal``
      - RR4 in the RTL: a range is flat only below 2^-126
      - bench run ``special`` (page parameters differ)
@@ -188,8 +191,16 @@ configuration.
      - no design review fix: ``s_axil_bvalid`` out of the ``cfg_clk`` reset
      - the four-state run after reset (``scripts/xcheck``)
 
-The DR1 miss means that no run reaches the case that DR1 describes, so the
-bench does not show that its fix is needed.
+The ``attn_every`` run reads the closing group's value macro in every cycle
+across the close of group 3. A trace of the window's write queue in that run
+showed three value words of the last token queued at the close, with or
+without the fault. The queue cannot hold more, because a third word makes it
+urgent against attention. From the close on it also holds the group's last
+word, so the urgency rule of DR4 writes the three words in the three cycles
+after the close, before the flush's first read. With the fault planted the
+flush starts two cycles earlier and attention is served in other cycles,
+which the interface does not bound. The bench therefore cannot show that the
+DR1 fix is needed while the DR4 fix stands.
 
 Not run, or left out
 --------------------
