@@ -26,4 +26,4 @@ run_early = $(SIGNOFF_TOOL) run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(1)
 
 # sign-off, the whole run: $(1) parallel jobs, $(2) the output folder (emptied
 # by the run), its log beside it
-run_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF_TOOL) run -j $(1) $(SIGNOFF_CONFIG) --out $(2) > $(2).log 2>&1
+run_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF_TOOL) run -j $(1) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(2) > $(2).log 2>&1
