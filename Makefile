@@ -181,13 +181,18 @@ $(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
 # printed; the target fails if either fails.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_JOBS := 12
-.PHONY: signoff own-checks
+SIGNOFF_FLAGS :=
+.PHONY: signoff release own-checks
 signoff:
 	rm -rf $(BUILD) $(SIGNOFF_OUT) build/checks
 	$(MAKE) eco gds views picture-routed picture-floorplan
 	status=0; $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  tail -n 1 $(SIGNOFF_OUT).log; tail -n 1 build/checks/summary.txt; exit $$status
+
+# the same with the release bars, under which nothing may stay open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 own-checks:
 	scripts/own_checks.sh
