@@ -3,7 +3,61 @@ Integration notes
 
 Chinquapin-KVQ is delivered as one hard macro, ``kvq``, for the NPU top, which
 places eight copies, one per KV head. These notes give what the top needs to
-place, connect, time and power it.
+place, connect, time and power it. Figures come from layout 6 (commit 6197a00)
+and its whole sign-off run, unless another run is named.
+
+Outline and pins
+----------------
+
+The macro is 314.44 x 174.69 um (1.8:1), with the long edges north and south,
+and may be placed unrotated or mirrored about the vertical axis like any hard
+macro. The core lies 2.16 um inside the die edge. Pins are on M4 (east and
+west edges) and M5 (north and south edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``kv_*`` (``kv_tready`` at y = 78.2 um, the north end of the group)
+   * - north
+     - ``attn_*``, and ``rst_n`` at x = 46.0 um next to ``attn_req_ready`` at
+       x = 47.5 um
+   * - south
+     - ``m_axi_*``
+   * - east
+     - ``clk``, ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*``, ``cpl_*``, ``irq``,
+       ``scan_*``
+
+No pin lies within 30 um of the northeast corner on either edge.
+
+Keep-out
+--------
+
+The top's process and thermal monitor sits in the 30 x 30 um keep-out at the
+block's northeast corner. No cell is placed there, and M1 to M4 are blocked; the
+blockage reaches from the core's corner to the die's, 32.2 x 32.2 um, and stands
+in the LEF as an obstruction on M1 to M4. M5 to M7 wires and the block's M7
+supply straps may cross it, so the monitor must use M4 and below inside it, or
+the top must route its wires there above M7.
+
+Supply
+------
+
+The block's supply pins are its M7 straps: vertical, 0.544 um wide, VDD and VSS
+in pairs 0.16 um apart, one pair every 10.8 um across the core, from 2.15 um to
+172.54 um in y. The top's M8 straps (horizontal) land on them with M7 to M8 vias
+and its M9 straps on the M8 straps. The block draws nothing on M8 and M9. Vias
+from M7 up should be spaced as the kit's V7 rules ask; the block's own M6 to M7
+vias use a cut pitch of 0.078 um, below which the deck's spacing rule fails.
+
+The requirement allows 3% static drop per rail, shared between the levels
+because their drops add. The block's own drop, from sign-off's IR check with
+the grid fed over all its M7 straps and the SRAMs at their stated power, is
+0.60% on VDD and 0.66% on VSS at the typical corner (4.2 and 4.6 mV of 0.7 V).
+The levels above may therefore use about 2.3% per rail. The SRAM power in that
+figure is an estimate.
 
 Views
 -----
@@ -35,6 +89,16 @@ back into the timer with a top that only instantiates the block, and checks
 that every port meets its budget below at both corners. The views are those of
 the ``func`` mode, so the ``shift`` mode's budgets are not checked on them.
 
+Caveats of the views:
+
+- The SRAMs (fakeram) have typical timing and power views only. Sign-off
+  derates them by 10% at both corners, and every path through them, in the
+  Liberty views too, is an estimate.
+- ``LANES`` = 8 is the only configuration that has been synthesized, laid out
+  and signed off. ``LANES`` = 4 passes the testbench only.
+- The views describe the layout of the commit they were made from. They are
+  made again, and sign-off compares them, whenever the layout changes.
+
 Clocks
 ------
 
@@ -46,6 +110,29 @@ the ``clk`` tree within 20 ps. The top should deliver both clocks to the pins
 with the same latency. In the ``shift`` mode both clocks run at 100 MHz from
 the tester clock.
 
+The mean insertion delay from each clock pin to the block's registers, as
+sign-off measured it on layout 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``cfg_clk``
+   * - slow (SS, 0.63 V, 100 C)
+     - 294.1 ps
+     - 292.8 ps
+   * - typical
+     - 216.4 ps
+     - 217.4 ps
+   * - fast
+     - 173.6 ps
+     - 175.4 ps
+
+The port budgets below count from these arrivals, and the Liberty views give
+the early and late arrival of the reference register in their headers. Clock
+skew at the registers of port paths is 22.8 ps.
+
 Resets
 ------
 
@@ -54,6 +141,23 @@ projection engine's stream, the attention engine's port and the completion
 consumer must be reset with it. ``cfg_rst_n`` is the AXI4-Lite interface's
 reset. Both are synchronous, each to its own clock, and each may be applied
 alone (the interface specification, section Reset).
+
+Either reset may be as short as one cycle of its clock. While ``rst_n`` is low
+every ``clk`` port accepts nothing and drives no valid, and from the first
+cycle after it rises every ``clk`` port accepts again. The block stretches
+``rst_n`` into a flag that lasts at least two ``clk`` cycles and until the
+register side has seen it; a register access in flight then is answered with
+SLVERR, without effect, and an access offered in the first cycle after
+``rst_n`` rises is taken by the sixth ``clk`` edge. ``cfg_rst_n`` alone resets
+the AXI4-Lite side and leaves the data path running with its settings.
+
+``rst_n`` holds ``kv_tready`` and ``attn_req_ready`` low in the cycle it is low,
+through a gate with no register, so both are port-to-port paths. With
+``rst_n``'s 400 ps input delay and the readies' output delays (400 ps and
+450 ps) the block keeps 170 ps and 120 ps of the 1 ns cycle less 30 ps of
+uncertainty for them, and met them with 15.1 ps to spare at the slow corner.
+The top must register ``rst_n`` close to the block's north edge and take the
+readies directly into their partners' registers.
 
 Port budgets
 ------------
@@ -72,7 +176,7 @@ figure, and holds until the early arrival.
 
    * - interface
      - edge
-     - budget inside the block
+     - delay outside the block
    * - KV ingest
      - west
      - 400 ps of 1 ns
@@ -103,14 +207,61 @@ figure, and holds until the early arrival.
 Power
 -----
 
-The block's supply pins are its M7 straps. The top's M8 and M9 land on them.
-The requirement's 3% static drop per rail is shared between the levels, since
-their drops add. The block's own grid is sized for about 1.5% from the M7
-pins, so the top may use the rest.
+Power at the typical corner over the steady window of each bench run, on the
+routed netlist of layout 6 with its parasitics (``scripts/power``, run by the
+own checks). The SRAM rows rest on the fakerams' typical-only Liberty views and
+are estimates; the requirements state their power at 1 GHz as 42 mW in all
+(6 mW per 256x256, 4 mW per 256x128 and 3 mW per 64x256 macro), also an
+estimate, which sign-off's IR check uses.
 
-Keep-out
---------
+.. list-table::
+   :header-rows: 1
 
-The top's process and thermal monitor sits in the 30 x 30 um keep-out at the
-block's northeast corner. No cell is placed there, and M1 to M4 are blocked.
-M5 to M7 wires of the block may cross it.
+   * - load
+     - part
+     - internal (mW)
+     - switching (mW)
+     - leakage (mW)
+     - total (mW)
+   * - full (ingest, flush, attention reads)
+     - standard cells
+     - 11.742
+     - 8.816
+     - 0.054
+     - 20.613
+   * - full
+     - SRAMs (estimate)
+     - 24.264
+     - 0.000
+     - 1.160
+     - 25.425
+   * - partial (attention reads only)
+     - standard cells
+     - 2.473
+     - 2.102
+     - 0.074
+     - 4.649
+   * - partial
+     - SRAMs (estimate)
+     - 24.223
+     - 0.000
+     - 1.160
+     - 25.383
+   * - idle (enabled, no traffic)
+     - standard cells
+     - 1.487
+     - 0.967
+     - 0.050
+     - 2.503
+   * - idle
+     - SRAMs (estimate)
+     - 24.210
+     - 0.000
+     - 1.160
+     - 25.370
+
+Idle and partial load are 12.1% and 22.6% of full-load standard-cell power. The
+SRAMs' read data carries no activity in these runs, so their Liberty figure is
+nearly all clock-pin power. Glitches are not in these figures: a simulation
+with the routed delays of layout 4 put them at 1.95 mW more at full load (the
+specification, section Glitch power). Leakage at the slow corner was not run.
