@@ -2,8 +2,9 @@ Verification
 ============
 
 What is run on the design, what it found and what it leaves out. Figures name
-the run that made them: the whole sign-off run is runs/signoff-1.rst, on the
-layout of commit f7aa4d2.
+the run that made them. The layout figures come from layout 6 at the frozen
+outline and the own checks on it (commit 6197a00); the whole sign-off runs
+have run records of their own (runs/).
 
 Testbench
 ---------
@@ -142,7 +143,7 @@ The project's own checks
 
    * - check
      - limit
-     - layout 4
+     - layout 6
    * - four-state run after reset, RTL and final netlist (``scripts/xcheck``)
      - no unknown control output
      - 0 and 0
@@ -153,21 +154,26 @@ The project's own checks
    * - power over each run's window (``scripts/power``), typical corner,
        routed netlist with its parasitics
      - idle 15%, attention-only 45% of full load
-     - 12.2% and 22.4% (full load 20.57 mW of standard cells)
+     - 12.1% and 22.6% (full load 20.61 mW of standard cells)
    * - flops behind clock gates (``scripts/gating_share``)
      - at least 90%
      - 94.2% (13,119 of 13,927 bits behind 210 gates)
    * - SLVT cells (``scripts/vt_share``)
      - at most 32%
-     - 3.9%
+     - 7.8%
    * - utilization (``scripts/utilization``)
-     - 53% within 3 points
-     - 56.0%
+     - 53% within 1 point
+     - 52.8%
    * - clk mean insertion less cfg_clk mean (``scripts/skew``)
      - 20 ps at each corner
-     - 4.5 ps slow, -2.2 ps fast
+     - 3.0 ps at the worse corner
+   * - the LEF and both Liberty views read back under the port budgets
+       (``scripts/views_check``), and the same on a view with an arc cut and
+       one shifted
+     - every port within its budget at both corners; the bad view fails
+     - setup +25.3 ps, hold +8.9 ps; fails as it should
 
-Over each whole bench run instead of its window, the same netlist gives idle
+On layout 4, over each whole bench run instead of its window, the netlist gave idle
 15.5% and attention-only 39.7%: the workload run's average includes reset,
 set-up, drain and a latency phase, and the attention-only run one group's
 ingest and flush.
@@ -255,18 +261,21 @@ Not run, or left out
   runs pass with it in Verilator (``sh tb/run.sh 4``, in CI; the workload
   run measures 572 per mille, at least 500 required), but it has not been
   synthesized or laid out, and sign-off's checks ran with 8 only.
-- The equivalence job in CI lets the reference's unknown values take any
-  value. They come from reads past the end of an array in the write queue
-  (``kvq_write_queue``) and the flush's rest-slice select (``kvq_flush``);
-  without that, the job gave no answer within 40 minutes. Sign-off's own
-  ``equiv`` and ``rtl`` checks passed on the final netlist.
+- The equivalence job in CI holds the netlist to agree whatever value an
+  unknown of the reference takes. Since the array reads were made total
+  (run record "Equivalence without unknown values") the only unknowns left are
+  multiplexer defaults in front of registers that do not load then.
 - No run offers an AXI4-Lite write exactly at the ``clk`` edge at which
   ``rst_n`` is first sampled low. A mutant of an earlier draw, under which
   such a write still took effect, was not caught; the interface's rule for
   that edge (answered SLVERR, without effect) is therefore not checked there.
-- Glitch power is not counted: activity comes from runs without cell delays.
+- Glitch power is not counted by sign-off or the power script, whose activity
+  comes from runs without cell delays. A delay-annotated simulation of layout 4
+  estimated it (run record "Glitch power at full load, layout 4"); it was not
+  repeated on layout 6.
 - Sign-off's DRC deck runs on 112 of the die's 558 windows a run. Seven
-  draws on the layout-4 GDS passed (runs/drc-seeds.rst); the windows that
+  draws on the layout-4 GDS passed (run record "DRC on more windows of the layout-4 GDS");
+  the windows that
   they reached together are not listed, so the rest of the die may be
   unchecked.
 - Flat timing across a hierarchy does not apply: the block is flat, with no
