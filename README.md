@@ -8,65 +8,73 @@ the attention engine, and turns every closed group into a 4,736-byte INT4 page
 one flat ASAP7 macro at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with
 nine fakeram SRAMs. The NPU places eight copies.
 
-![routed block, layout 4](doc/layout.png)
+![floorplan of layout 6: macros by slot, cells coloured by unit](doc/floorplan.png)
 
-**Status.** The routed block passes the whole sign-off run (SIGNOFF PASS)
-and every own check: first on commit f7aa4d2 (runs/signoff-1.rst), then from
-`make signoff` on a clean build at 94a6d89 (runs/signoff-3.rst), which
-repeated every figure. The RTL is not yet frozen: the outline for the freeze
-is proposed in runs/freeze.rst.
+The routed block is in `doc/layout.png`.
+
+**Status.** The RTL is frozen and the block is laid out at the frozen outline
+(die 314.44 x 174.69 um, 1.8:1). Layout 6 passes every sign-off check but the
+record of figures, which is renewed for the release, and every own check.
+Release 1.0 is being prepared from it; this line is replaced by the release's
+commit and run once it has signed off.
 
 ## Targets and results
 
 Targets are the requirements'; figures come from the run named in the last
-column: layout 4 and sign-off run 1 are on commit f7aa4d2 (records in
-`runs/`). Figures that rest on the SRAMs' typical-only timing views or on
-their stated power are estimates.
+column: layout 6 is the flow of commit 4a57f57 on the RTL of commit 2e84005,
+run record "Layout 6"; sign-off run so-l6 is the whole `signoff run` on it;
+the own checks are `scripts/own_checks.sh` on the same layout. Figures that
+rest on the SRAMs' typical-only timing views or on their stated power are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +12.0 ps (estimate: SRAM views) | sign-off run 1 |
-| hold, every mode and corner | >= 0 | +9.4 ps (fast corner) | sign-off run 1 |
-| placed cells | about 47,000 | 46,354 without taps and fill; 42,123 in the synthesis netlist | layout 4 |
-| quantizer lanes | 4 to 8 | 8 | sign-off run 1, workload |
-| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 1, workload |
-| attention latency, no contention | at most 5 cycles | 4 | sign-off run 1, workload |
-| idle standard-cell power | at most 15% of full load | 12.2% (2.50 of 20.57 mW, typical corner) | own checks, layout 4 |
-| attention-only standard-cell power | at most 45% of full load | 22.4% (4.60 mW) | own checks, layout 4 |
-| flops behind clock gates | at least 90% | 94.2% | own checks, layout 4 |
-| SLVT cells | at most 32% | 3.9% | own checks, layout 4 |
-| utilization (cells + macros) / (core - keep-out) | 53% (within 3 points) | 56.0% | own checks, layout 4 |
-| clk less cfg_clk mean insertion | at most 20 ps at each corner | 4.5 ps slow, -2.2 ps fast | own checks, layout 4 |
-| static IR drop per rail | at most 3% | 0.55% VDD, 0.50% VSS (estimate: SRAM power) | sign-off run 1 |
-| total power, full-load window | (reported) | 89.3 mW, of it 68.6 mW SRAMs (estimate) | sign-off run 1 |
-| port clock skew, clk | at most 50 ps | 24.2 ps | sign-off run 1 |
-| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 1 |
-| line and branch coverage | at least 90% | 99.5% and 98% | sign-off run 1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off run 1 |
-| scan | 16 balanced chains | 16 chains shift, lengths within one flop | own checks, layout 4 |
-| die | 1.8:1 | 304.3 x 171.2 um (core 300.0 x 166.9 um) | layout 4 |
+| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +15.1 ps (estimate: SRAM views) | sign-off so-l6 |
+| hold, every mode and corner | >= 0 | +9.0 ps (fast corner) | sign-off so-l6 |
+| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off so-l6 (goals) |
+| utilization (cells + macros) / (core - keep-out) | 53% | 52.8% | own checks, layout 6 |
+| placed cells | about 47,000 | 47,051 after placement without taps and fill; 42,724 in the synthesis netlist | layout 6 |
+| quantizer lanes | 4 to 8 | 8 | sign-off so-l6, workload |
+| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off so-l6, workload |
+| attention latency, no contention | at most 5 cycles | 4 | sign-off so-l6, workload |
+| idle standard-cell power | at most 15% of full load | 12.1% (2.50 of 20.61 mW, typical corner) | own checks, layout 6 |
+| attention-only standard-cell power | at most 45% of full load | 22.6% (4.65 mW) | own checks, layout 6 |
+| flops behind clock gates | at least 90% | 94.2% | own checks, layout 6 |
+| SLVT cells | at most 32% | 7.8% | own checks, layout 6 |
+| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.0 ps at the worse corner | own checks, layout 6 |
+| static IR drop per rail | at most 3% | 0.60% VDD, 0.66% VSS (estimate: SRAM power) | sign-off so-l6 |
+| total power, full-load window | (reported) | 89.0 mW, of it 68.3 mW SRAMs (estimate) | sign-off so-l6 |
+| port clock skew, clk | at most 50 ps | 22.8 ps | sign-off so-l6 |
+| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off so-l6 |
+| line and branch coverage | at least 90% | 99.5% and 98% | sign-off so-l6 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off so-l6 |
+| scan | 16 balanced chains | 16 chains shift, lengths within one flop | own checks, layout 6 |
+| hand-off views read back under the port budgets | every port within budget | setup +25.3 ps, hold +8.9 ps | own checks, layout 6 |
+
+The flow's own timing step, which reads the routed layout one corner at a time
+as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
+"Timer" and "Layout 6").
 
 ### Closed
 
-Every sign-off check in both modes at the slow, typical and fast corners, and
-every own check (`scripts/own_checks.sh`), on the routed layout of f7aa4d2.
+Every sign-off check in both modes at the slow, typical and fast corners but
+the record of figures, and every own check, on layout 6.
 
 ### Open
 
-- The outline for RTL freeze: 56.0% against the 53% target; the proposal is a
-  308.2 x 171.5 um core (runs/freeze.rst).
+- The record of figures (`runs/signoff.csv`) is still that of layout 4, and
+  the release run has not yet been made.
 - `LANES` = 4 is allowed; the ten bench runs pass with it (572 per mille
   ingest, at least 500 required), but it has not been built or signed off.
-- CI's equivalence job lets the RTL's reads past the end of an array take any
-  value; sign-off's own equivalence checks passed.
-- The flow's own timer reports a 6.8 ps hold miss on the port-to-port path
-  from `rst_n` to `attn_req_ready` that sign-off times at +42.5 ps
-  (runs/layout-4.rst).
-- Sign-off's DRC deck checks 112 of the die's 558 windows a run; seven
-  draws passed (runs/drc-seeds.rst), but which windows they reached together
-  is not known. Glitch power is not counted.
-- Surviving mutants and the other checks that are not run are listed in
-  doc/verification.rst. `signoff/pending` lists the misses of the last whole
+- The layout tool's own timer, which the clock-tree stage and the ECO repair
+  with, reads output budgets 15 to 49 ps worse than sign-off. Its repair works
+  on the two `rst_n` paths in vain; the flow's reported figures come from its
+  timing step instead.
+- Sign-off's DRC deck checks a fifth of the die's windows a run, and which
+  windows its draws reached together is not known. Glitch power is estimated
+  once, on layout 4, and is not in the power figures.
+- Surviving mutants, their proofs and what is not run are listed in
+  `doc/verification.rst`. `signoff/pending` lists the misses of the last whole
   run; it holds none.
 
 ## Using the repository
@@ -81,9 +89,12 @@ every own check (`scripts/own_checks.sh`), on the routed layout of f7aa4d2.
 | `python3 model/gen_vectors.py` | writes the testbench vectors in `tests/cases/` |
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make gds views` | clock trees, routing, ECO, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make picture-floorplan` | the floorplan picture of the routed layout (`doc/floorplan.png` is a copy) |
+| `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 10 minutes) |
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
 | `make own-checks` | the project's own checks on the routed block |
 | `make signoff` | the whole flow from a clean build to GDS, then sign-off and the own checks |
+| `make release` | the same with sign-off's release bars, under which nothing may stay open |
 
 The sign-off command `signoff` is a required tool; it is not part of this
 repository. The synthesis, layout, simulation and equivalence tools, their
@@ -104,4 +115,5 @@ every generated file and is never committed.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
+| `views/` | the hand-off LEF abstract and Liberty views, generated by `make views views-commit` |
 | `tests/cases/` | test inputs the project writes |
