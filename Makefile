@@ -201,6 +201,14 @@ mutant-proofs:
 	sh tests/mutants/check_assumptions.sh
 	sh tests/mutants/check_assumptions.sh --bad
 
+# the window's rules of the design review (DR1, DR2, DR9) asserted over the
+# bench's runs at 8 and 4 lanes, and each seen to fail on its bad input
+.PHONY: window-rules
+window-rules:
+	tests/rules/check_window_rules.sh
+	tests/rules/check_window_rules.sh --lanes 4
+	tests/rules/check_window_rules.sh --bad
+
 clean:
 	rm -rf $(BUILD)
 
