@@ -104,16 +104,17 @@ patch = "tests/faults/crossing_not_held.patch"
 fails = "bench:run/test=rst_cfg"
 
 # undoes DR1: closing words lose to flush and attention, flush starts first
-# A listed miss: all runs pass in sign-off's bench, tb/run.sh (8 and 4
-# lanes) and the four-state bench. attn_every reads the closing value macro
-# in every cycle across the close of group 3, so three words of the last
-# token are still queued at the close. The queue then holds the group's last
-# word, so the urgency rule of DR4 writes all three ahead of attention before
-# the flush's first read, and no port outcome changes.
+# Caught by the window-rules checker, whose assertions sit inside the
+# window: in attn_every the flush of group 3 starts with three value words of
+# its last token still queued. The bench's port checks cannot see it. The
+# queue holds the group's last word, so the urgency rule of DR4 writes the
+# three words ahead of attention before the flush's first read, and no port
+# outcome changes.
 [[fault]]
 name = "stranded_close_words"
 patch = "tests/faults/stranded_close_words.patch"
-fails = "bench:run/test=attn_every"
+command = "tests/rules/check_window_rules.sh"
+says = "window rule DR1: a flush started with a word of its group queued"
 
 # undoes RR4 in the RTL: flat only below 2^-126
 [[fault]]
