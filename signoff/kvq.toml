@@ -105,10 +105,10 @@ fails = "bench:run/test=rst_cfg"
 
 # undoes DR1: closing words lose to flush and attention, flush starts first
 # Caught by the window-rules checker, whose assertions sit inside the
-# window: in attn_every the flush of group 3 starts with three value words of
-# its last token still queued. The bench's port checks cannot see it. The
+# window: in attn_every a flush starts with words of its group still
+# queued. The bench's port checks cannot see it. At the close of group 3 the
 # queue holds the group's last word, so the urgency rule of DR4 writes the
-# three words ahead of attention before the flush's first read, and no port
+# queued words ahead of attention before the flush's first read, and no port
 # outcome changes.
 [[fault]]
 name = "stranded_close_words"
