@@ -28,7 +28,10 @@ First review
      - Words queued for a just-closed macro win over attention, and the flush
        of a macro starts only when no word for it is queued.
      - bench run ``workload``: attention at 3 of 4 cycles on the filling group
-       across every group close, bit-exact pages, ingest rate figure
+       across every group close, bit-exact pages, ingest rate figure;
+       window-rules assertions in every bench run that a flush starts and
+       reads only with no word of its group queued, and that such a word wins
+       its cycle (the planted fault fails ``attn_every``)
    * - DR2
      - With a value-then-key flush, the key macro of slot ``s`` is still under
        flush when the group two later starts writing keys into it. The real
@@ -40,7 +43,9 @@ First review
        state publishes removals.
      - bench run ``workload`` over five groups at 8 lanes (``ingest_permille``
        1000, bit-exact pages); RTL assertion that no write reaches a macro that
-       is not released
+       is not released; window-rules assertions in every bench run that no
+       other group's write reaches a macro that is not released, and that no
+       write reaches a macro under flush
    * - DR3
      - The attention rates of the requirements (3 of 4 cycles on the filling
        group, every other cycle on the group under flush) add up to 1.25 words
@@ -100,7 +105,9 @@ First review
        arbiter can deadlock or overwrite an unread word.
      - medium
      - Removed by DR2: a macro is never filling and closed at once.
-     - RTL assertion that no macro is in both states, active in every bench run
+     - RTL assertion that no macro is in both states, active in every bench
+       run; window-rules assertions in every bench run that no macro is
+       filling and closed, or filling and under flush
    * - DR10
      - The size estimate left out about 1,700 flops and the hold, scan and tree
        cells. Placed cells come to about 50,000 to 56,000, and the core did not

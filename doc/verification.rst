@@ -177,9 +177,10 @@ Planted faults
 
 Each patch in ``tests/faults/`` undoes one fix of the Design review, or
 leaves an output register without reset, and sign-off's ``faults`` check
-plants it in a copy of the project. Run with the bench and coverage checks
-(``--only bench,coverage,faults``) on commit 3f7539a, it caught 8 of 9
-entries. The miss stays listed in the configuration.
+plants it in a copy of the project. Run alone (``--only faults``) on commit
+7323aa8, it caught all 9 entries in 258 s on three cores. On commit 3f7539a
+it had missed ``stranded_close_words``, which the window-rules checker now
+catches.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +203,9 @@ entries. The miss stays listed in the configuration.
    * - ``stranded_close_words``
      - DR1: a closed macro's queued words lose to flush and attention, and
        the flush starts with them queued
-     - missed. Every run passes in every bench, and with 4 lanes. The
-       ``attn_every`` run reaches the case, and the words still reach the
-       macro before the flush reads it.
+     - the window-rules checker in bench run ``attn_every`` (a flush starts
+       with words of its group queued). Without the checker every run passes,
+       in every bench and with 4 lanes.
    * - ``flat_below_normal``
      - RR4 in the RTL: a range is flat only below 2^-126
      - bench run ``special`` (page parameters differ)
@@ -226,8 +227,69 @@ urgent against attention. From the close on it also holds the group's last
 word, so the urgency rule of DR4 writes the three words in the three cycles
 after the close, before the flush's first read. With the fault planted the
 flush starts two cycles earlier and attention is served in other cycles,
-which the interface does not bound. The bench therefore cannot show that the
-DR1 fix is needed while the DR4 fix stands.
+which the interface does not bound. The bench's checks at the ports
+therefore cannot show that the DR1 fix is needed while the DR4 fix stands.
+The window-rules checker (section Window rules) sees the flush start inside
+the window while the words are still queued, and fails ``attn_every`` there.
+
+Window rules
+------------
+
+The design review asked that rules of the window which no port shows be
+asserted in the bench (DR1, DR2, DR9). A checker bound into ``kvq_window``
+(``tests/rules/window_rules.sv``) asserts them over all ten runs, in a
+separate build of the same bench (``tests/rules/check_window_rules.sh``,
+``make window-rules``). A macro counts as under flush from the take of its
+group until its release, and a half-written word counts as queued. Each
+assertion prints the rule it checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - assertion
+   * - DR1
+     - a flush starts only when no word of its group is queued on either
+       side
+   * - DR1
+     - a flush read is granted only when no word of the macro's group is
+       queued
+   * - DR1
+     - a queued word of a closed macro's own group is written in the cycle
+       in which it is offered
+   * - DR2
+     - a write of another group reaches only a released macro
+   * - DR2
+     - no write reaches a macro under flush
+   * - DR9
+     - no macro is filling and closed, or filling and under flush
+
+On commit 7323aa8 all ten runs pass at 8 and at 4 lanes. The checker counts
+what each run reached. At 8 lanes the flush started 56 times, and 10 of these
+starts came after words written to a closed macro (in ``rst_core``,
+``freelist``, ``noc`` and ``attn_every``). At 4 lanes it was 56 and 8.
+Each rule fails on its bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bad input
+     - runs that fail
+   * - DR1
+     - the planted fault ``stranded_close_words``
+     - ``attn_every``, at two of its five flush starts
+   * - DR2
+     - a refill write no longer waits for the macro's release
+       (``tests/cases/window_rules_bad``)
+     - ``freelist``
+   * - DR9
+     - a close no longer ends the macro's filling state
+       (``tests/cases/window_rules_bad``)
+     - 9 of 10, all but ``idle``
+
+The build takes about 80 s on three cores and the ten runs about 2 s. The
+bad inputs take about 4 minutes, one build each.
 
 Not run, or left out
 --------------------
@@ -250,6 +312,12 @@ Not run, or left out
 - The key reads added to ``attn_only`` have run in Verilator only, with 8
   and 4 lanes. The four-state simulator and sign-off's ``gatesim`` have not
   run the changed bench.
+
+- The window-rules checker has run in Verilator only, at 8 and 4 lanes.
+  The four-state simulator and sign-off's ``bench`` and ``gatesim`` checks do
+  not bind it, so it catches the ``stranded_close_words`` fault only through
+  its own command in the fault's entry. Of the ten runs only ``freelist``
+  reached the DR2 bad input, a refill write into a closed macro.
 
 - ``LANES`` = 4 is allowed by the specification and the package. The ten
   runs pass with it in Verilator (``sh tb/run.sh 4``, in CI; the workload
