@@ -53,7 +53,6 @@ run_bench() {
 
 case "${1:-}" in
   "")
-    rm -rf "$work/lanes"
     run_bench rtl "$work/rtl"
     exit $?
     ;;
