@@ -79,35 +79,43 @@ case "${1:-}" in
 esac
 
 # Bad inputs: the planted fault that undoes DR1, and the changes of
-# tests/cases/window_rules_bad, each named by the rule that it breaks.
+# tests/cases/window_rules_bad. Each must fail with the message of the rule
+# that it breaks.
 table=tests/cases/window_rules_bad/changes.json
+names=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))))' "$table")
+if [ -z "$names" ]; then
+  echo "no bad inputs found in $table"
+  exit 1
+fi
 missed=0
-for rule in DR1 DR2 DR9; do
-  out=$work/bad/$rule
+for name in DR1_flush_start $names; do
+  out=$work/bad/$name
   rm -rf "$out"
   mkdir -p "$out/src"
-  if [ "$rule" = DR1 ]; then
+  if [ "$name" = DR1_flush_start ]; then
+    says="window rule DR1: a flush started with a word of its group queued"
     cp -r rtl "$out/src/rtl"
     patch -s -d "$out/src" -p1 < tests/faults/stranded_close_words.patch
     applied=$?
   else
-    python3 tests/mutants/apply.py --table "$table" "$rule" "$out/src/rtl"
+    says=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]]["says"])' "$table" "$name")
+    python3 tests/mutants/apply.py --table "$table" "$name" "$out/src/rtl"
     applied=$?
   fi
-  if [ "$applied" -ne 0 ]; then
-    echo "$rule: bad input could not be applied"
+  if [ "$applied" -ne 0 ] || [ -z "$says" ]; then
+    echo "$name: bad input could not be applied"
     missed=$((missed + 1))
     continue
   fi
   run_bench "$out/src/rtl" "$out" > "$out.txt" 2>&1
-  fired=$(grep -l "window rule $rule:" "$out"/*.log 2>/dev/null | wc -l)
+  fired=$(grep -l -F "$says" "$out"/*.log 2>/dev/null | wc -l)
   if [ "$fired" -gt 0 ]; then
-    echo "$rule: fails on its bad input in $fired runs, as it should"
-    grep -h -o "window rule $rule:.*" "$out"/*.log | sort | uniq -c
+    echo "$name: fails on its bad input in $fired runs, as it should"
   else
-    echo "$rule: PASSED ON ITS BAD INPUT"
+    echo "$name: PASSED ON ITS BAD INPUT"
     missed=$((missed + 1))
   fi
+  grep -h -o "window rule .*" "$out"/*.log | sort | uniq -c
 done
 echo "$missed missed"
 [ "$missed" -eq 0 ]

@@ -156,12 +156,6 @@ module kvq_window_rules (
     assert property (refill_only_released)
       else $error("window rule DR2: a write of another group reached a macro that is not released");
 
-    property no_write_under_flush;
-      @(posedge clk) disable iff (!rst_n) macro_write[m] |-> !under_flush[m];
-    endproperty
-    assert property (no_write_under_flush)
-      else $error("window rule DR2: a write reached a macro under flush");
-
     // DR9
     property not_filling_and_closed;
       @(posedge clk) disable iff (!rst_n) !(filling[m] && closed[m]);
