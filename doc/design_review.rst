@@ -43,9 +43,8 @@ First review
        state publishes removals.
      - bench run ``workload`` over five groups at 8 lanes (``ingest_permille``
        1000, bit-exact pages); RTL assertion that no write reaches a macro that
-       is not released; window-rules assertions in every bench run that no
-       other group's write reaches a macro that is not released, and that no
-       write reaches a macro under flush
+       is not released; window-rules assertion in every bench run that no
+       other group's write reaches a macro that is not released
    * - DR3
      - The attention rates of the requirements (3 of 4 cycles on the filling
        group, every other cycle on the group under flush) add up to 1.25 words

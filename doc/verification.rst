@@ -259,37 +259,40 @@ assertion prints the rule it checks.
        in which it is offered
    * - DR2
      - a write of another group reaches only a released macro
-   * - DR2
-     - no write reaches a macro under flush
    * - DR9
      - no macro is filling and closed, or filling and under flush
 
-On commit 7323aa8 all ten runs pass at 8 and at 4 lanes. The checker counts
+All ten runs pass at 8 lanes with this checker, and at 4 lanes with that of
+commit 7323aa8, which held one assertion more. The checker counts
 what each run reached. At 8 lanes the flush started 56 times, and 10 of these
 starts came after words written to a closed macro (in ``rst_core``,
 ``freelist``, ``noc`` and ``attn_every``). At 4 lanes it was 56 and 8.
-Each rule fails on its bad input:
+Each assertion fails on one of four bad inputs, the planted fault and the
+three changes of ``tests/cases/window_rules_bad``:
 
 .. list-table::
    :header-rows: 1
 
-   * - rule
-     - bad input
+   * - bad input
      - runs that fail
-   * - DR1
-     - the planted fault ``stranded_close_words``
-     - ``attn_every``, at two of its five flush starts
-   * - DR2
-     - a refill write no longer waits for the macro's release
-       (``tests/cases/window_rules_bad``)
+     - assertions that fail
+   * - the planted fault ``stranded_close_words``
+     - ``attn_every``
+     - DR1 flush start
+   * - the flush starts without waiting for the queues, and a closed macro
+       takes no more words of its group
+     - 3 of 10
+     - DR1 flush start, flush read and closed word's cycle
+   * - a refill write no longer waits for the macro's release
      - ``freelist``
-   * - DR9
-     - a close no longer ends the macro's filling state
-       (``tests/cases/window_rules_bad``)
+     - DR2, DR9 filling and closed, DR1 closed word's cycle
+   * - a close no longer ends the macro's filling state
      - 9 of 10, all but ``idle``
+     - DR9 filling and closed, filling and under flush
 
 The build takes about 80 s on three cores and the ten runs about 2 s. The
-bad inputs take about 4 minutes, one build each.
+four bad inputs take about 6 minutes, one build each, and ``make
+window-rules`` about 9 minutes.
 
 Not run, or left out
 --------------------
@@ -317,7 +320,9 @@ Not run, or left out
   The four-state simulator and sign-off's ``bench`` and ``gatesim`` checks do
   not bind it, so it catches the ``stranded_close_words`` fault only through
   its own command in the fault's entry. Of the ten runs only ``freelist``
-  reached the DR2 bad input, a refill write into a closed macro.
+  reached the DR2 bad input, a refill write into a closed macro. An
+  assertion that no write reaches a macro under flush was dropped, because
+  no bad input that we tried made it fail.
 
 - ``LANES`` = 4 is allowed by the specification and the package. The ten
   runs pass with it in Verilator (``sh tb/run.sh 4``, in CI; the workload
