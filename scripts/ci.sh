@@ -34,6 +34,7 @@ step signoff-function signoff run signoff/kvq.toml --only lock,design,bench,cove
 step xcheck-rtl scripts/xcheck
 step bench-four-state tools/bench_four_state.sh
 step bench-lanes4 sh tb/run.sh 4
+step window-rules sh tests/rules/check_window_rules.sh
 
 # the flow through placement, with its own checks and their bad inputs
 step place make place
