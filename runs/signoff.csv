@@ -4,16 +4,17 @@ kvq,bench_ingest_permille,1000
 kvq,bench_lanes,8
 kvq,bench_power_from_ns,1197
 kvq,bench_power_to_ns,5292
-kvq,cell_area_um2,8924.4
-kvq,core_area_um2,50062
-kvq,die_area_um2,52097.6
+kvq,cell_area_um2,8834.44
+kvq,core_area_um2,52835.5
+kvq,die_area_um2,54929.9
+kvq,die_aspect,1.8
 kvq,excepted_endpoints,0
 kvq,exceptions,1
-kvq,hold_slack_ns,0.009415
+kvq,hold_slack_ns,0.008962
 kvq,ingest_above_lane_rate,0
 kvq,period_ns,1
-kvq,power_mw,89.264
-kvq,setup_slack_ns,0.01199
-kvq,synth_cells,42123
+kvq,power_mw,89.019
+kvq,setup_slack_ns,0.015089
+kvq,synth_cells,42724
 kvq,timed_endpoints,75421
-kvq,wire_length_um,512016
+kvq,wire_length_um,509401

@@ -22,34 +22,35 @@ commit and run once it has signed off.
 
 Targets are the requirements'; figures come from the run named in the last
 column: layout 6 is the flow of commit 4a57f57 on the RTL of commit 2e84005,
-run record "Layout 6"; sign-off run so-l6 is the whole `signoff run` on it;
-the own checks are `scripts/own_checks.sh` on the same layout. Figures that
+run record "Layout 6"; sign-off run 4 is `make release` on a clean checkout of
+commit e52f332, which rebuilt layout 6 exactly, with its own checks
+(run record "Sign-off run 4"). Figures that
 rest on the SRAMs' typical-only timing views or on their stated power are
 estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +15.1 ps (estimate: SRAM views) | sign-off so-l6 |
-| hold, every mode and corner | >= 0 | +9.0 ps (fast corner) | sign-off so-l6 |
-| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off so-l6 (goals) |
-| utilization (cells + macros) / (core - keep-out) | 53% | 52.8% | own checks, layout 6 |
+| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +15.1 ps (estimate: SRAM views) | sign-off run 4 |
+| hold, every mode and corner | >= 0 | +9.0 ps (fast corner) | sign-off run 4 |
+| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 4 (goals) |
+| utilization (cells + macros) / (core - keep-out) | 53% | 52.8% | own checks, run 4 |
 | placed cells | about 47,000 | 47,051 after placement without taps and fill; 42,724 in the synthesis netlist | layout 6 |
-| quantizer lanes | 4 to 8 | 8 | sign-off so-l6, workload |
-| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off so-l6, workload |
-| attention latency, no contention | at most 5 cycles | 4 | sign-off so-l6, workload |
-| idle standard-cell power | at most 15% of full load | 12.1% (2.50 of 20.61 mW, typical corner) | own checks, layout 6 |
-| attention-only standard-cell power | at most 45% of full load | 22.6% (4.65 mW) | own checks, layout 6 |
-| flops behind clock gates | at least 90% | 94.2% | own checks, layout 6 |
-| SLVT cells | at most 32% | 7.8% | own checks, layout 6 |
-| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.0 ps at the worse corner | own checks, layout 6 |
-| static IR drop per rail | at most 3% | 0.60% VDD, 0.66% VSS (estimate: SRAM power) | sign-off so-l6 |
-| total power, full-load window | (reported) | 89.0 mW, of it 68.3 mW SRAMs (estimate) | sign-off so-l6 |
-| port clock skew, clk | at most 50 ps | 22.8 ps | sign-off so-l6 |
-| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off so-l6 |
-| line and branch coverage | at least 90% | 99.5% and 98% | sign-off so-l6 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off so-l6 |
-| scan | 16 balanced chains | 16 chains shift, lengths within one flop | own checks, layout 6 |
-| hand-off views read back under the port budgets | every port within budget | setup +25.3 ps, hold +8.9 ps | own checks, layout 6 |
+| quantizer lanes | 4 to 8 | 8 | sign-off run 4, workload |
+| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 4, workload |
+| attention latency, no contention | at most 5 cycles | 4 | sign-off run 4, workload |
+| idle standard-cell power | at most 15% of full load | 12.1% (2.50 of 20.61 mW, typical corner) | own checks, run 4 |
+| attention-only standard-cell power | at most 45% of full load | 22.6% (4.65 mW) | own checks, run 4 |
+| flops behind clock gates | at least 90% | 94.2% | own checks, run 4 |
+| SLVT cells | at most 32% | 7.8% | own checks, run 4 |
+| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.0 ps at the worse corner | own checks, run 4 |
+| static IR drop per rail | at most 3% | 0.60% VDD, 0.66% VSS (estimate: SRAM power) | sign-off run 4 |
+| total power, full-load window | (reported) | 89.0 mW, of it 68.3 mW SRAMs (estimate) | sign-off run 4 |
+| port clock skew, clk | at most 50 ps | 22.8 ps | sign-off run 4 |
+| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 4 |
+| line and branch coverage | at least 90% | 99.5% and 98% | sign-off run 4 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off run 4 |
+| scan | 16 balanced chains | 16 chains shift, lengths within one flop | own checks, run 4 |
+| hand-off views read back under the port budgets | every port within budget | setup +25.3 ps, hold +8.9 ps | own checks, run 4 |
 
 The flow's own timing step, which reads the routed layout one corner at a time
 as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
