@@ -20,3 +20,6 @@ layout-5,48d80e9,eco,-30.31,-59.0,9.03,,0,27472,
 layout-6,6197a00,place,5.3,0.0,21.1,,,27168,47051
 layout-6,6197a00,route,-34.75,-57.5,-20.71,0,0,,
 layout-6,6197a00,eco,15.09,0.00,8.96,,0,27507,
+release-1,4416e79,place,5.3,0.0,21.1,,,27168,47051
+release-1,4416e79,route,-34.75,-57.5,-20.71,0,0,,
+release-1,4416e79,eco,15.09,0.00,8.96,,0,27507,

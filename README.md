@@ -12,11 +12,13 @@ nine fakeram SRAMs. The NPU places eight copies.
 
 The routed block is in `doc/layout.png`.
 
-**Status.** The RTL is frozen and the block is laid out at the frozen outline
-(die 314.44 x 174.69 um, 1.8:1). Layout 6 passes every sign-off check but the
-record of figures, which is renewed for the release, and every own check.
-Release 1.0 is being prepared from it; this line is replaced by the release's
-commit and run once it has signed off.
+**Status.** Release 1.0 is commit 4416e79. `make release` on a clean checkout
+of it rebuilt layout 6 at the frozen outline (die 314.44 x 174.69 um, 1.8:1)
+and gave SIGNOFF PASS under sign-off's release bars, with every own check
+passing and nothing pending (run record "Release 1.0"). The release holds the
+frozen RTL, testbench and reference model, the constraints of both modes, the
+flow to GDS, the hand-off LEF and Liberty views in `views/`, and the integration
+notes; GDS, netlist and SPEF are built by `make gds views`.
 
 ## Targets and results
 
@@ -58,13 +60,12 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 
 ### Closed
 
-Every sign-off check in both modes at the slow, typical and fast corners but
-the record of figures, and every own check, on layout 6.
+Every sign-off check in both modes at the slow, typical and fast corners, the
+record of figures, the planted faults and the committed views, and every own
+check, on layout 6 (release 1.0).
 
 ### Open
 
-- The record of figures (`runs/signoff.csv`) is still that of layout 4, and
-  the release run has not yet been made.
 - `LANES` = 4 is allowed; the ten bench runs pass with it (572 per mille
   ingest, at least 500 required), but it has not been built or signed off.
 - The layout tool's own timer, which the clock-tree stage and the ECO repair
