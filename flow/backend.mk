@@ -76,12 +76,11 @@ $(VIEW_SDC): $(FUNC_SDC) $(SHIFT_SDC)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(@D)/
 
-# parasitics of the final layout, extracted as for the stages after routing
-$(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/extract.tcl
+# parasitics of the final layout: the ECO's own extraction of its final DEF,
+# made by flow/extract.tcl as for every stage after routing
+$(VIEWS)/$(TOP).spef: $(FINAL)/final.odb
 	mkdir -p $(@D)
-	LAYOUT=$(FINAL)/final.def SPEF=$@.tmp openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
-	  > $(@D)/extract.log
-	mv $@.tmp $@
+	ln -f $(FINAL)/final.spef $@
 
 # ASAP7 has one set of extraction rules, so the slow and the fast corner's
 # parasitics are the same extraction, given under each corner's name.
