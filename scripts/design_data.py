@@ -185,6 +185,20 @@ def kit_liberty_files(corner="TT"):
     return files
 
 
+def kit_timing_liberty_files(corner="TT"):
+    """Every Vt's views of the standard cells, then the fakeram views, for the timer."""
+    library = os.path.join(KIT, "lib", "NLDM")
+    files = []
+    for vt in ("RVT", "LVT", "SLVT"):
+        for group in ("SIMPLE", "AO", "OA", "INVBUF", "SEQ"):
+            found = sorted(glob.glob(os.path.join(library, f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_2*.lib*")))
+            if not found:
+                raise CheckError(f"no {group} {vt} {corner} Liberty in {library}")
+            files.append(found[0])
+    # The macros' views are typical only; they are read so that the netlist links.
+    return files + sorted(glob.glob(os.path.join(library, "fakeram*.lib")))
+
+
 class CellLibrary:
     def __init__(self, liberty_files=None):
         self.cells = read_liberty(liberty_files or kit_liberty_files())
