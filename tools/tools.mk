@@ -27,3 +27,9 @@ run_early = $(SIGNOFF_TOOL) run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(1)
 # sign-off, the whole run: $(1) parallel jobs, $(2) the output folder (emptied
 # by the run), its log beside it
 run_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF_TOOL) run -j $(1) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(2) > $(2).log 2>&1
+
+# the commands that make signoff calls, checked before its long run starts
+SIMULATOR_TOOL := poppy
+REQUIRED_TOOLS := $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) $(SIGNOFF_TOOL) $(SIMULATOR_TOOL) openroad sta verilator
+check_tools = for tool in $(REQUIRED_TOOLS); do \
+  command -v $$tool > /dev/null || { echo "make: $$tool is not on the path; the build and sign-off need it (tools/README.rst)"; exit 1; }; done
