@@ -182,13 +182,28 @@ $(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS :=
-.PHONY: signoff release own-checks
-signoff:
+.PHONY: signoff release own-checks requirements
+signoff: requirements
 	rm -rf $(BUILD) $(SIGNOFF_OUT) build/checks
 	$(MAKE) eco gds views picture-routed picture-floorplan
-	status=0; $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=$$?; \
+	export PATH=$(PYTHON_ENV_PATH); status=0; $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  tail -n 1 $(SIGNOFF_OUT).log; tail -n 1 build/checks/summary.txt; exit $$status
+
+# What sign-off and the own checks need, checked before the long run: the tools
+# on the path, and the Python packages of the model's tests, which a planted
+# fault runs. Packages that the interpreter lacks are installed into a virtual
+# environment under build/, which the sign-off run then finds first.
+PYTHON_ENV := build/python
+PYTHON_ENV_PATH := $(abspath $(PYTHON_ENV))/bin:$(PATH)
+requirements:
+	@$(check_tools)
+	@if ! { python3 -m venv --system-site-packages $(PYTHON_ENV) && \
+	  $(PYTHON_ENV)/bin/python3 -m pip install -q --disable-pip-version-check -r model/requirements.txt && \
+	  $(PYTHON_ENV)/bin/python3 -c 'import numpy, pytest, klayout.db'; }; then \
+	  echo "make: the Python packages of model/requirements.txt and the klayout module are needed;"; \
+	  echo "make: install them (python3 -m pip install -r model/requirements.txt) and run make again"; exit 1; fi
+	@echo "tools and Python packages present"
 
 # the same with the release bars, under which nothing may stay open
 release:

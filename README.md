@@ -95,11 +95,15 @@ check, on layout 6 (release 1.0).
 | `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 10 minutes) |
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
 | `make own-checks` | the project's own checks on the routed block |
-| `make signoff` | the whole flow from a clean build to GDS, then sign-off and the own checks |
+| `make signoff` | the whole flow from a clean build to GDS, then sign-off and the own checks; it first checks that the tools are on the path and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
 
 The sign-off command `signoff` is a required tool; it is not part of this
-repository. The synthesis, layout, simulation and equivalence tools, their
+repository. `make signoff` and `make release` need it and the tools listed in
+`tools/README.rst` on the path, and Python 3.11 with the packages of
+`model/requirements.txt` (one of sign-off's planted faults runs the model's
+tests) and the klayout module; `make requirements` checks them, and is the
+first step of both targets. The synthesis, layout, simulation and equivalence tools, their
 versions and which step each runs are in `tools/README.rst`. `build/` holds
 every generated file and is never committed.
 
