@@ -188,7 +188,9 @@ Registers
 
 All registers are 32 bits at 4-byte offsets. ``wstrb`` is ignored: every write
 writes the whole register. An access to an offset not listed here gets SLVERR,
-and a read of it returns 0.
+and a read of it returns 0. Release 1.1 (ECO 1) adds ``FREE_LOW`` and
+``IRQ_STATUS`` bit 5 and changes ``ID``; in release 1.0 offset 0x2C is not
+listed, bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +216,8 @@ and a read of it returns 0.
      - RW1C
      - 0
      - [0] page done, [1] write error, [2] framing error, [3] posting refused,
-       [4] writer waiting on an empty free list
+       [4] writer waiting on an empty free list, [5] free list low (from
+       release 1.1)
    * - 0x0C
      - ``IRQ_ENABLE``
      - RW
@@ -254,7 +257,12 @@ and a read of it returns 0.
      - ``ID``
      - RO
      - 
-     - 0x4B565101
+     - 0x4B565101 in release 1.0, 0x4B565102 from release 1.1
+   * - 0x2C
+     - ``FREE_LOW``
+     - RW
+     - 0
+     - [5:0] free-list threshold of ``IRQ_STATUS`` bit 5 (from release 1.1)
 
 A write to ``FREE_HI`` is refused with SLVERR, and counted, when ``FREE_LO``
 bits 7:0 are not zero or when the free list already holds 32 addresses. A
@@ -270,7 +278,13 @@ its execute edge.
 ``IRQ_STATUS`` bit 0 is set when a completion record is posted. Bit 1 and
 ``ERRORS[31:16]`` count once per page that had any error response, at the
 page's last B response. Bit 4 is set in every cycle in which a full page waits
-on an empty free list. A completion-queue entry is reserved when the writer
+on an empty free list. Bit 5 is set in every cycle in which the free list holds
+fewer addresses than ``FREE_LOW`` (``FREE_COUNT < FREE_LOW``), so a threshold
+of 0 never sets it and one above 32 sets it in every cycle. It gives software
+an early warning, before the writer has to wait. Like every bit of
+``IRQ_STATUS`` it stays set until software clears it, and a clear while the
+list is still below the threshold leaves it set. A write to ``FREE_LOW`` takes
+effect at its execute edge. A completion-queue entry is reserved when the writer
 starts a page, so ``STATUS[2]`` and the writer's stop count pages still waiting
 for B responses as well as records waiting to leave.
 
@@ -334,8 +348,9 @@ While ``rst_n`` is low, every ``clk`` port accepts nothing: ``kv_tready``,
 record or read is abandoned, and the partners are reset with ``rst_n`` (it is
 the ``ARESETn`` of every ``clk`` interface). Reset empties the free list, the
 window and the staging ring, and restarts the sequence number at 0.
-``CTRL``, ``IRQ_ENABLE`` and the counters are ``clk`` registers and are reset by
-``rst_n`` only.
+``CTRL``, ``IRQ_ENABLE``, ``FREE_LOW`` and the counters are ``clk`` registers
+and are reset by ``rst_n`` only, which also clears every ``IRQ_STATUS`` bit.
+``cfg_rst_n`` alone leaves them, and bit 5's comparison, as they are.
 
 While ``cfg_rst_n`` is low, ``s_axil_awready``, ``wready``, ``arready``,
 ``bvalid`` and ``rvalid`` are low.
