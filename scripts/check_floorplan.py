@@ -3,9 +3,13 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import design_data  # noqa: E402
 
 DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                     "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
@@ -323,11 +327,17 @@ def main():
             if re.match(r"^(FILLER|DECAP)", master["name"]):
                 continue
             area += master["size"][0] * master["size"][1]
-        free = (core[2] - core[0]) * (core[3] - core[1]) - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+        placement = [tuple(blockage[1:]) for blockage in layout["blockages"] if blockage[0] == "PLACEMENT"]
+        try:
+            _, blocked = design_data.keep_out(placement, core)
+        except design_data.CheckError as error:
+            raise Fault(str(error))
+        free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
         percent = 100.0 * area / free
         target = setting(settings, "utilization_target", float)
         tolerance = setting(settings, "utilization_tolerance", float)
-        print(f"      utilization {percent:.1f}% of {free:.0f} um2 (target {target:g} +- {tolerance:g})")
+        print(f"      utilization {percent:.1f}% of {free:.0f} um2, the core less {blocked:.1f} um2 of keep-out "
+              f"(target {target:g} +- {tolerance:g})")
         if abs(percent - target) > tolerance:
             return [f"utilization {percent:.1f}% is outside {target:g} +- {tolerance:g}"]
         return []

@@ -45,7 +45,8 @@ step early make early
 step gating-share scripts/gating_share build/kvq/place/kvq.v
 step vt-share scripts/vt_share build/kvq/place/place.def
 step utilization scripts/utilization build/kvq/place/place.def
-step utilization-bad sh -c '! scripts/utilization tests/cases/utilization_bad/layout.def && ! scripts/utilization tests/cases/utilization_bad/near.def'
+step utilization-bad sh -c '! scripts/utilization tests/cases/utilization_bad/layout.def && ! scripts/utilization tests/cases/utilization_bad/near.def \
+  && ! scripts/utilization tests/cases/utilization_bad/no_keep_out.def'
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -725,6 +725,28 @@ def read_def(path):
     return design
 
 
+# keep-out
+
+def overlap_area(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+def keep_out(blockages, core):
+    """The placement blockage over the core's northeast corner and its area inside the core, boxes in um.
+
+    Utilization subtracts this area. The flow draws the keep-out inside the core's
+    corner, and its routing blockage reaches on to the die's corner, over a margin
+    that is no part of the core.
+    """
+    found = [box for box in blockages
+             if box[0] < core[2] <= box[2] + 1e-6 and box[1] < core[3] <= box[3] + 1e-6]
+    if len(found) != 1:
+        raise CheckError(f"{len(found)} placement blockages over the core's northeast corner, one wanted")
+    return found[0], overlap_area(found[0], core)
+
+
 # simulation models of the kit's cells
 
 def write_physical_models(folder):
