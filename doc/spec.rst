@@ -417,10 +417,14 @@ The outline is a rectangle of 1.8 to 1 with the long edges north and south.
 The core is sized from the first estimate of 7,500 um2 of cells and 18,500 um2
 of macros (four 33.25 x 84 um, three 16.72 x 84 um, two 33.25 x 46.8 um).
 Utilization is (cells + macros) / (core - keep-out), so 53% needs about
-49,000 um2 plus the 900 um2 keep-out, or about 300 x 167 um. The outline was
-measured again on the first layouts and fixed at RTL freeze from the 27,594 um2
-of cells and macros that layout 4 measured: die 314.44 x 174.69 um (1.8:1), core
-5,743 sites x 631 rows (310.12 x 170.37 um) inside a 2.16 um margin, for 53.0%.
+49,000 um2 plus the 900 um2 keep-out, or about 300 x 167 um. The keep-out
+subtracted is the part of its placement blockage that lies inside the core. The
+blockage fills the core's northeast corner, so all 900 um2 count, and the
+2.16 um margin that its routing blockage also covers is not part of the core.
+The outline was measured again on the first layouts and fixed at RTL freeze
+from the 27,594 um2 of cells and macros that layout 4 measured: die 314.44 x
+174.69 um (1.8:1), core 5,743 sites x 631 rows (310.12 x 170.37 um) inside a
+2.16 um margin, for 53.1%.
 
 ::
 

@@ -163,7 +163,7 @@ The project's own checks
      - 7.8%
    * - utilization (``scripts/utilization``)
      - 53% within 1 point
-     - 52.8%
+     - 53.0%
    * - clk mean insertion less cfg_clk mean (``scripts/skew``)
      - 20 ps at each corner
      - 3.0 ps at the worse corner
@@ -172,6 +172,12 @@ The project's own checks
        one shifted
      - every port within its budget at both corners; the bad view fails
      - setup +25.3 ps, hold +8.9 ps; fails as it should
+
+The utilization script and the floorplan check take the keep-out from the
+layout, as the part of its placement blockage inside the core (900 um2). The
+53.0% above is the script's reading of release 1.0's final DEF in that form.
+Sign-off run 4's own checks read 52.8% on the same DEF, when the script placed a
+30 x 30 um keep-out at the die's corner and so subtracted only 775.1 um2.
 
 On layout 4, over each whole bench run instead of its window, the netlist gave idle
 15.5% and attention-only 39.7%: the workload run's average includes reset,
