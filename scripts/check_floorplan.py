@@ -224,6 +224,10 @@ def read_wires(text, net, scale, wires):
                 skip -= 1
             elif word == "+":
                 skip = 2
+            elif word in ("TAPERRULE", "STYLE", "MASK"):
+                skip = 1
+            elif word in ("TAPER", "VIRTUAL"):
+                continue
             elif not re.match(r"^-?\d+$", word):
                 vias.append(word)
         points = []

@@ -55,7 +55,8 @@ NETS 9 ;
     - chain_1 ( flop1 QN ) ( buffer0 A ) + USE SIGNAL ;
     - chain_2 ( buffer0 Y ) ( flop2 SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( flop2 QN ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) ( flop3 SI ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( flop3 SI ) + USE SIGNAL
+      + ROUTED M3 TAPER ( 48000 47000 ) ( 48000 49000 ) ;
     - scan_out[1] ( PIN scan_out[1] ) ( flop3 QN ) + USE SIGNAL
       + ROUTED M8 ( 20000 20000 ) ( 20000 30000 ) ;
     - kv_tdata[0] ( PIN kv_tdata[0] ) ( stray A ) + USE SIGNAL
