@@ -1,25 +1,25 @@
-run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
-trial-1,087f46f-dirty,place,35.1,0.0,21.0,,,27308,48935
-trial-2,a19f54d-dirty,place,-96.7,-432.5,21.1,,,27255,48061
-trial-3,a19f54d-dirty,place,-95.3,-454.3,21.1,,,27228,47667
-trial-4,a19f54d-dirty,place,-79.9,-249.2,21.1,,,27121,46409
-final-1,4d65da5-dirty,place,-69.9,-354.7,21.0,,,27120,46427
-layout-1,296dcad-dirty,route,-77.4,-147.5,-14.6,0,1,,
-layout-1,296dcad-dirty,eco,-73.4,-163.4,10.4,0,1,27638,52136
-layout-2,4d65da5-dirty,route,-59.7,-109.5,-7.0,0,1,,
-layout-2,4d65da5-dirty,eco,-56.5,-109.0,10.5,0,1,27510,51292
-layout-3,7af2ab5,place,9.5,0.0,21.0,,,27117,46354
-layout-3,7af2ab5,route,0.50,0.0,-9.65,0,0,,
-layout-3,7af2ab5,eco,0.20,0.0,-6.85,,0,27595,
-layout-4,f7aa4d2,place,9.5,0.0,21.0,,,27117,46354
-layout-4,f7aa4d2,route,0.50,0.0,-9.65,0,0,,
-layout-4,f7aa4d2,eco,0.20,0.0,-6.85,,0,27595,
-layout-5,48d80e9,place,5.3,0.0,21.1,,,27168,47051
-layout-5,48d80e9,route,-36.54,-56.9,-33.81,0,0,,
-layout-5,48d80e9,eco,-30.31,-59.0,9.03,,0,27472,
-layout-6,6197a00,place,5.3,0.0,21.1,,,27168,47051
-layout-6,6197a00,route,-34.75,-57.5,-20.71,0,0,,
-layout-6,6197a00,eco,15.09,0.00,8.96,,0,27507,
-release-1,4416e79,place,5.3,0.0,21.1,,,27168,47051
-release-1,4416e79,route,-34.75,-57.5,-20.71,0,0,,
-release-1,4416e79,eco,15.09,0.00,8.96,,0,27507,
+run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,timer,overflow,drc,area_um2,cells
+trial-1,087f46f-dirty,place,35.1,0.0,21.0,layout tool,,,27308,48935
+trial-2,a19f54d-dirty,place,-96.7,-432.5,21.1,layout tool,,,27255,48061
+trial-3,a19f54d-dirty,place,-95.3,-454.3,21.1,layout tool,,,27228,47667
+trial-4,a19f54d-dirty,place,-79.9,-249.2,21.1,layout tool,,,27121,46409
+final-1,4d65da5-dirty,place,-69.9,-354.7,21.0,layout tool,,,27120,46427
+layout-1,296dcad-dirty,route,-77.4,-147.5,-14.6,layout tool,0,1,,
+layout-1,296dcad-dirty,eco,-73.4,-163.4,10.4,layout tool,0,1,27638,52136
+layout-2,4d65da5-dirty,route,-59.7,-109.5,-7.0,layout tool,0,1,,
+layout-2,4d65da5-dirty,eco,-56.5,-109.0,10.5,layout tool,0,1,27510,51292
+layout-3,7af2ab5,place,9.5,0.0,21.0,layout tool,,,27117,46354
+layout-3,7af2ab5,route,0.50,0.0,-9.65,layout tool,0,0,,
+layout-3,7af2ab5,eco,0.20,0.0,-6.85,layout tool,,0,27595,
+layout-4,f7aa4d2,place,9.5,0.0,21.0,layout tool,,,27117,46354
+layout-4,f7aa4d2,route,0.50,0.0,-9.65,layout tool,0,0,,
+layout-4,f7aa4d2,eco,0.20,0.0,-6.85,layout tool,,0,27595,
+layout-5,48d80e9,place,5.3,0.0,21.1,layout tool,,,27168,47051
+layout-5,48d80e9,route,-36.54,-56.9,-33.81,layout tool,0,0,,
+layout-5,48d80e9,eco,-30.31,-59.0,9.03,layout tool,,0,27472,
+layout-6,6197a00,place,5.3,0.0,21.1,layout tool,,,27168,47051
+layout-6,6197a00,route,-34.75,-57.5,-20.71,layout tool,0,0,,
+layout-6,6197a00,eco,15.09,0.00,8.96,timing step,,0,27507,
+release-1,4416e79,place,5.3,0.0,21.1,layout tool,,,27168,47051
+release-1,4416e79,route,-34.75,-57.5,-20.71,layout tool,0,0,,
+release-1,4416e79,eco,15.09,0.00,8.96,timing step,,0,27507,

@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-COLUMNS = ["run", "commit", "stage", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps",
+COLUMNS = ["run", "commit", "stage", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "timer",
            "overflow", "drc", "area_um2", "cells"]
 
 
@@ -35,7 +35,16 @@ def main():
                         help="the stage whose metrics make the row")
     args = parser.parse_args()
 
+    table = pathlib.Path(args.table)
+    header = None
+    if table.exists():
+        with table.open(newline="") as handle:
+            header = next(csv.reader(handle), None)
+    if header is not None and header != COLUMNS:
+        sys.exit(f"{table}: columns {','.join(header)}, not {','.join(COLUMNS)}")
+
     build = pathlib.Path(args.build)
+    timer = "layout tool"
     if args.stage == "place":
         metrics = read_metrics(build / "place" / "metrics.txt")
         setup, tns, hold = metrics["setup_ps"], metrics["setup_tns_ps"], metrics["hold_ps"]
@@ -59,6 +68,7 @@ def main():
             slow, fast = (read_metrics(scene) for scene in scenes)
             setup, tns = slow["setup_ps"], slow["setup_tns_ps"]
             hold = str(min(float(slow["hold_ps"]), float(fast["hold_ps"])))
+            timer = "timing step"
     cells = ""
     if counted is not None:
         found = re.search(r"^cells (\d+)", counted.read_text(), re.M)
@@ -72,14 +82,17 @@ def main():
         "setup_wns_ps": setup,
         "setup_tns_ps": tns,
         "hold_wns_ps": hold,
+        "timer": timer,
         "overflow": overflow,
         "drc": drc,
         "area_um2": area,
         "cells": cells,
     }
-    table = pathlib.Path(args.table)
     with table.open("a", newline="") as handle:
-        csv.DictWriter(handle, COLUMNS).writerow(row)
+        writer = csv.DictWriter(handle, COLUMNS)
+        if header is None:
+            writer.writeheader()
+        writer.writerow(row)
     print(",".join(row[column] for column in COLUMNS))
 
 
