@@ -54,3 +54,44 @@ The whole sign-off run on this layout passed 29 checks. It failed ``faults``
 (two planted faults missed by the bench of that commit) and ``record`` (figures
 of layout 4). Not run: the own checks on this layout ran separately (run table
 and README).
+
+The routed database in the timing step
+--------------------------------------
+
+The run table's route row of this layout (-34.75 ps) is the layout tool's own
+timer, and its ECO row (+15.09 ps) is the timing step, as its ``timer`` column
+says. To compare like with like, the timing step also ran on the routed
+database of release 1.0's build, which is this layout rebuilt. It was the
+``timing`` rule of ``flow/backend.mk`` with the route stage's DEF and SPEF in
+place of the ECO's, the Makefile's libraries and LEF files in the environment,
+one thread a session, in the func mode at each corner:
+
+.. code-block:: text
+
+    TIMING_MODE=func TIMING_CORNER=slow LAYOUT=build/kvq/route/route.def \
+      SPEF=build/kvq/route/route.spef TIMING_METRICS=route_timing_func_slow.txt \
+      openroad -no_init -no_splash -threads 1 -exit flow/timing.tcl
+
+The same command on ``final.def`` and ``final.spef`` gave the ECO row's
+figures to 0.01 ps (+15.09 ps setup, +25.35 ps and +8.96 ps hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed database, func
+     - the layout tool (route row)
+     - the timing step
+   * - setup WNS / TNS, slow corner
+     - -34.75 ps / -57.5 ps (``attn_req_ready``, ``kv_tready``)
+     - +12.11 ps / 0 (``rst_n`` to ``attn_req_ready``)
+   * - setup WNS, fast corner
+     - +31.74 ps
+     - +58.18 ps
+   * - hold WNS, slow and fast corner
+     - -20.71 ps and -14.82 ps
+     - -18.20 ps and -12.73 ps (``scan_in[15]`` to
+       ``u_regs.u_axil_port.request_data[19]``)
+
+In the timing step's reading the routed layout already met setup at both
+corners, and only its hold misses were left for the ECO to repair. The shift
+mode was not timed on the routed database.
