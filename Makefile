@@ -212,6 +212,11 @@ release:
 own-checks:
 	scripts/own_checks.sh
 
+# leakage of the hand-off netlist at the typical and the slow corner
+.PHONY: leakage
+leakage:
+	scripts/leakage --netlist $(BUILD)/views/kvq.v --work build/checks/leakage
+
 # proofs behind the surviving mutants, their bad inputs, and their
 # assumptions asserted in the bench's runs
 .PHONY: mutant-proofs
