@@ -54,10 +54,12 @@ vias use a cut pitch of 0.078 um, below which the deck's spacing rule fails.
 
 The requirement allows 3% static drop per rail, shared between the levels
 because their drops add. The block's own drop, from sign-off's IR check with
-the grid fed over all its M7 straps and the SRAMs at their stated power, is
-0.60% on VDD and 0.66% on VSS at the typical corner (4.2 and 4.6 mV of 0.7 V).
-The levels above may therefore use about 2.3% per rail. The SRAM power in that
-figure is an estimate.
+the grid fed over all its M7 straps, is 0.60% on VDD and 0.66% on VSS at the
+typical corner (4.2 and 4.6 mV of 0.7 V). The levels above may therefore use
+about 2.3% per rail. The IR check draws the power of sign-off's power check,
+89.0 mW over the full-load window, in which each SRAM carries its Liberty power
+and its stated power together (section Power). The SRAMs are counted twice
+there, so the drop is on the safe side. The SRAM power in it is an estimate.
 
 Views
 -----
@@ -210,9 +212,9 @@ Power
 Power at the typical corner over the steady window of each bench run, on the
 routed netlist of layout 6 with its parasitics (``scripts/power``, run by the
 own checks). The SRAM rows rest on the fakerams' typical-only Liberty views and
-are estimates; the requirements state their power at 1 GHz as 42 mW in all
+are estimates. The requirements state the SRAMs' power at 1 GHz as 42 mW in all
 (6 mW per 256x256, 4 mW per 256x128 and 3 mW per 64x256 macro), also an
-estimate, which sign-off's IR check uses.
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +263,18 @@ estimate, which sign-off's IR check uses.
      - 25.370
 
 Idle and partial load are 12.1% and 22.6% of full-load standard-cell power. The
-SRAMs' read data carries no activity in these runs, so their Liberty figure is
-nearly all clock-pin power. Glitches are not in these figures: a simulation
-with the routed delays of layout 4 put them at 1.95 mW more at full load (the
-specification, section Glitch power). Leakage at the slow corner was not run.
+SRAMs' Liberty figure is nearly all clock-pin power, 2.69 mW per macro at 1 GHz
+whatever its size. The power script gives the SRAMs' read-data pins, and the
+cell inputs that they drive, no activity, so the switching of the read-data
+nets is not in these rows. Sign-off counts it at 0.89 mW at full load. Glitches
+are not in these figures either: a simulation with the routed delays of layout
+4 put them at 1.95 mW more at full load (the specification, section Glitch
+power).
+
+For the top's budget we give 63.6 mW at full load and the typical corner, an
+estimate that counts the SRAMs once. It is sign-off's 20.71 mW of standard
+cells, 0.89 mW on the SRAMs' read-data nets and the SRAMs at their stated
+42 mW (run record "SRAM power in sign-off, release 1.0"). Sign-off's power
+check reports 89.0 mW for the same window, because it adds the stated power to
+each SRAM's Liberty power, 26.3 mW for the nine with the read-data nets. Its IR
+check runs at those 89.0 mW.

@@ -346,6 +346,13 @@ Not run, or left out
   comes from runs without cell delays. A delay-annotated simulation of layout 4
   estimated it (run record "Glitch power at full load, layout 4"); it was not
   repeated on layout 6.
+- The power script gives the SRAMs' read-data pins no activity, since the
+  timer does not carry the trace's activity across their clock-to-output arc,
+  and the cell inputs on those nets none either. Its full-load standard-cell
+  figure therefore leaves out about 0.25 mW of the 1,922 cells on those nets,
+  and the 0.89 mW of read-data net switching that sign-off books to the SRAMs
+  (run record "SRAM power in sign-off, release 1.0"). The idle and
+  attention-only shares were not recomputed with them.
 - Sign-off's DRC deck runs on 112 of the die's 558 windows a run. Seven
   draws on the layout-4 GDS passed (run record "DRC on more windows of the layout-4 GDS");
   the windows that

@@ -113,7 +113,10 @@ What the figures leave out
   (``u_window.u_k0``) over the full-load window gave 2.70 mW of internal
   power, what its clock pin's energy of 1.345 pJ a clock edge comes to at 1 GHz.
 - Sign-off run 1 gave 68.6 mW for the macros over the same full-load window.
-  The cause of the gap to the 25.4 mW here was not examined.
+  The gap to the 25.4 mW here was not examined on layout 4. On release 1.0 it
+  is the SRAMs' stated power, which sign-off adds to their Liberty power, and
+  the switching of their read-data nets (run record "SRAM power in sign-off,
+  release 1.0").
 - The bench runs without cell delays, so glitch power is left out.
 - Only the typical corner was run, so the leakage at the slow corner is not
   given.

@@ -1,5 +1,5 @@
-SRAM power in sign-off against the power script, release 1.0
-============================================================
+SRAM power in sign-off, release 1.0
+===================================
 
 Sign-off's power check of release 1.0 reports 68.3 mW for the nine SRAMs over
 the full-load window, while our power script gives 25.4 mW from their Liberty

@@ -46,7 +46,8 @@ estimates.
 | SLVT cells | at most 32% | 7.8% | own checks, run 4 |
 | clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.0 ps at the worse corner | own checks, run 4 |
 | static IR drop per rail | at most 3% | 0.60% VDD, 0.66% VSS (estimate: SRAM power) | sign-off run 4 |
-| total power, full-load window | (reported) | 89.0 mW, of it 68.3 mW SRAMs (estimate) | sign-off run 4 |
+| total power, full-load window, SRAMs counted once | (reported) | 63.6 mW, of it 42 mW SRAMs at their stated power (estimate) | release 1.0 (run record "SRAM power in sign-off, release 1.0") |
+| power of the IR check, full-load window | (reported) | 89.0 mW, of it 68.3 mW SRAMs at Liberty plus stated power (estimate) | sign-off run 4 |
 | port clock skew, clk | at most 50 ps | 22.8 ps | sign-off run 4 |
 | DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 4 |
 | line and branch coverage | at least 90% | 99.5% and 98% | sign-off run 4 |
