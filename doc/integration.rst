@@ -278,3 +278,35 @@ cells, 0.89 mW on the SRAMs' read-data nets and the SRAMs at their stated
 check reports 89.0 mW for the same window, because it adds the stated power to
 each SRAM's Liberty power, 26.3 mW for the nine with the read-data nets. Its IR
 check runs at those 89.0 mW.
+
+Leakage
+-------
+
+Standby power in a hot phone is mostly leakage, so we give it at the slow
+corner beside the typical one. ``make leakage`` runs ``scripts/leakage`` on
+the hand-off netlist, and the figures below come from release 1.0's netlist
+(run record "Leakage at the typical and the slow corner, release 1.0"). The
+standard cells are read with the kit's TT and SS views. The SRAMs have typical
+views only, so their figure is that view's at both corners and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - typical (TT, 0.7 V, 25 C), mW
+     - slow (SS, 0.63 V, 100 C), mW
+   * - standard cells
+     - 0.051
+     - 0.389
+   * - SRAMs (estimate, typical view at both corners)
+     - 1.160
+     - 1.160
+
+The report has no activity, so each cell's state-dependent leakage is weighted
+with the block's inputs at duty 0.5 and the states that follow from them
+through the logic. This is why the typical figure differs from the 0.054 mW of
+the full-load row above, which weights the states of the bench run. The
+standard cells leak 7.7 times more at the slow corner than at the typical one.
+The SRAMs' views give 128.9 uW for every macro, whatever its size, and nothing
+at 100 C, so their leakage at the slow corner is likely higher than 1.16 mW.
+The kit gives no figure for how much higher.

@@ -119,4 +119,5 @@ What the figures leave out
   release 1.0").
 - The bench runs without cell delays, so glitch power is left out.
 - Only the typical corner was run, so the leakage at the slow corner is not
-  given.
+  given here. Release 1.0's is in run record "Leakage at the typical and the
+  slow corner, release 1.0".

@@ -48,6 +48,7 @@ estimates.
 | static IR drop per rail | at most 3% | 0.60% VDD, 0.66% VSS (estimate: SRAM power) | sign-off run 4 |
 | total power, full-load window, SRAMs counted once | (reported) | 63.6 mW, of it 42 mW SRAMs at their stated power (estimate) | release 1.0 (run record "SRAM power in sign-off, release 1.0") |
 | power of the IR check, full-load window | (reported) | 89.0 mW, of it 68.3 mW SRAMs at Liberty plus stated power (estimate) | sign-off run 4 |
+| leakage, slow corner | (reported) | 0.389 mW standard cells (0.051 mW typical), SRAMs 1.160 mW from typical views (estimate) | release 1.0 (run record "Leakage at the typical and the slow corner, release 1.0") |
 | port clock skew, clk | at most 50 ps | 22.8 ps | sign-off run 4 |
 | DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 4 |
 | line and branch coverage | at least 90% | 99.5% and 98% | sign-off run 4 |
@@ -96,6 +97,7 @@ check, on layout 6 (release 1.0).
 | `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 10 minutes) |
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
 | `make own-checks` | the project's own checks on the routed block |
+| `make leakage` | leakage of the hand-off netlist at the typical and the slow corner |
 | `make signoff` | the whole flow from a clean build to GDS, then sign-off and the own checks; it first checks that the tools are on the path and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
 
