@@ -170,8 +170,8 @@ each ``rd_out`` net in the hand-off SPEF (13.35 pF for the 1,920 nets) times
 Our script gives these nets nothing because the timer never applies the
 trace's activity to ``rd_out``. The timer spreads activity from the inputs
 along the timing graph and does not cross clock-to-output arcs. The only arc
-into ``rd_out`` is one (``rising_edge``), and the fakeram has no register
-model for the timer to seed it from. The pins therefore stay ``unknown`` with
+into ``rd_out`` is such an arc (``rising_edge``), and the fakeram has no
+register model for the timer to seed it from. The pins therefore stay ``unknown`` with
 zero density, and so do the 2,952 standard-cell inputs that they drive, on
 1,922 cells. Sign-off's copy of the views makes that arc combinational, so its
 activity on ``rd_out`` is used.
@@ -219,10 +219,10 @@ Not done
 
 - The power script still gives ``rd_out`` no activity. A fix would need the
   clock-to-output arc crossed, as sign-off does, or the activity set on those
-  pins after the timer's own propagation. The trace of our bench run counts
-  each change to or from an unknown value as half a transition, and the
-  SRAM model drives ``rd_out`` unknown after a cycle without access, so with
-  our trace the same nets come to 1.25 mW instead of 0.89 mW.
+  pins after the timer's own propagation. The SRAM model drives ``rd_out``
+  unknown after a cycle without access, and the timer counts each change to
+  or from an unknown value in our trace as half a transition, so with our
+  trace the same nets come to 1.25 mW instead of 0.89 mW.
 - The remaining -0.157 mW in the standard cells was not traced to its cells.
 - The stated figures have no load or corner behind them, and the SRAMs' views
   are typical-only, so every SRAM figure here is an estimate.
