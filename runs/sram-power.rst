@@ -171,10 +171,10 @@ Our script gives these nets nothing because the timer never applies the
 trace's activity to ``rd_out``. The timer spreads activity from the inputs
 along the timing graph and does not cross clock-to-output arcs. The only arc
 into ``rd_out`` is such an arc (``rising_edge``), and the fakeram has no
-register model for the timer to seed it from. The pins therefore stay ``unknown`` with
-zero density, and so do the 2,952 standard-cell inputs that they drive, on
-1,922 cells. Sign-off's copy of the views makes that arc combinational, so its
-activity on ``rd_out`` is used.
+register model for the timer to seed it from. The pins therefore stay
+``unknown`` with zero density, and so do the 2,952 standard-cell inputs that
+they drive, on 1,922 cells. Sign-off's copy of the views makes that arc
+combinational, so its activity on ``rd_out`` is used.
 
 Standard cells differ by 0.093 mW (20.706 mW in sign-off, 20.613 mW in the
 script). The cells with an input on an ``rd_out`` net give +0.250 mW, since
@@ -211,8 +211,9 @@ section Power grid, and the read-data nets stay in.
      - 63.6
 
 Glitches are not in it (1.95 mW more on layout 4, run record "Glitch power at
-full load, layout 4"). With the script's standard cells, which leave out the
-read-data nets and the inputs they drive, the same sum would be 62.6 mW.
+full load, layout 4"). The script's standard cells and the stated SRAM power
+alone give 62.6 mW, which leaves out the read-data nets and the inputs that
+they drive.
 
 Not done
 --------
@@ -224,5 +225,5 @@ Not done
   or from an unknown value in our trace as half a transition, so with our
   trace the same nets come to 1.25 mW instead of 0.89 mW.
 - The remaining -0.157 mW in the standard cells was not traced to its cells.
-- The stated figures have no load or corner behind them, and the SRAMs' views
-  are typical-only, so every SRAM figure here is an estimate.
+- The stated figures are given at 1 GHz for no particular load or corner, and
+  the SRAMs' views are typical-only, so every SRAM figure here is an estimate.
