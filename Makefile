@@ -241,3 +241,6 @@ FORCE:
 
 # back end
 include flow/backend.mk
+
+# ECO 1 on release 1.0's final database
+include eco/eco1.mk

@@ -54,20 +54,31 @@ $(FINAL)/final.odb: $(FINAL)/inputs.sha
 TIMING_SCENES := func_slow func_fast shift_slow shift_fast
 timing: $(TIMING_SCENES:%=$(FINAL)/timing_%.txt)
 
-$(FINAL)/timing_%.txt: $(FINAL)/final.odb flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	scene=$*; TIMING_MODE=$${scene%_*} TIMING_CORNER=$${scene#*_} LAYOUT=$(FINAL)/final.def \
-	  SPEF=$(FINAL)/final.spef TIMING_METRICS=$@.tmp openroad -no_init -no_splash -threads $(THREADS) \
-	  -exit flow/timing.tcl > $(FINAL)/timing_$*.log
+# $(1) the stage folder that holds final.def and final.spef
+define timing_scene
+	scene=$*; TIMING_MODE=$${scene%_*} TIMING_CORNER=$${scene#*_} LAYOUT=$(1)/final.def \
+	  SPEF=$(1)/final.spef TIMING_METRICS=$@.tmp openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit flow/timing.tcl > $(1)/timing_$*.log
 	mv $@.tmp $@
+endef
+
+$(FINAL)/timing_%.txt: $(FINAL)/final.odb flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call timing_scene,$(FINAL))
 
 # GDS: the final DEF with the kit's cell layouts; the SRAMs have none in the
 # kit and stay empty cells, as in the stock flow
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(FINAL)/$(TOP).gds: $(FINAL)/final.odb flow/gds.py $(CELL_GDS) $(PLATFORM)/KLayout/asap7.lyt
-	$(PYTHON) flow/gds.py --def $(FINAL)/final.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
+GDS_INPUTS := flow/gds.py $(CELL_GDS) $(PLATFORM)/KLayout/asap7.lyt
+# $(1) the stage folder that holds final.def
+define gds_merge
+	$(PYTHON) flow/gds.py --def $(1)/final.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' \
-	  --out $@.tmp > $(FINAL)/gds.log
+	  --out $@.tmp > $(1)/gds.log
 	mv $@.tmp $@
+endef
+
+$(FINAL)/$(TOP).gds: $(FINAL)/final.odb $(GDS_INPUTS)
+	$(call gds_merge,$(FINAL))
 
 # hand-off views, one corner a session, from constraints without driving cells
 VIEW_SDC := $(VIEWS)/$(TOP)_views.sdc
@@ -87,9 +98,12 @@ $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).spef
 	ln -f $< $@
 
+# $(1) the final database, $(2) the constraints of the views
+view_corner = $(call timed,VIEW_CORNER=$* VIEWS=$(@D) VIEW_SDC=$(2) DATABASE=$(1) SPEF=$(@D)/$(TOP)_$*.spef \
+  $(call run_layout,flow/views.tcl,$(@D)/log_$*.txt))
+
 $(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(VIEWS)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl
-	$(call timed,VIEW_CORNER=$* VIEWS=$(@D) VIEW_SDC=$(VIEW_SDC) DATABASE=$(FINAL)/final.odb SPEF=$(VIEWS)/$(TOP)_$*.spef \
-	  $(call run_layout,flow/views.tcl,$(@D)/log_$*.txt))
+	$(call view_corner,$(FINAL)/final.odb,$(VIEW_SDC))
 
 # the abstract and the netlist come from the slow corner's session
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_slow.lib ;
