@@ -42,14 +42,28 @@ MUTANTS = {
     "92": [
         ("kvq_window.sv", "      cl_v_drained <= 1'b0;\n", "      cl_v_drained <= 1'b1;\n"),
     ],
-    "92-mask": [
+    # ports of both copies in the equivalence proofs; 92-mask goes on top of 92-flush-ports
+    "92-window-ports": [
+        ("kvq_window.sv", "  output logic         cl_v_drained,\n", "  output logic         cl_v_drained_masked,\n"),
+        ("kvq_window.sv", "  localparam logic [5:0] GROUP_TOKENS = 6'(kvq_pkg::TOKENS);\n",
+         "  localparam logic [5:0] GROUP_TOKENS = 6'(kvq_pkg::TOKENS);\n\n"
+         "  logic cl_v_drained;\n"
+         "  logic after_reset_cycle;\n"
+         "  always_ff @(posedge clk) after_reset_cycle <= !rst_n;\n"
+         "  assign cl_v_drained_masked = after_reset_cycle ? 1'b0 : cl_v_drained;\n"),
+    ],
+    "92-flush-ports": [
         ("kvq_flush.sv", "  input  logic                     cl_v_drained,\n",
          "  input  logic                     cl_v_drained_port,\n"
          "  input  logic                     cl_v_drained_free,\n"),
         ("kvq_flush.sv", "  localparam int WORD_CYCLES = 16 / LANES;\n",
          "  logic cl_v_drained;\n"
-         "  assign cl_v_drained = cl_valid ? cl_v_drained_port : cl_v_drained_free;\n\n"
+         "  assign cl_v_drained = cl_v_drained_port;\n\n"
          "  localparam int WORD_CYCLES = 16 / LANES;\n"),
+    ],
+    "92-mask": [
+        ("kvq_flush.sv", "  assign cl_v_drained = cl_v_drained_port;\n",
+         "  assign cl_v_drained = cl_valid ? cl_v_drained_port : cl_v_drained_free;\n"),
     ],
     "106": [
         ARBITER_PARAMETER,

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Proofs behind the surviving mutants. With --bad, each proof runs on its bad
-# input from tests/cases/mutant_proofs_bad and must fail there.
+# input from tests/cases/mutant_proofs_bad and must fail there. The equivalence
+# runs take the cell libraries from the Makefile: run make mutant-proofs.
 cd "$(dirname "$0")/../.." || exit 1
 root=$(pwd)
 out=$root/build/mutants/proofs
@@ -15,17 +16,21 @@ limit=600
 rm -rf "$out"
 mkdir -p "$out"
 
-# gold: the frozen RTL, or its bad copy; mutant: the mutated or masked copy
+# which copy a bad input changes: gold or mutant
+bad_side() {
+  side=""
+  if [ "$bad" -eq 1 ]; then
+    side=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]]['side'])" "$table" "$1")
+  fi
+}
+
+# gold: the frozen RTL, or its bad copy; mutant: the mutated copy
 prepare() {
   name=$1
   change=$2
   gold=$root/rtl
   mutant=""
-  side=""
-  if [ "$bad" -eq 1 ]; then
-    side=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]]['side'])" "$table" "$name") \
-      || return 1
-  fi
+  bad_side "$name" || return 1
   if [ "$side" = "gold" ]; then
     python3 tests/mutants/apply.py --table "$table" "$name" "$out/inputs/$name/gold" || return 1
     gold=$out/inputs/$name/gold
@@ -42,7 +47,7 @@ prepare() {
 }
 
 fill() {
-  sed -e "s#@ROOT@#$root#g" -e "s#@GOLD@#$gold#g" -e "s#@MUTANT@#$mutant#g" -e "s#@MASKED@#$mutant#g" "$1" > "$2"
+  sed -e "s#@ROOT@#$root#g" -e "s#@GOLD@#$gold#g" -e "s#@MUTANT@#$mutant#g" "$1" > "$2"
 }
 
 failed=0
@@ -82,25 +87,55 @@ for entry in lane: flush_port: arbiter:90 window_reset:; do
   fi
 done
 
-# equivalence runs: name, copy compared with gold
-for entry in window_equiv:92 flush_mask:92-mask; do
-  name=${entry%%:*}
-  change=${entry#*:}
-  if ! prepare "$name" "$change"; then
-    report 2 "$name" "inputs could not be prepared"
-    continue
+# Equivalence runs compare the golden copy with the mutant's, both with the
+# ports of the comparison. The mutant's copy is synthesized, and its netlist is
+# proved equal to its own RTL before it is compared with the golden copy.
+copies() {
+  name=$1
+  ports=$2
+  change=$3
+  inputs=$out/inputs/$name
+  bad_side "$name" || return 1
+  gold=$root/rtl
+  if [ "$side" = "gold" ]; then
+    python3 tests/mutants/apply.py --table "$table" "$name" "$inputs/bad" || return 1
+    gold=$inputs/bad
   fi
-  fill "tests/mutants/$name.ys" "$out/$name.ys"
-  (cd "$out" && timeout "$limit" yosys -q -l "$name.log" -s "$name.ys" > /dev/null 2>&1)
-  status=$?
-  if [ "$status" -ne 0 ] && grep -q 'unproven \$equiv' "$out/$name.log"; then
-    report 1 "$name" "$out/$name.log"
-  elif [ "$status" -ne 0 ]; then
-    report 2 "$name" "did not finish: $out/$name.log"
+  python3 tests/mutants/apply.py --source "$gold" "$ports" "$inputs/golden" || return 1
+  if [ "$side" = "mutant" ]; then
+    python3 tests/mutants/apply.py --table "$table" "$name" "$inputs/bad" || return 1
+    python3 tests/mutants/apply.py --source "$inputs/bad" "$ports" "$inputs/mutant" || return 1
   else
-    report 0 "$name" "$out/$name.log"
+    python3 tests/mutants/apply.py --source "$inputs/golden" "$change" "$inputs/mutant" || return 1
   fi
-done
+}
+
+equivalence() {
+  name=$1
+  top=$4
+  if ! copies "$1" "$2" "$3"; then
+    report 2 "$name" "inputs could not be prepared"
+    return
+  fi
+  shift 4
+  PROOF_BUDGET=$limit timeout $((3 * limit)) bash tools/rtl_equivalence.sh \
+    "$out/$name" "$top" "$inputs/golden" "$inputs/mutant" "$@" > "$out/$name.log" 2>&1
+  case $? in
+    0) report 0 "$name" "$out/$name.log" ;;
+    1) report 1 "$name" "$out/$name.log" ;;
+    *) report 2 "$name" "did not finish: $out/$name.log" ;;
+  esac
+}
+
+# kvq_window with mutant 92, cl_v_drained masked in the cycle after a reset cycle
+window_files="kvq_pkg.sv kvq_window.sv kvq_write_queue.sv kvq_attn_port.sv kvq_flush_port.sv
+  kvq_window_arbiter.sv kvq_sram_256x256.sv kvq_clock_gate.sv"
+equivalence window_equiv 92-window-ports 92 kvq_window $window_files
+
+# kvq_flush with cl_v_drained free while cl_valid is low
+flush_files="kvq_pkg.sv kvq_flush.sv kvq_lane.sv kvq_sub_align.sv kvq_sub_round.sv kvq_clock_gate.sv
+  kvq_gated_register.sv"
+equivalence flush_mask 92-flush-ports 92-mask kvq_flush $flush_files
 
 echo "$failed failed"
 [ "$failed" -eq 0 ]
