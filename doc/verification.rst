@@ -66,9 +66,16 @@ The bench, coverage and mutants checks on commit c3d2b2d give lines 99.47%
 over all modules (one more proved equivalent and one set aside by sign-off)
 and 18 of 20 in control logic (two more proved equivalent). Mutant 106 is now
 caught by ``attn_only``. The four that sign-off still counts as survivors have
-proofs of our own (``tests/mutants/``, ``make mutant-proofs``), made with the
-open formal tools from a start of zeros with ``scan_en`` at 0. The proof
-figures below come from ``prove.sh`` on commit b51e0e2.
+proofs of our own (``tests/mutants/``, ``make mutant-proofs``). The property
+proofs ``lane``, ``flush_port``, ``window_reset`` and ``arbiter`` run in the
+open formal tools from a start of zeros with ``scan_en`` at 0, and their
+figures below come from ``prove.sh`` on commit b51e0e2. The equivalence proofs
+``window_equiv`` and ``flush_mask`` run in the flow's equivalence checker, as
+described in the tools' README (Tools of the kvq flow, section "Proofs behind
+the surviving mutants"). Each synthesizes the mutant's copy, proves the netlist
+equal to that copy's RTL, and then compares it with the frozen copy's RTL at
+the ports, from one reset cycle on and with no input held. Their figures come
+from ``make mutant-proofs`` on commit 2c65380.
 
 .. list-table::
    :header-rows: 1
@@ -106,12 +113,13 @@ figures below come from ``prove.sh`` on commit b51e0e2.
        only words of its own group.
    * - 92
      - ``kvq_window``: ``cl_v_drained`` resets to 1
-     - Proof ``window_equiv``: the window with the mutant equals the frozen
-       one on all 7,022 matched signals but ``cl_v_drained``, which differs
-       only in the cycle after a reset cycle. Proof ``window_reset``:
+     - Proof ``window_equiv``: with ``cl_v_drained`` forced to 0 in the cycle
+       after a reset cycle in both copies, the window with the mutant is
+       equivalent to the frozen one at every output (34 s). So the mutant
+       changes ``cl_v_drained`` in that cycle alone. Proof ``window_reset``:
        ``cl_valid`` is low in that cycle. Proof ``flush_mask``: ``kvq_flush``
        is equivalent to a copy whose ``cl_v_drained`` takes any value while
-       ``cl_valid`` is low.
+       ``cl_valid`` is low (2 s).
    * - 106
      - ``kvq_window_arbiter`` of K0: with no attention read, a filling macro
        waits for an urgent ingest word
@@ -308,11 +316,13 @@ Not run, or left out
   group's words, and that no flush request meets a waiting head, rest on the
   ingest order and the flush's start rule. The lane's assumption rests on the
   statistics and the divider.
-- The proofs ``window_equiv`` and ``flush_mask`` use the open synthesis
-  tool's equivalence commands. Their induction step covers every cycle, reset
-  cycles included, but their base rests on both copies starting from the same
-  state. Of the matched signals, 26 (window) and 54 (flush) were proved by the
-  induction step alone.
+- The proofs ``window_equiv`` and ``flush_mask`` compare outputs only, from
+  one reset cycle on, so states that no reset reaches are not covered. The
+  window's macros are compared at their pins, and their contents are not
+  modelled. The window's copies are compared with the output
+  ``cl_v_drained`` forced to 0 in the cycle after a reset cycle. Without that
+  mask, a comparison run once outside ``make mutant-proofs`` fails at
+  ``cl_v_drained``, as it should.
 - A miter of the whole lane with mutant 16 against the frozen lane gave no
   answer within 15 minutes (property-directed reachability) and was dropped.
   The single-copy proof ``lane`` stands in its place.

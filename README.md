@@ -92,7 +92,7 @@ check, on layout 6 (release 1.0).
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make gds views` | clock trees, routing, ECO, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make picture-floorplan` | the floorplan picture of the routed layout (`doc/floorplan.png` is a copy) |
-| `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 10 minutes) |
+| `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 7 minutes) |
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
 | `make own-checks` | the project's own checks on the routed block |
 | `make signoff` | the whole flow from a clean build to GDS, then sign-off and the own checks; it first checks that the tools are on the path and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
