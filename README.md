@@ -94,7 +94,7 @@ check, on layout 6 (release 1.0).
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make gds views` | clock trees, routing, ECO, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make picture-floorplan` | the floorplan picture of the routed layout (`doc/floorplan.png` is a copy) |
-| `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 10 minutes) |
+| `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 7 minutes) |
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
 | `make own-checks` | the project's own checks on the routed block |
 | `make leakage` | leakage of the hand-off netlist at the typical and the slow corner |
