@@ -25,8 +25,8 @@ EQUIVALENCE_JOB := tools/eqcheck.yaml.in
 run_early = $(SIGNOFF_TOOL) run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(1)
 
 # sign-off, the whole run: $(1) parallel jobs, $(2) the output folder (emptied
-# by the run), its log beside it
-run_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF_TOOL) run -j $(1) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(2) > $(2).log 2>&1
+# by the run), its log beside it, $(3) the configuration (default SIGNOFF_CONFIG)
+run_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF_TOOL) run -j $(1) $(or $(3),$(SIGNOFF_CONFIG)) $(SIGNOFF_FLAGS) --out $(2) > $(2).log 2>&1
 
 # the commands that make signoff calls, checked before its long run starts
 SIMULATOR_TOOL := poppy
