@@ -4,11 +4,21 @@
 # them. A check that cannot run fails.
 cd "$(dirname "$0")/.." || exit 2
 
+# An ECO's run names its own build folder, patched sources, chain table and
+# sign-off configuration.
 BUILD=${BUILD:-build/kvq}
 OUT=${CHECKS:-build/checks}
+SOURCES=${SOURCES:-.}
+CHAIN_REPORT=${CHAIN_REPORT:-$BUILD/place/log.txt}
+CONFIG=${SIGNOFF_CONFIG:-signoff/kvq.toml}
 NETLIST=$BUILD/views/kvq.v
 SPEF=$BUILD/views/kvq.spef
 DEF=$BUILD/final/kvq.def
+RTL=("$SOURCES"/rtl/*.sv)
+BENCH=("$SOURCES"/rtl/kvq_pkg.sv "$SOURCES"/tb/kvq_tb_pkg.sv)
+for file in "$SOURCES"/tb/*.sv; do
+  [ "$file" = "$SOURCES/tb/kvq_tb_pkg.sv" ] || BENCH+=("$file")
+done
 
 mkdir -p "$OUT"
 summary=$OUT/summary.txt
@@ -30,9 +40,9 @@ check() {
   fi
 }
 
-check xcheck-rtl scripts/xcheck --work "$OUT/xcheck_rtl"
+check xcheck-rtl scripts/xcheck --rtl "${RTL[@]}" --work "$OUT/xcheck_rtl"
 check xcheck-netlist scripts/xcheck --netlist "$NETLIST" --work "$OUT/xcheck_netlist"
-check scan-shift scripts/scan_shift "$NETLIST" --top kvq --chain-report "$BUILD/place/log.txt" --work "$OUT/scan_shift"
+check scan-shift scripts/scan_shift "$NETLIST" --top kvq --chain-report "$CHAIN_REPORT" --work "$OUT/scan_shift"
 
 # the scan shift on a copy with one chain cut must fail
 echo "== scan-shift-cut"
@@ -46,12 +56,12 @@ else
   failed=$((failed + 1))
   echo "CHECK scan_shift_cut FAIL no verdict (see $OUT/scan-shift-cut.log)" | tee -a "$summary"
 fi
-check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --simulate --work "$OUT/power"
+check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --simulate --bench-files "${BENCH[@]}" --work "$OUT/power"
 check gating-share scripts/gating_share "$NETLIST" --top kvq
 check vt-share scripts/vt_share "$DEF"
 check utilization scripts/utilization "$DEF"
 check skew scripts/skew --def "$DEF" --spef "$SPEF" --work "$OUT/skew"
-check views scripts/views_check --views "$BUILD/views" --work "$OUT/views"
+check views scripts/views_check --views "$BUILD/views" --config "$CONFIG" --work "$OUT/views"
 
 echo "$passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
