@@ -563,3 +563,48 @@ at both ends.
 
 SLVT cells are kept for the paths that need them; the share (at most 32% of
 cells) is measured by the project's script.
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 gives software an early warning before the free list runs dry.
+``FREE_LOW`` (0x2C) holds a threshold, and ``IRQ_STATUS`` bit 5 is set in every
+cycle in which ``FREE_COUNT`` is below it; ``ID`` reads 0x4B565102. The
+interface document gives the register behaviour. In the RTL, ``FREE_LOW`` is
+six ``clk`` flops behind their own clock gate (written by the execute stage,
+like ``FREE_LO``), bit 5 and its enable bit widen ``IRQ_STATUS`` and
+``IRQ_ENABLE``, and the decode gains a twelfth select bit, so that 0x2C is no
+longer unlisted.
+
+The change is made as an ECO on release 1.0's final database, so that chip
+integration keeps the placed block. ``rtl/`` and ``tb/`` stay release 1.0's;
+the RTL and bench changes are patches in ``eco/`` that make applies to a copy.
+The ECO stage works as follows.
+
+1. The patched copy is synthesized with release 1.0's script.
+2. Both netlists are simulated from the same random register, port and macro
+   values (eight words of 1,024 values, with the ones biased from 2% to 98%).
+   A register input, gate enable or macro input whose value differs, or that
+   reads a new register, is changed. Its cone from the new netlist is copied
+   as new cells, up to the registers, ports and macros that both share. An
+   input port and its buffer chains are read from the nearest net of the
+   port's own buffer tree in the layout.
+3. Every start cell is locked. New cells start at the mean place of the cells
+   they share nets with, and legalization puts them into free sites; fillers
+   give way.
+4. New registers hang on the nearest ``clk`` leaf, or behind their clock gate.
+   Each goes into one of the nine chains that held one flop fewer, before the
+   flop where the detour is shortest, so that all 16 chains hold 871 flops.
+   Where that detour is long, a buffer at each end drives the wire, so that the
+   start flop's output and the new flop's output each see one nearby load.
+5. Only hold on the new paths is repaired (margin just under zero, so that the
+   narrowly met endpoints of release 1.0 are not padded again). No start cell
+   is resized, and the cfg_clk root is left as it is. The stage stops if a
+   start cell moved.
+6. The nets whose pins changed are routed again; fill, extraction and the
+   timing step follow as for release 1.0.
+
+The ECO's sign-off configuration includes the same limits, holds release 1.0's
+final layout as the start of its ``[frozen]`` table (ports, pins, pin order,
+outline and placement kept), and proves the ECO netlist against the patched
+RTL's synthesis. The stage's figures are in the run record of ECO 1.
