@@ -9,6 +9,7 @@ read_sdc $::env(GLITCH_SDC)
 # The simulation wants nominal delays, not the margins of the timing runs.
 unset_timing_derate
 read_spef $::env(GLITCH_SPEF)
+report_parasitic_annotation -report_unannotated
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
