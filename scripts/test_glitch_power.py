@@ -25,6 +25,6 @@ def test_layout_of_another_run_fails(tmp_path):
 def test_parasitics_of_another_run_fail(tmp_path):
     run = glitch_power(tmp_path, "layout.def", "other_run.spef")
     assert run.returncode == 2
-    assert "2 names not in it, 4 connected drivers without parasitics" in run.stdout
+    assert "2 names not in it, 4 loaded drivers without parasitics" in run.stdout
     assert "first net clock_tree_2" in run.stdout
     assert run.stdout.rstrip().endswith("GLITCH FAIL not done")
