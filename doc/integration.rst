@@ -214,6 +214,12 @@ are estimates; the requirements state their power at 1 GHz as 42 mW in all
 (6 mW per 256x256, 4 mW per 256x128 and 3 mW per 64x256 macro), also an
 estimate, which sign-off's IR check uses.
 
+These runs have no cell delays, so they leave out glitches. The glitch row is
+the extra standard-cell power of the same netlist simulated with its routed
+delays over 4,000 cycles of the full-load window (run record "Glitch power at
+full load, layout 6"). It is an estimate and comes on top of the full-load
+standard-cell row.
+
 .. list-table::
    :header-rows: 1
 
@@ -229,6 +235,12 @@ estimate, which sign-off's IR check uses.
      - 8.816
      - 0.054
      - 20.613
+   * - full
+     - glitches in standard cells (estimate)
+     - 1.004
+     - 0.907
+     - 0.000
+     - 1.911
    * - full
      - SRAMs (estimate)
      - 24.264
@@ -260,8 +272,8 @@ estimate, which sign-off's IR check uses.
      - 1.160
      - 25.370
 
-Idle and partial load are 12.1% and 22.6% of full-load standard-cell power. The
-SRAMs' read data carries no activity in these runs, so their Liberty figure is
-nearly all clock-pin power. Glitches are not in these figures: a simulation
-with the routed delays of layout 4 put them at 1.95 mW more at full load (the
-specification, section Glitch power). Leakage at the slow corner was not run.
+Idle and partial load are 12.1% and 22.6% of full-load standard-cell power,
+without glitches. The idle and partial runs were not simulated with delays, so
+their glitches are not known. The SRAMs' read data carries no activity in
+these runs, so their Liberty figure is nearly all clock-pin power. Leakage at
+the slow corner was not run.

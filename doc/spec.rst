@@ -390,16 +390,18 @@ Glitch power
 
 The power figures of sign-off and of our power script come from runs without
 cell delays, so they leave out glitches in the combinational logic. A
-simulation of layout 4 with its routed delays at the typical corner puts glitch
-power at full load at 1.95 mW, 9.6% above the 20.3 mW of standard-cell power
-without delays (run record "Glitch power at full load, layout 4"). The lanes
-give 1.24 mW of it, the two multiply stages 0.46 mW and the first subtract
-stage 0.59 mW. We do not balance arrival times at the lane multipliers. Removing all of their glitches would
-save less than 0.5 mW, 2.1% of full-load cell power, while the delay cells that
-balancing adds would cost area, leakage and slack on paths that close at 1 GHz
-at the slow corner. Glitches raise full-load power only, so they do not hurt
-the idle and attention-only ratios. Any later effort on glitch power should
-start at the alignment in the first subtract stage, which has the larger share.
+simulation of layout 6 with its routed delays at the typical corner puts glitch
+power at full load at 1.91 mW, 9.5% above the 20.2 mW of standard-cell power
+without delays (run record "Glitch power at full load, layout 6"). Layout 4
+gave 1.95 mW. The lanes give 1.24 mW of it, the two multiply stages 0.48 mW and
+the first subtract stage 0.58 mW. We do not balance arrival times at the lane
+multipliers. Removing all of their glitches would save less than 0.5 mW, 2.2%
+of full-load cell power, while the delay cells that balancing adds would cost
+area, leakage and slack on paths that close at 1 GHz at the slow corner.
+Glitches at full load only lower the idle and attention-only ratios, but the
+glitches of those two runs were not simulated. Any later effort on glitch power
+should start at the alignment in the first subtract stage, which has the larger
+share.
 
 Scan
 ----

@@ -343,9 +343,11 @@ Not run, or left out
   such a write still took effect, was not caught; the interface's rule for
   that edge (answered SLVERR, without effect) is therefore not checked there.
 - Glitch power is not counted by sign-off or the power script, whose activity
-  comes from runs without cell delays. A delay-annotated simulation of layout 4
-  estimated it (run record "Glitch power at full load, layout 4"); it was not
-  repeated on layout 6.
+  comes from runs without cell delays. A delay-annotated simulation of layout 6
+  estimated it at full load and the typical corner only (run record "Glitch
+  power at full load, layout 6"). The idle and attention-only runs were not
+  simulated with delays. The script's refusal of a window run that prints an
+  error or covers less than the window was not seen on a bad input.
 - Sign-off's DRC deck runs on 112 of the die's 558 windows a run. Seven
   draws on the layout-4 GDS passed (run record "DRC on more windows of the layout-4 GDS");
   the windows that
