@@ -216,6 +216,12 @@ are estimates. The requirements state the SRAMs' power at 1 GHz as 42 mW in all
 (6 mW per 256x256, 4 mW per 256x128 and 3 mW per 64x256 macro), also an
 estimate.
 
+These runs have no cell delays, so they leave out glitches. The glitch row is
+the extra standard-cell power of the same netlist simulated with its routed
+delays over 4,000 cycles of the full-load window (run record "Glitch power at
+full load, layout 6"). It is an estimate and comes on top of the full-load
+standard-cell row.
+
 .. list-table::
    :header-rows: 1
 
@@ -231,6 +237,12 @@ estimate.
      - 8.816
      - 0.054
      - 20.613
+   * - full
+     - glitches in standard cells (estimate)
+     - 1.004
+     - 0.907
+     - 0.000
+     - 1.911
    * - full
      - SRAMs (estimate)
      - 24.264
@@ -262,19 +274,18 @@ estimate.
      - 1.160
      - 25.370
 
-Idle and partial load are 12.1% and 22.6% of full-load standard-cell power. The
-SRAMs' Liberty figure is nearly all clock-pin power, 2.69 mW per macro at 1 GHz
-whatever its size. The power script gives the SRAMs' read-data pins, and the
-cell inputs that they drive, no activity, so the switching of the read-data
-nets is not in these rows. Sign-off counts it at 0.89 mW at full load. Glitches
-are not in these figures either: a simulation with the routed delays of layout
-4 put them at 1.95 mW more at full load (the specification, section Glitch
-power).
+Idle and partial load are 12.1% and 22.6% of full-load standard-cell power,
+without glitches. The idle and partial runs were not simulated with delays, so
+their glitches are not known. The SRAMs' Liberty figure is nearly all clock-pin
+power, 2.69 mW per macro at 1 GHz whatever its size. The power script gives
+the SRAMs' read-data pins, and the cell inputs that they drive, no activity, so
+the switching of the read-data nets is not in these rows. Sign-off counts it at 0.89 mW at full load.
 
 For the top's budget we give 63.6 mW at full load and the typical corner, an
 estimate that counts the SRAMs once. It is sign-off's 20.71 mW of standard
 cells, 0.89 mW on the SRAMs' read-data nets and the SRAMs at their stated
-42 mW (run record "SRAM power in sign-off, release 1.0"). Sign-off's power
+42 mW (run record "SRAM power in sign-off, release 1.0"), without the 1.91 mW
+of glitches. Sign-off's power
 check reports 89.0 mW for the same window, because it adds the stated power to
 each SRAM's Liberty power, 26.3 mW for the nine with the read-data nets. Its IR
 check runs at those 89.0 mW.

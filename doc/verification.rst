@@ -359,9 +359,11 @@ Not run, or left out
   such a write still took effect, was not caught; the interface's rule for
   that edge (answered SLVERR, without effect) is therefore not checked there.
 - Glitch power is not counted by sign-off or the power script, whose activity
-  comes from runs without cell delays. A delay-annotated simulation of layout 4
-  estimated it (run record "Glitch power at full load, layout 4"); it was not
-  repeated on layout 6.
+  comes from runs without cell delays. A delay-annotated simulation of layout 6
+  estimated it at full load and the typical corner only (run record "Glitch
+  power at full load, layout 6"). The idle and attention-only runs were not
+  simulated with delays. The script's refusal of a window run that prints an
+  error or covers less than the window was not seen on a bad input.
 - The power script gives the SRAMs' read-data pins no activity, since the
   timer does not carry the trace's activity across their clock-to-output arc,
   and the cell inputs on those nets none either. Its full-load standard-cell
