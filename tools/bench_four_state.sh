@@ -1,10 +1,14 @@
 #!/bin/sh
-# The testbench's runs on the RTL in the four-state simulator (tools/xcheck.sh),
-# from the project root; the last line counts the failures.
+# The testbench's runs, as tb/run.sh lists them, on the RTL in the four-state
+# simulator (tools/xcheck.sh), from the project root; the last line counts the failures.
 cd "$(dirname "$0")/.." || exit 2
 
 out=build/bench/four_state
-tests="workload attn_only idle rst_core rst_cfg freelist noc framing special attn_every"
+tests=$(sed -n 's/^tests="\(.*\)"$/\1/p' tb/run.sh)
+if [ -z "$tests" ]; then
+  echo "no test list found in tb/run.sh"
+  exit 2
+fi
 mkdir -p "$out"
 sed "s#^#$PWD/#" tb/files.f > "$out/files.f"
 
