@@ -2,7 +2,7 @@ ECO 1 (release 1.1) testbench: run free_low, and the idle run's unlisted read mo
 Applied to a copy of the frozen bench, after eco1_rtl.patch on a copy of the RTL; tb/ stays release 1.0.
 
 diff --git a/tb/kvq_tb.sv b/tb/kvq_tb.sv
-index 82027a2..daeda40 100644
+index 82027a2..46462e3 100644
 --- a/tb/kvq_tb.sv
 +++ b/tb/kvq_tb.sv
 @@ -879,9 +879,9 @@ module kvq_tb;
@@ -17,7 +17,7 @@ index 82027a2..daeda40 100644
      end
      u_axil.read(8'h12, value, response);
      if (response != SLVERR || value !== 32'h0) begin
-@@ -1843,6 +1843,161 @@ module kvq_tb;
+@@ -1843,6 +1843,162 @@ module kvq_tb;
      pop_post_sweep(group, write_latency);
    endtask
  
@@ -80,6 +80,7 @@ index 82027a2..daeda40 100644
 +    // drain to the threshold, then one below it
 +    post_pages(4);
 +    reg_write(FREE_LOW_OFFSET, 32'd3, OKAY);
++    clear_free_low(1'b0, "4 listed and FREE_LOW 3");
 +    step(20);
 +    reg_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS with 4 listed and FREE_LOW 3");
 +    stream_limit = GROUP_BEATS;
@@ -179,7 +180,7 @@ index 82027a2..daeda40 100644
    initial begin
      string test;
      watchdog_cycles = 200000;
-@@ -1863,6 +2018,7 @@ module kvq_tb;
+@@ -1863,6 +2019,7 @@ module kvq_tb;
        "framing": run_framing();
        "special": run_special();
        "attn_every": run_attn_every();
