@@ -51,6 +51,139 @@ c3d2b2d); the four-state simulator runs them on the RTL too
 (``tools/bench_four_state.sh``, in CI), and sign-off runs them on the synthesis
 and final netlists (``gatesim``, 20 of 20 items in sign-off run 1).
 
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 (ECO 1) leaves ``rtl/`` and ``tb/`` at release 1.0 and comes as
+two patches, one for a copy of the RTL and one for a copy of the bench, applied
+in that order. The bench patch adds an eleventh run, ``free_low``, to the run
+list of ``tb/run.sh``, and moves the ``idle`` run's read of an unlisted offset
+from 0x2C, which is ``FREE_LOW`` from release 1.1, to 0x30. No other check of
+the ten runs changes its answer: ``FREE_LOW`` resets to 0 and no other run
+writes it, so bit 5 of ``IRQ_STATUS`` never sets there, and they read
+``IRQ_STATUS`` and ``IRQ_ENABLE`` under the mask 0x1F or expect 0.
+
+The ``free_low`` run enables only bit 5 and reads all 32 bits of
+``IRQ_STATUS`` after each step, and ``irq`` 6 cycles later. The list is
+drained by pages of the workload case and filled by postings. The drain starts
+after a clear of bit 5, so a bit left set by an earlier step cannot answer for
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - listed
+     - ``FREE_LOW``
+     - bit 5
+   * - after reset: ``ID`` reads 0x4B565102 (compared with the literal),
+       ``FREE_LOW`` reads 0, writes of 0xFFFFFFE1 and all ones read back 0x21
+       and 0x3F, ``IRQ_ENABLE`` written with all ones reads 0x3F
+     - 0
+     - 63
+     - set
+   * - cleared, and 50 cycles on
+     - 0
+     - 0
+     - clear
+   * - four postings, then a clear
+     - 4
+     - 3
+     - clear
+   * - one page drained, exactly at the threshold
+     - 3
+     - 3
+     - clear
+   * - a second page drained; ``irq`` low with ``IRQ_ENABLE`` 0x1E, high
+       again with 0x20
+     - 2
+     - 3
+     - set
+   * - two clears while the list is low; ``irq`` never falls
+     - 2
+     - 3
+     - set
+   * - one posting (set until cleared, then clear), one more and 50 cycles on
+     - 3, then 4
+     - 3
+     - clear
+   * - full list
+     - 32
+     - 32
+     - clear
+   * - full list, also after a clear
+     - 32
+     - 33
+     - set
+   * - ``cfg_rst_n`` low alone for 8 cycles: ``FREE_LOW``, ``IRQ_ENABLE`` and
+       the bit are kept and ``irq`` never falls; clears at 33 and 63 leave the
+       bit set
+     - 32
+     - 33, 63
+     - set
+   * - ``rst_n`` pulse of 4 cycles: ``FREE_LOW``, ``IRQ_STATUS``,
+       ``IRQ_ENABLE`` and ``FREE_COUNT`` read 0
+     - 0
+     - 0
+     - clear
+   * - a group streams until the writer waits on the empty list (bit 4), then
+       one posting and its page
+     - 0
+     - 0
+     - clear
+
+The run takes about 9,000 cycles. It does not place a posting, a pop or a
+``FREE_LOW`` write in the cycle of a clear, as the ``freelist`` run's sweeps do
+for bit 0 and for a posting next to a pop, so the execute edge of a
+``FREE_LOW`` write and the bit's cycle-by-cycle timing are seen only through
+reads after the write's response and through ``irq``. Thresholds other than
+0, 3, 32, 33 and 63 are not tried, ``wstrb`` is not varied on ``FREE_LOW``,
+and no ``FREE_LOW`` write meets ``rst_n`` or the reset flag. The other ten
+runs still compare ``ID`` with the package's ``BLOCK_ID``, which the RTL patch
+changes with it, so only ``free_low`` checks the release's value.
+
+The runs below were made on copies of ``rtl/``, ``tb/``, ``sim/``,
+``tests/`` and ``tools/`` with both patches applied (commit 61bbb19), in
+Verilator and in the four-state simulator (``tools/bench_four_state.sh``,
+which takes its run list from ``tb/run.sh``). The bad inputs are the release
+1.0 RTL under the patched bench, the planted fault
+``eco1_free_low_off_by_one`` (``FREE_COUNT <= FREE_LOW``, applied to the
+project before the copy), and two copies with the comparison off by one the
+other way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Verilator, 8 lanes
+     - four-state
+     - first failure of ``free_low``
+   * - release 1.1
+     - 11 of 11 pass (runs 1.9 s); also with 4 lanes (ingest 572 per mille)
+     - 11 of 11 pass
+     - 
+   * - release 1.0
+     - ``free_low`` fails, 10 pass
+     - the same
+     - ``ID`` reads 4B565101
+   * - ``FREE_COUNT <= FREE_LOW`` (planted fault)
+     - ``free_low`` and ``idle`` fail
+     - the same
+     - bit 5 set with an empty list and threshold 0; the drain fails at 3
+       listed
+   * - ``FREE_COUNT < FREE_LOW - 1`` (32-bit, so threshold 0 wraps)
+     - ``free_low`` and ``idle`` fail
+     - the same
+     - as above; the drain fails at 2 listed
+   * - ``FREE_COUNT + 1 < FREE_LOW``
+     - ``free_low`` fails, 10 pass
+     - the same
+     - bit 5 clear at 2 listed
+
+The planted fault and the ``- 1`` copy also fail ``idle``, because bit 5 is
+then set from reset on with ``FREE_LOW`` at 0. Sign-off's faults check has
+not been run with the new fault.
+
 Coverage and mutants
 --------------------
 
@@ -224,6 +357,11 @@ catches.
    * - ``bvalid_without_reset``
      - no design review fix: ``s_axil_bvalid`` out of the ``cfg_clk`` reset
      - the four-state run after reset (``scripts/xcheck``)
+   * - ``eco1_free_low_off_by_one``
+     - no design review fix: ECO 1's bit 5 is set at ``FREE_COUNT <=
+       FREE_LOW`` (a change of the ECO's RTL patch)
+     - bench runs ``free_low`` and ``idle`` on the patched copy (section
+       Release 1.1 bench)
 
 The ``attn_every`` run reads the closing group's value macro in every cycle
 across the close of group 3. A trace of the window's write queue in that run
