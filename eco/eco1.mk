@@ -72,6 +72,8 @@ $(ECO1_VIEWS)/$(TOP).spef: $(ECO1_FINAL)/final.odb
 $(ECO1_VIEWS)/$(TOP)_%.spef: $(ECO1_VIEWS)/$(TOP).spef
 	ln -f $< $@
 
+$(ECO1_VIEWS)/$(TOP)_%.lib: export VIEW_MADE_BY := make eco1-views
+$(ECO1_VIEWS)/$(TOP)_%.lib: export VIEW_REFRESHED_BY := views/release-1.1/ by make eco1-views-commit
 $(ECO1_VIEWS)/$(TOP)_%.lib: $(ECO1_FINAL)/final.odb $(ECO1_VIEWS)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl
 	$(call view_corner,$(ECO1_FINAL)/final.odb,$(VIEW_SDC))
 
