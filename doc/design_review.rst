@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 saw only the requirements and the plan. Each finding below came with a failing
 case. The plan was fixed as the table says, and no requirement was eased. The
 second table holds the cases of a later reading of the plan and the
-requirements.
+requirements, and the third those of the plan for ECO 1 (release 1.1), which
+was reviewed the same way before the ECO was made.
 
 First review
 ------------
@@ -185,3 +186,91 @@ Second reading
        reciprocal would overflow and whose scale would fall below the normal
        range.
      - model unit tests on both sides of ``2^-122``; bench run ``special``
+
+ECO 1
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - EC1
+     - The frozen bench's ``idle`` run reads offset 0x2C and expects SLVERR with
+       data 0. In 1.1 that offset is ``FREE_LOW`` and answers OKAY, so bench,
+       gatesim and mutants fail.
+     - high
+     - The bench patch moves the unlisted-offset read to 0x30 and updates every
+       check whose answer 1.1 changes; no other was found.
+     - sign-off bench and gatesim on the ECO (configuration of ECO 1)
+   * - EC2
+     - An ``except`` for fillers in ``[frozen]`` matches nothing, because the
+       frozen check compares only cells with signal pins, and an except that
+       matches nothing fails.
+     - high
+     - No except. Fillers give way outside the comparison.
+     - sign-off ``frozen`` on the ECO
+   * - EC3
+     - Repair as release 1.0's ECO stage does it resizes and legalizes start
+       cells (one inverter moved three sites there, and the cfg_clk root
+       correction removed a delay cell), which fails the placement keep and
+       ``cells_moved`` 0.
+     - high
+     - Every start cell is locked before anything is added and kept from repair
+       once the new cells are connected. Hold is repaired with a margin just
+       under zero, so that only new paths get buffers. No root correction. The
+       stage counts moved and removed start cells before routing and stops on
+       any.
+     - the stage's own count, then sign-off ``frozen`` (cells moved, removed
+       and resized all 0)
+   * - EC4
+     - With ECO 1 in a target apart, ``make signoff`` never builds or judges
+       release 1.1, and redefining ``eco`` would stop release 1.0 rebuilding
+       exactly.
+     - high
+     - ``eco`` stays release 1.0's stage. ``make eco1`` starts from its final
+       database, and ``make signoff`` judges 1.0 and then ECO 1, each with its
+       own configuration and own checks in its own folders.
+     - ``make release`` from a clean checkout
+   * - EC5
+     - The own checks on the ECO would compare the scan shift with release
+       1.0's chain table and run the four-state check on release 1.0's RTL.
+     - high
+     - The ECO stage writes its chain table. The own checks take the ECO's
+       build folder, chain table, patched sources and configuration; release
+       1.0's run of them is unchanged.
+     - own checks on the ECO, scan shift and four-state
+   * - EC6
+     - The ECO could start from the routed database and carry release 1.0's
+       1,156 repair cells into its figures.
+     - low
+     - The start is release 1.0's final database, for the stage and for
+       ``[frozen]``.
+     - sign-off ``frozen`` figures (109 cells added)
+   * - EC7
+     - The bench compares ``ID`` with the design's own constant, so a patch
+       that kept the old ID would pass.
+     - low
+     - The new run compares ``ID`` with the literal 0x4B565102.
+     - bench run ``free_low``, which fails on release 1.0's RTL
+   * - EC8
+     - An off-by-one in the threshold shows only at ``FREE_COUNT`` equal to
+       ``FREE_LOW`` or one below, and the planned run named neither.
+     - low
+     - The run drains the list to the threshold and to one below it.
+     - bench run ``free_low``; the planted fault ``free_low_off_by_one``
+   * - EC9
+     - The IR check runs at the power check's power, which adds the stated
+       per-macro power to Liberty's (68.3 mW of SRAMs), not at 42 mW, and
+       25.4 + 42 mW leaves 0.9 mW unexplained.
+     - low
+     - The 0.9 mW is the switching of the SRAMs' read-data nets, which
+       sign-off counts and the power script does not. The integration notes
+       give the IR check's power and one full-load estimate that counts the
+       SRAMs once.
+     - run record "SRAM power in sign-off, release 1.0"; power and IR figures
+       of the ECO's sign-off run
