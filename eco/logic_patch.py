@@ -226,8 +226,12 @@ def split_list(text):
 
 
 def clean(name):
+    """A Verilog name as the layout's database holds it: an escaped name keeps
+    its brackets escaped, a bit of a port bus does not."""
     name = name.strip()
-    return name[1:] if name.startswith("\\") else name
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
 
 
 # one netlist as drivers, loads and boundary
