@@ -81,6 +81,14 @@ Views
    * - reference model
      - ``model/kvq_model.py``
 
+Release 1.1 (ECO 1) keeps release 1.0's outline, pins, pin order and every
+cell's place, so a top that has placed release 1.0 takes it without moving
+anything. Its views are made by ``make eco1-views`` (GDS by ``make eco1``) and
+committed in ``views/release-1.1/``; use them in place of release 1.0's. Its
+only change at the ports is behind the AXI4-Lite registers (``FREE_LOW`` and
+``IRQ_STATUS`` bit 5, in the interface document), and its port timing is
+within the same budgets (run record "ECO 1").
+
 ASAP7 has one set of extraction rules, so the slow and the fast corner's SPEF
 are the same extraction under two names. Sign-off's parasitics check reads the
 same single set for both corners.
