@@ -124,6 +124,42 @@ power, SRAMs at Liberty plus stated power, estimate), and the worst static drop
 stayed at 0.66%. Coverage and mutants ran on the patched RTL: the same
 survivors as release 1.0 (11, 16, 90, 92), 28 of 30 and 18 of 20 caught.
 
+The own checks ran on the ECO's build folder with its chain table and the
+patched sources (``make eco1-own-checks``), and passed 10 of 10. Power beside
+release 1.0's (make release of release 1.0.1, same layout 6), at the typical
+corner over each run's steady window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - release 1.0
+     - ECO 1
+   * - full-load standard-cell power
+     - 20.613 mW
+     - 20.631 mW
+   * - attention-only
+     - 4.649 mW (22.6%)
+     - 4.661 mW (22.6%)
+   * - idle
+     - 2.503 mW (12.1%)
+     - 2.510 mW (12.2%)
+   * - standard-cell leakage, SS (``scripts/leakage``)
+     - 0.3893 mW
+     - 0.3895 mW
+   * - flops behind clock gates, SLVT share
+     - 94.2%, 7.8%
+     - 94.2%, 7.8%
+   * - clk less cfg_clk mean insertion
+     - 3.0 ps
+     - 3.1 ps
+   * - views under the port budgets, setup and hold
+     - +25.3 and +8.9 ps
+     - +25.3 and +9.0 ps
+   * - scan shift, 16 chains; four-state after reset
+     - pass
+     - pass, with the ECO's chain table and the patched RTL
+
 Not done: the new registers were not given a clock tree of their own (six
 flops behind the new gate, and three on existing leaves), and the hold of the
 new paths was checked by the timing step and sign-off, not by a margin in the
