@@ -595,6 +595,9 @@ The ECO stage works as follows.
    they share nets with, and legalization puts them into free sites; fillers
    give way.
 4. New registers hang on the nearest ``clk`` leaf, or behind their clock gate.
+   A new clock gate takes the clock net and the threshold of the nearest
+   existing gate, one level above the leaf buffers, as the tree builder placed
+   the others.
    Each goes into one of the nine chains that held one flop fewer, before the
    flop where the detour is shortest, so that all 16 chains hold 871 flops.
    Where that detour is long, a buffer at each end drives the wire, so that the

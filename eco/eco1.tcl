@@ -330,6 +330,28 @@ foreach net [[block] getNets] {
     lappend clk_leaves [$net getName]
   }
 }
+# The tree hangs clock gates one level above the leaf buffers. A new gate
+# takes the clock net and the master of the nearest gate on clk, so that its
+# registers arrive with the others; on a leaf, behind a slower threshold, they
+# came 47 ps after the mean at the slow corner.
+set clk_gates {}
+foreach other [[block] getInsts] {
+  if {[string match ICG* [[$other getMaster] getName]] && ![dict exists $added [$other getName]] &&
+      [clock_root [$other findITerm CLK]] eq "clk"} {
+    lappend clk_gates $other
+  }
+}
+proc nearest_gate {inst} {
+  set best {}
+  foreach other $::clk_gates {
+    set gap [distance [centre $other] [centre $inst]]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $other $gap]
+    }
+  }
+  return [lindex $best 0]
+}
+
 foreach item $eco_clocks {
   lassign $item name kind source
   set inst [[block] findInst $name]
@@ -338,7 +360,14 @@ foreach item $eco_clocks {
       if {$source ne "clk"} {
         error "$name: clocked from $source"
       }
-      set net [nearest_net $clk_leaves [centre $inst]]
+      if {[dict get $added $name] eq "gate"} {
+        set sibling [nearest_gate $inst]
+        $inst swapMaster [$sibling getMaster]
+        set net [[$sibling findITerm CLK] getNet]
+        puts "clock: $name beside [$sibling getName], [[$sibling getMaster] getName] on [$net getName]"
+      } else {
+        set net [nearest_net $clk_leaves [centre $inst]]
+      }
     }
     gate {
       set net [[[[block] findInst $source] findITerm GCLK] getNet]

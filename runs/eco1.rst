@@ -49,6 +49,23 @@ The stage
    ECO: 109 cells added, 249 nets to route
    detailed route: 0 violations left
 
+The ECO's first whole sign-off run passed, but with the new ``FREE_LOW``
+registers 47.5 ps after the mean clock arrival of the port registers at the
+slow corner (limit 50 ps; release 1.0 had 22.8 ps):
+
+::
+
+   port_skew/func/SS/clk  0.04754 ns (at most 0.05), u_regs.free_low[4]$_SDFF_PP0_/CLK at 0.3418, mean 0.2942
+
+The new clock gate had taken the synthesis netlist's RVT cell and hung on the
+nearest leaf net, while the tree builder had put release 1.0's gates one level
+above the leaf buffers, on faster thresholds. The stage now gives a new gate the
+clock net and the cell of the nearest existing gate on ``clk``:
+
+::
+
+   clock: u_regs.u_free_low_gate.u_icg beside u_regs.u_refused_gate.u_icg, ICGx4_ASAP7_75t_L on clknet_leaf_60_clk
+
 The 16 cells beyond the 93 are the scan buffer pairs. The nine chains that held
 870 flops each passed far from ``u_regs`` except one, so eight new flops have a
 detour of 100 to 500 um. With the first trial's direct connection the long
