@@ -464,33 +464,26 @@ def main():
         if key[0] in ("flop", "gate") and key not in old_points:
             new_flops[key[1]] = key[0]
             cells[key[1]] = True
-    stack = [new_points[key] for key, _ in changed]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
+    def cone_end(net):
         key = boundary_key(new, net, macros)
         if key is not None and key[0] != "tie":
             if key[0] in ("flop", "gate") and key[1] in new_flops:
-                continue
+                return True
             if key[0] == "port":
                 port_nets[net] = (key[1], 0)
-                continue
-            boundary_nets[net] = key
-            continue
+            else:
+                boundary_nets[net] = key
+            return True
         chain = port_chain(new, net)
         if chain is not None:
             port_nets[net] = chain
-            continue
+            return True
         if new.driver[net][0] != "cell":
             fail(f"constant {net} in a cone; only tie cells are copied")
-        _, name, _ = new.driver[net]
-        cells[name] = True
-        master, pins = new.instances[name]
-        for pin in library[master]["inputs"]:
-            stack.append(pins[pin])
+        cells[new.driver[net][1]] = True
+        return False
+
+    walk_back(new, [new_points[key] for key, _ in changed], cone_end)
 
     # boundary values to nets of the layout
     def layout_net(key):
@@ -604,23 +597,32 @@ def main():
     print(f"boundary nets read: {len(boundary_nets)}")
 
 
-def reads_new_register(netlist, net, registers, macros):
-    stack = [net]
+def walk_back(netlist, starts, end):
+    """Visit the fan-in of the start nets; end(net) is true where a walk stops."""
+    stack = list(starts)
     seen = set()
     while stack:
-        current = stack.pop()
-        if current in seen:
+        net = stack.pop()
+        if net in seen:
             continue
-        seen.add(current)
-        key = boundary_key(netlist, current, macros)
-        if key is not None:
-            if key[0] in ("flop", "gate") and key[1] in registers:
-                return True
+        seen.add(net)
+        if end(net):
             continue
-        _, name, _ = netlist.driver[current]
-        master, pins = netlist.instances[name]
+        master, pins = netlist.instances[netlist.driver[net][1]]
         stack.extend(pins[pin] for pin in netlist.library[master]["inputs"])
-    return False
+
+
+def reads_new_register(netlist, net, registers, macros):
+    found = []
+
+    def end(current):
+        key = boundary_key(netlist, current, macros)
+        if key is not None and key[0] in ("flop", "gate") and key[1] in registers:
+            found.append(current)
+        return key is not None or bool(found)
+
+    walk_back(netlist, [net], end)
+    return bool(found)
 
 
 def chain_cell(netlist, name):
