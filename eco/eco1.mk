@@ -10,7 +10,7 @@ ECO1_PATCH := $(ECO1)/patch
 ECO1_FINAL := $(ECO1)/final
 ECO1_VIEWS := $(ECO1)/views
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-timing eco1-views eco1-views-commit eco1-own-checks
+.PHONY: eco1-sources eco1-synth eco1 eco1-timing eco1-views eco1-views-commit eco1-own-checks eco1-check-bad
 eco1-sources: $(ECO1_SRC)/applied $(ECO1)/design.json
 eco1: $(ECO1_FINAL)/final.odb eco1-timing $(ECO1_FINAL)/$(TOP).gds eco1-views
 
@@ -54,6 +54,18 @@ $(ECO1_FINAL)/final.odb: $(ECO1_FINAL)/inputs.sha
 	$(call timed,STAGE_DIR=$(@D) DATABASE=$(FINAL)/final.odb START_SPEF=$(FINAL)/final.spef \
 	  ECO_PATCH=$(ECO1_PATCH)/patch.tcl $(call run_layout,eco/eco1.tcl,$(@D)/log.txt))
 	ln -f $(@D)/final.def $(@D)/$(TOP).def
+
+# The stage's count of moved start cells, seen to stop the stage once on a
+# patch that moves the irq register by 20 um before legalization
+ECO1_BAD := $(ECO1)/bad
+eco1-check-bad: $(ECO1_PATCH)/patch.tcl $(FINAL)/final.odb
+	mkdir -p $(ECO1_BAD)
+	if STAGE_DIR=$(ECO1_BAD) DATABASE=$(FINAL)/final.odb START_SPEF=$(FINAL)/final.spef \
+	  ECO_PATCH=tests/cases/eco1_bad/move_start_cell.tcl ECO_REAL_PATCH=$(ECO1_PATCH)/patch.tcl \
+	  $(call run_layout,eco/eco1.tcl,$(ECO1_BAD)/log.txt); then \
+	  echo "the ECO stage went on past a moved start cell"; exit 1; fi
+	grep -x 'ECO: 1 start cells moved, 0 removed' $(ECO1_BAD)/log.txt
+	@echo "the ECO stage stopped on a moved start cell, as expected"
 
 # timing at each corner and mode, as release 1.0's timing step
 eco1-timing: $(TIMING_SCENES:%=$(ECO1_FINAL)/timing_%.txt)
