@@ -46,7 +46,7 @@ The stage
    scan: 8 new flops reach their chain through a buffer pair
    [INFO RSZ-0033] No hold violations found.
    ECO: 0 start cells moved, 0 removed
-   ECO: 109 cells added, 249 nets to route
+   ECO: 109 cells added, 250 nets to route
    detailed route: 0 violations left
 
 The ECO's first whole sign-off run passed, but with the new ``FREE_LOW``
@@ -84,6 +84,15 @@ them (``free_low\[0\]``); sign-off's extraction then read 34 nets with partial
 parasitics, and its power and IR checks stopped on names that did not match.
 The patch script now writes names as the database holds them.
 
+The stage's count of moved start cells was seen to stop it once on a bad
+input (``make eco1-check-bad``: the real patch, with the ``irq`` register moved
+20 um before legalization):
+
+::
+
+   ECO: 1 start cells moved, 0 removed
+   the ECO stage stopped on a moved start cell, as expected
+
 Before and after
 ----------------
 
@@ -100,13 +109,13 @@ The stage took 44 s; the timing step then took about 2 minutes a scene.
      - +15.09 ps, the same path
    * - hold, func, slow and fast corner
      - +25.35 and +8.96 ps
-     - +25.57 and +8.96 ps
+     - +24.49 and +8.96 ps
    * - setup, shift, slow corner
      - +4,745.53 ps
-     - +4,745.59 ps
+     - +4,745.57 ps
    * - setup on the registers of ``u_regs`` (slow corner)
      - 
-     - at least +91.3 ps, on 259 register and gate inputs
+     - at least +87.5 ps, on 259 register and gate inputs
    * - standard-cell area (layout tool)
      - 27,507 um2
      - 27,521 um2
@@ -115,7 +124,7 @@ The stage took 44 s; the timing step then took about 2 minutes a scene.
      - 109, 0, 0, 0
    * - nets routed again
      - 
-     - 249 (stage count), 279 (sign-off)
+     - 250 (stage count), 283 (sign-off)
    * - detailed-route violations
      - 0
      - 0
@@ -133,7 +142,7 @@ start, the patched RTL's synthesis as ``files.synth``):
    PASS  equiv        6 of 6 items passed
    PASS  goals        10 of 10 items passed
    PASS  faults       1 of 1 items passed
-   figures: cells_added=109 cells_moved=0 cells_removed=0 cells_resized=0 nets_rerouted=279
+   figures: cells_added=109 cells_moved=0 cells_removed=0 cells_resized=0 nets_rerouted=279 (first layout)
    SIGNOFF PASS kvq-eco1: 31 passed; not applicable: antenna, levels, record
 
 Power in sign-off's full-load window rose from 89.019 to 89.039 mW (IR check
@@ -142,7 +151,9 @@ stayed at 0.66%. Coverage and mutants ran on the patched RTL: the same
 survivors as release 1.0 (11, 16, 90, 92), 28 of 30 and 18 of 20 caught.
 
 The own checks ran on the ECO's build folder with its chain table and the
-patched sources (``make eco1-own-checks``), and passed 10 of 10. Power beside
+patched sources (``make eco1-own-checks``), and passed 10 of 10 on the first
+layout and again in sign-off run 5 on the final one (idle 2.509 mW there, the
+rest as below). Power beside
 release 1.0's (make release of release 1.0.1, same layout 6), at the typical
 corner over each run's steady window:
 
@@ -164,6 +175,9 @@ corner over each run's steady window:
    * - standard-cell leakage, SS (``scripts/leakage``)
      - 0.3893 mW
      - 0.3895 mW
+   * - glitch power at full load (``scripts/glitch_power --build``, estimate)
+     - 1.911 mW above 20.167 mW (9.5%)
+     - 1.911 mW above 20.185 mW (9.5%)
    * - flops behind clock gates, SLVT share
      - 94.2%, 7.8%
      - 94.2%, 7.8%

@@ -24,3 +24,7 @@ release-1,4416e79,place,5.3,0.0,21.1,layout tool,,,27168,47051
 release-1,4416e79,route,-34.75,-57.5,-20.71,layout tool,0,0,,
 release-1,4416e79,eco,15.09,0.00,8.96,timing step,,0,27507,
 eco1-1,26876c0,eco,15.09,0.00,8.96,timing step,,0,27521,
+release-1.1,b791fce,place,5.3,0.0,21.1,layout tool,,,27168,47051
+release-1.1,b791fce,route,-34.75,-57.5,-20.71,layout tool,0,0,,
+release-1.1,b791fce,eco,15.09,0.00,8.96,timing step,,0,27507,
+release-1.1-eco1,b791fce,eco,15.09,0.00,8.96,timing step,,0,27521,
