@@ -388,13 +388,9 @@ foreach item $eco_clocks {
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_detour_limit [microns 20]
 proc scan_buffer {name input place} {
-  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_buffer] $name]
+  set inst [new_inst $::scan_buffer $name {*}$place]
   [$inst findITerm A] connect $input
-  set output [eco_net "${name}_Y"]
-  [$inst findITerm Y] connect $output
-  $inst setLocation {*}$place
-  $inst setPlacementStatus PLACED
-  return $output
+  return [output_net $inst Y]
 }
 
 proc nearest_scan_enable {inst added} {
@@ -445,11 +441,7 @@ foreach name [lsort [dict keys $added]] {
   lassign $best next detour chain
   set scan_in [$next findITerm SI]
   set before [$scan_in getNet]
-  set output [[$inst findITerm QN] getNet]
-  if {$output eq "NULL"} {
-    set output [eco_net "${name}_QN"]
-    [$inst findITerm QN] connect $output
-  }
+  set output [output_net $inst QN]
   $scan_in disconnect
   if {$detour > $scan_detour_limit} {
     set before [scan_buffer "eco1_scan_to_$scan_buffers" $before [centre $next]]
