@@ -26,8 +26,10 @@ every own check passing and nothing pending (run record "Sign-off run 5").
 | 1.1 | b791fce | release 1.0.1 with ECO 1: the RTL and bench changes as patches in `eco/`, the ECO stage on release 1.0's final database, its own sign-off configuration, views in `views/release-1.1/` | run record "Sign-off run 5" |
 
 Commits after b791fce change no built result: a shared fan-in walk in the
-patch script (the patch written is the same byte for byte), the stage's bad
-input (`make eco1-check-bad`, run apart), and documents.
+patch script (the patch written is the same byte for byte), the scan stitcher's
+own procedures in the ECO stage (the stage wrote the same layout, timing,
+chain table and views, and its own checks passed again), the stage's bad input
+(`make eco1-check-bad`, run apart), and documents.
 
 `rtl/` and `tb/` stay release 1.0's; release 1.1's sources are the patched
 copy that `make eco1` builds. GDS, netlist and SPEF are built by `make gds
