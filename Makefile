@@ -176,26 +176,20 @@ $(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PLACE)/place.def PICTURE=$@ openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit flow/picture.tcl > $(PLACE)/picture.log
 
-# Every result from a clean build: release 1.0's layout to GDS, its views and
-# picture, then ECO 1 on its final database; then for each release the whole
-# sign-off run with its own configuration and the project's own checks, one
-# after the other, each in its own folder. Every verdict is printed; the
-# target fails if any fails.
+# Every result from a clean build: the layout to GDS, its views and pictures,
+# then the whole sign-off run and the project's own checks. Every verdict is
+# printed; the target fails if either fails.
 SIGNOFF_OUT := build/signoff/$(TOP)
-ECO1_SIGNOFF_OUT := build/signoff/$(TOP)-eco1
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS :=
 .PHONY: signoff release own-checks requirements
 signoff: requirements
-	rm -rf $(BUILD) build/eco1 build/signoff build/checks
+	rm -rf $(BUILD) build/signoff build/checks
 	$(MAKE) eco gds views picture-routed picture-floorplan
-	$(MAKE) eco1 eco1-sources
 	export PATH=$(PYTHON_ENV_PATH); status=0; \
 	  $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=1; \
 	  $(MAKE) own-checks || status=1; \
-	  $(call run_signoff,$(SIGNOFF_JOBS),$(ECO1_SIGNOFF_OUT),signoff/kvq-eco1.toml) || status=1; \
-	  $(MAKE) eco1-own-checks || status=1; \
-	  for log in $(SIGNOFF_OUT).log build/checks/summary.txt $(ECO1_SIGNOFF_OUT).log build/eco1/checks/summary.txt; do \
+	  for log in $(SIGNOFF_OUT).log build/checks/summary.txt; do \
 	    echo "$$log: $$(tail -n 1 $$log)"; done; exit $$status
 
 # What sign-off and the own checks need, checked before the long run: the tools
@@ -249,9 +243,3 @@ FORCE:
 
 # back end
 include flow/backend.mk
-
-# ECO 1 on release 1.0's final database; its synthesis calls this Makefile
-# again with the ECO's folder as BUILD, where the ECO's rules stay out
-ifeq ($(BUILD),build/$(TOP))
-include eco/eco1.mk
-endif

@@ -81,7 +81,8 @@
    "+test=noc",
    "+test=framing",
    "+test=special",
-   "+test=attn_every"
+   "+test=attn_every",
+   "+test=free_low"
   ]
  },
  "spec": "doc/spec.rst",

@@ -134,7 +134,8 @@ module kvq_regs
   localparam int PAGES = 8;
   localparam int ERRORS = 9;
   localparam int ID = 10;
-  localparam int REGISTERS = 11;
+  localparam int FREE_LOW = 11;
+  localparam int REGISTERS = 12;
 
   logic [REGISTERS-1:0] decode;
 
@@ -149,6 +150,7 @@ module kvq_regs
   assign decode[PAGES] = request_address == REG_PAGES;
   assign decode[ERRORS] = request_address == REG_ERRORS;
   assign decode[ID] = request_address == REG_ID;
+  assign decode[FREE_LOW] = request_address == REG_FREE_LOW;
 
   // decode stage
   logic                 execute;
@@ -194,8 +196,8 @@ module kvq_regs
   logic       misaligned;
   logic       respond;
   logic       exec_error;
-  logic [4:0] irq_status;
-  logic [4:0] irq_enable;
+  logic [5:0] irq_status;
+  logic [5:0] irq_enable;
 
   assign write_strobe = execute && exec_write;
   assign unlisted = exec_select == '0;
@@ -214,7 +216,7 @@ module kvq_regs
         ctrl_enable <= request_data[0];
       end
       if (write_strobe && exec_select[IRQ_ENABLE]) begin
-        irq_enable <= request_data[4:0];
+        irq_enable <= request_data[5:0];
       end
     end
   end
@@ -233,6 +235,24 @@ module kvq_regs
       free_lo <= '0;
     end else begin
       free_lo <= request_data;
+    end
+  end
+
+  logic       free_low_clk;
+  logic [5:0] free_low;
+
+  kvq_clock_gate u_free_low_gate (
+    .clk(clk),
+    .enable(!rst_n || (write_strobe && exec_select[FREE_LOW])),
+    .scan_en(scan_en),
+    .gated_clk(free_low_clk)
+  );
+
+  always_ff @(posedge free_low_clk) begin
+    if (!rst_n) begin
+      free_low <= '0;
+    end else begin
+      free_low <= request_data[5:0];
     end
   end
 
@@ -301,11 +321,13 @@ module kvq_regs
   end
 
   // interrupt; an event in the cycle of a clear keeps its bit set
-  logic [4:0] irq_set;
-  logic [4:0] irq_clear;
+  logic [5:0] irq_set;
+  logic [5:0] irq_clear;
+  logic       free_list_low;
 
-  assign irq_set = {ev_free_wait, refusal, ev_frame_err, ev_write_error, ev_page_done};
-  assign irq_clear = (write_strobe && exec_select[IRQ_STATUS]) ? request_data[4:0] : 5'd0;
+  assign free_list_low = free_count < free_low;
+  assign irq_set = {free_list_low, ev_free_wait, refusal, ev_frame_err, ev_write_error, ev_page_done};
+  assign irq_clear = (write_strobe && exec_select[IRQ_STATUS]) ? request_data[5:0] : 6'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,10 +351,10 @@ module kvq_regs
       read_value = read_value | {28'd0, status_ingest_stalled, status_cpl_full, free_count == 6'd0, status_flush_busy};
     end
     if (exec_select[IRQ_STATUS]) begin
-      read_value = read_value | {27'd0, irq_status};
+      read_value = read_value | {26'd0, irq_status};
     end
     if (exec_select[IRQ_ENABLE]) begin
-      read_value = read_value | {27'd0, irq_enable};
+      read_value = read_value | {26'd0, irq_enable};
     end
     if (exec_select[FREE_LO]) begin
       read_value = read_value | free_lo;
@@ -351,6 +373,9 @@ module kvq_regs
     end
     if (exec_select[ID]) begin
       read_value = read_value | BLOCK_ID;
+    end
+    if (exec_select[FREE_LOW]) begin
+      read_value = read_value | {26'd0, free_low};
     end
   end
 

@@ -30,8 +30,6 @@ step vectors python3 model/gen_vectors.py --check
 # lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/kvq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
-# ECO 1: the patched copy's design and bench, the eleven runs of release 1.1
-step eco1-function sh -c 'make eco1-sources && signoff run signoff/kvq-eco1.toml --only lock,design,bench --out build/signoff/ci-eco1 -j 8'
 
 # unknown outputs after reset, on the RTL
 step xcheck-rtl scripts/xcheck

@@ -88,3 +88,10 @@ name = "bvalid_without_reset"
 patch = "tests/faults/bvalid_without_reset.patch"
 command = "scripts/xcheck --work build/faults/xcheck"
 says = "unknown s_axil_bvalid[0]"
+
+# the free-list comparison off by one (FREE_COUNT <= FREE_LOW), which the
+# free_low run catches at the threshold
+[[fault]]
+name = "free_low_off_by_one"
+patch = "tests/faults/free_low_off_by_one.patch"
+fails = "bench:run/test=free_low"

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.." || exit 1
 lanes=${1:-}
 out=build/bench/verilator
 files=tb/files.f
-tests="workload attn_only idle rst_core rst_cfg freelist noc framing special attn_every"
+tests="workload attn_only idle rst_core rst_cfg freelist noc framing special attn_every free_low"
 
 if [ -n "$lanes" ]; then
   out=build/bench/lanes$lanes
