@@ -4,7 +4,7 @@
 # them. A check that cannot run fails.
 cd "$(dirname "$0")/.." || exit 2
 
-# An ECO's run names its own build folder, patched sources, chain table and
+# A run on another build names its folder, sources, chain table and
 # sign-off configuration.
 BUILD=${BUILD:-build/kvq}
 OUT=${CHECKS:-build/checks}
