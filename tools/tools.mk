@@ -32,4 +32,5 @@ run_signoff = mkdir -p $(dir $(2)) && $(SIGNOFF_TOOL) run -j $(1) $(or $(3),$(SI
 SIMULATOR_TOOL := poppy
 REQUIRED_TOOLS := $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) $(SIGNOFF_TOOL) $(SIMULATOR_TOOL) openroad sta verilator
 check_tools = for tool in $(REQUIRED_TOOLS); do \
-  command -v $$tool > /dev/null || { echo "make: $$tool is not on the path; the build and sign-off need it (tools/README.rst)"; exit 1; }; done
+  found=$$(command -v $$tool) || { echo "make: $$tool is not on the path; the build and sign-off need it (tools/README.rst)"; exit 1; }; \
+  echo "environment: $$tool $$found"; done
