@@ -39,7 +39,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* 
   ICGx1_* ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
 SCAN_OUTPUTS := scan_out
 
-export TOP THREADS BUILD RTL_FILES FUNC_SDC SHIFT_SDC SIGNOFF_DIR PLATFORM CELL_LIBS MACRO_LIBS \
+export TOP THREADS BUILD RTL_FILES FUNC_SDC SHIFT_SDC SIGNOFF_DIR FLOW_HOME PLATFORM CELL_LIBS MACRO_LIBS \
   TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 
 include tools/tools.mk
@@ -195,10 +195,14 @@ signoff: requirements
 # What sign-off and the own checks need, checked before the long run: the tools
 # on the path, and the Python packages of the model's tests, which a planted
 # fault runs. Packages that the interpreter lacks are installed into a virtual
-# environment under build/, which the sign-off run then finds first.
+# environment under build/, which the sign-off run then finds first. The build
+# takes only PATH and FLOW_HOME from the environment; both are reported.
 PYTHON_ENV := build/python
 PYTHON_ENV_PATH := $(abspath $(PYTHON_ENV))/bin:$(PATH)
 requirements:
+	@echo "environment: FLOW_HOME=$(FLOW_HOME) ($(if $(filter environment%,$(origin FLOW_HOME)),from the environment,the Makefile's default)), kit $(PLATFORM)"
+	@test -d $(PLATFORM) || { echo "make: the kit is not at $(PLATFORM); set FLOW_HOME"; exit 1; }
+	@echo "environment: python3 $$(command -v python3)"
 	@$(check_tools)
 	@if ! { python3 -m venv --system-site-packages $(PYTHON_ENV) && \
 	  $(PYTHON_ENV)/bin/python3 -m pip install -q --disable-pip-version-check -r model/requirements.txt && \

@@ -1,6 +1,6 @@
 # Clock insertion at the registers for one corner, read by scripts/skew
 
-set kit $::env(FLOW_HOME)/platforms/asap7
+set kit $::env(SKEW_KIT)
 set corner $::env(SKEW_CORNER)
 
 if {$::env(SKEW_DB) ne ""} {
