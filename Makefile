@@ -11,6 +11,7 @@ BUILD := build/$(TOP)
 RTL_FILES := rtl/kvq_pkg.sv $(sort $(filter-out rtl/kvq_pkg.sv,$(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/kvq_func.sdc
 SHIFT_SDC := constraints/kvq_shift.sdc
+PIN_TABLE := flow/pins.tsv
 SIGNOFF_CONFIG := signoff/kvq.toml
 SIGNOFF_DIR := /opt/signoff
 PYTHON := python3
@@ -91,7 +92,7 @@ pdn: $(PDN)/pdn.odb
 place: $(PLACE)/place.odb
 
 $(FLOORPLAN)/inputs.sha: $(SYNTH)/$(TOP).v FORCE
-	$(call write_stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS) $(DONT_USE))
+	$(call write_stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(PIN_TABLE) $(LAYOUT_COMMON),$(THREADS) $(DONT_USE))
 
 $(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
 	$(call timed,STAGE_DIR=$(@D) NETLIST=$(SYNTH)/$(TOP).v $(call run_layout,flow/floorplan.tcl,$(@D)/log.txt))
@@ -153,6 +154,21 @@ floorplan-check-bad:
 	  echo "the floorplan check passed a bad layout"; exit 1; fi
 	grep -v "^#" $(BAD_FLOORPLAN)/expected.txt | diff - $(BUILD)/floorplan_check_bad.txt
 	@echo "the floorplan check failed on the bad layout, as expected"
+
+# every pin of the placed layout where the pin table has it, and the check seen
+# to fail once on a copy with kv_tvalid moved one track along its edge
+.PHONY: pin-table-check pin-table-check-bad
+pin-table-check: $(PLACE)/place.odb
+	$(PYTHON) scripts/pin_table.py check --def $(PLACE)/place.def --table $(PIN_TABLE) | tee $(PLACE)/pin_table_check.txt
+
+pin-table-check-bad: $(PLACE)/place.odb
+	$(PYTHON) tests/cases/pin_table_bad/move_pin.py $(PLACE)/place.def $(BUILD)/pin_table_bad.def kv_tvalid 216
+	if $(PYTHON) scripts/pin_table.py check --def $(BUILD)/pin_table_bad.def --table $(PIN_TABLE) \
+	  > $(BUILD)/pin_table_bad.txt; then echo "the pin table check passed a moved pin"; exit 1; fi
+	grep -x 'CHECK pin_table FAIL 1 of [0-9]* pins differ from the table' $(BUILD)/pin_table_bad.txt
+	grep '^error: kv_tvalid: ' $(BUILD)/pin_table_bad.txt
+	rm $(BUILD)/pin_table_bad.def
+	@echo "the pin table check failed on the moved pin, as expected"
 
 # the placement stage's own checks, each seen to stop on a planted fault
 BAD_PLACE := tests/cases/place_bad

@@ -75,61 +75,29 @@ proc find_macro {master pattern} {
   return [lindex $found 0]
 }
 
-# Pins go to their sides, clear of the keep-out corner and of the stretches of
-# edge that a macro covers, where no row behind them could hold their buffers.
-proc place_block_pins {} {
-  set sides {west left north top south bottom east right}
-  set signals [lmap term [[block] getBTerms] {
-    if {[$term getSigType] in {POWER GROUND}} continue
-    set term
-  }]
-  set placed 0
-  foreach {side patterns} $::pin_sides {
-    set names {}
-    foreach term $signals {
-      set name [$term getName]
-      foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-          lappend names $name
-          break
-        }
-      }
+# Every signal pin takes its layer and box from the pin table, so that a new
+# synthesis leaves the frozen pins where chip integration has them.
+proc place_pins_from_table {path} {
+  set tech [ord::get_db_tech]
+  set placed {}
+  foreach line [split [read [open $path]] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x0 y0 x1 y1
+    set term [[block] findBTerm $name]
+    if {$term eq "NULL"} {
+      error "pin table: the block has no port $name"
     }
-    if {![llength $names]} {
-      error "no port on the $side side matches $patterns"
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+    $pin setPlacementStatus PLACED
+    dict set placed $name 1
+  }
+  foreach term [[block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && ![dict exists $placed [$term getName]]} {
+      error "pin table: port [$term getName] has no pin"
     }
-    incr placed [llength $names]
-    set_io_pin_constraint -pin_names $names -region [dict get $sides $side]:*
   }
-  if {$placed != [llength $signals]} {
-    error "each port needs exactly one side: $placed assigned of [llength $signals]"
-  }
-
-  set die [[block] getDieArea]
-  lassign [keepout_box] keep_x0 keep_y0
-  set width [to_microns [$die xMax]]
-  set height [to_microns [$die yMax]]
-  set corner_x [expr {$width - max($::pin_corner_clearance, $width - [to_microns $keep_x0])}]
-  set corner_y [expr {$height - max($::pin_corner_clearance, $height - [to_microns $keep_y0])}]
-  set excluded [list -exclude top:$corner_x-$width -exclude right:$corner_y-$height]
-  lassign [core_box] core_x0 core_y0 core_x1 core_y1
-  set reach [microns [expr {2 * $::macro_halo}]]
-  foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [expr {max(0, [to_microns [expr {[$box xMin] - $reach}]])}]
-    set x1 [expr {min($width, [to_microns [expr {[$box xMax] + $reach}]])}]
-    set y0 [expr {max(0, [to_microns [expr {[$box yMin] - $reach}]])}]
-    set y1 [expr {min($height, [to_microns [expr {[$box yMax] + $reach}]])}]
-    if {[$box yMax] + $reach >= $core_y1} { lappend excluded -exclude top:$x0-$x1 }
-    if {[$box yMin] - $reach <= $core_y0} { lappend excluded -exclude bottom:$x0-$x1 }
-    if {[$box xMin] - $reach <= $core_x0} { lappend excluded -exclude left:$y0-$y1 }
-    if {[$box xMax] + $reach >= $core_x1} { lappend excluded -exclude right:$y0-$y1 }
-  }
-  foreach {name layer location} $::fixed_pins {
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-  }
-  place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical {*}$excluded
+  puts "pins placed from the table: [dict size $placed]"
 }
 
 proc write_stage {name} {

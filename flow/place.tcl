@@ -10,11 +10,9 @@ read_constraints $::env(FUNC_SDC)
 set_wire_values
 set_dont_use $::env(DONT_USE)
 
-# global placement, pins placed again once the cells have found their places
+# global placement
 # scan_en is left unbuffered here, as its tree is built by location after the chains.
 set_dont_touch [get_nets $scan_enable_port]
-global_placement -skip_io -density $place_density
-place_block_pins
 global_placement -timing_driven -density $place_density
 
 # scan

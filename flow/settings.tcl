@@ -29,21 +29,12 @@ set keepout_height 30
 set keepout_layers {M1 M2 M3 M4}
 set pin_corner_clearance 30
 
-# pins by side
+# pins by side, to which the floorplan check holds the pin table
 set pin_sides {
   west {kv_*}
   north {attn_* rst_n}
   south {m_axi_*}
   east {clk cfg_clk cfg_rst_n s_axil_* cpl_* irq scan_*}
-}
-
-# rst_n gates kv_tready and attn_req_ready without a register (both must be low
-# in the first cycle of a reset), so the three pins meet at the K channel's
-# north end and the west edge's top; x or y in um on the die
-set fixed_pins {
-  rst_n          M5 {46.0 174.5}
-  attn_req_ready M5 {47.5 174.5}
-  kv_tready      M4 {0.1 78.16}
 }
 
 # macros: slot, master, instance pattern, orientation, core x and y of the lower

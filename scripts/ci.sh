@@ -41,6 +41,7 @@ step window-rules sh tests/rules/check_window_rules.sh
 step place make place
 step floorplan-check make floorplan-check floorplan-check-bad
 step place-checks make place-check-bad
+step pin-table make pin-table-check pin-table-check-bad
 step equivalence make equivalence equivalence-bad
 step early make early
 step gating-share scripts/gating_share build/kvq/place/kvq.v
