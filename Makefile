@@ -193,20 +193,34 @@ $(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
 	  -exit flow/picture.tcl > $(PLACE)/picture.log
 
 # Every result from a clean build: the layout to GDS, its views and pictures,
-# then the whole sign-off run and the project's own checks. Every verdict is
-# printed; the target fails if either fails.
+# and the start layout of [frozen], then the whole sign-off run and the
+# project's own checks. Every verdict is printed; the target fails if either
+# fails.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS :=
 .PHONY: signoff release own-checks requirements
 signoff: requirements
-	rm -rf $(BUILD) build/signoff build/checks
-	$(MAKE) eco gds views picture-routed picture-floorplan
+	rm -rf $(BUILD) $(FROZEN_SOURCE) build/signoff build/checks
+	$(MAKE) eco gds views picture-routed picture-floorplan frozen-start
 	export PATH=$(PYTHON_ENV_PATH); status=0; \
 	  $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  for log in $(SIGNOFF_OUT).log build/checks/summary.txt; do \
 	    echo "$$log: $$(tail -n 1 $$log)"; done; exit $$status
+
+# Release 1.0's layout through the placement stage, which placed the pins that
+# every later release keeps: the start that sign-off's [frozen] compares with.
+# No layout is committed, so it is built from release 1.0's commit.
+FROZEN_COMMIT := 4416e79788328e0e2d044deb7532e6ea2e64480e
+FROZEN_SOURCE := build/release-1.0
+.PHONY: frozen-start
+frozen-start: $(FROZEN_SOURCE)/build/$(TOP)/place/place.def
+$(FROZEN_SOURCE)/build/$(TOP)/place/place.def:
+	rm -rf $(FROZEN_SOURCE)
+	mkdir -p $(FROZEN_SOURCE)
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_SOURCE)
+	$(MAKE) -C $(FROZEN_SOURCE) place > $(FROZEN_SOURCE).log 2>&1
 
 # What sign-off and the own checks need, checked before the long run: the tools
 # on the path, and the Python packages of the model's tests, which a planted
