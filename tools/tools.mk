@@ -13,7 +13,8 @@ run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $
 
 # layout: the timer's own settings, which flow/analysis.tcl sources
 TIMER_SETTINGS := tools/timer.tcl
-export TIMER_SETTINGS
+ESTIMATE_SETTINGS := tools/estimates.tcl
+export TIMER_SETTINGS ESTIMATE_SETTINGS
 
 # equivalence: reference of the RTL without the scan outputs, and the job file
 write_reference = $(SYNTHESIS_TOOL) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
