@@ -111,8 +111,7 @@ proc report_scenes {metrics} {
 # Clock wires go on M5 and above, whose resistance is well under the
 # platform's clock estimate; the tree is sized for that.
 proc set_layout_wire_values {} {
-  set_wire_values
-  set_wire_rc -clock -layer M5
+  set_wire_values M5
 }
 
 # clock arrival at a pin in a scene, midway between early and late, or empty

@@ -27,9 +27,15 @@ proc read_constraints {sdc} {
   }
 }
 
-proc set_wire_values {} {
+# wire values of the kit, then the layout tool's estimate settings, which
+# must come last
+proc set_wire_values {{clock_layer {}}} {
   source $::env(PLATFORM)/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$clock_layer ne ""} {
+    set_wire_rc -clock -layer $clock_layer
+  }
+  source $::env(ESTIMATE_SETTINGS)
 }
 
 proc block {} {
