@@ -338,10 +338,9 @@ set clocked [cell_count]
 repair_design
 set designed [cell_count]
 set setup_margin 5
-set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 set timed [cell_count]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_tree -hold_missed_only
 set held [cell_count]
 
 # detailed placement

@@ -158,9 +158,8 @@ if {[worst_gap $gaps] > $root_tolerance} {
 
 # timing repair on extracted wires
 set setup_margin 0
-set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin -few_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_routed -hold_missed_only
 
 # legalize what changed, the rest held in place
 set eco_states [cell_states]

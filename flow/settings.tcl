@@ -83,3 +83,14 @@ set macro_power {fakeram7_256x256 0.006 fakeram_256x128 0.004 fakeram7_64x256 0.
 # placement
 set place_density 0.62
 set place_seed 1
+
+# hold margins, on top of the constraints' 8 ps hold uncertainty, from the
+# drift of each endpoint's hold slack at the fast corner measured between the
+# stage and the routed layout's extraction
+# At the clock-tree stage, on estimates that foretell extraction, the slack of
+# the endpoints under 15 ps fell by up to 4.0 ps for 99% of them (6.4 at most)
+# by routing. On extracted parasitics the flow's timer and a one-corner session
+# like sign-off's agree within 0.1 ps on those endpoints; the 1 ps allows for
+# the wires of the repair's own cells, which are estimated until routed.
+set hold_margin_tree 4
+set hold_margin_routed 1
