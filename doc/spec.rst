@@ -412,6 +412,15 @@ the ``shift`` mode both clocks run at 100 MHz. A lockup latch sits where a chain
 passes from ``cfg_clk`` flops to ``clk`` flops. Until stitching, ``scan_out`` is
 tied low.
 
+Once the clock trees are built, the chains are stitched again in the order of
+the trees. The flops of one clock leaf net (the output of one tree buffer or
+clock gate) follow each other, in a short path by place, and the leaf nets
+follow the tree, so that most hops that leave a leaf net go to a leaf net of
+the same parent. The ``cfg_clk`` flops come first, and the order is cut into
+the 16 chains. A hop inside a leaf net sees almost no skew and needs no hold
+buffer. Each chain keeps its ports, and the clock-tree stage writes the chain
+table that the scan shift check compares with the final netlist.
+
 Floorplan
 ---------
 

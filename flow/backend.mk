@@ -25,7 +25,7 @@ picture-routed: $(FINAL)/layout.png
 
 # clock trees and repair at both corners
 $(CTS)/inputs.sha: $(PLACE)/place.odb FORCE
-	$(call write_stamp,$< flow/cts.tcl $(BACKEND_COMMON),$(THREADS) $(DONT_USE))
+	$(call write_stamp,$< flow/cts.tcl flow/scan_stitch.tcl $(BACKEND_COMMON),$(THREADS) $(DONT_USE))
 
 $(CTS)/cts.odb: $(CTS)/inputs.sha
 	$(call timed,STAGE_DIR=$(@D) DATABASE=$(PLACE)/place.odb $(call run_layout,flow/cts.tcl,$(@D)/log.txt))

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] analysis.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 read_corners
 read_db $::env(DATABASE)
@@ -328,6 +329,9 @@ foreach cell $delay_cells {
   set_dont_touch [list $cell [[[[[block] findInst $cell] findITerm Y] getNet] getName]]
 }
 global_connect
+
+# scan chains in the order of the tree
+reorder_scan_chains $::env(STAGE_DIR)/chains.txt
 
 # timing repair at both corners, with the port budgets of the built tree
 read_modes_after_tree

@@ -9,15 +9,17 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# the clock port behind a clock pin, through clock gates, buffers and inverters
-proc clock_root {term} {
+# the clock port and the tree's cells above a clock pin, from the port down,
+# through clock gates, buffers and inverters
+proc clock_path {term} {
+  set path {}
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$term getNet]
     if {$net eq "NULL"} {
       error "[[$term getInst] getName]/[[$term getMTerm] getName]: no clock net"
     }
     foreach port [$net getBTerms] {
-      return [$port getName]
+      return [linsert $path 0 [$port getName]]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -32,8 +34,13 @@ proc clock_root {term} {
     } else {
       error "clock net [$net getName] is driven by [$inst getName] ($master)"
     }
+    set path [linsert $path 0 $inst]
   }
   error "clock path longer than 64 cells"
+}
+
+proc clock_root {term} {
+  return [lindex [clock_path $term] 0]
 }
 
 # groups of items {item x y ...} of at most size, by cutting along the longer
@@ -186,10 +193,362 @@ proc stitch_scan_chains {} {
     incr chain
   }
 
-  puts "scan chains: chain, flops, cfg_clk flops, lockup latches"
+  puts [chain_table $summary]
+  return $summary
+}
+
+# the table that the scan shift check compares with the netlist
+proc chain_table {summary} {
+  set lines [list "scan chains: chain, flops, cfg_clk flops, lockup latches"]
   foreach line $summary {
-    puts "  $line"
+    lappend lines "  $line"
   }
+  return [join $lines \n]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc load_count {net} {
+  set count 0
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# the scan cell or port that feeds a scan input, through buffers and inverters
+proc scan_source {term} {
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] && [$net getFirstOutput] eq "NULL"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "[[$term getInst] getName]/[[$term getMTerm] getName]: no scan source"
+}
+
+# hops between scan cells: how many, how many on one clock leaf net, and
+# their summed distance in um
+proc scan_hops {cells} {
+  set hops 0
+  set shared 0
+  set length 0
+  foreach inst $cells {
+    set pin [expr {[string match SDFH* [[$inst getMaster] getName]] ? "SI" : "D"}]
+    set source [scan_source [$inst findITerm $pin]]
+    if {[string match scan_in* $source]} continue
+    incr hops
+    if {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+      incr shared
+    }
+    incr length [distance [location $source] [location $inst]]
+  }
+  return [list $hops $shared [format %.0f [to_microns $length]]]
+}
+
+# the net that a scan_in port drives through its buffers to the first cell
+proc chain_head {chain} {
+  set port [[block] findBTerm "$::scan_in_port\[$chain\]"]
+  if {$port eq "NULL"} {
+    error "no port $::scan_in_port\[$chain\]"
+  }
+  set net [$port getNet]
+  while {[load_count $net] == 1} {
+    set term [lindex [lmap term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set term
+    }] 0]
+    set inst [$term getInst]
+    if {![is_buffer $inst]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  error "$::scan_in_port\[$chain\] drives [load_count $net] loads"
+}
+
+# the pin, a scan_out port or its buffer's input, that the last cell drives
+proc chain_tail {chain} {
+  set port [[block] findBTerm "$::scan_out_port\[$chain\]"]
+  if {$port eq "NULL"} {
+    error "no port $::scan_out_port\[$chain\]"
+  }
+  set term $port
+  set net [$port getNet]
+  while {[load_count $net] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set term [[$driver getInst] findITerm A]
+    set net [$term getNet]
+  }
+  return $term
+}
+
+# Buffers left driving nothing, and nets left with no pin, are taken out; the
+# nets go by name, as one may be reached twice.
+proc remove_dangling {names kept} {
+  set removed 0
+  while {[llength $names]} {
+    set name [lindex $names end]
+    set names [lrange $names 0 end-1]
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [dict exists $kept $name] || [llength [$net getBTerms]] || [load_count $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+      }
+      continue
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+  }
+  return $removed
+}
+
+# Flops of one leaf net from the current place towards the target: each next
+# the nearest to the last, then pieces of the path turned round while that
+# shortens it.
+proc order_by_place {flops target} {
+  set path [list $::scan_position]
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance {}
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set gap [distance [dict get $::scan_places [lindex $flops $index]] [lindex $path end]]
+      if {$best_distance eq "" || $gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+    }
+    lappend path [dict get $::scan_places [lindex $flops $best]]
+    lappend order [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+  }
+  lappend path $target
+
+  set last [expr {[llength $path] - 2}]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set changed 0
+    for {set first 1} {$first < $last} {incr first} {
+      for {set second [expr {$first + 1}]} {$second <= $last} {incr second} {
+        set before [lindex $path $first-1]
+        set after [lindex $path $second+1]
+        set gain [expr {[distance $before [lindex $path $first]] + [distance [lindex $path $second] $after]
+          - [distance $before [lindex $path $second]] - [distance [lindex $path $first] $after]}]
+        if {$gain > 0} {
+          set path [lreplace $path $first $second {*}[lreverse [lrange $path $first $second]]]
+          set order [lreplace $order $first-1 $second-1 {*}[lreverse [lrange $order $first-1 $second-1]]]
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} break
+  }
+  lappend ::scan_order {*}$order
+  set ::scan_position [lindex $path end-1]
+}
+
+proc centroid {places} {
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A node's own leaf net and the subtrees below it, in a path from the current
+# place to the target; a subtree is taken whole before the next.
+proc visit_clock_node {node target} {
+  set items {}
+  if {[dict exists $::clock_leaves $node]} {
+    set flops [dict get $::clock_leaves $node]
+    lappend items [list leaf $node [centroid [lmap inst $flops {dict get $::scan_places $inst}]]]
+  }
+  if {[dict exists $::clock_children $node]} {
+    foreach child [dict keys [dict get $::clock_children $node]] {
+      lassign [dict get $::clock_sums $child] x y count
+      lappend items [list node $child [list [expr {$x / $count}] [expr {$y / $count}]]]
+    }
+  }
+  set ordered {}
+  set position $::scan_position
+  while {[llength $items]} {
+    set best 0
+    set best_distance {}
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      set gap [distance [lindex $items $index 2] $position]
+      if {$best_distance eq "" || $gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+    }
+    lappend ordered [lindex $items $best]
+    set position [lindex $items $best 2]
+    set items [lreplace $items $best $best]
+  }
+  foreach entry $ordered next [lrange $ordered 1 end] {
+    lassign $entry kind item
+    set towards [expr {$next eq "" ? $target : [lindex $next 2]}]
+    if {$kind eq "leaf"} {
+      order_by_place [dict get $::clock_leaves $item] $towards
+    } else {
+      visit_clock_node $item $towards
+    }
+  }
+}
+
+# Chains again once the clock tree stands. A hop between flops on different
+# leaf nets sees the skew and the derates of the tree below their common
+# cell, which hold repair pays for in buffers, so we take the flops leaf net
+# by leaf net in the tree's own order (cfg_clk first) and cut that order into
+# the chains. Each chain keeps its ports and its length, and gets a lockup
+# latch where it passes from cfg_clk to clk.
+proc reorder_scan_chains {table} {
+  set ::scan_places {}
+  set ::clock_leaves {}
+  set ::clock_children {}
+  set ::clock_sums {}
+  set flops {}
+  foreach inst [[block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set path [clock_path [$inst findITerm CLK]]
+    if {[lindex $path 0] ni {clk cfg_clk}} {
+      error "scan flop [$inst getName] on clock [lindex $path 0]"
+    }
+    set place [location $inst]
+    dict set ::scan_places $inst $place
+    dict lappend ::clock_leaves [lindex $path end] $inst
+    foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
+      dict set ::clock_children $parent $child 1
+    }
+    foreach node $path {
+      set sum [expr {[dict exists $::clock_sums $node] ? [dict get $::clock_sums $node] : {0 0 0}}]
+      dict set ::clock_sums $node [lmap total $sum value [list {*}$place 1] {expr {$total + $value}}]
+    }
+    lappend flops $inst
+  }
+  set latches [lmap inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::lockup_latch} continue
+    set inst
+  }]
+  lassign [scan_hops [concat $flops $latches]] hops shared length
+  puts "scan hops before: $hops, $shared on one leaf net, $length um"
+
+  # the ports' ends of each chain
+  set heads {}
+  set tails {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    lappend heads [chain_head $chain]
+    lappend tails [chain_tail $chain]
+  }
+  set kept [dict create]
+  foreach net $heads {
+    dict set kept [$net getName] 1
+  }
+
+  # the old chains taken apart
+  set loose {}
+  foreach inst $flops {
+    set term [$inst findITerm SI]
+    lappend loose [[$term getNet] getName]
+    $term disconnect
+  }
+  foreach inst $latches {
+    foreach pin {D Q} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        lappend loose [$net getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach term $tails {
+    lappend loose [[$term getNet] getName]
+    $term disconnect
+  }
+  set removed [remove_dangling $loose $kept]
+
+  # one order over both trees, cut into chains of equal length
+  set ::scan_order {}
+  set ::scan_position [location [[block] findBTerm "$::scan_in_port\[0\]"]]
+  set end [location [[block] findBTerm "$::scan_out_port\[[expr {$::scan_chains - 1}]\]"]]
+  foreach root {cfg_clk clk} target [list [centroid [dict values $::scan_places]] $end] {
+    if {[dict exists $::clock_sums $root]} {
+      visit_clock_node $root $target
+    }
+  }
+  set total [llength $::scan_order]
+  if {$total != [llength $flops]} {
+    error "the tree order holds $total of [llength $flops] scan flops"
+  }
+
+  set summary {}
+  set new_latches {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set order [lrange $::scan_order [expr {($chain * $total) / $::scan_chains}] \
+      [expr {(($chain + 1) * $total) / $::scan_chains - 1}]]
+    set previous [lindex $heads $chain]
+    set last_register {}
+    set early 0
+    set count 0
+    foreach inst $order {
+      set root [clock_root [$inst findITerm CLK]]
+      if {$root eq "cfg_clk"} {
+        if {$count > $early} {
+          error "chain $chain: cfg_clk flop [$inst getName] after clk flops"
+        }
+        set last_register $inst
+        incr early
+      } elseif {$last_register ne "" && $count == $early} {
+        set latch [new_inst $::lockup_latch "scan_lockup_$chain" {*}[location $inst]]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect [[$last_register findITerm CLK] getNet]
+        set previous [output_net $latch Q]
+        lappend new_latches $latch
+      }
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+      incr count
+    }
+    [lindex $tails $chain] connect $previous
+    lappend summary [list $chain $count $early [expr {$last_register ne "" && $count > $early}]]
+  }
+  lassign [scan_hops [concat $flops $new_latches]] hops shared length
+  puts "scan hops after: $hops, $shared on one leaf net, $length um; $removed buffers left\
+ driving nothing taken out"
+
+  set table_text [chain_table $summary]
+  puts $table_text
+  set file [open $table w]
+  puts $file $table_text
+  close $file
   return $summary
 }
 

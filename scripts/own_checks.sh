@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.." || exit 2
 BUILD=${BUILD:-build/kvq}
 OUT=${CHECKS:-build/checks}
 SOURCES=${SOURCES:-.}
-CHAIN_REPORT=${CHAIN_REPORT:-$BUILD/place/log.txt}
+CHAIN_REPORT=${CHAIN_REPORT:-$BUILD/cts/chains.txt}
 CONFIG=${SIGNOFF_CONFIG:-signoff/kvq.toml}
 NETLIST=$BUILD/views/kvq.v
 SPEF=$BUILD/views/kvq.spef
