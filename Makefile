@@ -243,3 +243,6 @@ FORCE:
 
 # back end
 include flow/backend.mk
+
+# hold analysis
+include flow/hold.mk
