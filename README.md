@@ -137,6 +137,9 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
 | `make own-checks` | the project's own checks on the routed block |
 | `make leakage` | leakage of the hand-off netlist at the typical and the slow corner |
+| `make hold-report` | each endpoint's hold slack at the fast corner after the clock-tree stage, after routing, around the ECO's hold repair and on the final layout, with the drift between them, and the hold-repair cells by stage and cause (`HOLD_SOURCE`, `HOLD_FINAL` and `HOLD_SIGNOFF` name another build; run record "Baseline 1.1: hold repair by stage and cause, and the drift of hold slack") |
+| `make hold-variants` | the ECO stage with other hold repair arguments, each to its final layout and timing step (about 8 minutes a variant) |
+| `make hold-check-bad` | the hold scripts on their small cases and bad inputs |
 | `make eco1` | ECO 1 on release 1.0's final database: the patched copy, its synthesis and logic difference, the ECO stage, timing, GDS and views (`make eco1-own-checks`, `make eco1-views-commit` as for release 1.0) |
 | `make eco1-check-bad` | the ECO stage on a patch that moves a start cell, which its own count must stop |
 | `make signoff` | release 1.0's flow from a clean build to GDS and ECO 1 on it, then for each release sign-off with its own configuration and the own checks; it first checks that the tools are on the path and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
