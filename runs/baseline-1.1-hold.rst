@@ -280,7 +280,7 @@ estimate said, at launch and capture alike, so on a path within one clock the
 two cancel. For the endpoints that the repair works on (under 20 ps), what is
 left of the clock terms is nearly all of the drift: its spread is 1.9 ps of
 the drift's 2.1 ps, against 0.7 ps for the data paths. The clock nets'
-parasitics before routing therefore explain the drift of the repaired
+parasitics before routing thus account for most of the drift of the repaired
 endpoints, and 99% of them lose less than 6.3 ps. The large data drifts,
 down to -74 ps, are on long wires with about 100 ps of slack or more:
 ``scan_in`` and ``scan_out`` to their end flops, and ``u_ingest.beat_data`` to
@@ -303,19 +303,19 @@ At its start the repair had one endpoint under 0, 12 under its 5 ps margin
 and 367 under 10 ps. It raised 1,525 endpoints by more than 0.5 ps: 366 of the
 367 under 10 ps, 276 of the 283 between 10 and 11 ps, 299 of the 406 between
 11 and 12 ps, and 9 to 26% of those between 12 and 16 ps
-(``hold/drift_repair_func_fast.txt``). The repair pads endpoints
-that meet its margin narrowly unless it is told not to. It also lowered 919
+(``hold/drift_repair_func_fast.txt``). The repair pads endpoints that meet its
+margin narrowly unless it is told not to. It also lowered 919
 endpoints by more than 0.5 ps. The most, the SI pin of
 ``u_stats.u_divider.align_exponent[5]``, went from +13.13 to +9.15 ps and is
 the stage's worst endpoint after the repair; we did not look into which change
 lowered it. The one endpoint between 9 and 10 ps that the repair left alone
 stayed at +9.42 ps.
 
-One more cell on an endpoint's worst path, an ``HB1xp67`` in all but one
-case, raised it by 13.3 ps at the fast corner (median of 1,181 endpoints,
-12.1 ps at 10% and 16.5 ps at 90%), so the padded endpoints ended at +18.4 ps
-or more. The ECO stage takes these cells
-because ``flow/eco.tcl`` sets no cell bar: the Makefile's ``DONT_USE`` bars
+All but one of the new cells are ``HB1xp67``. One more cell on an endpoint's
+worst path raised it by 13.3 ps at the fast corner (median of 1,181
+endpoints, 12.1 ps at 10% and 16.5 ps at 90%), so the padded endpoints ended at
++18.4 ps or more. The ECO stage takes these cells because ``flow/eco.tcl`` sets
+no cell bar: the Makefile's ``DONT_USE`` bars
 ``*xp*_ASAP7*`` at the clock-tree stage, which includes the hold buffers
 ``HB1xp67`` to ``HB4xp67``, so that stage used ``BUFx2`` and ``BUFx4``.
 ``HB1xp67`` is the smaller cell (0.058 um2, against 0.073 and 0.102 um2) with
