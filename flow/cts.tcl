@@ -92,7 +92,10 @@ foreach inst [[block] getInsts] {
 }
 
 # trees
-set clock_leaf_fanout 24
+# Leaf buffers drive up to 32 clock pins. With 24, the tree had 794 buffers
+# and its clock group drew 3.65 mW at full load; with 32 it has 600 and
+# 3.52 mW, with the clocks' slew and skew checks still met.
+set clock_leaf_fanout 32
 set clock_slew 50
 set clock_skew 30
 # LVT buffers: a tree of about 300 ps in place of 450 in RVT, which the 5%
