@@ -572,7 +572,8 @@ proc build_scan_enable_tree {} {
       set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
       set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
       set name "scan_enable_${level}_$index"
-      set buffer [new_inst $::scan_enable_buffer "${name}_buffer" $x $y]
+      set master [expr {$level ? $::scan_enable_trunk_buffer : $::scan_enable_buffer}]
+      set buffer [new_inst $master "${name}_buffer" $x $y]
       set net [new_net $name]
       [$buffer findITerm Y] connect $net
       foreach item $group {

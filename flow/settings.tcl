@@ -68,6 +68,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
+# The trunk's nets reach 24 leaf buffers spread over up to a tenth of the core,
+# where a BUFx4f gave 0.44 ns of slew at the slow corner, over the 0.32 ns limit.
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
 set scan_enable_fanout 24
 
 # power grid
