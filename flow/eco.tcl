@@ -8,6 +8,7 @@ read_corners
 read_db $::env(DATABASE)
 set_layout_wire_values
 read_modes_after_tree
+set_dont_use $::env(DONT_USE)
 
 # master, place and connections of each cell, to find what the ECO touched
 proc cell_states {} {
