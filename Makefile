@@ -103,7 +103,7 @@ $(PDN)/pdn.odb: $(PDN)/inputs.sha
 	$(call timed,STAGE_DIR=$(@D) DATABASE=$(FLOORPLAN)/floorplan.odb $(call run_layout,flow/pdn.tcl,$(@D)/log.txt))
 
 $(PLACE)/inputs.sha: $(PDN)/pdn.odb FORCE
-	$(call write_stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON),$(THREADS) $(DONT_USE))
+	$(call write_stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON),$(THREADS) $(DONT_USE))
 
 $(PLACE)/place.odb: $(PLACE)/inputs.sha
 	$(call timed,STAGE_DIR=$(@D) DATABASE=$(PDN)/pdn.odb $(call run_layout,flow/place.tcl,$(@D)/log.txt))

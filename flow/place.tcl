@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 read_libraries
 read_db $::env(DATABASE)
@@ -54,6 +55,9 @@ set designed [cell_count]
 repair_timing -setup
 set timed [cell_count]
 
+# spare cells
+add_spare_cells
+
 # detailed placement
 detailed_placement
 check_placement -verbose
@@ -62,6 +66,7 @@ check_placement -verbose
 require_constrained
 require_legal_macros
 require_supplies
+require_spare_cells
 
 # reports
 estimate_parasitics -placement
@@ -87,6 +92,7 @@ report_checks -path_delay max -group_path_count 30 -format summary -digits 1
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+report_spare_cells $::env(STAGE_DIR)/spares.txt
 
 # supply drop, an estimate with the SRAM powers of the specification
 foreach inst [[block] getInsts] {

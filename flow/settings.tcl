@@ -92,3 +92,26 @@ set macro_power {fakeram7_256x256 0.006 fakeram_256x128 0.004 fakeram7_64x256 0.
 # placement
 set place_density 0.62
 set place_seed 1
+
+# spare cells
+# Gates for later metal-only changes, in clusters placed among each unit's
+# cells; every unit gets one cluster and the rest go by cell count. Each gate
+# input is tied to the level of least leakage in the slow library's state
+# tables: low for INV, NAND, AOI, OAI and XOR, high for BUF and NOR.
+set spare_unit_clusters 16
+set spare_cover_clusters 10
+set spare_mix {
+  INVx2_ASAP7_75t_R   3 low
+  BUFx2_ASAP7_75t_R   1 high
+  BUFx4f_ASAP7_75t_R  2 high
+  NAND2x1_ASAP7_75t_R 4 low
+  NOR2x1_ASAP7_75t_R  3 high
+  AOI22x1_ASAP7_75t_R 3 low
+  OAI22x1_ASAP7_75t_R 2 low
+  XOR2x1_ASAP7_75t_R  2 low
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_fanout 10
+set spare_row_length 6
+set spare_reach 60

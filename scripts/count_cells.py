@@ -36,7 +36,7 @@ def unit_of(instance, depth=1):
     name = instance.lstrip("\\").replace("\\", "")
     parts = re.split(r"[./]", name)
     if len(parts) == 1:
-        return "(top)"
+        return "(spares)" if name.startswith("spare_") else "(top)"
     heads = [re.sub(r"(\[\d+\]|\d+)$", "*", part) for part in parts[: min(depth, len(parts) - 1)]]
     return ".".join(heads)
 
