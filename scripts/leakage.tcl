@@ -25,8 +25,17 @@ foreach instance [get_cells -hierarchical *] {
 }
 puts "LEAKAGE instances $leaves"
 
+# instances given apart, listed for the script to sum from the instance report
+set apart {}
+if {$::env(LEAKAGE_APART) ne ""} {
+  set apart [get_cells $::env(LEAKAGE_APART)]
+  foreach instance $apart {
+    puts "LEAKAGE apart [get_full_name $instance]"
+  }
+}
+
 report_power -digits 6
-if {[llength $srams] > 0} {
-  report_power -instances $srams -digits 6
+if {[llength $srams] + [llength $apart] > 0} {
+  report_power -instances [concat $srams $apart] -digits 6
 }
 puts "LEAKAGE done"

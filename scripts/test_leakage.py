@@ -54,3 +54,22 @@ def test_unknown_top_fails(tmp_path):
     result = leakage("small.v", tmp_path, "--corners", "TT", "--top", "no_such_module")
     assert result.returncode == 2
     assert "the timer ended with 1" in result.stdout
+
+
+def test_spares_apart(tmp_path):
+    result = leakage("spares.v", tmp_path, "--corners", "SS", "--top", "leakage_spares", "--apart", "spare_*")
+    assert result.returncode == 0, result.stdout
+    apart = json.load(open(tmp_path / "figures.json"))["corners"]["SS"]["apart"]
+    assert apart["instances"] == 4
+
+    # the gates take the leakage of their tied state in the slow RVT tables:
+    # NAND2x1 with both inputs low 361.111 pW, NOR2x1 with both high 717.553 pW,
+    # and the tie cells 1.78757 and 1.12852 pW
+    assert abs(apart["leakage_mw"] - (361.111 + 717.553 + 1.78757 + 1.12852) * 1e-9) < 1e-12
+
+
+def test_apart_matching_nothing_fails(tmp_path):
+    result = leakage("spares.v", tmp_path, "--corners", "SS", "--top", "leakage_spares", "--apart", "no_such_*")
+    assert result.returncode == 2
+    assert "no instance matches no_such_*" in result.stdout
+    assert result.stdout.splitlines()[-1] == "LEAKAGE FAIL not done"
