@@ -40,7 +40,7 @@ $(ROUTE)/route.odb: $(ROUTE)/inputs.sha
 
 # ECO on extracted parasitics; its DEF is the one that sign-off reads
 $(FINAL)/inputs.sha: $(ROUTE)/route.odb FORCE
-	$(call write_stamp,$< flow/eco.tcl $(BACKEND_COMMON),$(ROUTE_THREADS))
+	$(call write_stamp,$< flow/eco.tcl flow/spare_cells.tcl $(BACKEND_COMMON),$(ROUTE_THREADS))
 
 $(FINAL)/final.odb: private THREADS := $(ROUTE_THREADS)
 $(FINAL)/final.odb: $(FINAL)/inputs.sha

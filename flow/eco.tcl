@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] analysis.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 read_corners
 read_db $::env(DATABASE)
@@ -221,6 +222,7 @@ filler_placement [concat {*}[lmap flavour {R L SL} {
 global_connect
 check_placement -verbose
 require_supplies
+require_spare_cells
 
 write_stage final
 write_verilog -remove_cells [concat [list $tap_cell] {*}[lmap flavour {R L SL} {

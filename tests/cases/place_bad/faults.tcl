@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/spare_cells.tcl
 
 read_libraries
 read_db $::env(DATABASE)
@@ -43,6 +44,33 @@ set window [find_macro fakeram7_256x256 {u_window.u_k0.*}]
 $window setPlacementStatus PLACED
 $window setOrient R90
 expect_fault "turned macro" {require_legal_macros}
+
+# a spare gate let go for repair, then one with an input off its tie, then one
+# whose output drives its cluster's tie net; both held again after each edit,
+# since the database refuses to change the pins of a held cell or net
+set spare [[block] findInst spare_0_0]
+set input [$spare findITerm [lindex [spare_pins [$spare getMaster] INPUT] 0]]
+set output [$spare findITerm [lindex [spare_pins [$spare getMaster] OUTPUT] 0]]
+set tie_net [$input getNet]
+proc hold_spare {held} {
+  $::spare setDoNotTouch $held
+  $::tie_net setDoNotTouch $held
+}
+$spare setDoNotTouch 0
+expect_fault "spare not held" {require_spare_cells}
+hold_spare 0
+$input disconnect
+hold_spare 1
+expect_fault "spare input untied" {require_spare_cells}
+hold_spare 0
+$input connect $tie_net
+$output connect $tie_net
+hold_spare 1
+expect_fault "spare output loaded" {require_spare_cells}
+hold_spare 0
+$output disconnect
+hold_spare 1
+require_spare_cells
 
 if {[llength $missed]} {
   error "faults not caught: [join $missed {, }]"
