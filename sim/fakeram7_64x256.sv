@@ -1,5 +1,6 @@
 // Simulation model of the fakeram7_64x256 macro: read before write,
 // whole-word writes, read data unknown after a cycle without access
+// unless +sram_hold_read is given
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -11,13 +12,18 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [0:63];
 
+  // Only the power runs hold the read data, as the macro does. The timer counts
+  // each change to or from an unknown as half a toggle.
+  bit hold_read;
+  initial hold_read = $test$plusargs("sram_hold_read");
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
-    end else begin
+    end else if (!hold_read) begin
       rd_out <= 'x;
     end
   end
