@@ -199,6 +199,79 @@ def kit_timing_liberty_files(corner="TT"):
     return files + sorted(glob.glob(os.path.join(library, "fakeram*.lib")))
 
 
+def liberty_group_end(text, start):
+    """The index just past the brace that closes the group whose opening brace is at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise CheckError("unbalanced braces in a Liberty group")
+
+
+def without_output_clock_arcs(text, origin):
+    """A macro view whose outputs keep every attribute but their clock-to-output timing groups.
+
+    The timer's power report seeds trace activity only at the roots of its timing
+    graph and does not cross clock-to-output arcs, so an output behind such an arc
+    on a cell without a register model never takes the activity that the trace
+    gives it, nor do the inputs that the output drives. Without the arc the
+    output is a root and takes the trace's activity. Its slew is then zero, which
+    changes the internal power of the cells that it drives very little.
+    """
+    pieces = []
+    position = 0
+    removed = 0
+    for found in re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+        if found.start() < position:
+            continue
+        end = liberty_group_end(text, found.end() - 1)
+        body = text[found.end():end]
+        if not re.search(r"\bdirection\s*:\s*output\s*;", body):
+            continue
+        kept = []
+        cursor = 0
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            if timing.start() < cursor:
+                continue
+            close = liberty_group_end(body, timing.end() - 1)
+            if re.search(r"\btiming_type\s*:\s*\"?(rising_edge|falling_edge)\"?\s*;", body[timing.end():close]):
+                kept.append(body[cursor:timing.start()])
+                cursor = close
+                removed += 1
+        kept.append(body[cursor:])
+        pieces.append(text[position:found.end()] + "".join(kept))
+        position = end
+    pieces.append(text[position:])
+    if not removed:
+        raise CheckError(f"{origin}: no clock-to-output arc on an output")
+    return "".join(pieces), removed
+
+
+def power_liberty_files(folder, corner="TT"):
+    """The timer's Liberty files for power, with the SRAM views copied into folder without their output arcs."""
+    files = []
+    copies = 0
+    os.makedirs(folder, exist_ok=True)
+    for path in kit_timing_liberty_files(corner):
+        if not os.path.basename(path).startswith("fakeram"):
+            files.append(path)
+            continue
+        content, _ = without_output_clock_arcs(open_text(path), path)
+        copy = os.path.join(folder, os.path.basename(path))
+        if not os.path.isfile(copy) or open_text(copy) != content:
+            with open(copy, "w") as handle:
+                handle.write(content)
+        files.append(copy)
+        copies += 1
+    if not copies:
+        raise CheckError(f"no fakeram Liberty in {KIT}")
+    return files
+
+
 class CellLibrary:
     def __init__(self, liberty_files=None):
         self.cells = read_liberty(liberty_files or kit_liberty_files())

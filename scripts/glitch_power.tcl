@@ -13,4 +13,5 @@ read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation
 report_power -digits 6
 report_power -instances [get_cells *] -digits 9
+source [file join [file dirname [info script]] activity_origins.tcl]
 puts "GLITCH power done"
