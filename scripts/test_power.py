@@ -1,0 +1,88 @@
+"""scripts/power on one SRAM and four flops: its read data takes the trace's activity, and a trace without it fails."""
+
+import json
+import os
+import re
+import subprocess
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE = os.path.join(ROOT, "tests", "cases", "power_sram")
+LOADS = ("full", "partial", "idle")
+
+
+def power(work, *extra):
+    command = [os.path.join(ROOT, "scripts", "power"), "--netlist", os.path.join(CASE, "netlist.v"),
+               "--top", "power_sram", "--sdc", os.path.join(CASE, "clock.sdc"), "--scope", "power_sram_tb/dut",
+               "--no-spef-ok", "--idle-limit", "100", "--partial-limit", "100", "--work", str(work), *extra]
+    return subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+
+
+@pytest.fixture(scope="module")
+def simulated(tmp_path_factory):
+    work = tmp_path_factory.mktemp("power_sram")
+    run = power(work, "--simulate", "--bench-files", os.path.join(CASE, "bench.sv"), "--bench-top", "power_sram_tb")
+    return work, run
+
+
+def given_activity(work, activities, *extra):
+    windows = os.path.join(work, "windows.json")
+    with open(windows, "w") as handle:
+        json.dump({load: [100, 900] for load in LOADS}, handle)
+    files = []
+    for load in LOADS:
+        files += [f"--{load}", activities[load]]
+    return power(work, "--windows", windows, *files, *extra)
+
+
+def test_read_data_takes_the_trace(simulated):
+    work, run = simulated
+    assert run.returncode == 0, run.stdout
+    assert run.stdout.count("; outputs vcd 256; loads vcd 4") == 3
+    assert run.stdout.count("SRAM outputs: 256 given their nets' changes, 0 found none in the trace") == 3
+    # The timer reads each read-data bit as one pin with the code of its net, read_0 here.
+    trace = open(os.path.join(work, "full", "window_sram.vcd")).read()
+    assert "$var wire 1 ( rd_out[0] $end" in trace
+    assert "rd_out [255:0]" not in trace
+    assert re.search(r"^CHECK power PASS ", run.stdout, re.M)
+    figures = json.load(open(os.path.join(work, "figures.json")))["loads"]
+    assert figures["full"]["sram_read_nets"]["switching"] > figures["partial"]["sram_read_nets"]["switching"] > 0
+    assert figures["idle"]["sram_read_nets"]["switching"] == 0
+
+
+def test_partial_read_data_holds_between_reads(simulated):
+    work, _ = simulated
+    trace = open(os.path.join(work, "partial", "activity.vcd")).read()
+    code = re.search(r"^\$var reg 256 (\S+) rd_out \[255:0\] \$end$", trace, re.M).group(1)
+    body = trace[trace.index("$enddefinitions"):]
+    values = re.findall(rf"^b(\S+) {re.escape(code)}$", body, re.M)
+    assert len(values) > 100
+    assert sum("x" in value for value in values) <= 1
+
+
+def test_trace_without_read_data_fails(simulated, tmp_path):
+    work, _ = simulated
+    activities = {}
+    for load in LOADS:
+        text = open(os.path.join(work, load, "activity.vcd")).read()
+        header, body = text.split("$enddefinitions", 1)
+        header = re.sub(r"^\$var (?:reg 256 \S+ rd_out \[255:0\]|wire 1 \S+ read_\d+) \$end\n", "", header,
+                        flags=re.M)
+        activities[load] = os.path.join(tmp_path, f"{load}.vcd")
+        with open(activities[load], "w") as handle:
+            handle.write(header + "$enddefinitions" + body)
+    run = given_activity(tmp_path, activities)
+    assert run.returncode == 1, run.stdout
+    assert "SRAM outputs: 0 given their nets' changes, 256 found none in the trace" in run.stdout
+    assert "error: full: 256 of 256 SRAM output pins take no activity from the trace" in run.stdout
+    assert run.stdout.rstrip().split("\n")[-1].startswith("CHECK power FAIL ")
+
+
+def test_trace_of_another_scope_fails(simulated, tmp_path):
+    work, _ = simulated
+    activities = {load: os.path.join(work, load, "activity.vcd") for load in LOADS}
+    run = given_activity(tmp_path, activities, "--scope", "power_sram_tb/other")
+    assert run.returncode == 1, run.stdout
+    assert re.search(r"^error: full: 0\.0% of pins annotated, fewer than 95%$", run.stdout, re.M)
+    assert run.stdout.rstrip().split("\n")[-1].startswith("CHECK power FAIL ")
