@@ -519,13 +519,14 @@ Not run, or left out
   power at full load, layout 6"). The idle and attention-only runs were not
   simulated with delays. The script's refusal of a window run that prints an
   error or covers less than the window was not seen on a bad input.
-- The power script gives the SRAMs' read-data pins no activity, since the
-  timer does not carry the trace's activity across their clock-to-output arc,
-  and the cell inputs on those nets none either. Its full-load standard-cell
-  figure therefore leaves out about 0.25 mW of the 1,922 cells on those nets,
-  and the 0.89 mW of read-data net switching that sign-off books to the SRAMs
-  (run record "SRAM power in sign-off, release 1.0"). The idle and
-  attention-only shares were not recomputed with them.
+- The power figures of layout 6 and ECO 1 in the table above come from the
+  power script before its correction, which gave the SRAMs' read-data pins and
+  the cell inputs on their nets no activity. The corrected script reads SRAM
+  views without their clock-to-output arc and runs the SRAM models with held
+  read data. On ECO 1's layout it gives 20.697 mW of standard cells and
+  0.599 mW of read-data nets at full load, with shares of 12.1% and 22.7%
+  (run record "Power baseline of release 1.1"). The read-data pins' slew is
+  zero there, which was checked against 9 ps in one 300 ns cut only.
 - Sign-off's DRC deck runs on 112 of the die's 558 windows a run. Seven
   draws on the layout-4 GDS passed (run record "DRC on more windows of the layout-4 GDS");
   the windows that
