@@ -433,6 +433,7 @@ module kvq_flush (
   logic [SLICE_WIDTH-1:0] slice;
   logic                   feed_last_slice;
   logic                   feed_key;
+  logic                   feed_param_new;
   logic [3:0]             feed_token;
   logic [REST_WIDTH-1:0]  rest;
   logic [SLICE_WIDTH-1:0] rest_slice;
@@ -442,6 +443,10 @@ module kvq_flush (
   assign slice = fr_data_valid ? '0 : feed_slice;
   assign feed_last_slice = feed_now & (slice == LAST_SLICE);
   assign feed_key = (feed_word >= 9'd144) && (feed_word < 9'd400);
+
+  // A value token keeps one zero point and r over its eight words, and every
+  // unit and bank change falls on a token's first word.
+  assign feed_param_new = feed_key || (feed_word[2:0] == 3'd0 && slice == '0);
   assign rest_slice = (feed_slice == '0) ? '0 : feed_slice - SLICE_WIDTH'(1);
 
   // The rest is widened with zeros to every slice that rest_slice can name,
@@ -516,6 +521,7 @@ module kvq_flush (
       .rst_n(rst_n),
       .scan_en(scan_en),
       .in_valid(feed_now),
+      .in_param_new(feed_param_new),
       .in_value(value),
       .in_zero_point(entry[30:15]),
       .in_reciprocal(entry[14:0]),

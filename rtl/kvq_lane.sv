@@ -2,12 +2,15 @@
 // The subtract takes two stages, the 24x8 multiply two more with y and r
 // registered together ahead of it, and the last stage rounds and clamps. Each
 // stage register is gated by the valid of the stage before, so the input register
-// holds its value while no valid arrives.
+// holds its value while no valid arrives. The zero point and r move down the
+// stages only when the flush marks them new, because values of one token share
+// them for 16/LANES feeds in a row.
 module kvq_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        in_valid,
+  input  logic        in_param_new,
   input  logic [15:0] in_value,
   input  logic [15:0] in_zero_point,
   input  logic [14:0] in_reciprocal,
@@ -40,8 +43,23 @@ module kvq_lane (
     end
   end
 
+  // parameter chain
+  logic input_param_new;
+  logic align_param_new;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_param_new <= 1'b0;
+      align_param_new <= 1'b0;
+    end else begin
+      input_param_new <= in_valid && in_param_new;
+      align_param_new <= input_param_new;
+    end
+  end
+
   // input register
   logic        input_clk;
+  logic        input_param_clk;
   logic [15:0] value;
   logic [15:0] zero_point;
   logic [14:0] input_reciprocal;
@@ -53,9 +71,19 @@ module kvq_lane (
     .gated_clk(input_clk)
   );
 
+  kvq_clock_gate u_gate_input_param (
+    .clk(clk),
+    .enable(in_valid && in_param_new),
+    .scan_en(scan_en),
+    .gated_clk(input_param_clk)
+  );
+
   // We clean x on its way in, which keeps the first subtract stage short.
   always_ff @(posedge input_clk) begin
     value <= kvq_pkg::bf16_clean(in_value);
+  end
+
+  always_ff @(posedge input_param_clk) begin
     zero_point <= in_zero_point;
     input_reciprocal <= in_reciprocal;
   end
@@ -74,6 +102,7 @@ module kvq_lane (
   );
 
   logic        align_clk;
+  logic        align_param_clk;
   logic [33:0] align_window;
   logic [7:0]  align_exponent;
   logic        align_negative;
@@ -86,10 +115,20 @@ module kvq_lane (
     .gated_clk(align_clk)
   );
 
+  kvq_clock_gate u_gate_align_param (
+    .clk(clk),
+    .enable(input_param_new),
+    .scan_en(scan_en),
+    .gated_clk(align_param_clk)
+  );
+
   always_ff @(posedge align_clk) begin
     align_window <= window;
     align_exponent <= window_exponent;
     align_negative <= window_negative;
+  end
+
+  always_ff @(posedge align_param_clk) begin
     align_reciprocal <= input_reciprocal;
   end
 
@@ -114,6 +153,7 @@ module kvq_lane (
   assign overflow = !rounded_exponent[9] && rounded_exponent[8:0] >= 9'd255;
 
   logic        difference_clk;
+  logic        difference_param_clk;
   logic [23:0] y_significand;
   logic [7:0]  y_exponent;
   logic        y_zero;
@@ -127,11 +167,21 @@ module kvq_lane (
     .gated_clk(difference_clk)
   );
 
+  kvq_clock_gate u_gate_difference_param (
+    .clk(clk),
+    .enable(align_param_new),
+    .scan_en(scan_en),
+    .gated_clk(difference_param_clk)
+  );
+
   always_ff @(posedge difference_clk) begin
     y_significand <= rounded_significand;
     y_exponent <= rounded_exponent[7:0];
     y_zero <= underflow;
     y_infinite <= overflow & ~underflow;
+  end
+
+  always_ff @(posedge difference_param_clk) begin
     reciprocal <= align_reciprocal;
   end
 
@@ -265,5 +315,23 @@ module kvq_lane (
   always_ff @(posedge code_clk) begin
     code <= next_code;
   end
+
+  // A stage that keeps its zero point and r must already hold the ones it
+  // would have loaded.
+  property held_input_parameters;
+    @(posedge clk) disable iff (!rst_n)
+      in_valid && !in_param_new |-> in_zero_point == zero_point && in_reciprocal == input_reciprocal;
+  endproperty
+  assert property (held_input_parameters);
+
+  property held_align_reciprocal;
+    @(posedge clk) disable iff (!rst_n) input_valid && !input_param_new |-> input_reciprocal == align_reciprocal;
+  endproperty
+  assert property (held_align_reciprocal);
+
+  property held_reciprocal;
+    @(posedge clk) disable iff (!rst_n) align_valid && !align_param_new |-> align_reciprocal == reciprocal;
+  endproperty
+  assert property (held_reciprocal);
 
 endmodule
