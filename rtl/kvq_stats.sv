@@ -617,8 +617,11 @@ module kvq_stats (
   // flush parameter reads
   logic param_data_macro;
 
+  // The macros' read data changes on most cycles, and the flush takes the
+  // bus into its parameter banks only with param_data_valid. We hold the bus at
+  // zero in between, so that the banks' thousand flop inputs stay quiet.
   assign param_read_taken = |flush_grant;
-  assign param_data = read_data[param_data_macro];
+  assign param_data = param_data_valid ? read_data[param_data_macro] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
