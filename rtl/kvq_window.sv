@@ -112,13 +112,23 @@ module kvq_window (
   logic              close_pending_valid_next;
 
   // write queues
+  // Keys and values come in runs of 16 beats, and a queue reads its data only
+  // on its own side's beats. Each queue's data is held at zero through the
+  // other side's run, so that its long wires from the input register toggle
+  // about half as often.
+  logic [127:0] key_beat_data;
+  logic [127:0] value_beat_data;
+
+  assign key_beat_data = beat_index[4] ? '0 : beat_data;
+  assign value_beat_data = beat_index[4] ? beat_data : '0;
+
   kvq_write_queue u_key_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid && !beat_index[4]),
     .beat_odd(beat_index[0]),
-    .beat_data(beat_data),
+    .beat_data(key_beat_data),
     .beat_seq(beat_seq),
     .beat_token(beat_token),
     .beat_word(beat_index[3:1]),
@@ -138,7 +148,7 @@ module kvq_window (
     .scan_en(scan_en),
     .beat_valid(beat_valid && beat_index[4]),
     .beat_odd(beat_index[0]),
-    .beat_data(beat_data),
+    .beat_data(value_beat_data),
     .beat_seq(beat_seq),
     .beat_token(beat_token),
     .beat_word(beat_index[3:1]),
