@@ -93,10 +93,11 @@ set place_seed 1
 # At the clock-tree stage, on estimates that foretell extraction, the slack of
 # the endpoints under 15 ps fell by up to 4.0 ps for 99% of them (6.4 at most)
 # by routing. On extracted parasitics the flow's timer and a one-corner session
-# like sign-off's agree within 0.1 ps on those endpoints; the 1 ps allows for
-# the wires of the repair's own cells, which are estimated until routed.
+# like sign-off's agree within 0.1 ps on the endpoints between registers, but
+# the flow's two-corner session read a path from scan_in[11] 5.3 ps better at
+# the slow corner than sign-off, which found it at -0.77 ps; 6 ps covers that.
 set hold_margin_tree 4
-set hold_margin_routed 1
+set hold_margin_routed 6
 
 # spare cells
 # Gates for later metal-only changes, in clusters placed among each unit's
