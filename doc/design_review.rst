@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and
 saw only the requirements and the plan. Each finding below came with a failing
 case. The plan was fixed as the table says, and no requirement was eased. The
 second table holds the cases of a later reading of the plan and the
-requirements, and the third those of the plan for ECO 1 (release 1.1), which
-was reviewed the same way before the ECO was made.
+requirements, the third those of the plan for ECO 1 (release 1.1), which
+was reviewed the same way before the ECO was made, and the fourth those of
+the plan for release 1.2.
 
 First review
 ------------
@@ -274,3 +275,58 @@ ECO 1
        SRAMs once.
      - run record "SRAM power in sign-off, release 1.0"; power and IR figures
        of the ECO's sign-off run
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - PR1
+     - The placement stage placed the pins again after global placement,
+       bound only to their sides, so a new synthesis of release 1.1's RTL
+       moves every pin but the three fixed ones: ``[frozen]`` pins and pin
+       order fail and the abstract changes.
+     - high
+     - Every pin is placed by the floorplan from a pin table written once from
+       release 1.1's final layout; the pin placer no longer runs.
+     - sign-off ``frozen`` on release 1.2; the pin table check on the placed
+       layout, and its failure on a copy with one pin moved (``make
+       pin-table-check-bad``, in CI)
+   * - PR2
+     - With ``make signoff`` building only release 1.2, no start layout exists
+       for ``[frozen]`` on a clean checkout, and a check that cannot run fails.
+     - high
+     - ``make signoff`` builds release 1.0's layout from its commit through the
+       placement stage, which placed the pins, in ``build/release-1.0``
+       (``make frozen-start``).
+     - ``make release`` from a clean checkout (run record "Sign-off run 6")
+   * - PR3
+     - The library has no multiplexer; a spare flop with a tied clock is an
+       unclocked register for the timer's constraint check and sign-off's
+       ``constrained``; an unstitched scan flop fails the chain check.
+     - high
+     - Spare gates only (INV, BUF, NAND2, NOR2, AOI22, OAI22, XOR2 and ties).
+       Spare flops behind a clock gate held off were tried and left out: the
+       placement stage's own constraint check stops on their 48 unclocked
+       pins, and sign-off's timer does not time them either (run record
+       "Spare cells").
+     - sign-off ``constrained`` and ``structure``; the scan shift check; the
+       placement stage's planted spare faults (``make place-check-bad``)
+   * - PR4
+     - The corrected power script can take the SRAM read-data activity only
+       from the gate-level trace, where the models drive unknowns between
+       reads; each change to or from unknown counts half a transition, so the
+       baseline and release 1.2 would differ by false toggles.
+     - low
+     - In the power runs the models hold their read data between reads
+       (``+sram_hold_read``); the bench's and sign-off's runs keep the
+       unknowns; both releases are measured the same way.
+     - the baseline table (run record "Baseline of release 1.1") and release
+       1.2's power run (own checks of sign-off run 6)
