@@ -32,6 +32,129 @@ west edges) and M5 (north and south edges).
 
 No pin lies within 30 um of the northeast corner on either edge.
 
+Spare cells
+-----------
+
+The layout carries 500 spare gates and 125 tie cells in 25 clusters for later
+metal-only changes, 59.8 um2 in all. Every cluster holds the same cells, all
+RVT: 3 ``INVx2``, 1 ``BUFx2``, 2 ``BUFx4f``, 4 ``NAND2x1``, 3 ``NOR2x1``, 3
+``AOI22x1``, 2 ``OAI22x1`` and 2 ``XOR2x1``, with 4 ``TIELOx1`` and 1
+``TIEHIx1``. Each gate input is tied to the level of least leakage (low for
+INV, NAND, AOI, OAI and XOR, high for BUF and NOR), and each output is open.
+The cells are named ``spare_<cluster>_<n>``. Sixteen clusters sit among the
+cells of a unit, and the cover clusters fill the parts of the core farthest
+from them; no free point of the core is more than 54.1 um (x plus y) from a
+cluster. No spare flop is included. The table gives each cluster's centre on
+the die, from the placement stage's ``place/spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - unit
+     - x (um)
+     - y (um)
+   * - 0
+     - ``u_flush``
+     - 145.7
+     - 33.7
+   * - 1
+     - ``u_flush``
+     - 142.5
+     - 68.1
+   * - 2
+     - ``u_flush``
+     - 175.8
+     - 30.3
+   * - 3
+     - ``u_flush``
+     - 181.9
+     - 54.1
+   * - 4
+     - ``u_flush``
+     - 185.6
+     - 77.0
+   * - 5
+     - ``u_ingest``
+     - 87.5
+     - 80.3
+   * - 6
+     - ``u_page_writer``
+     - 257.1
+     - 37.7
+   * - 7
+     - ``u_page_writer``
+     - 288.1
+     - 92.2
+   * - 8
+     - ``u_regs``
+     - 304.0
+     - 117.5
+   * - 9
+     - ``u_stats``
+     - 60.1
+     - 36.9
+   * - 10
+     - ``u_stats``
+     - 60.8
+     - 68.6
+   * - 11
+     - ``u_stats``
+     - 95.8
+     - 51.5
+   * - 12
+     - ``u_stats``
+     - 132.6
+     - 13.5
+   * - 13
+     - ``u_window``
+     - 60.0
+     - 127.7
+   * - 14
+     - ``u_window``
+     - 139.4
+     - 121.2
+   * - 15
+     - ``u_window``
+     - 157.1
+     - 134.6
+   * - 16
+     - cover
+     - 239.0
+     - 151.0
+   * - 17
+     - cover
+     - 7.0
+     - 27.1
+   * - 18
+     - cover
+     - 305.0
+     - 17.1
+   * - 19
+     - cover
+     - 217.0
+     - 7.1
+   * - 20
+     - cover
+     - 41.0
+     - 169.1
+   * - 21
+     - cover
+     - 217.0
+     - 107.0
+   * - 22
+     - cover
+     - 13.0
+     - 83.0
+   * - 23
+     - cover
+     - 197.5
+     - 171.0
+   * - 24
+     - cover
+     - 280.6
+     - 171.1
+
 Keep-out
 --------
 

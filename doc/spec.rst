@@ -407,7 +407,7 @@ Scan
 ----
 
 Scan has 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) stitched by
-location after the first global placement, with lengths within one flop. In
+location after global placement, with lengths within one flop. In
 the ``shift`` mode both clocks run at 100 MHz. A lockup latch sits where a chain
 passes from ``cfg_clk`` flops to ``clk`` flops. Until stitching, ``scan_out`` is
 tied low.
@@ -477,6 +477,12 @@ lies within 30 um of that corner on either edge.
    * - east
      - ``clk``, ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*``, ``cpl_*``, ``irq``,
        ``scan_*``
+
+Since release 1.2 the floorplan places every pin from a pin table
+(``flow/pins.tsv``), written once from release 1.1's final layout, and the pin
+placer no longer runs. A new synthesis then leaves the pins, their order and
+the abstract where chip integration has them. The floorplan check still holds
+each pin to the side above.
 
 ``rst_n`` is the one port off its clock's edge. It holds ``kv_tready`` and
 ``attn_req_ready`` low in the cycle it is low, through a gate with no register
@@ -575,50 +581,85 @@ at both ends.
 SLVT cells are kept for the paths that need them; the share (at most 32% of
 cells) is measured by the project's script.
 
-ECO 1 (release 1.1)
--------------------
+Hold repair
+-----------
 
-Release 1.1 gives software an early warning before the free list runs dry.
-``FREE_LOW`` (0x2C) holds a threshold, and ``IRQ_STATUS`` bit 5 is set in every
-cycle in which ``FREE_COUNT`` is below it; ``ID`` reads 0x4B565102. The
-interface document gives the register behaviour. In the RTL, ``FREE_LOW`` is
-six ``clk`` flops behind their own clock gate (written by the execute stage,
-like ``FREE_LO``), bit 5 and its enable bit widen ``IRQ_STATUS`` and
-``IRQ_ENABLE``, and the decode gains a twelfth select bit, so that 0x2C is no
-longer unlisted.
+Hold is repaired twice, at the clock-tree stage on estimated wires and at the
+last stage on extracted ones. The constraints' 8 ps hold uncertainty already
+covers variation, so each stage's margin only allows for what its timer
+cannot know yet. The estimates before routing are made from the kit's
+extraction rules, as sign-off's parasitics are. With the kit's layer values
+alone the clk tree was estimated 28 ps late at the slow corner (16 ps at the
+fast corner) against the routed tree, and the cfg_clk tree 7 ps, so the root
+delay and every hold repair were set on a tree that routing moved. With the
+rules both trees come within 4 ps.
 
-The change is made as an ECO on release 1.0's final database, so that chip
-integration keeps the placed block. ``rtl/`` and ``tb/`` stay release 1.0's;
-the RTL and bench changes are patches in ``eco/`` that make applies to a copy.
-The ECO stage works as follows.
+The margins follow from the measured drift of each endpoint's hold slack at
+the fast corner (run record "Release 1.2 trials").
 
-1. The patched copy is synthesized with release 1.0's script.
-2. Both netlists are simulated from the same random register, port and macro
-   values (eight words of 1,024 values, with the ones biased from 2% to 98%).
-   A register input, gate enable or macro input whose value differs, or that
-   reads a new register, is changed. Its cone from the new netlist is copied
-   as new cells, up to the registers, ports and macros that both share. An
-   input port and its buffer chains are read from the nearest net of the
-   port's own buffer tree in the layout.
-3. Every start cell is locked. New cells start at the mean place of the cells
-   they share nets with, and legalization puts them into free sites; fillers
-   give way.
-4. New registers hang on the nearest ``clk`` leaf, or behind their clock gate.
-   A new clock gate takes the clock net and the threshold of the nearest
-   existing gate, one level above the leaf buffers, as the tree builder placed
-   the others.
-   Each goes into one of the nine chains that held one flop fewer, before the
-   flop where the detour is shortest, so that all 16 chains hold 871 flops.
-   Where that detour is long, a buffer at each end drives the wire, so that the
-   start flop's output and the new flop's output each see one nearby load.
-5. Only hold on the new paths is repaired (margin just under zero, so that the
-   narrowly met endpoints of release 1.0 are not padded again). No start cell
-   is resized, and the cfg_clk root is left as it is. The stage stops if a
-   start cell moved.
-6. The nets whose pins changed are routed again; fill, extraction and the
-   timing step follow as for release 1.0.
+.. list-table::
+   :header-rows: 1
 
-The ECO's sign-off configuration includes the same limits, holds release 1.0's
-final layout as the start of its ``[frozen]`` table (ports, pins, pin order,
-outline and placement kept), and proves the ECO netlist against the patched
-RTL's synthesis. The stage's figures are in the run record of ECO 1.
+   * - stage
+     - drift measured
+     - margin
+   * - clock-tree stage, estimated wires
+     - of the endpoints under 15 ps, 99% lost at most 4.0 ps by routing, the
+       worst 6.4 ps
+     - 4 ps
+   * - last stage, extracted wires
+     - the flow's timer and a one-corner session as sign-off's agree within
+       0.1 ps on the endpoints between registers, but the flow's two-corner
+       session read a path from an input port 5.3 ps better at the slow
+       corner than sign-off
+     - 6 ps
+
+Both repairs mend only the endpoints below their margin. By default the
+layout tool's repair on routed wires also pads every endpoint that meets hold
+narrowly, for coupling and variation; on release 1.1 that put in 1,156 of the
+last stage's buffers, where one endpoint missed. The few endpoints that the
+drift takes below the tree stage's margin are mended in the last stage.
+
+Hops of a scan chain are the largest group of hold paths, since a flop's
+output drives the next flop's scan input directly. The chains are therefore
+stitched again in the order of the clock trees (section Scan), so that most
+hops stay on one leaf net.
+
+Clock tree
+----------
+
+Each clock gets its own tree of LVT buffers, about 300 ps of insertion at the
+slow corner against 450 ps in RVT, which the 5% derates on every port path
+and on each side of a crossing pay for. Leaf buffers drive up to 32 clock
+pins, the slew limit is 50 ps and the skew bound 30 ps. The SRAM clock pins
+are hung on the register tree after the tree is built, each through its own
+buffer a little ahead of the registers that drive it. The ``cfg_clk`` root is
+held back by a chain of buffers until its mean register arrival meets the
+``clk`` tree's at both corners, and corrected once more on the extracted
+layout. Moving each clock gate to the centre of its registers was tried and
+gave more tree buffers and more hold repair (run record "Release 1.2 trials"),
+so the gates stay where the placer puts them.
+
+Spare cells
+-----------
+
+The layout carries 480 spare gates in 24 clusters for later metal-only
+changes: inverters, buffers, NAND2, NOR2, AOI22, OAI22 and XOR2 (the library
+has no multiplexer), each cluster with its own tie cells. There is one cluster
+in every unit and the rest go by cell count and cover, so that every free
+point of the core has a cluster within 60 um. Every input is tied to the level
+of least leakage, outputs are open, and repair never touches them. The
+integration notes list the clusters. No spare flops are included: behind a
+clock gate held off they are unclocked for the timer, which the placement
+stage's own constraint check refuses.
+
+Releases
+--------
+
+Release 1.0 is the design at the frozen outline. Release 1.1 added the
+``FREE_LOW`` register, ``IRQ_STATUS`` bit 5 and the new ``ID`` as an ECO on
+release 1.0's final database, so that chip integration kept the placed
+block; its method is in the run record "ECO 1". Since release 1.2 the change
+is part of ``rtl/``, and release 1.2 is a new layout of that function at
+release 1.1's outline and pins, which recovers the area and power of release
+1.1's hold repair.

@@ -51,17 +51,18 @@ c3d2b2d); the four-state simulator runs them on the RTL too
 (``tools/bench_four_state.sh``, in CI), and sign-off runs them on the synthesis
 and final netlists (``gatesim``, 20 of 20 items in sign-off run 1).
 
-Release 1.1 bench
-~~~~~~~~~~~~~~~~~
+The free_low run
+~~~~~~~~~~~~~~~~
 
-Release 1.1 (ECO 1) leaves ``rtl/`` and ``tb/`` at release 1.0 and comes as
-two patches, one for a copy of the RTL and one for a copy of the bench, applied
-in that order. The bench patch adds an eleventh run, ``free_low``, to the run
-list of ``tb/run.sh``, and moves the ``idle`` run's read of an unlisted offset
-from 0x2C, which is ``FREE_LOW`` from release 1.1, to 0x30. No other check of
-the ten runs changes its answer: ``FREE_LOW`` resets to 0 and no other run
-writes it, so bit 5 of ``IRQ_STATUS`` never sets there, and they read
-``IRQ_STATUS`` and ``IRQ_ENABLE`` under the mask 0x1F or expect 0.
+Release 1.1 added ``FREE_LOW``, ``IRQ_STATUS`` bit 5 and the new ``ID`` with an
+eleventh run, ``free_low``, and moved the ``idle`` run's read of an unlisted
+offset from 0x2C, which is ``FREE_LOW`` since then, to 0x30. Release 1.1 was
+an ECO and carried both changes as patches on copies of ``rtl/`` and ``tb/``;
+since release 1.2 they are part of ``rtl/`` and ``tb/``, and the bench of
+release 1.1 is held unchanged for the whole of release 1.2's work. No other
+check of the ten runs changes its answer: ``FREE_LOW`` resets to 0 and no
+other run writes it, so bit 5 of ``IRQ_STATUS`` never sets there, and they
+read ``IRQ_STATUS`` and ``IRQ_ENABLE`` under the mask 0x1F or expect 0.
 
 The ``free_low`` run enables only bit 5 and reads all 32 bits of
 ``IRQ_STATUS`` after each step, and ``irq`` 6 cycles later. The list is
@@ -142,13 +143,13 @@ and no ``FREE_LOW`` write meets ``rst_n`` or the reset flag. The other ten
 runs still compare ``ID`` with the package's ``BLOCK_ID``, which the RTL patch
 changes with it, so only ``free_low`` checks the release's value.
 
-The runs below were made on copies of ``rtl/``, ``tb/``, ``sim/``,
-``tests/`` and ``tools/`` with both patches applied (commit 61bbb19), in
+The runs below were made for release 1.1 on copies of ``rtl/``, ``tb/``,
+``sim/``, ``tests/`` and ``tools/`` with both patches applied (commit 61bbb19), in
 Verilator and in the four-state simulator (``tools/bench_four_state.sh``,
 which takes its run list from ``tb/run.sh``). The bad inputs are the release
 1.0 RTL under the patched bench, the planted fault
-``eco1_free_low_off_by_one`` (``FREE_COUNT <= FREE_LOW``, applied to the
-project before the copy), and two copies with the comparison off by one the
+``free_low_off_by_one`` (``FREE_COUNT <= FREE_LOW``, then a patch of the
+ECO's patch), and two copies with the comparison off by one the
 other way.
 
 .. list-table::
@@ -181,8 +182,9 @@ other way.
      - bit 5 clear at 2 listed
 
 The planted fault and the ``- 1`` copy also fail ``idle``, because bit 5 is
-then set from reset on with ``FREE_LOW`` at 0. Sign-off's faults check has
-not been run with the new fault.
+then set from reset on with ``FREE_LOW`` at 0. Sign-off's faults check caught
+it in sign-off run 5 (release 1.1) and again, as a patch of ``rtl/``, in
+release 1.2's runs.
 
 Coverage and mutants
 --------------------
@@ -388,11 +390,9 @@ catches.
    * - ``bvalid_without_reset``
      - no design review fix: ``s_axil_bvalid`` out of the ``cfg_clk`` reset
      - the four-state run after reset (``scripts/xcheck``)
-   * - ``eco1_free_low_off_by_one``
-     - no design review fix: ECO 1's bit 5 is set at ``FREE_COUNT <=
-       FREE_LOW`` (a change of the ECO's RTL patch)
-     - bench runs ``free_low`` and ``idle`` on the patched copy (section
-       Release 1.1 bench)
+   * - ``free_low_off_by_one``
+     - no design review fix: bit 5 is set at ``FREE_COUNT <= FREE_LOW``
+     - bench runs ``free_low`` and ``idle`` (section The free_low run)
 
 The ``attn_every`` run reads the closing group's value macro in every cycle
 across the close of group 3. A trace of the window's write queue in that run
