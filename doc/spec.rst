@@ -383,7 +383,16 @@ Registers that load wide data sit behind clock gates, instantiated through
 ``kvq_clock_gate`` around the kit's strong ICG cell with ``scan_en`` on its test
 pin. Each pipeline stage is gated by its own valid, registered one stage ahead.
 The lanes' input registers hold their value when no valid arrives, which also
-isolates the lane arithmetic.
+isolates the lane arithmetic. A lane's zero point and r have gates of their
+own, which open only when the flush marks the parameters new: on every key
+feed and on the first feed of a value token. Values of one token share their
+parameters, so these registers stay closed on 15 of every 16 value feeds
+with eight lanes.
+
+Wide operands that reach many flops are held at zero while no register reads
+them. The parameter bus from the statistics macros to the flush's banks is zero
+outside ``param_data_valid``, and each write queue of the window gets zero data
+through the other side's run of 16 beats.
 
 Glitch power
 ------------
