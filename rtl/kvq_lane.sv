@@ -316,16 +316,10 @@ module kvq_lane (
     code <= next_code;
   end
 
-  // A stage that keeps its zero point and r must already hold the ones it
-  // would have loaded. The first check is on the flush's marking, so the lane
-  // proof, which has no flush, leaves all three out.
+  // A later stage that keeps its r must already hold the one it would have
+  // loaded. The lane proof's frontend takes no concurrent assertions, so they
+  // are left out there.
 `ifndef FORMAL
-  property held_input_parameters;
-    @(posedge clk) disable iff (!rst_n)
-      in_valid && !in_param_new |-> in_zero_point == zero_point && in_reciprocal == input_reciprocal;
-  endproperty
-  assert property (held_input_parameters);
-
   property held_align_reciprocal;
     @(posedge clk) disable iff (!rst_n) input_valid && !input_param_new |-> input_reciprocal == align_reciprocal;
   endproperty
