@@ -130,7 +130,22 @@ changes" enter one by one.
      - 495 / 2
      - +11.66, -0.77
      - 27,448
-     -
+     - 19.687
+   * - 14
+     - trial 13, the last stage's hold margin 6 ps (release 1.2)
+     - 609
+     - 495 / 76
+     - +12.43, +2.88
+     - 27,454
+     - 19.691
+   * - 15
+     - trial 14, the ``rst_n`` port paths false in the tree stage's repair
+       only
+     - 609
+     - 498 / -
+     - -256.13, -
+     - -
+     - -
 
 Setup is the worst of func mode at the slow corner and hold the worst of both
 modes at both corners. The flow's area counts the macros and taps too;
@@ -219,3 +234,24 @@ behind its clock gate. The last stage's two-corner session had read that path
 at +4.50 ps: its data arrival, which counts from the input budget's reference
 register, came 5.3 ps later there than in the one-corner session. The last
 stage's margin went to 6 ps, under which 75 endpoints then lay.
+
+Release 1.2 is trial 14. Against release 1.1 it misses the recovery
+targets on area (1.4% less, 2% asked), power, slow-corner leakage (SLVT 9.5%
+of cells against 7.8%) and glitch power. The cause found last lies in the
+clock-tree stage's setup repair. Since the scan order (trial 4), that repair
+starts from -327 ps on ``scan_out[1]``, since a chain's last flop can now
+lie far across the die from the scan ports on the east edge, and the func
+mode gives the scan ports the default 400 ps budget. Its first step sizes
+every cell together (``Resized 3578``), then rebuilds logic (1,181 ``remap``
+cells in trial 14) and swaps thresholds; in release 1.1 the same repair
+started from -44.6 ps on ``kv_tready``::
+
+   0 |  0 |    0 | 0 | 0 | 0 | +0.0% | -327.161 | -1356.9 | 23 | scan_out[1]
+  1s |  0 | 3578 | 0 | 0 | 1 | +0.0% |  -27.483 |  -241.1 | 13 | scan_out[1]
+
+Trial 15 tested the other suspect, the ``rst_n`` to ``kv_tready`` and
+``attn_req_ready`` paths, which the layout tool reads 15 to 49 ps worse than
+sign-off and which are held as synthesis left them: with them set false in
+the tree stage's session only, the repair still started from ``scan_out[1]``
+and the port path came out at -256 ps at the timing step, so it was stopped
+there. Placing each chain's ends by its scan ports was not tried.
