@@ -3,8 +3,9 @@ Integration notes
 
 Chinquapin-KVQ is delivered as one hard macro, ``kvq``, for the NPU top, which
 places eight copies, one per KV head. These notes give what the top needs to
-place, connect, time and power it. Figures come from layout 6 (commit 6197a00)
-and its whole sign-off run, unless another run is named.
+place, connect, time and power it. Figures come from release 1.2's layout
+(commit ccb4dd0) and its whole sign-off run (run record "Sign-off run 6"),
+unless another run is named.
 
 Outline and pins
 ----------------
@@ -31,6 +32,13 @@ west edges) and M5 (north and south edges).
        ``scan_*``
 
 No pin lies within 30 um of the northeast corner on either edge.
+
+Every release keeps this outline and these pins. Release 1.2 is a new layout,
+but its floorplan places every pin from a table written from release 1.1's
+final layout, and sign-off's ``[frozen]`` table compares ports, pins, pin order
+and outline with release 1.0's placement stage, so a top that has placed
+release 1.0 or 1.1 takes release 1.2 without moving anything. Its views and
+timing are new.
 
 Spare cells
 -----------
@@ -177,10 +185,10 @@ vias use a cut pitch of 0.078 um, below which the deck's spacing rule fails.
 
 The requirement allows 3% static drop per rail, shared between the levels
 because their drops add. The block's own drop, from sign-off's IR check with
-the grid fed over all its M7 straps, is 0.60% on VDD and 0.66% on VSS at the
-typical corner (4.2 and 4.6 mV of 0.7 V). The levels above may therefore use
+the grid fed over all its M7 straps, is 0.69% on VDD and 0.64% on VSS at the
+typical corner (4.8 and 4.5 mV of 0.7 V). The levels above may therefore use
 about 2.3% per rail. The IR check draws the power of sign-off's power check,
-89.0 mW over the full-load window, in which each SRAM carries its Liberty power
+88.0 mW over the full-load window, in which each SRAM carries its Liberty power
 and its stated power together (section Power). The SRAMs are counted twice
 there, so the drop is on the safe side. The SRAM power in it is an estimate.
 
@@ -203,14 +211,6 @@ Views
      - ``make views``
    * - reference model
      - ``model/kvq_model.py``
-
-Release 1.1 (ECO 1) keeps release 1.0's outline, pins, pin order and every
-cell's place, so a top that has placed release 1.0 takes it without moving
-anything. Its views are made by ``make eco1-views`` (GDS by ``make eco1``) and
-committed in ``views/release-1.1/``; use them in place of release 1.0's. Its
-only change at the ports is behind the AXI4-Lite registers (``FREE_LOW`` and
-``IRQ_STATUS`` bit 5, in the interface document), and its port timing is
-within the same budgets (run record "ECO 1").
 
 ASAP7 has one set of extraction rules, so the slow and the fast corner's SPEF
 are the same extraction under two names. Sign-off's parasitics check reads the
@@ -244,7 +244,7 @@ with the same latency. In the ``shift`` mode both clocks run at 100 MHz from
 the tester clock.
 
 The mean insertion delay from each clock pin to the block's registers, as
-sign-off measured it on layout 6:
+sign-off measured it on release 1.2's layout:
 
 .. list-table::
    :header-rows: 1
@@ -253,18 +253,18 @@ sign-off measured it on layout 6:
      - ``clk``
      - ``cfg_clk``
    * - slow (SS, 0.63 V, 100 C)
-     - 294.1 ps
-     - 292.8 ps
+     - 284.6 ps
+     - 283.8 ps
    * - typical
-     - 216.4 ps
-     - 217.4 ps
+     - 212.0 ps
+     - 210.4 ps
    * - fast
-     - 173.6 ps
-     - 175.4 ps
+     - 171.7 ps
+     - 169.5 ps
 
 The port budgets below count from these arrivals, and the Liberty views give
 the early and late arrival of the reference register in their headers. Clock
-skew at the registers of port paths is 22.8 ps.
+skew at the registers of port paths is 14.9 ps.
 
 Resets
 ------
@@ -288,7 +288,7 @@ the AXI4-Lite side and leaves the data path running with its settings.
 through a gate with no register, so both are port-to-port paths. With
 ``rst_n``'s 400 ps input delay and the readies' output delays (400 ps and
 450 ps) the block keeps 170 ps and 120 ps of the 1 ns cycle less 30 ps of
-uncertainty for them, and met them with 15.1 ps to spare at the slow corner.
+uncertainty for them, and met them with 27.9 ps to spare at the slow corner.
 The top must register ``rst_n`` close to the block's north edge and take the
 readies directly into their partners' registers.
 
@@ -341,17 +341,18 @@ Power
 -----
 
 Power at the typical corner over the steady window of each bench run, on the
-routed netlist of layout 6 with its parasitics (``scripts/power``, run by the
-own checks). The SRAM rows rest on the fakerams' typical-only Liberty views and
-are estimates. The requirements state the SRAMs' power at 1 GHz as 42 mW in all
-(6 mW per 256x256, 4 mW per 256x128 and 3 mW per 64x256 macro), also an
+routed netlist of release 1.2 with its parasitics (``scripts/power``, run by
+the own checks). In these runs the SRAM models hold their read data between
+reads, as the macros do, and the switching of the SRAMs' read-data nets is in
+the SRAM rows. The SRAM rows rest on the fakerams' typical-only Liberty views
+and are estimates. The requirements state the SRAMs' power at 1 GHz as 42 mW
+in all (6 mW per 256x256, 4 mW per 256x128 and 3 mW per 64x256 macro), also an
 estimate.
 
 These runs have no cell delays, so they leave out glitches. The glitch row is
 the extra standard-cell power of the same netlist simulated with its routed
-delays over 4,000 cycles of the full-load window (run record "Glitch power at
-full load, layout 6"). It is an estimate and comes on top of the full-load
-standard-cell row.
+delays over 4,000 cycles of the full-load window (``scripts/glitch_power``). It
+is an estimate and comes on top of the full-load standard-cell row.
 
 .. list-table::
    :header-rows: 1
@@ -364,40 +365,40 @@ standard-cell row.
      - total (mW)
    * - full (ingest, flush, attention reads)
      - standard cells
-     - 11.742
-     - 8.816
-     - 0.054
-     - 20.613
+     - 11.309
+     - 8.324
+     - 0.058
+     - 19.691
    * - full
      - glitches in standard cells (estimate)
-     - 1.004
-     - 0.907
+     - 1.182
+     - 1.026
      - 0.000
-     - 1.911
+     - 2.208
    * - full
-     - SRAMs (estimate)
+     - SRAMs, read-data nets included (estimate)
      - 24.264
-     - 0.000
+     - 0.688
      - 1.160
-     - 25.425
+     - 26.112
    * - partial (attention reads only)
      - standard cells
-     - 2.473
-     - 2.102
-     - 0.074
-     - 4.649
+     - 2.619
+     - 2.146
+     - 0.084
+     - 4.849
    * - partial
      - SRAMs (estimate)
      - 24.223
-     - 0.000
+     - 0.092
      - 1.160
-     - 25.383
+     - 25.475
    * - idle (enabled, no traffic)
      - standard cells
-     - 1.487
-     - 0.967
-     - 0.050
-     - 2.503
+     - 1.602
+     - 1.006
+     - 0.053
+     - 2.660
    * - idle
      - SRAMs (estimate)
      - 24.210
@@ -405,29 +406,26 @@ standard-cell row.
      - 1.160
      - 25.370
 
-Idle and partial load are 12.1% and 22.6% of full-load standard-cell power,
+Idle and partial load are 13.5% and 24.6% of full-load standard-cell power,
 without glitches. The idle and partial runs were not simulated with delays, so
 their glitches are not known. The SRAMs' Liberty figure is nearly all clock-pin
-power, 2.69 mW per macro at 1 GHz whatever its size. The power script gives
-the SRAMs' read-data pins, and the cell inputs that they drive, no activity, so
-the switching of the read-data nets is not in these rows. Sign-off counts it at 0.89 mW at full load.
+power, 2.69 mW per macro at 1 GHz whatever its size.
 
-For the top's budget we give 63.6 mW at full load and the typical corner, an
-estimate that counts the SRAMs once. It is sign-off's 20.71 mW of standard
-cells, 0.89 mW on the SRAMs' read-data nets and the SRAMs at their stated
-42 mW (run record "SRAM power in sign-off, release 1.0"), without the 1.91 mW
-of glitches. Sign-off's power
-check reports 89.0 mW for the same window, because it adds the stated power to
-each SRAM's Liberty power, 26.3 mW for the nine with the read-data nets. Its IR
-check runs at those 89.0 mW.
+For the top's budget we give 62.4 mW at full load and the typical corner, an
+estimate that counts the SRAMs once: 19.69 mW of standard cells, 0.69 mW on
+the SRAMs' read-data nets and the SRAMs at their stated 42 mW, without the
+2.21 mW of glitches. Sign-off's power check reports 88.0 mW for the same
+window, because it adds the stated power to each SRAM's Liberty power (run
+record "SRAM power in sign-off, release 1.0"). Its IR check runs at those
+88.0 mW.
 
 Leakage
 -------
 
 Standby power in a hot phone is mostly leakage, so we give it at the slow
 corner beside the typical one. ``make leakage`` runs ``scripts/leakage`` on
-the hand-off netlist, and the figures below come from release 1.0's netlist
-(run record "Leakage at the typical and the slow corner, release 1.0"). The
+the hand-off netlist, and the figures below come from release 1.2's netlist.
+The
 standard cells are read with the kit's TT and SS views. The SRAMs have typical
 views only, so their figure is that view's at both corners and is an estimate.
 
@@ -438,17 +436,22 @@ views only, so their figure is that view's at both corners and is an estimate.
      - typical (TT, 0.7 V, 25 C), mW
      - slow (SS, 0.63 V, 100 C), mW
    * - standard cells
-     - 0.051
-     - 0.389
+     - 0.055
+     - 0.413
+   * - of them, the spare cells
+     - 0.00006
+     - 0.0006
    * - SRAMs (estimate, typical view at both corners)
      - 1.160
      - 1.160
 
 The report has no activity, so each cell's state-dependent leakage is weighted
 with the block's inputs at duty 0.5 and the states that follow from them
-through the logic. This is why the typical figure differs from the 0.054 mW of
+through the logic. This is why the typical figure differs from the 0.058 mW of
 the full-load row above, which weights the states of the bench run. The
-standard cells leak 7.7 times more at the slow corner than at the typical one.
+standard cells leak 7.5 times more at the slow corner than at the typical one.
+Release 1.1's cells leaked 0.3895 mW at the slow corner; release 1.2 has more
+SLVT cells (9.5% against 7.8%), which its setup repair chose.
 The SRAMs' views give 128.9 uW for every macro, whatever its size, and nothing
 at 100 C, so their leakage at the slow corner is likely higher than 1.16 mW.
 The kit gives no figure for how much higher.
