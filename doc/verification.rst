@@ -212,6 +212,16 @@ equal to that copy's RTL, and then compares it with the frozen copy's RTL at
 the ports, from one reset cycle on and with no input held. Their figures come
 from ``make mutant-proofs`` on commit 2c65380.
 
+On release 1.2's RTL (sign-off run 6 and the record run before it, the same
+draw) the figures are lines 99.48% (1,519 of 1,527), branches 98.0% (600 of
+612), and mutants 29 of 30 caught over all modules (one more proved
+equivalent, one set aside) and 18 of 20 in control logic (two more proved
+equivalent). The survivors are 12, 90 and 92. The RTL changes moved the
+draw's numbers: mutant 12 is the same change in ``kvq_flush_port`` as mutant
+11 below, 90 and 92 are those below, and the lane's mutant 16 is no longer
+drawn. The bench was held unchanged for release 1.2, so no new run was added
+for them; the proofs below still answer them.
+
 .. list-table::
    :header-rows: 1
 

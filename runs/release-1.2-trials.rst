@@ -7,8 +7,8 @@ the flow of release 1.2, one change at a time, each judged on its whole
 layout: the clock-tree stage's and the last stage's repairs, the timing step
 on the final layout (equal to sign-off's timer), and the flow's area. Every
 trial ran ``make timing`` from a clean build folder with 4 threads (8 for
-routing and the last stage), and each repeated exactly when run again (trial
-5 rebuilt trial 4's layout byte for byte). Power figures are full-load
+routing and the last stage), and repeated exactly when run again (trial 5
+was built twice, byte for byte the same final DEF). Power figures are full-load
 standard-cell power from the power script before its correction (release 1.1
 gives 20.631 mW with it), typical corner, the workload window.
 
@@ -50,11 +50,19 @@ gives 20.631 mW with it), typical corner, the workload window.
      - +9.75, +1.16
      - 27,321
      -
-   * - 4, 5
-     - trial 2, scan chains in the order of the clock trees
+   * - 4
+     - trial 2, scan chains in the order of the clock trees, and the layout
+       tool's power recovery after setup repair
      - 794
      - 479 / 0
      - +13.94, +2.46
+     - 27,296
+     -
+   * - 5
+     - trial 4 without the power recovery
+     - 794
+     - 479 / 0
+     - +14.11, +2.77
      - 27,296
      - 20.398
    * - 6
@@ -106,14 +114,14 @@ changes" enter one by one.
      - 624
      - 352 / 0
      - +25.19, +2.24
-     - 
+     - 27,365
      - 20.324
    * - 11
      - trial 9 and the parameter bus held, setup repair at the tree stage
        on failing paths only (``-few_cells``)
      - 637
      - 361 / 0
-     - -4.78, +1.89
+     - -4.78, +2.30
      - 27,341
      -
    * - 12
@@ -203,8 +211,9 @@ placement (on average 28 um, up to 143 um away). The tree builder then put in
 28 more buffers and the tree's hold repair 266 more cells, so it was taken
 back. Trial 4 also called the layout tool's power recovery after setup repair
 (``repair_timing -recover_power 100``); with the tool's pessimistic reading of
-the ``rst_n`` to ``attn_req_ready`` path failing, it changed no cell, and
-trial 5 without it gave the same layout.
+the ``rst_n`` to ``attn_req_ready`` path failing, its table shows no cell
+removed, resized or added, yet trial 5 without it came out slightly
+different (+14.11 against +13.94 ps setup), so it was left out.
 
 Trial 6's layout passed sign-off's ``clocks`` check (slew and port skew, 16 of
 16), but its ``electrical`` check failed on 16 ``scan_en`` leaf buffers, whose

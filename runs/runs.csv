@@ -28,3 +28,11 @@ release-1.1,b791fce,place,5.3,0.0,21.1,layout tool,,,27168,47051
 release-1.1,b791fce,route,-34.75,-57.5,-20.71,layout tool,0,0,,
 release-1.1,b791fce,eco,15.09,0.00,8.96,timing step,,0,27507,
 release-1.1-eco1,b791fce,eco,15.09,0.00,8.96,timing step,,0,27521,
+release-1.2-trial-1,be6b2f1,eco,-7.37,-10.05,8.60,timing step,0,0,27443,
+release-1.2-trial-2,a7163be,eco,3.28,0.00,1.49,timing step,0,0,27288,
+release-1.2-trial-5,86715bc,eco,14.11,0.00,2.77,timing step,0,0,27296,
+release-1.2-trial-6,5ba481c,eco,15.34,0.00,4.23,timing step,0,0,27285,
+release-1.2-trial-7,99af590,eco,22.02,0.00,1.01,timing step,0,0,27264,
+release-1.2-trial-12,dba1b60-dirty,eco,11.16,0.00,1.70,timing step,0,0,27366,
+release-1.2-trial-13,26dc8d0,eco,11.66,0.00,-0.77,timing step,0,0,27448,
+release-1.2,ccb4dd0,eco,12.43,0.00,2.88,timing step,0,0,27454,
