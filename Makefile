@@ -18,6 +18,10 @@ PYTHON := python3
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
+# where FLOW_HOME came from, as the first make saw it; calls below inherit it
+ifndef FLOW_HOME_ORIGIN
+FLOW_HOME_ORIGIN := $(if $(filter environment%,$(origin FLOW_HOME)),from the environment,the Makefile's default)
+endif
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM)/lib/NLDM
 VTS := RVT LVT SLVT
@@ -40,7 +44,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* 
   ICGx1_* ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
 SCAN_OUTPUTS := scan_out
 
-export TOP THREADS BUILD RTL_FILES FUNC_SDC SHIFT_SDC SIGNOFF_DIR FLOW_HOME PLATFORM CELL_LIBS MACRO_LIBS \
+export TOP THREADS BUILD RTL_FILES FUNC_SDC SHIFT_SDC SIGNOFF_DIR FLOW_HOME FLOW_HOME_ORIGIN PLATFORM CELL_LIBS MACRO_LIBS \
   TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 
 include tools/tools.mk
@@ -230,7 +234,7 @@ $(FROZEN_SOURCE)/build/$(TOP)/place/place.def:
 PYTHON_ENV := build/python
 PYTHON_ENV_PATH := $(abspath $(PYTHON_ENV))/bin:$(PATH)
 requirements:
-	@echo "environment: FLOW_HOME=$(FLOW_HOME) ($(if $(filter environment%,$(origin FLOW_HOME)),from the environment,the Makefile's default)), kit $(PLATFORM)"
+	@echo "environment: FLOW_HOME=$(FLOW_HOME) ($(FLOW_HOME_ORIGIN)), kit $(PLATFORM)"
 	@test -d $(PLATFORM) || { echo "make: the kit is not at $(PLATFORM); set FLOW_HOME"; exit 1; }
 	@echo "environment: python3 $$(command -v python3)"
 	@$(check_tools)
