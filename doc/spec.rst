@@ -652,11 +652,11 @@ so the gates stay where the placer puts them.
 Spare cells
 -----------
 
-The layout carries 480 spare gates in 24 clusters for later metal-only
+The layout carries 500 spare gates in 25 clusters for later metal-only
 changes: inverters, buffers, NAND2, NOR2, AOI22, OAI22 and XOR2 (the library
 has no multiplexer), each cluster with its own tie cells. There is one cluster
 in every unit and the rest go by cell count and cover, so that every free
-point of the core has a cluster within 60 um. Every input is tied to the level
+point of the core has a cluster within 60 um (x plus y). Every input is tied to the level
 of least leakage, outputs are open, and repair never touches them. The
 integration notes list the clusters. No spare flops are included: behind a
 clock gate held off they are unclocked for the timer, which the placement
