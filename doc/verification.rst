@@ -297,51 +297,51 @@ The project's own checks
    * - check
      - limit
      - layout 6 (release 1.0)
-     - ECO 1 (release 1.1)
+     - release 1.2
    * - four-state run after reset, RTL and final netlist (``scripts/xcheck``)
      - no unknown control output
      - 0 and 0
-     - 0 and 0, on the patched RTL
+     - 0 and 0
    * - scan shift through the 16 chains of the final netlist
        (``scripts/scan_shift``), and the same with one chain cut
      - 16 chains shift; the cut one fails
      - 16; fails as it should
-     - 16, against the ECO's chain table; fails as it should
+     - 16, against the chain table of the clock-tree stage; fails as it
+       should
    * - power over each run's window (``scripts/power``), typical corner,
        routed netlist with its parasitics
      - idle 15%, attention-only 45% of full load
-     - 12.1% and 22.6% (full load 20.61 mW of standard cells)
-     - 12.2% and 22.6% (full load 20.63 mW), with the patched bench
+     - 12.1% and 22.6% (full load 20.61 mW of standard cells, script before
+       its correction)
+     - 13.5% and 24.6% (full load 19.69 mW of standard cells)
    * - flops behind clock gates (``scripts/gating_share``)
      - at least 90%
      - 94.2% (13,119 of 13,927 bits behind 210 gates)
-     - 94.2%
+     - 94.1% (13,126 of 13,952 bits behind 235 gates)
    * - SLVT cells (``scripts/vt_share``)
      - at most 32%
      - 7.8%
-     - 7.8%
+     - 9.5%
    * - utilization (``scripts/utilization``)
      - 53% within 1 point
      - 53.0%
-     - 53.0%
+     - 52.9%
    * - clk mean insertion less cfg_clk mean (``scripts/skew``)
      - 20 ps at each corner
      - 3.0 ps at the worse corner
-     - 3.1 ps
+     - 3.4 ps
    * - the LEF and both Liberty views read back under the port budgets
        (``scripts/views_check``), and the same on a view with an arc cut and
        one shifted
      - every port within its budget at both corners; the bad view fails
      - setup +25.3 ps, hold +8.9 ps; fails as it should
-     - setup +25.3 ps, hold +9.0 ps
+     - setup +20.6 ps, hold +1.4 ps
 
-``make eco1-own-checks`` runs the same script on ECO 1 with the ECO's build
-folder, the chain table that the ECO stage writes, the patched sources (for the
-four-state RTL run and the power bench) and the ECO's sign-off configuration.
-The ECO column above is from the first ECO layout (run record "ECO 1"); the
-whole run of both releases is in run record "Sign-off run 5". Apart from the
-cut chain, which the script runs every time, the bad inputs of the checks were
-run on release 1.0 only.
+The release 1.2 column is from the own checks of sign-off run 6. Apart from
+the cut chain, which the script runs every time, the bad inputs of the checks
+were run on earlier layouts, and those of the power script on its own small
+cases (``scripts/test_power.py``). The pin table check runs on the placed
+layout in CI, with its bad input (``make pin-table-check-bad``).
 
 The utilization script and the floorplan check take the keep-out from the
 layout, as the part of its placement blockage inside the core (900 um2). The
