@@ -316,7 +316,7 @@ Release 1.2
        Spare flops behind a clock gate held off were tried and left out: the
        placement stage's own constraint check stops on their 48 unclocked
        pins, and sign-off's timer does not time them either (run record
-       "Spare cells").
+       "Spare cells for metal-only changes").
      - sign-off ``constrained`` and ``structure``; the scan shift check; the
        placement stage's planted spare faults (``make place-check-bad``)
    * - PR4

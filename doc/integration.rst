@@ -4,7 +4,7 @@ Integration notes
 Chinquapin-KVQ is delivered as one hard macro, ``kvq``, for the NPU top, which
 places eight copies, one per KV head. These notes give what the top needs to
 place, connect, time and power it. Figures come from release 1.2's layout
-(commit ccb4dd0) and its whole sign-off run (run record "Sign-off run 6"),
+(commit d37576c) and its whole sign-off run (run record "Sign-off run 6"),
 unless another run is named.
 
 Outline and pins

@@ -90,7 +90,7 @@ gives 20.631 mW with it), typical corner, the workload window.
 
 From trial 9 on, power comes from the corrected power script (release 1.1's
 baseline with it: 20.697 mW) and the RTL changes of the run record "RTL power
-changes" enter one by one.
+changes for release 1.2" enter one by one.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ Between trials 7 and 8 the placement changed with the spare cells, and the
 clock-tree stage's repair with it: the tree's hold repair went from 391 to 549
 cells. Its setup repair swaps thousands of cells to another threshold and
 swings with small changes of the placement, which the spare cells' trial also
-saw (run record "Spare cells"); figures between two placements carry that
+saw (run record "Spare cells for metal-only changes"); figures between two placements carry that
 spread.
 
 Trial 10's larger leaves took 69 buffers out of the tree but left its clock

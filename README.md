@@ -8,117 +8,132 @@ the attention engine, and turns every closed group into a 4,736-byte INT4 page
 one flat ASAP7 macro at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with
 nine fakeram SRAMs. The NPU places eight copies.
 
-![floorplan of layout 6: macros by slot, cells coloured by unit](doc/floorplan.png)
+![floorplan of release 1.2: macros by slot, cells coloured by unit](doc/floorplan.png)
 
 The routed block is in `doc/layout.png`.
 
-**Status.** Release 1.1 is commit b791fce: release 1.0's layout with ECO 1,
-a free-list low-watermark interrupt (`FREE_LOW` at 0x2C, `IRQ_STATUS` bit 5,
-`ID` 0x4B565102), made as an ECO on release 1.0's final database. `make release`
-on a clean checkout of it rebuilt release 1.0 and ECO 1 and gave SIGNOFF PASS
-for each under sign-off's release bars, each with its own configuration, with
-every own check passing and nothing pending (run record "Sign-off run 5").
+**Status.** Release 1.2 is commit d37576c: a new layout of release 1.1's
+function at release 1.1's outline, ports and pins, which removes most of
+release 1.1's hold repair at its causes (571 hold-repair cells in place of
+3,019), gates the lanes' parameter registers, holds two wide operand buses
+at zero while they are unread, and carries 500 spare gates. `make release` on
+a clean checkout of it, in an environment holding only `PATH` and `HOME`,
+gave SIGNOFF PASS with every own check passing (run record "Sign-off run
+6"). Four of the release's own recovery targets are missed and listed in
+`signoff/pending`: full-load power 4.9% below release 1.1 (5% asked),
+standard-cell area 1.4% below (2% asked), and slow-corner leakage and glitch
+power above release 1.1's.
 
 | release | commit | contents | signed by |
 |---|---|---|---|
-| 1.0 | 4416e79 | the design at the frozen outline (layout 6): RTL, testbench, model, constraints, flow to GDS, views in `views/`, integration notes | run record "Release 1.0" |
+| 1.0 | 4416e79 | the design at the frozen outline (layout 6): RTL, testbench, model, constraints, flow to GDS, views, integration notes | run record "Release 1.0" |
 | 1.0.1 | d5f0769 | release 1.0's design; `make signoff` and `make release` check the tools and install the model's test packages before the long run | run record "Release 1.0.1" |
-| 1.1 | b791fce | release 1.0.1 with ECO 1: the RTL and bench changes as patches in `eco/`, the ECO stage on release 1.0's final database, its own sign-off configuration, views in `views/release-1.1/` | run record "Sign-off run 5" |
+| 1.1 | b791fce | release 1.0.1 with ECO 1 (`FREE_LOW`, `IRQ_STATUS` bit 5, `ID` 0x4B565102) as an ECO on release 1.0's final database | run record "Sign-off run 5" |
+| 1.2 | d37576c | release 1.1's function in `rtl/` and `tb/`, a new layout at release 1.1's outline and pins: pins from a table, estimates from the extraction rules, hold margins from measured drift, scan order after the clock tree, three RTL power changes, spare cells | run record "Sign-off run 6" |
 
-Commits after b791fce change no built result: a shared fan-in walk in the
-patch script (the patch written is the same byte for byte), the scan stitcher's
-own procedures in the ECO stage (the stage wrote the same layout, timing,
-chain table and views, and its own checks passed again), the stage's bad input
-(`make eco1-check-bad`, run apart), and documents.
+Main builds release 1.2 only. An earlier release is rebuilt from its own
+commit: `git checkout COMMIT` in a clean clone and `make release` there,
+which for 1.1 rebuilds release 1.0's layout and then ECO 1 on it, each with
+its own sign-off configuration. `make signoff` also builds release 1.0's
+commit through placement in `build/release-1.0`, because its pins are the
+start of release 1.2's `[frozen]` table.
 
-`rtl/` and `tb/` stay release 1.0's; release 1.1's sources are the patched
-copy that `make eco1` builds. GDS, netlist and SPEF are built by `make gds
-views` (release 1.0) and `make eco1` (release 1.1).
+### Release 1.2 against release 1.1
 
-### ECO 1
+Release 1.1's figures are the run record "Baseline of release 1.1", taken
+with the same scripts; release 1.2's come from sign-off run 6 and the runs
+named. Power is at the typical corner over the workload window with
+zero-delay activity, by the corrected power script (SRAM read-data nets
+counted apart, read data held between reads); figures that rest on the
+SRAMs' typical-only views are estimates.
 
-Figures of the ECO stage and of its sign-off (run record "ECO 1", repeated by
-sign-off run 5).
+| figure | target | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|
+| hold-repair cells, clock-tree stage / last stage | at most 1,000 in all | 1,863 / 1,156 (3,019, 207.9 um2) | 495 / 76 (571, 50.1 um2) | `make build/kvq/hold/cells.txt` on the working tree's build, whose final DEF equals run 6's |
+| hold-repair cells on scan inputs | (cause) | 2,310 | 5 | the same |
+| standard-cell area without spare cells | at least 2% below | 8,848 um2 | 8,721.0 um2 (1.4% below), missed | sign-off run 6 and the spare table |
+| sign-off's `cell_area_um2`, spare cells in | at most 8,848 um2 (goal) | 8,848.1 um2 | 8,780.8 um2 | sign-off run 6 (goals) |
+| full-load standard-cell power | at least 5% below | 20.697 mW | 19.691 mW (4.9% below), missed | own checks of run 6 |
+| SRAM read-data nets at full load (estimate) | (reported) | 0.599 mW | 0.688 mW | own checks of run 6 |
+| attention-only share of full load | at most 45% | 22.7% | 24.6% (4.849 mW) | own checks of run 6 |
+| idle share of full load | at most 15% | 12.1% | 13.5% (2.660 mW) | own checks of run 6 |
+| glitch power at full load | no higher | 1.956 mW (9.6%) | 2.208 mW (11.3%), missed | `scripts/glitch_power` on the same build |
+| leakage, standard cells, slow corner | no higher | 0.3895 mW | 0.4132 mW, missed; of it spare cells 0.0006 mW | `scripts/leakage` on the same build |
+| clock power (clock group) at full load | (reported) | 3.651 mW | 3.545 mW | own checks of run 6 |
+| clock tree cells | (reported) | 873 buffers, 211 clock gates | 631 buffers, 235 clock gates | the same |
+| spare cells | about 1% of placed cells | none | 500 gates and 125 ties in 25 clusters, 59.8 um2 | `place/spares.txt` of run 6 |
 
-| figure | ECO 1 |
-|---|---|
-| logic difference | 8 changed and 10 new register and gate inputs; 93 cells, the estimate |
-| cells added, moved, removed, resized | 109 (93 and 16 scan buffers), 0, 0, 0; goal at most 186 added, none moved |
-| nets routed again | 283 (sign-off), 250 (stage) |
-| scan | 9 flops stitched, all 16 chains 871 flops |
-| setup, func, slow corner | +15.1 ps before and after (`rst_n` to `attn_req_ready`); registers of `u_regs` at least +87 ps |
-| hold, fast corner | +9.0 ps before and after |
-| full-load standard-cell power | 20.613 mW before, 20.631 mW after (typical corner) |
-| IR check power, static drop | 89.019 mW before, 89.039 mW after (estimate: SRAM power); 0.66% both |
+The trials that led there, each on a whole layout, are in the run record
+"Release 1.2 trials"; the RTL changes and their measured gains in "RTL power
+changes for release 1.2".
 
 ## Targets and results
 
-Targets are the requirements'; figures come from the run named in the last
-column. Sign-off run 5 is `make release` on a clean checkout of commit b791fce,
-which rebuilt release 1.0 (layout 6) and ECO 1 and judged each, with its own
-checks. Where the two releases differ the release 1.1 figure follows the
-release 1.0 figure after a slash. Figures that rest on the SRAMs' typical-only
-timing views or on their stated power are estimates.
+Targets are the requirements'; figures are release 1.2's and come from the
+run named in the last column. Sign-off run 6 is `make release` on a clean
+checkout of commit d37576c in an environment holding only `PATH` and `HOME`.
+Figures that rest on the SRAMs' typical-only timing views or on their stated
+power are estimates.
 
-| target | limit | measured, 1.0 / 1.1 | run |
+| target | limit | release 1.2 | run |
 |---|---|---|---|
-| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +15.1 ps (estimate: SRAM views) | sign-off run 5 |
-| hold, every mode and corner | >= 0 | +9.0 ps (fast corner) | sign-off run 5 |
-| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 5 (goals) |
-| utilization (cells + macros) / (core - keep-out) | 53% | 53.0% | own checks, run 5 |
-| placed cells | about 47,000 | 47,051 after placement without taps and fill; 42,724 / 42,100 in the synthesis netlist | layout 6; sign-off run 5 |
-| quantizer lanes | 4 to 8 | 8 | sign-off run 5, workload |
-| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 5, workload |
-| attention latency, no contention | at most 5 cycles | 4 | sign-off run 5, workload |
-| idle standard-cell power | at most 15% of full load | 12.1% / 12.2% (2.503 / 2.509 of 20.613 / 20.631 mW, typical corner) | own checks, run 5 |
-| attention-only standard-cell power | at most 45% of full load | 22.6% (4.649 / 4.661 mW) | own checks, run 5 |
-| flops behind clock gates | at least 90% | 94.2% | own checks, run 5 |
-| SLVT cells | at most 32% | 7.8% | own checks, run 5 |
-| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.0 / 3.1 ps at the worse corner | own checks, run 5 |
-| static IR drop per rail | at most 3% | 0.60% VDD, 0.66% VSS (estimate: SRAM power) | sign-off run 5 |
-| total power, full-load window, SRAMs counted once | (reported) | 63.6 mW, of it 42 mW SRAMs at their stated power (estimate) | release 1.0 (run record "SRAM power in sign-off, release 1.0") |
-| power of the IR check, full-load window | (reported) | 89.0 mW, of it 68.3 mW SRAMs at Liberty plus stated power (estimate) | sign-off run 5 |
-| glitch power, full load | (reported) | 1.911 mW above 20.167 / 20.185 mW of standard cells without delays, 9.5% (estimate) | glitch run 2 (run record "Glitch power at full load, layout 6"); run record "ECO 1" |
-| leakage, slow corner | (reported) | 0.3893 / 0.3895 mW standard cells (0.051 mW typical), SRAMs 1.160 mW from typical views (estimate) | release 1.0 and ECO 1 (run record "Leakage at the typical and the slow corner, release 1.0"; run record "ECO 1") |
-| port clock skew, clk | at most 50 ps | 22.8 ps | sign-off run 5 |
-| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 5 |
-| line and branch coverage | at least 90% | 99.5% and 98% | sign-off run 5 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off run 5 |
-| scan | 16 balanced chains | 16 chains shift, lengths within one flop (all 871 in 1.1) | own checks, run 5 |
-| hand-off views read back under the port budgets | every port within budget | setup +25.3 ps, hold +8.9 / +9.0 ps | own checks, run 5 |
+| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +12.4 ps (estimate: SRAM views) | sign-off run 6 |
+| hold, every mode and corner | >= 0 | +2.9 ps (fast corner) | sign-off run 6 |
+| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 6 (goals, frozen) |
+| outline, ports, pins, pin order | release 1.1's | equal to release 1.0's placement stage | sign-off run 6 (frozen) |
+| utilization (cells + macros) / (core - keep-out) | 53% | 52.9% | own checks, run 6 |
+| placed cells | about 47,000 | 49,275 in the final layout without taps and fill, spare cells included; 42,877 in the synthesis netlist | sign-off run 6 |
+| quantizer lanes | 4 to 8 | 8 | sign-off run 6, workload |
+| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 6, workload |
+| attention latency, no contention | at most 5 cycles | 4 | sign-off run 6, workload |
+| idle standard-cell power | at most 15% of full load | 13.5% (2.660 mW) | own checks, run 6 |
+| attention-only standard-cell power | at most 45% of full load | 24.6% (4.849 mW) | own checks, run 6 |
+| flops behind clock gates | at least 90% | 94.1% (13,126 of 13,952 bits behind 235 gates) | own checks, run 6 |
+| SLVT cells | at most 32% | 9.5% | own checks, run 6 |
+| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.4 ps at the worse corner | own checks, run 6 |
+| static IR drop per rail | at most 3% | 0.69% VDD, 0.64% VSS (estimate: SRAM power) | sign-off run 6 |
+| power of the IR check, full-load window | (reported) | 88.0 mW, SRAMs at Liberty plus stated power (estimate) | sign-off run 6 |
+| port clock skew, clk | at most 50 ps | 14.9 ps | sign-off run 6 |
+| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 6 |
+| line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 6 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 6 |
+| scan | 16 balanced chains | 16 chains shift, lengths within one flop | own checks, run 6 |
+| hand-off views read back under the port budgets | every port within budget | setup +20.6 ps, hold +1.4 ps | own checks, run 6 |
 
 The flow's own timing step, which reads the routed layout one corner at a time
 as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
-"Timer", "Layout 6" and "ECO 1").
+"Timer", "Layout 6" and "Release 1.2 trials").
 
 ### Closed
 
-- Release 1.0 and 1.0.1: every sign-off check in both modes at the slow,
-  typical and fast corners, the record of figures, the planted faults and the
-  committed views, and every own check, on layout 6.
-- Release 1.1: the same on the ECO layout with its own configuration, and the
-  `[frozen]` table against release 1.0's final layout (ports, pins, pin order,
-  outline and placement), equivalence with the patched RTL's synthesis, the
-  ECO's goals and its planted fault.
+- Release 1.2: every sign-off check in both modes at the slow, typical and
+  fast corners, the `[frozen]` table against release 1.0's placement stage
+  (ports, pins, pin order, outline), the cell area goal, the record of
+  figures, the ten planted faults and the committed views, and every own
+  check; hold repair at most 1,000 cells; the design review's PR1 to PR4,
+  each with the run or test that the review table names.
+- Releases 1.0, 1.0.1 and 1.1 as signed in their runs.
 
 ### Open
 
-- Both releases: `LANES` = 4 is allowed; the bench runs pass with it (572 per
-  mille ingest, at least 500 required), but it has not been built or signed
-  off.
-- Both releases: the layout tool's own timer, which the clock-tree stage and
-  the ECOs repair with, reads output budgets 15 to 49 ps worse than sign-off;
-  the flow's reported figures come from its timing step instead. Sign-off's DRC
-  deck checks a fifth of the die's windows a run, and which windows its draws
-  reached together is not known. Glitch power is not in sign-off's power figure
-  and is given apart. SRAM leakage at the slow corner is not known (typical
-  views only).
-- Release 1.1: the `free_low` run leaves some orders untested (a posting, pop
-  or `FREE_LOW` write in the cycle of a clear; a `FREE_LOW` write meeting a
-  reset), listed in `doc/verification.rst`.
-- Surviving mutants, their proofs and what is not run are listed in
-  `doc/verification.rst`. `signoff/pending` lists the misses of the last whole
-  run; it holds none.
+- Release 1.2's own recovery targets missed, in `signoff/pending`:
+  full-load power, standard-cell area, slow-corner leakage and glitch power.
+  The run record "Release 1.2 trials" gives the cause found last: the scan
+  order leaves chain ends far from their scan ports, so the clock-tree
+  stage's setup repair starts from -327 ps on `scan_out[1]` (the func mode's
+  400 ps port budget) and resizes, rebuilds and swaps the threshold of
+  several thousand cells. Placing chain ends by their ports was not tried.
+- The layout tool's own timer, which the clock-tree stage and the last stage
+  repair with, reads output budgets worse and some input-port paths better
+  than sign-off; the flow's figures come from its timing step, and the last
+  stage's 6 ps hold margin covers the input-port paths seen so far.
+- `LANES` = 4 is allowed; the bench runs pass with it, but it has not been
+  built or signed off. Sign-off's DRC deck checks a fifth of the die's
+  windows a run. Glitch power is not in sign-off's power figure and is given
+  apart. SRAM leakage at the slow corner is not known (typical views only).
+- The `free_low` run leaves some orders untested, listed in
+  `doc/verification.rst`. Surviving mutants and their proofs are listed there
+  too.
 
 ## Using the repository
 
@@ -126,12 +141,14 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 |---|---|
 | `bash .ci/run` | the test command: everything CI runs (installs what it needs first) |
 | `make ci` | the same, without the installs |
-| `sh tb/run.sh` | builds the testbench in Verilator and runs its ten runs; `sh tb/run.sh 4` does it with 4 lanes (release 1.1's eleven: the same script in the patched copy) |
-| `tools/bench_four_state.sh` | the same ten runs in the four-state simulator |
+| `sh tb/run.sh` | builds the testbench in Verilator and runs its eleven runs; `sh tb/run.sh 4` does it with 4 lanes |
+| `tools/bench_four_state.sh` | the same eleven runs in the four-state simulator |
 | `python3 -m pytest -q model` | the reference model's unit tests |
 | `python3 model/gen_vectors.py` | writes the testbench vectors in `tests/cases/` |
-| `make place` | synthesis, scan, floorplan, power grid and placement |
-| `make gds views` | clock trees, routing, ECO, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make place` | synthesis, scan, floorplan with the pins from `flow/pins.tsv`, power grid, placement and spare cells |
+| `make pin-table-check pin-table-check-bad` | every placed pin against the pin table, and the check seen to fail on a moved pin |
+| `make gds views` | clock trees, scan order, routing, the last repair stage, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make frozen-start` | release 1.0's layout through placement, built from its commit in `build/release-1.0`: the start of sign-off's `[frozen]` table |
 | `make picture-floorplan` | the floorplan picture of the routed layout (`doc/floorplan.png` is a copy) |
 | `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 7 minutes) |
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
@@ -140,9 +157,7 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 | `make hold-report` | each endpoint's hold slack at the fast corner after the clock-tree stage, after routing, around the ECO's hold repair and on the final layout, with the drift between them, and the hold-repair cells by stage and cause (`HOLD_SOURCE`, `HOLD_FINAL` and `HOLD_SIGNOFF` name another build; run record "Baseline 1.1: hold repair by stage and cause, and the drift of hold slack") |
 | `make hold-variants` | the ECO stage with other hold repair arguments, each to its final layout and timing step (about 8 minutes a variant) |
 | `make hold-check-bad` | the hold scripts on their small cases and bad inputs |
-| `make eco1` | ECO 1 on release 1.0's final database: the patched copy, its synthesis and logic difference, the ECO stage, timing, GDS and views (`make eco1-own-checks`, `make eco1-views-commit` as for release 1.0) |
-| `make eco1-check-bad` | the ECO stage on a patch that moves a start cell, which its own count must stop |
-| `make signoff` | release 1.0's flow from a clean build to GDS and ECO 1 on it, then for each release sign-off with its own configuration and the own checks; it first checks that the tools are on the path and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
+| `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off and the own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
 
 The sign-off command `signoff` is a required tool; it is not part of this
@@ -168,6 +183,5 @@ every generated file and is never committed.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off LEF abstract and Liberty views of release 1.0, generated by `make views views-commit`, and of release 1.1 in `views/release-1.1/` (`make eco1-views eco1-views-commit`) |
-| `eco/` | ECO 1: its RTL and bench patches, the logic-difference script, the ECO stage and its make include |
+| `views/` | the hand-off LEF abstract and Liberty views of the current release, generated by `make views views-commit` |
 | `tests/cases/` | test inputs the project writes |
