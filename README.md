@@ -22,7 +22,7 @@ gave SIGNOFF PASS with every own check passing (run record "Sign-off run
 6"). Four of the release's own recovery targets are missed and listed in
 `signoff/pending`: full-load power 4.9% below release 1.1 (5% asked),
 standard-cell area 1.4% below (2% asked), and slow-corner leakage and glitch
-power above release 1.1's.
+power above release 1.1's. Commits after d37576c change only documents.
 
 | release | commit | contents | signed by |
 |---|---|---|---|
