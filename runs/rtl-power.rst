@@ -22,10 +22,13 @@ for each of the 13,936 flops, its rising clock edges and those on which the
 value it samples equals its output. It also counts the edges on which a whole
 register holds (every flop of it that has an edge in that time step), since
 only those can go to a finer enable. The per-instance report came from
-``scripts/instance_power.tcl`` in the timer, with the environment that
-``scripts/power`` sets for its own runs (typical-corner Liberty, the views'
-netlist and SPEF, the window's activity file, scope ``kvq_tb/dut``) and
-``POWER_OUT=instances.txt``. Then::
+``scripts/instance_power.tcl`` (commit 04707dc) in the timer, with the
+environment that ``scripts/power`` sets for its own runs (typical-corner
+Liberty, the views' netlist and SPEF, the window's activity file, scope
+``kvq_tb/dut``) and ``POWER_OUT=instances.txt``. That script was a copy of
+``scripts/power.tcl`` with the per-instance report added; the report is now
+an option of ``scripts/power.tcl`` itself (``POWER_INSTANCES=instances.txt``
+beside the same environment). Then::
 
   scripts/clock_holds.py build/power/full/window.vcd --instances instances.txt --json holds.json
 

@@ -16,6 +16,9 @@ if {$::env(POWER_SPEF) ne ""} {
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power -digits 6
+if {[info exists ::env(POWER_INSTANCES)]} {
+  report_power -instances [get_cells *] -digits 9 > $::env(POWER_INSTANCES)
+}
 
 source [file join [file dirname [info script]] activity_origins.tcl]
 
