@@ -191,6 +191,8 @@ writes the whole register. An access to an offset not listed here gets SLVERR,
 and a read of it returns 0. Release 1.1 (ECO 1) adds ``FREE_LOW`` and
 ``IRQ_STATUS`` bit 5 and changes ``ID``; in release 1.0 offset 0x2C is not
 listed, bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
+Release 1.3 (ECO 2) adds ``STATUS`` bit 4 and changes ``ID`` again; before it,
+``STATUS`` bit 4 reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +212,8 @@ listed, bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
      - RO
      - 
      - [0] flush busy, [1] free list empty, [2] completion queue full,
-       [3] ingest stalled by the window
+       [3] ingest stalled by the window, [4] free list low, the level of
+       ``FREE_COUNT < FREE_LOW`` (from release 1.3)
    * - 0x08
      - ``IRQ_STATUS``
      - RW1C
@@ -257,7 +260,8 @@ listed, bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
      - ``ID``
      - RO
      - 
-     - 0x4B565101 in release 1.0, 0x4B565102 from release 1.1
+     - 0x4B565101 in release 1.0, 0x4B565102 in releases 1.1 and 1.2,
+       0x4B565103 from release 1.3
    * - 0x2C
      - ``FREE_LOW``
      - RW
@@ -284,7 +288,15 @@ of 0 never sets it and one above 32 sets it in every cycle. It gives software
 an early warning, before the writer has to wait. Like every bit of
 ``IRQ_STATUS`` it stays set until software clears it, and a clear while the
 list is still below the threshold leaves it set. A write to ``FREE_LOW`` takes
-effect at its execute edge. A completion-queue entry is reserved when the writer
+effect at its execute edge.
+
+``STATUS`` bit 4 is the same comparison without the memory: it reads 1 while
+``FREE_COUNT < FREE_LOW`` holds and 0 otherwise, with the same thresholds (0
+never, above 32 always). After software clears ``IRQ_STATUS`` bit 5, bit 4
+tells it whether the list is still below the threshold. A read returns the
+comparison of the values that ``FREE_COUNT`` and ``FREE_LOW`` hold up to the
+read's execute edge, as a read of ``FREE_COUNT`` does. After ``rst_n`` it reads
+0, since ``FREE_LOW`` resets to 0. A completion-queue entry is reserved when the writer
 starts a page, so ``STATUS[2]`` and the writer's stop count pages still waiting
 for B responses as well as records waiting to leave.
 
@@ -316,6 +328,19 @@ Where requests meet
    * - ``IRQ_STATUS`` bit set by an event in the cycle in which software
        clears it
      - the bit stays set
+   * - ``STATUS`` read whose execute edge is the edge at which a pop changes
+       ``FREE_COUNT``
+     - bit 4 is the comparison with the count before the pop, as a
+       ``FREE_COUNT`` read at that edge returns it; a posting is an access of
+       its own and changes the count at its execute edge, so a read never
+       shares that edge with it and sees the new count
+   * - ``STATUS`` read after a ``FREE_LOW`` write
+     - bit 4 compares with the new threshold, which took effect at the write's
+       execute edge
+   * - the comparison starts to hold
+     - a ``STATUS`` read executed at the next edge returns bit 4 at 1;
+       ``IRQ_STATUS`` bit 5 is set at that edge, so it reads 1 from an
+       ``IRQ_STATUS`` read executed one edge later
    * - two events of one ``IRQ_STATUS`` bit before software clears it
      - one bit; ``PAGES`` and ``ERRORS`` count them
    * - ``CTRL.enable`` cleared during a token
@@ -350,7 +375,8 @@ the ``ARESETn`` of every ``clk`` interface). Reset empties the free list, the
 window and the staging ring, and restarts the sequence number at 0.
 ``CTRL``, ``IRQ_ENABLE``, ``FREE_LOW`` and the counters are ``clk`` registers
 and are reset by ``rst_n`` only, which also clears every ``IRQ_STATUS`` bit.
-``cfg_rst_n`` alone leaves them, and bit 5's comparison, as they are.
+``cfg_rst_n`` alone leaves them, and bit 5's comparison, as they are, so
+``STATUS`` bit 4 goes on following the comparison.
 
 While ``cfg_rst_n`` is low, ``s_axil_awready``, ``wready``, ``arready``,
 ``bvalid`` and ``rvalid`` are low.
