@@ -284,3 +284,6 @@ include flow/backend.mk
 
 # hold analysis
 include flow/hold.mk
+
+# ECO 2, release 1.3
+include eco/eco2.mk
