@@ -366,8 +366,9 @@ proc report_spare_cells {path} {
 
 # Every cluster holds the mix and its ties, every gate input is on a tie net of
 # its own cluster at the mix's level, no spare output is loaded, and the
-# spares and their nets are held from repair.
-proc require_spare_cells {} {
+# spares and their nets are held from repair. Spares that a metal-only change
+# has taken into use are named in used and left out.
+proc require_spare_cells {{used {}}} {
   lassign [spare_cluster_cells] gates ties
   set expected {}
   foreach entry [concat $gates $ties] {
@@ -386,6 +387,7 @@ proc require_spare_cells {} {
     set master [[$inst getMaster] getName]
     set cluster [spare_cluster_of $inst]
     dict lappend clusters $cluster $master
+    if {$name in $used} continue
     if {![$inst isDoNotTouch]} {
       lappend faults "$name: not held from repair"
     }
@@ -451,5 +453,5 @@ proc require_spare_cells {} {
   if {[llength $faults]} {
     error "spare cells: [expr {[llength $faults] == 1 ? "1 fault" : "[llength $faults] faults"}], [join [lrange $faults 0 30] \n]"
   }
-  puts "spare cells: [dict size $clusters] clusters, each with its mix, tied and held"
+  puts "spare cells: [dict size $clusters] clusters, each with its mix, [llength $used] in use, the rest tied and held"
 }
