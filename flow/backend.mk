@@ -30,6 +30,22 @@ $(CTS)/inputs.sha: $(PLACE)/place.odb FORCE
 $(CTS)/cts.odb: $(CTS)/inputs.sha
 	$(call timed,STAGE_DIR=$(@D) DATABASE=$(PLACE)/place.odb $(call run_layout,flow/cts.tcl,$(@D)/log.txt))
 
+# The scan reorder's own guards, each seen to stop it on a fault planted in the
+# clock-tree stage's database. That database has been reordered and repaired
+# already, but the reorder takes apart whatever chains it finds, so a clean run
+# on it must pass first and give the stage's chain table again.
+SCAN_REORDER_BAD := $(BUILD)/scan_reorder_bad
+.PHONY: scan-reorder-check-bad
+scan-reorder-check-bad: $(CTS)/cts.odb
+	rm -rf $(SCAN_REORDER_BAD)
+	mkdir -p $(SCAN_REORDER_BAD)
+	DATABASE=$(CTS)/cts.odb TABLE_DIR=$(SCAN_REORDER_BAD) \
+	  $(call run_layout,tests/cases/scan_reorder_bad/faults.tcl,$(SCAN_REORDER_BAD)/log.txt) || true
+	grep -E '^(clean|caught|MISSED|every)' $(SCAN_REORDER_BAD)/log.txt
+	diff $(CTS)/chains.txt $(SCAN_REORDER_BAD)/chains.txt
+	if grep -q '^MISSED' $(SCAN_REORDER_BAD)/log.txt; then echo "the reorder missed a planted fault"; exit 1; fi
+	grep -qx 'every planted fault was caught' $(SCAN_REORDER_BAD)/log.txt
+
 # global and detailed route, fill
 $(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
 	$(call write_stamp,$< flow/route.tcl $(BACKEND_COMMON),$(ROUTE_THREADS))
