@@ -343,6 +343,51 @@ were run on earlier layouts, and those of the power script on its own small
 cases (``scripts/test_power.py``). The pin table check runs on the placed
 layout in CI, with its bad input (``make pin-table-check-bad``).
 
+The scan reorder of the clock-tree stage has guards of its own, which ``make
+scan-reorder-check-bad`` plants faults for, one at a time, in that stage's
+database. The database has been reordered and repaired already, but the
+reorder takes apart whatever chains it finds, so a clean run on it comes first
+and must give the stage's chain table again. The target needs a build through
+the clock-tree stage, so it is not part of CI, which stops at placement, or of
+``make signoff``. In ``make scan-reorder-check-bad`` on commit 4bb0462, with
+release 1.2's clock-tree database, the clean run passed with the same table
+and took out 19 buffers that the old chains had left driving nothing. Of the 13 faults, 12 were stopped by their
+guard. With ``scan_out[7]`` unconnected the reorder stops on a Tcl error at the
+missing net, not on a guard, so the target fails with that fault listed as
+missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what stops the reorder
+   * - a scan flop's clock pin left open
+     - no clock net
+   * - the clock pin on an undriven net, off the tree
+     - clock net has no driver
+   * - the clock pin on another flop's output
+     - clock net driven by a non-clock cell
+   * - the clock pin on an input port of its own
+     - scan flop on a clock other than clk or cfg_clk
+   * - the clock pin on a buffer that drives its own input
+     - clock path longer than 64 cells
+   * - a scan flop's scan input left open
+     - no scan source
+   * - a second load on ``scan_in[3]``
+     - ``scan_in[3]`` drives 2 loads
+   * - ``scan_in[5]`` left open
+     - no scan source, at the chain's first flop
+   * - ``scan_in[5]`` renamed
+     - no port ``scan_in[5]``
+   * - ``scan_out[7]`` removed
+     - no port ``scan_out[7]``
+   * - ``scan_out[7]`` left open
+     - a Tcl error, no guard (missed)
+   * - the lockup latch resized, so that it is no longer taken apart
+     - instance ``scan_lockup_0`` exists
+   * - a stray load on the lockup latch's output
+     - net ``scan_lockup_0_Q`` exists
+
 The utilization script and the floorplan check take the keep-out from the
 layout, as the part of its placement blockage inside the core (900 um2). The
 53.0% above is the script's reading of release 1.0's final DEF in that form.
@@ -546,3 +591,14 @@ Not run, or left out
   hardened partition inside it.
 - Equivalence, the RTL comparison and the four-state checks hold ``scan_en``
   at 0; the scan path is covered by the scan shift simulation only.
+- Three guards of the scan reorder cannot be reached by a bad input, as far as
+  we can tell from the code: the count of flops in the tree order, a cfg_clk
+  flop after clk flops in a chain, and a missing scan source after the new
+  chains are stitched. Every scan flop that gets that far has a clock path
+  traced to clk or cfg_clk, the order takes the cfg_clk tree whole before the
+  clk tree, and taking the old chains apart touches no clock net. A clock path
+  that cannot be traced stops the reorder earlier, at the clock path's guards.
+- A buffer that drives its own input on a scan flop's scan input hangs the
+  scan reorder, because the walk back to the scan source has no bound. A
+  probe outside the target was stopped after 30 s. The walks from the scan
+  ports have no bound either, and were not tried.
