@@ -273,6 +273,9 @@ proc chain_head {chain} {
     error "no port $::scan_in_port\[$chain\]"
   }
   set net [$port getNet]
+  if {$net eq "NULL"} {
+    error "$::scan_in_port\[$chain\] is not connected"
+  }
   while {[load_count $net] == 1} {
     set term [lindex [lmap term [$net getITerms] {
       if {![$term isInputSignal]} continue
@@ -295,6 +298,9 @@ proc chain_tail {chain} {
   }
   set term $port
   set net [$port getNet]
+  if {$net eq "NULL"} {
+    error "$::scan_out_port\[$chain\] is not connected"
+  }
   while {[load_count $net] == 1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break

@@ -91,7 +91,7 @@ expect_fault "scan_in port renamed" {^no port scan_in\[5\]$} {
 expect_fault "scan_out port missing" {^no port scan_out\[7\]$} {
   odb::dbBTerm_destroy [[block] findBTerm scan_out\[7\]]
 }
-expect_fault "scan_out port unconnected" {scan_out\[7\]} {
+expect_fault "scan_out port unconnected" {^scan_out\[7\] is not connected$} {
   [[block] findBTerm scan_out\[7\]] disconnect
 }
 
