@@ -352,9 +352,11 @@ the clock-tree stage, so it is not part of CI, which stops at placement, or of
 ``make signoff``. In ``make scan-reorder-check-bad`` on commit 4bb0462, with
 release 1.2's clock-tree database, the clean run passed with the same table
 and took out 19 buffers that the old chains had left driving nothing. Of the 13 faults, 12 were stopped by their
-guard. With ``scan_out[7]`` unconnected the reorder stops on a Tcl error at the
-missing net, not on a guard, so the target fails with that fault listed as
-missed.
+guard. With ``scan_out[7]`` unconnected the reorder stopped on a Tcl error at
+the missing net, not on a guard, so the target failed with that fault listed as
+missed. ``chain_head`` and ``chain_tail`` then got a guard for an unconnected
+scan port, which changes no layout, and the same target on the next commit
+caught all 13.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +384,8 @@ missed.
    * - ``scan_out[7]`` removed
      - no port ``scan_out[7]``
    * - ``scan_out[7]`` left open
-     - a Tcl error, no guard (missed)
+     - ``scan_out[7]`` is not connected (a Tcl error, missed, before the
+       guard was added)
    * - the lockup latch resized, so that it is no longer taken apart
      - instance ``scan_lockup_0`` exists
    * - a stray load on the lockup latch's output
