@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/spare_cells.tcl
 read_libraries
 read_db $::env(DATABASE)
+set cells_before [llength [[block] getInsts]]
 
 set stage $::env(STAGE_DIR)
 set upper_layers {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}
@@ -106,18 +107,8 @@ set taps [dict create \
   status_select_n [pin_net $select_status QN] id_select_n [pin_net $select_id QN] \
   read4_old [pin_net $read4 D] read0_old [pin_net $read0 D]]
 
-# new logic
-# name, cell kind, inputs (pin and tap or new net), function of the used pins.
-# read4 = old | (sel1 & lt) and read0 = old | sel10, from inverted selects.
-set gates {
-  eco2_free_low     AOI22 {A1 upper_x1 A2 upper_x2 B1 upper_z1 B2 upper_z2} {!(A1*A2+B1*B2)}
-  eco2_free_low_n   INV   {A eco2_free_low}                                 {!A}
-  eco2_read4_n      INV   {A read4_old}                                     {!A}
-  eco2_read4        OAI22 {A1 eco2_read4_n B1 eco2_free_low_n B2 status_select_n} {!(A1*(B1+B2))}
-  eco2_read0_n      INV   {A read0_old}                                     {!A}
-  eco2_read0        NAND2 {A eco2_read0_n B id_select_n}                    {!(A*B)}
-}
-set loads [list $read4 D eco2_read4 $read0 D eco2_read0]
+# new logic, and the registers that take it
+source [expr {[info exists ::env(ECO2_LOGIC)] ? $::env(ECO2_LOGIC) : "eco/eco2_logic.tcl"}]
 
 # route plan, first half: every net that the change touches, before it
 set touched {}
@@ -155,7 +146,7 @@ dict for {cluster entry} $clusters {
 }
 puts "ECO: register unit's spare cluster $register_cluster"
 
-set ::eco_reach_um 40
+set ::eco_reach_um [expr {[info exists ::env(ECO2_REACH_UM)] ? $::env(ECO2_REACH_UM) : 40}]
 set used {}
 proc tie_above_m4 {inst} {
   foreach pin [spare_pins [$inst getMaster] INPUT] {
@@ -286,7 +277,6 @@ proc retie {inst pin} {
 }
 
 # mapping
-set cells_before [llength [[block] getInsts]]
 set new_nets {}
 foreach {name kind inputs intended} $gates {
   set terms {}

@@ -56,6 +56,8 @@ report_wire_length -summary -detailed_route
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# the same bound on the cfg_clk root as release 1.2's ECO stage
+set root_limit 20
 if {[worst_gap $gaps] > $root_limit} {
   error "cfg_clk root: the means differ by [format %.1f [worst_gap $gaps]] ps after ECO 2"
 }

@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# the make targets that the headers name; an ECO's views name their own
+set made_by [expr {[info exists ::env(VIEW_MADE_BY)] ? $::env(VIEW_MADE_BY) : "make views"}]
+set refreshed_by [expr {[info exists ::env(VIEW_REFRESHED_BY)] ? $::env(VIEW_REFRESHED_BY) : "views/ by make views-commit"}]
+
 # the keep-out stands as an obstruction on M1 to M4 in the abstract
 proc require_blocked_keepout {lef} {
   lassign [keepout_box] keep_x0 keep_y0 keep_x1 keep_y1
@@ -98,8 +102,8 @@ if {[info exists ::env(VIEW_CHECK_LEF)]} {
   set lib $::env(VIEWS)/$::env(TOP)_$corner.lib
   write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $lib
   set header [list \
-    "$::env(TOP) timing model, $corner corner, made by make views from the routed layout" \
-    "refreshed in views/ by make views-commit; not edited by hand" \
+    "$::env(TOP) timing model, $corner corner, made by $::made_by from the routed layout" \
+    "refreshed in $::refreshed_by; not edited by hand" \
     "port budgets count from the clock arrival at the registers (clock early late, ps): [join $arrivals {, }]"]
   set handle [open $lib]
   if {[string match *sdf_cond* [read $handle]]} {
@@ -114,8 +118,8 @@ if {[info exists ::env(VIEW_CHECK_LEF)]} {
     set lef $::env(VIEWS)/$::env(TOP).lef
     write_abstract_lef -bloat_occupied_layers $lef
     write_header $lef "#" [list \
-      "$::env(TOP) abstract, made by make views from the routed layout" \
-      "refreshed in views/ by make views-commit; not edited by hand"]
+      "$::env(TOP) abstract, made by $::made_by from the routed layout" \
+      "refreshed in $::refreshed_by; not edited by hand"]
     require_blocked_keepout $lef
 
     write_verilog -remove_cells [concat [list $tap_cell] {*}[lmap flavour {R L SL} {
