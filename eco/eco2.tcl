@@ -321,7 +321,7 @@ foreach {name kind inputs intended} $gates {
     }
   }
   if {![function_holds $spare $used_pins $intended]} {
-    error "ECO: [$spare getName] ([$spare getMaster] getName) does not give $intended on $used_pins"
+    error "ECO: [$spare getName] ([[$spare getMaster] getName]) does not give $intended on $used_pins"
   }
   lassign [cell_center $spare] x y
   puts [format "ECO: %-16s %-6s on %-12s cluster %-2s at %.1f %.1f um, %s" $name $kind [$spare getName] \

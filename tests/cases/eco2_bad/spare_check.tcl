@@ -21,7 +21,7 @@ proc expect_fault {name pattern used} {
     puts "MISSED $name: failed, but not as expected: [lindex [split $message \n] 0]"
     incr ::missed
   } else {
-    puts "caught $name: [lindex [split $message \n] 1]"
+    puts "caught $name: [lindex [regexp -line -inline $pattern $message] 0]"
   }
 }
 
@@ -33,19 +33,23 @@ if {[catch {require_spare_cells $used} message]} {
 }
 
 set left_out [lindex $used 0]
-expect_fault "a used spare left off the list" "^$left_out/" [lrange $used 1 end]
+expect_fault "a used spare left off the list" "$left_out/\\S+: output drives \\S+" [lrange $used 1 end]
 
 set free [[block] findInst spare_8_3]
 $free setDoNotTouch 0
-expect_fault "a spare outside the list let go" {^spare_8_3: not held from repair$} $used
+expect_fault "a spare outside the list let go" {spare_8_3: not held from repair$} $used
 $free setDoNotTouch 1
 
 set input [$free findITerm A]
 set tie [$input getNet]
 $tie setDoNotTouch 0
+$free setDoNotTouch 0
 $input disconnect
-expect_fault "a spare outside the list off its tie" {^spare_8_3/A: not on a tie of cluster 8$} $used
+$free setDoNotTouch 1
+expect_fault "a spare outside the list off its tie" {spare_8_3/A: not on a tie of cluster 8$} $used
+$free setDoNotTouch 0
 $input connect $tie
+$free setDoNotTouch 1
 $tie setDoNotTouch 1
 
 if {$missed} {
