@@ -99,17 +99,12 @@ $(ECO2_FINAL)/gds_compare.txt: $(ECO2_FINAL)/$(TOP).gds $(FINAL)/$(TOP).gds scri
 	  --report $@.tmp > $(ECO2_FINAL)/gds_compare.log
 	mv $@.tmp $@
 
-# pictures: the whole block, and a close view of the change
+# picture of the routed block
 .PHONY: eco2-pictures
-eco2-pictures: $(ECO2_FINAL)/layout.png $(ECO2_FINAL)/change.png
+eco2-pictures: $(ECO2_FINAL)/layout.png
 $(ECO2_FINAL)/layout.png: $(ECO2_FINAL)/final.odb flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO2_FINAL)/final.def PICTURE=$@ PICTURE_WIDTH=800 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture_routed.tcl > $(ECO2_FINAL)/picture.log
-
-$(ECO2_FINAL)/change.png: $(ECO2_FINAL)/final.odb eco/eco2_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO2_FINAL)/final.def PICTURE=$@ PICTURE_WIDTH=800 \
-	  SPARES_USED=$(ECO2_MAP)/spares_used.txt openroad -no_init -no_splash -threads $(THREADS) \
-	  -exit eco/eco2_picture.tcl > $(ECO2_FINAL)/change_picture.log
 
 # hand-off views of release 1.3, from release 1.2's view constraints
 ECO2_VIEWS := $(ECO2)/views
