@@ -25,8 +25,13 @@ $(ECO2)/design.json: design.json eco/design_json.py $(ECO2)/sources.sha
 	$(PYTHON) eco/design_json.py design.json --sources $(ECO2_SRC) > $@.tmp
 	mv $@.tmp $@
 
-# the bench's runs on the patched copy, as tb/run.sh runs them on main
+# the bench's runs on the patched copy, as tb/run.sh runs them on main; the
+# memory and clock-gate models and the vectors are main's, unpatched
 eco2-bench: $(ECO2_SRC)/applied
+	rm -rf $(ECO2_SRC)/sim $(ECO2_SRC)/tests
+	mkdir -p $(ECO2_SRC)/tests
+	cp -r sim $(ECO2_SRC)/
+	cp -r tests/cases $(ECO2_SRC)/tests/
 	cd $(ECO2_SRC) && mkdir -p build && sh tb/run.sh
 
 # synthesis of the patched RTL with release 1.2's script and settings: the
