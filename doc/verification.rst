@@ -186,6 +186,139 @@ then set from reset on with ``FREE_LOW`` at 0. Sign-off's faults check caught
 it in sign-off run 5 (release 1.1) and again, as a patch of ``rtl/``, in
 release 1.2's runs.
 
+STATUS bit 4 in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (ECO 2) makes ``STATUS`` bit 4 the live level of ``FREE_COUNT <
+FREE_LOW`` and changes ``ID`` to 0x4B565103. As in release 1.1, the bench's
+change is a patch (``eco/eco2_bench.patch``) on the copy that ``make
+eco2-sources`` builds, and ``tb/`` stays release 1.2's. It was written from
+the interface document (sections Registers and Where requests meet), not from
+the RTL patch. Every run now compares ``ID`` with the literal 0x4B565103, in
+the read after reset and in ``rst_core``'s read in the first cycle after
+``rst_n``, where they compared with the package's ``BLOCK_ID`` before. The
+other runs read ``STATUS`` under masks of bits 3:0 or fewer, so no other check
+changes its answer.
+
+At each step below the ``free_low`` run reads ``FREE_COUNT``, ``FREE_LOW`` and
+``STATUS`` with the list at rest, and compares bit 4 alone with ``FREE_COUNT <
+FREE_LOW``. The other bits of ``STATUS`` are masked there, since they follow
+the flush, the queue and the window. A failure starts with ``STATUS bit 4``
+and gives both values, the expected bit and the one read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - listed
+     - ``FREE_LOW``
+     - bit 4
+   * - after reset, then after the writes of 0xFFFFFFE1, all ones and 0
+     - 0
+     - 0, 33, 63, 0
+     - 0, 1, 1, 0
+   * - after each of four postings, then a write of 3
+     - 1 to 4
+     - 0, then 3
+     - 0
+   * - one page drained, exactly at the threshold
+     - 3
+     - 3
+     - 0
+   * - a second page drained, then after each of two clears of
+       ``IRQ_STATUS`` bit 5, which stays set
+     - 2
+     - 3
+     - 1
+   * - a posting with bit 5 still set, and one more after its clear
+     - 3, 4
+     - 3
+     - 0
+   * - after each posting up to a full list
+     - 5 to 32
+     - 3
+     - 0
+   * - writes of 32, 33 (also after a clear of bit 5 and after ``cfg_rst_n``
+       low alone for 8 cycles) and 63
+     - 32
+     - 32, 33, 63
+     - 0, 1, 1
+   * - a page drained while ``cfg_rst_n`` alone is held low, from before its
+       group streams until after its record
+     - 31
+     - 32
+     - 1
+   * - first access after an ``rst_n`` pulse of 4 cycles, and after the page
+       that the writer waited for
+     - 0
+     - 0
+     - 0
+   * - a write of 1, then two postings with bit 5 still set, then its clear
+     - 0, 1, 2
+     - 1
+     - 1, 0, 0
+
+During the first two drains the run also reads ``FREE_COUNT`` and ``STATUS``
+in turn, from the start of the group's stream until its record, about 120
+pairs each. The count only falls then, so once a count below the threshold
+has been read, bit 4 must read 1, and once bit 4 has read 1, every later count
+must be below the threshold. In the drain from 4 listed bit 4 read 1 in 0 of
+119 reads, and in the drain from 3 listed in 16 of 119. The run now takes
+about 13,000 cycles.
+
+The runs below were made with ``make eco2-sources eco2-bench`` (Verilator, 8
+lanes) on commit c801b55, with the copy's ``sh tb/run.sh 4`` for 4 lanes, and
+with the four-state simulator's script run in a copy that holds ``tools/``.
+The bad inputs are the release 1.2 RTL under the patched bench, the planted
+fault ``eco2_status_low_or_equal`` (bit 4 at ``FREE_COUNT <= FREE_LOW``, a
+patch of the ECO's RTL patch), and two changes of the copy's STATUS read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Verilator
+     - four-state
+     - first failure of ``free_low``
+   * - release 1.3
+     - 11 of 11 pass (runs 1.6 s), also with 4 lanes (ingest 572 per mille)
+     - 11 of 11 pass
+     - 
+   * - release 1.2
+     - all 11 fail on ``ID``
+     - not run
+     - ``ID`` reads 4b565102, then bit 4 reads 0 with 0 listed and
+       ``FREE_LOW`` 33
+   * - ``FREE_COUNT <= FREE_LOW`` (planted fault)
+     - ``free_low`` fails, 10 pass, none on ``ID``
+     - the same
+     - bit 4 reads 1 with 0 listed and ``FREE_LOW`` 0, after reset
+   * - bit 4 from ``IRQ_STATUS`` bit 5
+     - not run
+     - ``free_low`` fails, 10 pass
+     - bit 4 reads 1 with 0 listed and ``FREE_LOW`` 0, before the clear
+   * - ``FREE_COUNT + 1 < FREE_LOW``
+     - not run
+     - ``free_low`` fails, 10 pass
+     - the drain from 3 listed, bit 4 reads 0 after a count of 2
+
+The planted fault fails 11 checks of ``free_low``, among them both drains. It
+was run by applying it to a copy of the project and running ``make
+eco2-sources eco2-bench`` there. It is not yet an entry of sign-off's faults
+check.
+
+The bench cannot place a ``STATUS`` read on a chosen edge, so the cases of a
+read at a pop's edge and of bit 4 leading ``IRQ_STATUS`` bit 5 by one edge
+are not checked as such. The drains bound bit 4's timing only to the
+neighbouring read of the other register, about 10 cycles away (each drain
+took about 2,400 cycles for 119 pairs), and a bit 4 that lagged the
+comparison by less than that would pass. The posting that the waiting writer
+takes at once is seen only after its pop. Bit 4 cannot be read while
+``cfg_rst_n`` is low, so that it goes on following the comparison is seen
+only in the value read after the reset ends. The other runs do not read bit 4, and
+thresholds other than 0, 1, 3, 32, 33 and 63 are not tried. Sign-off's
+``gatesim`` has not run the patched bench.
+
 Coverage and mutants
 --------------------
 
