@@ -330,3 +330,97 @@ Release 1.2
        unknowns; both releases are measured the same way.
      - the baseline table (run record "Baseline of release 1.1") and release
        1.2's power run (own checks of sign-off run 6)
+
+Release 1.3
+-----------
+
+The plan of ECO 2 (``STATUS`` bit 4 and the new ``ID`` on spare gates, metal
+only, on release 1.2's final layout) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - MC1
+     - The ``ID`` change must tap the inverted select of ``exec_select[10]``,
+       whose net has an M5 wire and two V4 cuts in release 1.2, and the
+       AOI22 and OAI22 spares of the register unit's cluster sit on a tie net
+       with an M5 jog. Rerouted on M1 to M4 they lose those shapes, so a
+       freeze of M5 to M7 fails; left unrouted, the new input is open.
+     - high
+     - The stage writes a route plan of every touched net with the layers of
+       its release 1.2 wires. The touched nets are routed again on M2 to M4,
+       and every layer that none of them uses stays as in release 1.2 and is
+       kept under ``[frozen]``: M6 to M9 and V5 to V8. M5 and V4 change, and
+       the README lists the changed masks. Spares on tie nets without upper
+       wires rank first.
+     - the route plan and ``make eco2``'s check that the configuration keeps
+       exactly the plan's untouched layers; sign-off ``frozen`` on release 1.3
+   * - MC2
+     - The ``free_low`` run reads ``ID`` and expects 0x4B565102, and other
+       runs compare ``ID`` with the package constant, so on release 1.3
+       ``free_low`` fails on ``ID`` and a planted ``STATUS`` fault is caught
+       whether or not the ``STATUS`` check works.
+     - high
+     - The bench patch expects the literal 0x4B565103, compares ``ID`` with a
+       literal wherever a run reads it, and checks ``STATUS`` bit 4 in
+       ``free_low``. The planted fault is matched on the ``STATUS`` check's
+       message, and the run passes without it.
+     - sign-off ``bench`` and ``faults`` on release 1.3
+   * - MC3
+     - Release 1.2 holds every tie net and spare from repair, so taking a used
+       spare's input off its tie stops in the database, and the spare check
+       at the end reports every used spare as a fault.
+     - high
+     - The stage lets a tie net go only around the disconnection and holds it
+       again; a used spare leaves the hold. The spare check takes the list of
+       spares in use and checks the rest as before.
+     - the ECO stage; ``make eco2-check-bad`` (the check on release 1.3 with
+       one used spare left off the list, a spare let go, a spare off its tie)
+   * - MC4
+     - A used spare's unused input left on its tie sits at the controlling
+       level (NAND2, AOI22, OAI22 and XOR2 tied low, NOR2 high), so a NAND2
+       used as an inverter gives a constant and ``STATUS`` bit 4 or ``ID``
+       bit 0 is stuck.
+     - high
+     - Before routing, the stage evaluates each used gate's Liberty function
+       with its unused inputs at their tie levels against the function it
+       should give, moves an unused input to the cluster's other tie where
+       that helps, and stops otherwise.
+     - the stage's function check and its bad input (``make
+       eco2-check-bad``); sign-off ``equiv`` against the patched RTL's netlist
+   * - MC5
+     - In ECO 1 the stage listed 249 nets and sign-off counted 279 rerouted,
+       since the router moved neighbours, so a ceiling taken from the plan's
+       list fails, and a stop on any net outside it before routing sees
+       nothing.
+     - medium
+     - Every net outside the plan is fixed while the router runs, and after
+       routing every net's wires are compared with release 1.2's; changed
+       nets outside the plan are listed, a change on a kept layer stops the
+       stage. The ceiling on ``nets_rerouted`` is the measured count with a
+       stated allowance.
+     - ``scripts/wire_compare`` in ``make eco2`` and its bad input; sign-off
+       ``goals``
+   * - MC6
+     - The plan's list of rerouted nets left out nets that only gain a load
+       (the selects and the comparison's inputs), so its stop would fire on
+       the first tap.
+     - low
+     - The touched nets are the new nets, the cut nets, every net that gains
+       or loses a load, and the tie nets that lose loads.
+     - the route plan (run record "ECO 2")
+   * - MC7
+     - The spare gates used by cluster were planned as a sign-off goal, but
+       the frozen check reports only cells added, removed, resized and moved
+       and nets rerouted.
+     - low
+     - The project's own scripts report the spares in use and left by
+       cluster, and the changed masks by a layer-by-layer comparison of the
+       two GDS files.
+     - run record "ECO 2"; ``scripts/gds_compare`` and its bad input

@@ -47,3 +47,11 @@ name = "status_low_or_equal"
 patch = "tests/faults/eco2_status_low_or_equal.patch"
 build = "make eco2-sources"
 fails = "bench:run/test=free_low"
+
+# the same fault, named by the STATUS check's own message in the bench's
+# Verilator runs of the patched copy
+[[fault]]
+name = "status_low_or_equal_message"
+patch = "tests/faults/eco2_status_low_or_equal.patch"
+command = "make eco2-sources eco2-bench"
+says = "STATUS bit 4 reads 1, expected 0"
