@@ -30,6 +30,9 @@ step vectors python3 model/gen_vectors.py --check
 # lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/kvq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
+# the same for release 1.3's patched copy (ECO 2): lock, design and bench
+step eco2-function sh -c 'make eco2-sources && signoff run signoff/kvq-eco2.toml --only lock,design,bench --out build/signoff/ci-eco2 -j 8'
+
 
 # unknown outputs after reset, on the RTL
 step xcheck-rtl scripts/xcheck
