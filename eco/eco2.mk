@@ -46,7 +46,7 @@ ECO2_FINAL := $(ECO2)/final
 ECO2_KEPT = $(shell cat $(ECO2_MAP)/kept_layers.txt)
 
 .PHONY: eco2 eco2-timing eco2-paths
-eco2: $(ECO2_MAP)/frozen_layers.txt $(ECO2_FINAL)/final.odb $(ECO2_FINAL)/wire_compare.txt eco2-timing eco2-paths $(ECO2_FINAL)/$(TOP).gds \
+eco2: $(ECO2_MAP)/frozen_layers.txt $(ECO2_FINAL)/final.odb $(ECO2_FINAL)/spares.txt $(ECO2_FINAL)/net_lengths.txt $(ECO2_FINAL)/wire_compare.txt eco2-timing eco2-paths $(ECO2_FINAL)/$(TOP).gds \
   $(ECO2_FINAL)/gds_compare.txt
 
 # spares mapped, ties moved, route plan, touched nets unrouted
@@ -183,4 +183,16 @@ $(ECO2_MAP)/frozen_layers.txt: $(ECO2_MAP)/mapped.def $(ECO2_CONFIG)
 	  $(ECO2_CONFIG) > $@.tmp
 	if ! diff <(sort $(ECO2_MAP)/kept_layers.txt) $@.tmp; then \
 	  echo "$(ECO2_CONFIG) keeps other layers than the route plan leaves untouched"; exit 1; fi
+	mv $@.tmp $@
+
+# the spare gates in use and left, by cluster
+$(ECO2_FINAL)/spares.txt: $(ECO2_FINAL)/final.odb eco/eco2_spares.tcl
+	DATABASE=$< SPARES_USED=$(ECO2_MAP)/spares_used.txt SPARES_TABLE=$@.tmp \
+	  $(call run_layout,eco/eco2_spares.tcl,$(ECO2_FINAL)/spares.log)
+	mv $@.tmp $@
+
+# routed length of the planned nets before and after
+$(ECO2_FINAL)/net_lengths.txt: $(ECO2_FINAL)/final.odb eco/net_lengths.py
+	$(PYTHON) eco/net_lengths.py --plan $(ECO2_MAP)/route_plan.txt --before $(FINAL)/final.def \
+	  --after $(ECO2_FINAL)/final.def > $@.tmp
 	mv $@.tmp $@
