@@ -163,6 +163,69 @@ the die, from the placement stage's ``place/spares.txt``.
      - 280.6
      - 171.1
 
+Release 1.3
+-----------
+
+Release 1.3 (ECO 2) changes two registers in the metal layers only, on
+release 1.2's layout: every cell, its master and place, fill included, is
+release 1.2's, and so are the pins, the clock tree and the outline. A top that
+has placed release 1.2 takes release 1.3's GDS, LEF and Liberty in its place.
+
+The register map is release 1.2's (see the interface document, section
+Registers) with two changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - release 1.2
+     - release 1.3
+   * - 0x04
+     - ``STATUS``
+     - bits 3:0; bit 4 reads 0
+     - bit 4 added: the live level of ``FREE_COUNT < FREE_LOW``, read-only;
+       0 after ``rst_n``
+   * - 0x28
+     - ``ID``
+     - 0x4B565102
+     - 0x4B565103
+
+The change took six spare gates of cluster 8, the register unit's; every
+other cluster is untouched (``build/eco2/final/spares.txt`` of the run record
+"ECO 2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - gates in use
+     - gates left
+     - in use
+   * - 8
+     - 6
+     - 14
+     - ``spare_8_0``, ``spare_8_1``, ``spare_8_2`` (INVx2), ``spare_8_13``
+       (AOI22x1), ``spare_8_17`` (OAI22x1), ``spare_8_6`` (NAND2x1)
+   * - every other cluster
+     - 0
+     - 20 each
+     - 
+   * - total
+     - 6
+     - 494
+     - 
+
+Cluster 8 still holds 1 BUFx2, 2 BUFx4f, 3 NAND2x1, 3 NOR2x1, 2 AOI22x1,
+1 OAI22x1 and 2 XOR2x1 for a later change. Its three INVx2 are all in use, so a
+further inverter there must be a NAND2 or NOR2 with its other input tied at
+the non-controlling level, or come from cluster 7 or 21.
+
+The masks that change from release 1.2 are M2, M3, M4, M5 and the vias V1 to
+V4. The base layers, M1, M6, M7 and the vias from V5 up are release 1.2's,
+shape for shape, which a layer-by-layer comparison of the two GDS files and
+sign-off's ``[frozen]`` check both show.
+
 Keep-out
 --------
 
