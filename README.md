@@ -8,11 +8,21 @@ the attention engine, and turns every closed group into a 4,736-byte INT4 page
 one flat ASAP7 macro at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with
 nine fakeram SRAMs. The NPU places eight copies.
 
-![floorplan of release 1.2: macros by slot, cells coloured by unit](doc/floorplan.png)
+![floorplan of release 1.2 and 1.3: macros by slot, cells coloured by unit](doc/floorplan.png)
 
-The routed block is in `doc/layout.png`.
+The routed block of release 1.3 is in `doc/layout.png`.
 
-**Status.** Release 1.2 is commit d37576c: a new layout of release 1.1's
+**Status.** Release 1.3 is commit 00e3f34: ECO 2, which adds `STATUS` bit 4
+(the live level of `FREE_COUNT < FREE_LOW`) and makes `ID` read 0x4B565103,
+as a metal-only change on release 1.2's final database with six of its spare
+gates. Every cell, the clock tree, the pins and the masks of M1, M6, M7 and
+the vias from V5 up are release 1.2's; M2 to M5 and V1 to V4 change. `make
+release` on a clean checkout of it, in an environment holding only `PATH` and
+`HOME`, rebuilt release 1.2 exactly and gave SIGNOFF PASS for release 1.2 and
+for release 1.3, with every own check passing on both (run record "Sign-off
+run 7"). Commits after 00e3f34 change only documents.
+
+Release 1.2 is commit d37576c: a new layout of release 1.1's
 function at release 1.1's outline, ports and pins, which removes most of
 release 1.1's hold repair at its causes (571 hold-repair cells in place of
 3,019), gates the lanes' parameter registers, holds two wide operand buses
@@ -22,7 +32,7 @@ gave SIGNOFF PASS with every own check passing (run record "Sign-off run
 6"). Four of the release's own recovery targets are missed and listed in
 `signoff/pending`: full-load power 4.9% below release 1.1 (5% asked),
 standard-cell area 1.4% below (2% asked), and slow-corner leakage and glitch
-power above release 1.1's. Commits after d37576c change only documents.
+power above release 1.1's.
 
 | release | commit | contents | signed by |
 |---|---|---|---|
@@ -30,13 +40,41 @@ power above release 1.1's. Commits after d37576c change only documents.
 | 1.0.1 | d5f0769 | release 1.0's design; `make signoff` and `make release` check the tools and install the model's test packages before the long run | run record "Release 1.0.1" |
 | 1.1 | b791fce | release 1.0.1 with ECO 1 (`FREE_LOW`, `IRQ_STATUS` bit 5, `ID` 0x4B565102) as an ECO on release 1.0's final database | run record "Sign-off run 5" |
 | 1.2 | d37576c | release 1.1's function in `rtl/` and `tb/`, a new layout at release 1.1's outline and pins: pins from a table, estimates from the extraction rules, hold margins from measured drift, scan order after the clock tree, three RTL power changes, spare cells | run record "Sign-off run 6" |
+| 1.3 | 00e3f34 | release 1.2 with ECO 2 (`STATUS` bit 4, `ID` 0x4B565103) on six spare gates, metal only, on release 1.2's final database; the RTL and bench changes are patches in `eco/` | run record "Sign-off run 7" |
 
-Main builds release 1.2 only. An earlier release is rebuilt from its own
-commit: `git checkout COMMIT` in a clean clone and `make release` there,
-which for 1.1 rebuilds release 1.0's layout and then ECO 1 on it, each with
-its own sign-off configuration. `make signoff` also builds release 1.0's
-commit through placement in `build/release-1.0`, because its pins are the
-start of release 1.2's `[frozen]` table.
+Main's `rtl/`, `tb/` and flow build release 1.2; `make signoff` signs it off
+with `signoff/kvq.toml`, then applies `eco/`'s patches to a copy of the
+sources, runs ECO 2 on release 1.2's final database and signs that off with
+`signoff/kvq-eco2.toml`, each in folders of its own. An earlier release is
+rebuilt from its own commit: `git checkout COMMIT` in a clean clone and `make
+release` there, which for 1.1 rebuilds release 1.0's layout and then ECO 1 on
+it. `make signoff` also builds release 1.0's commit through placement in
+`build/release-1.0`, because its pins are the start of release 1.2's
+`[frozen]` table.
+
+### Release 1.3 against release 1.2
+
+Both columns come from sign-off run 7 (release 1.2's and ECO 2's sign-off
+runs and own checks); the ECO's own reports are in the run record "ECO 2".
+
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| setup, func, slow corner | +12.43 ps | +12.96 ps |
+| hold, func, fast corner | +2.88 ps | +3.83 ps |
+| worst slack through the new gates, setup SS / hold FF | | +506.1 ps / +44.8 ps |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| nets rerouted | | 18, every one in the route plan (goal at most 24) |
+| spare gates in use | 0 of 500 | 6 of 500, all in cluster 8 |
+| masks that change | | M2, M3, M4, M5, V1, V2, V3, V4 |
+| masks kept | | every base layer, M1, M6 to M9, V5 to V8 |
+| static IR drop, VDD | 0.69% | 0.69% |
+| full-load cell power, idle and attention-only shares | 19.691 mW, 13.5%, 24.6% | 19.691 mW, 13.5%, 24.6% |
+| cell area | 8,780.8 um2 | 8,780.8 um2 |
+| views read back, setup / hold | +20.6 / +1.4 ps | +20.6 / +1.7 ps |
+
+The slacks move by up to 1 ps on paths that the ECO does not touch, because
+the port budgets count from the registers' mean clock arrival, which the new
+wires' coupling moves by 0.3 ps at the fast corner.
 
 ### Release 1.2 against release 1.1
 
@@ -75,30 +113,30 @@ checkout of commit d37576c in an environment holding only `PATH` and `HOME`.
 Figures that rest on the SRAMs' typical-only timing views or on their stated
 power are estimates.
 
-| target | limit | release 1.2 | run |
-|---|---|---|---|
-| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +12.4 ps (estimate: SRAM views) | sign-off run 6 |
-| hold, every mode and corner | >= 0 | +2.9 ps (fast corner) | sign-off run 6 |
-| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 6 (goals, frozen) |
-| outline, ports, pins, pin order | release 1.1's | equal to release 1.0's placement stage | sign-off run 6 (frozen) |
-| utilization (cells + macros) / (core - keep-out) | 53% | 52.9% | own checks, run 6 |
-| placed cells | about 47,000 | 49,275 in the final layout without taps and fill, spare cells included; 42,877 in the synthesis netlist | sign-off run 6 |
-| quantizer lanes | 4 to 8 | 8 | sign-off run 6, workload |
-| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 6, workload |
-| attention latency, no contention | at most 5 cycles | 4 | sign-off run 6, workload |
-| idle standard-cell power | at most 15% of full load | 13.5% (2.660 mW) | own checks, run 6 |
-| attention-only standard-cell power | at most 45% of full load | 24.6% (4.849 mW) | own checks, run 6 |
-| flops behind clock gates | at least 90% | 94.1% (13,126 of 13,952 bits behind 235 gates) | own checks, run 6 |
-| SLVT cells | at most 32% | 9.5% | own checks, run 6 |
-| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.4 ps at the worse corner | own checks, run 6 |
-| static IR drop per rail | at most 3% | 0.69% VDD, 0.64% VSS (estimate: SRAM power) | sign-off run 6 |
-| power of the IR check, full-load window | (reported) | 88.0 mW, SRAMs at Liberty plus stated power (estimate) | sign-off run 6 |
-| port clock skew, clk | at most 50 ps | 14.9 ps | sign-off run 6 |
-| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 6 |
-| line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 6 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 6 |
-| scan | 16 balanced chains | 16 chains shift, lengths within one flop | own checks, run 6 |
-| hand-off views read back under the port budgets | every port within budget | setup +20.6 ps, hold +1.4 ps | own checks, run 6 |
+| target | limit | release 1.2 | run | release 1.3 (run 7) |
+|---|---|---|---|---|
+| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +12.4 ps (estimate: SRAM views) | sign-off run 6 | +13.0 ps (estimate: SRAM views) |
+| hold, every mode and corner | >= 0 | +2.9 ps (fast corner) | sign-off run 6 | +3.8 ps (fast corner) |
+| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 6 (goals, frozen) | the same |
+| outline, ports, pins, pin order | release 1.1's | equal to release 1.0's placement stage | sign-off run 6 (frozen) | equal to release 1.2's final layout, as are the clock tree, the base layers and M6 to M9 |
+| utilization (cells + macros) / (core - keep-out) | 53% | 52.9% | own checks, run 6 | 52.9% |
+| placed cells | about 47,000 | 49,275 in the final layout without taps and fill, spare cells included; 42,877 in the synthesis netlist | sign-off run 6 | 49,275, the same cells |
+| quantizer lanes | 4 to 8 | 8 | sign-off run 6, workload | 8 |
+| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 6, workload | 1000 |
+| attention latency, no contention | at most 5 cycles | 4 | sign-off run 6, workload | 4 |
+| idle standard-cell power | at most 15% of full load | 13.5% (2.660 mW) | own checks, run 6 | 13.5% (2.660 mW) |
+| attention-only standard-cell power | at most 45% of full load | 24.6% (4.849 mW) | own checks, run 6 | 24.6% (4.849 mW) |
+| flops behind clock gates | at least 90% | 94.1% (13,126 of 13,952 bits behind 235 gates) | own checks, run 6 | 94.1% |
+| SLVT cells | at most 32% | 9.5% | own checks, run 6 | 9.5% |
+| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.4 ps at the worse corner | own checks, run 6 | 3.4 ps |
+| static IR drop per rail | at most 3% | 0.69% VDD, 0.64% VSS (estimate: SRAM power) | sign-off run 6 | 0.69% VDD (estimate: SRAM power) |
+| power of the IR check, full-load window | (reported) | 88.0 mW, SRAMs at Liberty plus stated power (estimate) | sign-off run 6 | 88.0 mW (estimate) |
+| port clock skew, clk | at most 50 ps | 14.9 ps | sign-off run 6 | 14.9 ps |
+| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 6 | pass |
+| line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 6 | 99.5% and 98.0% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 6 | 29 of 30, 18 of 20 |
+| scan | 16 balanced chains | 16 chains shift, lengths within one flop | own checks, run 6 | 16 chains shift, release 1.2's chain table |
+| hand-off views read back under the port budgets | every port within budget | setup +20.6 ps, hold +1.4 ps | own checks, run 6 | setup +20.6 ps, hold +1.7 ps |
 
 The flow's own timing step, which reads the routed layout one corner at a time
 as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
@@ -106,6 +144,17 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 
 ### Closed
 
+- Release 1.3: every sign-off check of `signoff/kvq-eco2.toml` (the same
+  locked limits and design settings) on the ECO's layout, with `equiv`
+  against the patched RTL's netlist, the `[frozen]` table against release
+  1.2's final layout (ports, pins, pin order, outline, clock tree, base
+  layers, M6 to M9 and V5 to V8), the `nets_rerouted` goal, the record of
+  figures, the planted `STATUS` fault and the committed views in
+  `views/release-1.3/`; every own check with release 1.2's chain table; the
+  design review's MC1 to MC7, each with the run or test that the review
+  table names; the stage's stops, each seen to fire on a bad input (`make
+  eco2-check-bad`); the scan reorder's guards (`make scan-reorder-check-bad`,
+  13 of 13 faults caught).
 - Release 1.2: every sign-off check in both modes at the slow, typical and
   fast corners, the `[frozen]` table against release 1.0's placement stage
   (ports, pins, pin order, outline), the cell area goal, the record of
@@ -116,6 +165,15 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 
 ### Open
 
+- Release 1.3: M5 and V4 change, since the inverted `ID` select and one tie
+  net of cluster 8 had wires there and every touched net is routed again on M2
+  to M4. The bench cannot place a `STATUS` read on the edge of a pop, so two
+  cases of the interface document's table are not checked as such, and bit
+  4's timing is bounded only to about 10 cycles (`doc/verification.rst`).
+  The new gates have no activity in any bench run, so their power is not
+  measured.
+- Release 1.2's misses below stand for release 1.3 too, which has the same
+  cells.
 - Release 1.2's own recovery targets missed, in `signoff/pending`:
   full-load power, standard-cell area, slow-corner leakage and glitch power.
   The run record "Release 1.2 trials" gives the cause found last: the scan
@@ -157,8 +215,13 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 | `make hold-report` | each endpoint's hold slack at the fast corner after the clock-tree stage, after routing, around the ECO's hold repair and on the final layout, with the drift between them, and the hold-repair cells by stage and cause (`HOLD_SOURCE`, `HOLD_FINAL` and `HOLD_SIGNOFF` name another build; run record "Baseline 1.1: hold repair by stage and cause, and the drift of hold slack") |
 | `make hold-variants` | the ECO stage with other hold repair arguments, each to its final layout and timing step (about 8 minutes a variant) |
 | `make hold-check-bad` | the hold scripts on their small cases and bad inputs |
-| `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off and the own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
+| `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off and the own checks, then ECO 2 and its sign-off and own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
+| `make eco2-sources eco2-synth eco2` | ECO 2: the patched copy of the sources and its synthesis, then the ECO stage on release 1.2's final database (mapping onto spares, route plan, routing with every other net fixed, the wire and mask comparisons with release 1.2, timing, GDS) |
+| `make eco2-bench` | the testbench's runs on the patched copy |
+| `make eco2-check-bad` | each stop of the ECO stage and the spare check on a bad input |
+| `make eco2-views eco2-views-commit eco2-own-checks` | release 1.3's views, their copies in `views/release-1.3/`, and the own checks on the ECO's layout |
+| `make scan-reorder-check-bad` | the scan reorder's guards on 13 planted faults (needs a build through the clock-tree stage) |
 
 The sign-off command `signoff` is a required tool; it is not part of this
 repository. `make signoff` and `make release` need it and the tools listed in
@@ -183,5 +246,6 @@ every generated file and is never committed.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off LEF abstract and Liberty views of the current release, generated by `make views views-commit` |
+| `eco/` | ECO 2: the RTL and bench patches, the ECO stage's scripts and make include |
+| `views/` | the hand-off LEF abstract and Liberty views of release 1.2, generated by `make views views-commit`, and of release 1.3 in `views/release-1.3/`, by `make eco2-views eco2-views-commit` |
 | `tests/cases/` | test inputs the project writes |
