@@ -672,3 +672,26 @@ block; its method is in the run record "ECO 1". Since release 1.2 the change
 is part of ``rtl/``, and release 1.2 is a new layout of that function at
 release 1.1's outline and pins, which recovers the area and power of release
 1.1's hold repair.
+
+Release 1.3 adds ``STATUS`` bit 4 and the ``ID`` 0x4B565103 after release
+1.2's masks are made, so it changes metal only. Main's ``rtl/``, ``tb/`` and
+flow stay release 1.2's, and the RTL and bench changes are patches in ``eco/``
+that ``make`` applies to a copy. The ECO stage works on release 1.2's final
+database:
+
+- The new logic is a hand mapping onto six spare gates of the register
+  unit's cluster (the run record "ECO 2" derives it). Each used gate's
+  Liberty function, with its unused inputs at their tie levels, is checked
+  before routing, and tie nets are let go only around the change.
+- A route plan lists every net that the change touches, with the layers of
+  its release 1.2 wires. Those nets are routed again on M2 to M4 in a scratch
+  session where every other net is held as fixed special wires, and their
+  routes are copied back into the layout. Every layer that no touched net
+  used is then kept under sign-off's ``[frozen]`` table.
+- After routing, every net's wires and every GDS layer are compared with
+  release 1.2's. A change on a kept layer, a moved or added cell, a spare kind
+  missing within reach or a gate that does not give its function stops the
+  stage; each stop has a bad input in ``make eco2-check-bad``.
+
+We would expect a later metal-only change to follow the same path, with the
+spares left in the other clusters.

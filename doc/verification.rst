@@ -431,8 +431,10 @@ The project's own checks
      - limit
      - layout 6 (release 1.0)
      - release 1.2
+     - release 1.3
    * - four-state run after reset, RTL and final netlist (``scripts/xcheck``)
      - no unknown control output
+     - 0 and 0
      - 0 and 0
      - 0 and 0
    * - scan shift through the 16 chains of the final netlist
@@ -441,27 +443,33 @@ The project's own checks
      - 16; fails as it should
      - 16, against the chain table of the clock-tree stage; fails as it
        should
+     - 16, against release 1.2's chain table; fails as it should
    * - power over each run's window (``scripts/power``), typical corner,
        routed netlist with its parasitics
      - idle 15%, attention-only 45% of full load
      - 12.1% and 22.6% (full load 20.61 mW of standard cells, script before
        its correction)
      - 13.5% and 24.6% (full load 19.69 mW of standard cells)
+     - 13.5% and 24.6% (full load 19.69 mW of standard cells)
    * - flops behind clock gates (``scripts/gating_share``)
      - at least 90%
      - 94.2% (13,119 of 13,927 bits behind 210 gates)
      - 94.1% (13,126 of 13,952 bits behind 235 gates)
+     - 94.1%, the same gates
    * - SLVT cells (``scripts/vt_share``)
      - at most 32%
      - 7.8%
+     - 9.5%
      - 9.5%
    * - utilization (``scripts/utilization``)
      - 53% within 1 point
      - 53.0%
      - 52.9%
+     - 52.9%
    * - clk mean insertion less cfg_clk mean (``scripts/skew``)
      - 20 ps at each corner
      - 3.0 ps at the worse corner
+     - 3.4 ps
      - 3.4 ps
    * - the LEF and both Liberty views read back under the port budgets
        (``scripts/views_check``), and the same on a view with an arc cut and
@@ -469,8 +477,11 @@ The project's own checks
      - every port within its budget at both corners; the bad view fails
      - setup +25.3 ps, hold +8.9 ps; fails as it should
      - setup +20.6 ps, hold +1.4 ps
+     - setup +20.6 ps, hold +1.7 ps
 
-The release 1.2 column is from the own checks of sign-off run 6. Apart from
+The release 1.2 column is from the own checks of sign-off run 6, the release
+1.3 column from those of sign-off run 7 on ECO 2's layout (``make
+eco2-own-checks``). Apart from
 the cut chain, which the script runs every time, the bad inputs of the checks
 were run on earlier layouts, and those of the power script on its own small
 cases (``scripts/test_power.py``). The pin table check runs on the placed
