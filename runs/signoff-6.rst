@@ -7,12 +7,11 @@ shell whose environment held only ``PATH`` and ``HOME`` (an empty folder)::
    env -i PATH=$PATH HOME=$(mktemp -d) make release
 
 ``make requirements`` reported what the build takes from the environment,
-found every tool, and set up ``build/python`` with the model's test
-packages::
+found every tool (each with its path, as ``tools/README.rst`` lists them),
+and set up ``build/python`` with the model's test packages::
 
    environment: FLOW_HOME=/opt/orfs/flow (the Makefile's default), kit /opt/orfs/flow/platforms/asap7
    environment: python3 /root/.pyenv/shims/python3
-   environment: gatesyn /usr/local/bin/gatesyn
 
 The run rebuilt the layout from synthesis to GDS, the views and both
 pictures, and release 1.0's commit through placement
