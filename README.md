@@ -20,7 +20,8 @@ the vias from V5 up are release 1.2's; M2 to M5 and V1 to V4 change. `make
 release` on a clean checkout of it, in an environment holding only `PATH` and
 `HOME`, rebuilt release 1.2 exactly and gave SIGNOFF PASS for release 1.2 and
 for release 1.3, with every own check passing on both (run record "Sign-off
-run 7"). Commits after 00e3f34 change only documents.
+run 7"). Commits after 00e3f34 change only documents and one bad input of
+`make eco2-check-bad`, which `make release` does not run.
 
 Release 1.2 is commit d37576c: a new layout of release 1.1's
 function at release 1.1's outline, ports and pins, which removes most of
