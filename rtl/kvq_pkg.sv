@@ -34,7 +34,7 @@ package kvq_pkg;
   localparam logic [7:0] REG_ID = 8'h28;
   localparam logic [7:0] REG_FREE_LOW = 8'h2C;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4B56_5102;
+  localparam logic [31:0] BLOCK_ID = 32'h4B56_5103;
 
   // BF16 input cleaning for statistics and codes
   // NaN, subnormals and both zeros read as +0; infinities saturate

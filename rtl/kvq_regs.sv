@@ -348,7 +348,7 @@ module kvq_regs
       read_value = read_value | {31'd0, ctrl_enable};
     end
     if (exec_select[STATUS]) begin
-      read_value = read_value | {28'd0, status_ingest_stalled, status_cpl_full, free_count == 6'd0, status_flush_busy};
+      read_value = read_value | {27'd0, free_list_low, status_ingest_stalled, status_cpl_full, free_count == 6'd0, status_flush_busy};
     end
     if (exec_select[IRQ_STATUS]) begin
       read_value = read_value | {26'd0, irq_status};

@@ -110,3 +110,18 @@ says = "unknown s_axil_bvalid[0]"
 name = "free_low_off_by_one"
 patch = "tests/faults/free_low_off_by_one.patch"
 fails = "bench:run/test=free_low"
+
+# STATUS bit 4 as FREE_COUNT <= FREE_LOW, which free_low catches at the
+# threshold and with FREE_LOW at 0
+[[fault]]
+name = "status_low_or_equal"
+patch = "tests/faults/status_low_or_equal.patch"
+fails = "bench:run/test=free_low"
+
+# the same fault, named by the STATUS check's own message in the bench's
+# Verilator runs
+[[fault]]
+name = "status_low_or_equal_message"
+patch = "tests/faults/status_low_or_equal.patch"
+command = "sh tb/run.sh"
+says = "STATUS bit 4 reads 1, expected 0"
