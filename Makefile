@@ -186,6 +186,14 @@ place-check-bad: $(PLACE)/place.odb
 	  $(call run_layout,$(BAD_PLACE)/faults.tcl,$(BUILD)/place_bad/log.txt)
 	grep -E '^(caught|MISSED|every)' $(BUILD)/place_bad/log.txt
 
+# the spare check on the placed layout, and its faults
+.PHONY: spare-check-bad
+spare-check-bad: $(PLACE)/place.odb
+	mkdir -p $(BUILD)/spare_check_bad
+	DATABASE=$< $(call run_layout,tests/cases/spare_check_bad/faults.tcl,$(BUILD)/spare_check_bad/log.txt)
+	grep -E '^(clean|caught|MISSED|every)' $(BUILD)/spare_check_bad/log.txt
+	grep -qx 'every planted fault was caught' $(BUILD)/spare_check_bad/log.txt
+
 # sign-off's early checks (constraints, exceptions, taps) on the placed layout
 early: $(PLACE)/place.odb
 	$(call run_early,$(PLACE)/place.def)
@@ -196,26 +204,20 @@ $(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PLACE)/place.def PICTURE=$@ openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit flow/picture.tcl > $(PLACE)/picture.log
 
-# Every result from a clean build, release 1.2 first: the layout to GDS, its
-# views and pictures, and the start layout of [frozen], then the whole sign-off
-# run and the project's own checks. Then ECO 2 (release 1.3) on release 1.2's
-# final database, with its own configuration, sign-off run and own checks, each
-# in folders of its own. Every verdict is printed; the target fails if any fails.
+# Every result from a clean build: the layout to GDS, its views and pictures,
+# and the start layout of [frozen], then the whole sign-off run and the
+# project's own checks. Every verdict is printed; the target fails if any fails.
 SIGNOFF_OUT := build/signoff/$(TOP)
-ECO2_SIGNOFF_OUT := build/signoff/$(TOP)-eco2
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS :=
 .PHONY: signoff release own-checks requirements
 signoff: requirements
-	rm -rf $(BUILD) $(FROZEN_SOURCE) $(ECO2) build/signoff build/checks
+	rm -rf $(BUILD) $(FROZEN_SOURCE) build/signoff build/checks
 	$(MAKE) eco gds views picture-routed picture-floorplan frozen-start
 	export PATH=$(PYTHON_ENV_PATH); status=0; \
 	  $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=1; \
 	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) eco2-sources eco2-synth eco2 eco2-views eco2-pictures || status=1; \
-	  $(call run_signoff,$(SIGNOFF_JOBS),$(ECO2_SIGNOFF_OUT),$(ECO2_CONFIG)) || status=1; \
-	  $(MAKE) eco2-own-checks || status=1; \
-	  for log in $(SIGNOFF_OUT).log build/checks/summary.txt $(ECO2_SIGNOFF_OUT).log $(ECO2)/checks/summary.txt; do \
+	  for log in $(SIGNOFF_OUT).log build/checks/summary.txt; do \
 	    echo "$$log: $$(tail -n 1 $$log 2>/dev/null || echo missing)"; done; exit $$status
 
 # Release 1.0's layout through the placement stage, which placed the pins that
@@ -290,5 +292,3 @@ include flow/backend.mk
 # hold analysis
 include flow/hold.mk
 
-# ECO 2, release 1.3
-include eco/eco2.mk

@@ -30,9 +30,6 @@ step vectors python3 model/gen_vectors.py --check
 # lock, design, bench, coverage and mutants
 step signoff-function signoff run signoff/kvq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
-# the same for release 1.3's patched copy (ECO 2): lock, design and bench
-step eco2-function sh -c 'make eco2-sources && signoff run signoff/kvq-eco2.toml --only lock,design,bench --out build/signoff/ci-eco2 -j 8'
-
 
 # unknown outputs after reset, on the RTL
 step xcheck-rtl scripts/xcheck
@@ -44,6 +41,7 @@ step window-rules sh tests/rules/check_window_rules.sh
 step place make place
 step floorplan-check make floorplan-check floorplan-check-bad
 step place-checks make place-check-bad
+step spare-check make spare-check-bad
 step pin-table make pin-table-check pin-table-check-bad
 step equivalence make equivalence equivalence-bad
 step early make early
