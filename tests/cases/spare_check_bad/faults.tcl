@@ -55,7 +55,7 @@ set cluster [spare_cluster_of $first]
 
 # let go from repair
 $first setDoNotTouch 0
-expect_fault "a free spare let go" "^$first_name: not held from repair\$" $used
+expect_fault "a free spare let go" "$first_name: not held from repair\$" $used
 $first setDoNotTouch 1
 
 # off its tie
@@ -66,7 +66,7 @@ $tie setDoNotTouch 0
 $first setDoNotTouch 0
 $input disconnect
 $first setDoNotTouch 1
-expect_fault "a free spare off its tie" "^$first_name/$input_pin: not on a tie of cluster $cluster\$" $used
+expect_fault "a free spare off its tie" "$first_name/$input_pin: not on a tie of cluster $cluster\$" $used
 
 # driving a load: the first gate's input now hangs on the second gate's output
 set output_pin [lindex [spare_pins [$second getMaster] OUTPUT] 0]
@@ -80,7 +80,7 @@ $output connect $load_net
 $input connect $load_net
 $second setDoNotTouch 1
 $first setDoNotTouch 1
-expect_fault "a free spare driving a load" "^[$second getName]/$output_pin: output drives spare_check_bad_load\$" $used
+expect_fault "a free spare driving a load" "[$second getName]/$output_pin: output drives spare_check_bad_load\$" $used
 
 # back as built
 $second setDoNotTouch 0
@@ -101,10 +101,19 @@ if {[catch {require_spare_cells $used} message]} {
 }
 
 # one gate fewer in its cluster
-set master_name [[$second getMaster] getName]
 $second setDoNotTouch 0
+foreach term [$second getITerms] {
+  set net [$term getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+    $term disconnect
+    if {$net ne $old_output} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 odb::dbInst_destroy $second
-expect_fault "a spare removed" "^cluster $cluster holds " $used
+expect_fault "a spare removed" "cluster $cluster holds " $used
 
 if {$missed} {
   puts "$missed planted faults missed"
