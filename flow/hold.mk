@@ -140,3 +140,38 @@ hold-check-bad:
 	grep -q 'no hold path timed' $(HOLD_BAD)/no_clock.log
 	test ! -e $(HOLD_BAD)/no_clock.tsv
 	@echo "the hold scripts failed on each bad input, as expected"
+
+# A trial's figures on its whole layout: hold cells, the tree stage's setup
+# repair, power and glitch at full load, slow-corner leakage, the SLVT share
+TRIAL := $(BUILD)/trial
+TRIAL_BENCH := rtl/kvq_pkg.sv tb/kvq_tb_pkg.sv $(filter-out tb/kvq_tb_pkg.sv,$(wildcard tb/*.sv))
+.PHONY: trial-figures
+trial-figures: $(HOLD)/cells.txt $(TRIAL)/repair.txt $(TRIAL)/power.log $(TRIAL)/glitch.log $(TRIAL)/leakage.log \
+  $(TRIAL)/vt_share.log
+	scripts/trial_figures --build $(BUILD) --reports $(TRIAL) | tee $(TRIAL)/figures.txt
+
+$(TRIAL)/repair.txt: $(CTS)/cts.odb tools/repair_log.py
+	mkdir -p $(@D)
+	$(PYTHON) tools/repair_log.py $(CTS)/log.txt > $@.tmp
+	mv $@.tmp $@
+
+$(TRIAL)/power.log: $(BUILD)/views/$(TOP).v
+	mkdir -p $(@D)
+	scripts/power --netlist $< --spef $(BUILD)/views/$(TOP).spef --simulate --bench-files $(TRIAL_BENCH) \
+	  --work $(TRIAL)/power > $@.tmp || { tail -n 5 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(TRIAL)/glitch.log: $(BUILD)/views/$(TOP).v
+	mkdir -p $(@D)
+	scripts/glitch_power --build $(BUILD) --threads 2 --work $(TRIAL)/glitch > $@.tmp || { tail -n 5 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(TRIAL)/leakage.log: $(BUILD)/views/$(TOP).v
+	mkdir -p $(@D)
+	scripts/leakage --netlist $< --apart 'spare_*' --work $(TRIAL)/leakage > $@.tmp || { tail -n 5 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(TRIAL)/vt_share.log: $(FINAL)/final.odb
+	mkdir -p $(@D)
+	scripts/vt_share $(FINAL)/$(TOP).def > $@.tmp || { tail -n 5 $@.tmp; exit 1; }
+	mv $@.tmp $@
