@@ -184,6 +184,9 @@ What failed on the way
   scan-reorder-check-bad`` catches 13 of 13.
 
 Not checked: the close view of the change; the new gates' switching in any
-workload (no bench run toggles ``STATUS`` reads at speed); the route plan's
-M5 and V4 shapes could not be kept, since both nets that had them are routed
-again on M2 to M4 (see the README's list of changed masks).
+workload (no bench run toggles ``STATUS`` reads at speed). Keeping M5 and V4
+was not tried. The stage routes every touched net again on M2 to M4, so the
+M5 and V4 shapes of ``u_regs._0049_`` and ``spare_8_low_2`` were replaced
+(see the README's list of changed masks). A partial reroute that keeps a
+touched net's old wires and adds only the new branches would be needed to
+keep those two layers; the stage has no such step, and no run tried one.
