@@ -148,7 +148,7 @@ TRIAL_BENCH := rtl/kvq_pkg.sv tb/kvq_tb_pkg.sv $(filter-out tb/kvq_tb_pkg.sv,$(w
 .PHONY: trial-figures
 trial-figures: $(HOLD)/cells.txt $(TRIAL)/repair.txt $(TRIAL)/power.log $(TRIAL)/glitch.log $(TRIAL)/leakage.log \
   $(TRIAL)/vt_share.log
-	scripts/trial_figures --build $(BUILD) --reports $(TRIAL) | tee $(TRIAL)/figures.txt
+	scripts/trial_figures --build $(BUILD) --reports $(TRIAL) > $(TRIAL)/figures.txt; status=$$?; cat $(TRIAL)/figures.txt; exit $$status
 
 $(TRIAL)/repair.txt: $(CTS)/cts.odb tools/repair_log.py
 	mkdir -p $(@D)
