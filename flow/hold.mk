@@ -146,9 +146,14 @@ hold-check-bad:
 TRIAL := $(BUILD)/trial
 TRIAL_BENCH := rtl/kvq_pkg.sv tb/kvq_tb_pkg.sv $(filter-out tb/kvq_tb_pkg.sv,$(wildcard tb/*.sv))
 .PHONY: trial-figures
-trial-figures: $(HOLD)/cells.txt $(TRIAL)/repair.txt $(TRIAL)/power.log $(TRIAL)/glitch.log $(TRIAL)/leakage.log \
+trial-figures: $(HOLD)/cells.txt $(TRIAL)/area.txt $(TRIAL)/repair.txt $(TRIAL)/power.log $(TRIAL)/glitch.log $(TRIAL)/leakage.log \
   $(TRIAL)/vt_share.log
 	scripts/trial_figures --build $(BUILD) --reports $(TRIAL) > $(TRIAL)/figures.txt; status=$$?; cat $(TRIAL)/figures.txt; exit $$status
+
+$(TRIAL)/area.txt: $(FINAL)/final.odb scripts/area_by_cause
+	mkdir -p $(@D)
+	scripts/area_by_cause place=$(PLACE)/place.def cts=$(CTS)/cts.def final=$(FINAL)/final.def > $@.tmp
+	mv $@.tmp $@
 
 $(TRIAL)/repair.txt: $(CTS)/cts.odb tools/repair_log.py
 	mkdir -p $(@D)
