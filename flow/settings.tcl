@@ -104,8 +104,11 @@ set hold_margin_routed 6
 # cells; every unit gets one cluster and the rest go by cell count. Each gate
 # input is tied to the level of least leakage in the slow library's state
 # tables: low for INV, NAND, AOI, OAI and XOR, high for BUF and NOR.
+# Chip integration's spare table counts 25 clusters (500 gates, 125 ties):
+# clusters beyond the units' and those the reach needs go to the free core
+# farthest from the others.
 set spare_unit_clusters 16
-set spare_cover_clusters 10
+set spare_clusters 25
 set spare_mix {
   INVx2_ASAP7_75t_R   3 low
   BUFx2_ASAP7_75t_R   1 high

@@ -294,7 +294,7 @@ proc spare_cover_places {places} {
       }
     }
     if {![llength $uncovered]} break
-    if {[llength $added] == $::spare_cover_clusters} {
+    if {[llength $places] + [llength $added] == $::spare_clusters} {
       error "spare cells: free core [format %.1f [to_microns [lindex $far 0]]] um from the nearest of\
  [llength $places] unit and [llength $added] cover clusters, more than $::spare_reach um"
     }
@@ -308,6 +308,12 @@ proc spare_cover_places {places} {
     lappend added [lrange [lindex [lsort -integer -index 0 [lmap point $group {
       list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
     }]] 0] 1 2]
+  }
+
+  # the rest of the count, each on the free point farthest from the others
+  while {[llength $places] + [llength $added] < $::spare_clusters} {
+    lassign [spare_reach $points [concat $places $added]] -> far_x far_y
+    lappend added [list $far_x $far_y]
   }
   return $added
 }
@@ -437,9 +443,8 @@ proc require_spare_cells {{used {}}} {
       }
     }
   }
-  set most [expr {$::spare_unit_clusters + $::spare_cover_clusters}]
-  if {[dict size $clusters] < $::spare_unit_clusters || [dict size $clusters] > $most} {
-    lappend faults "[dict size $clusters] spare clusters, $::spare_unit_clusters to $most expected"
+  if {[dict size $clusters] != $::spare_clusters} {
+    lappend faults "[dict size $clusters] spare clusters, $::spare_clusters expected"
   }
   dict for {cluster masters} $clusters {
     set counts {}

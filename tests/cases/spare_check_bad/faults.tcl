@@ -115,6 +115,22 @@ foreach term [$second getITerms] {
 odb::dbInst_destroy $second
 expect_fault "a spare removed" "cluster $cluster holds " $used
 
+# a whole cluster fewer
+set count [llength [dict keys [spare_clusters_placed]]]
+foreach inst [[block] getInsts] {
+  if {![is_spare $inst] || [spare_cluster_of $inst] ne $cluster} continue
+  $inst setDoNotTouch 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+      $term disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+expect_fault "a cluster removed" "[expr {$count - 1}] spare clusters, $::spare_clusters expected" $used
+
 if {$missed} {
   puts "$missed planted faults missed"
 } else {
