@@ -191,14 +191,15 @@ STATUS bit 4 in release 1.3
 
 Release 1.3 (ECO 2) makes ``STATUS`` bit 4 the live level of ``FREE_COUNT <
 FREE_LOW`` and changes ``ID`` to 0x4B565103. As in release 1.1, the bench's
-change is a patch (``eco/eco2_bench.patch``) on the copy that ``make
-eco2-sources`` builds, and ``tb/`` stays release 1.2's. It was written from
-the interface document (sections Registers and Where requests meet), not from
-the RTL patch. Every run now compares ``ID`` with the literal 0x4B565103, in
-the read after reset and in ``rst_core``'s read in the first cycle after
-``rst_n``, where they compared with the package's ``BLOCK_ID`` before. The
-other runs read ``STATUS`` under masks of bits 3:0 or fewer, so no other check
-changes its answer.
+change was made for the release as a patch on a copy of ``tb/``, and release
+1.3's commit (00e3f34) still builds that copy with ``make eco2-sources``. The
+patch has since been folded in, so ``tb/`` now holds release 1.3's bench
+unchanged. The change was written from the interface document (sections
+Registers and Where requests meet), not from the RTL patch. Every run now
+compares ``ID`` with the literal 0x4B565103, in the read after reset and in
+``rst_core``'s read in the first cycle after ``rst_n``, where they compared
+with the package's ``BLOCK_ID`` before. The other runs read ``STATUS`` under
+masks of bits 3:0 or fewer, so no other check changes its answer.
 
 At each step below the ``free_low`` run reads ``FREE_COUNT``, ``FREE_LOW`` and
 ``STATUS`` with the list at rest, and compares bit 4 alone with ``FREE_COUNT <
@@ -266,12 +267,13 @@ must be below the threshold. In the drain from 4 listed bit 4 read 1 in 0 of
 119 reads, and in the drain from 3 listed in 16 of 119. The run now takes
 about 13,000 cycles.
 
-The runs below were made with ``make eco2-sources eco2-bench`` (Verilator, 8
-lanes) on commit c801b55, with the copy's ``sh tb/run.sh 4`` for 4 lanes, and
-with the four-state simulator's script run in a copy that holds ``tools/``.
-The bad inputs are the release 1.2 RTL under the patched bench, the planted
-fault ``eco2_status_low_or_equal`` (bit 4 at ``FREE_COUNT <= FREE_LOW``, a
-patch of the ECO's RTL patch), and two changes of the copy's STATUS read.
+The runs below were made for release 1.3 with ``make eco2-sources eco2-bench``
+(Verilator, 8 lanes) on commit c801b55, with the copy's ``sh tb/run.sh 4`` for
+4 lanes, and with the four-state simulator's script run in a copy that holds
+``tools/``. The bad inputs are the release 1.2 RTL under the patched bench,
+the planted fault ``eco2_status_low_or_equal`` (bit 4 at ``FREE_COUNT <=
+FREE_LOW``, a patch of the ECO's RTL patch), and two changes of the
+copy's STATUS read.
 
 .. list-table::
    :header-rows: 1
@@ -303,9 +305,18 @@ patch of the ECO's RTL patch), and two changes of the copy's STATUS read.
      - the drain from 3 listed, bit 4 reads 0 after a count of 2
 
 The planted fault fails 11 checks of ``free_low``, among them both drains. It
-was run by applying it to a copy of the project and running ``make
-eco2-sources eco2-bench`` there. It is not yet an entry of sign-off's faults
-check.
+was first run by applying it to a copy of the project and running ``make
+eco2-sources eco2-bench`` there. Release 1.3's configuration then took it as
+two entries of sign-off's faults check, both caught in sign-off run 7.
+
+On main the fault is ``status_low_or_equal``, a patch of ``rtl/kvq_regs.sv``,
+and the design's own configuration holds the same two entries. One expects
+``free_low`` to fail in sign-off's bench, and the other expects the STATUS
+check's message from ``sh tb/run.sh``. On commit b0a2f8a, ``sh tb/run.sh``
+passed 11 of 11 (runs 1.6 s), also with 4 lanes (ingest 572 per mille). With
+the patch applied to a copy of ``rtl/`` it failed ``free_low`` alone, at
+"STATUS bit 4 reads 1, expected 0 with FREE_COUNT 0 and FREE_LOW 0, after
+reset". Sign-off's faults check has not yet run the two entries on main.
 
 The bench cannot place a ``STATUS`` read on a chosen edge, so the cases of a
 read at a pop's edge and of bit 4 leading ``IRQ_STATUS`` bit 5 by one edge
@@ -317,7 +328,8 @@ takes at once is seen only after its pop. Bit 4 cannot be read while
 ``cfg_rst_n`` is low, so that it goes on following the comparison is seen
 only in the value read after the reset ends. The other runs do not read bit 4, and
 thresholds other than 0, 1, 3, 32, 33 and 63 are not tried. Sign-off's
-``gatesim`` has not run the patched bench.
+``gatesim`` ran this bench on release 1.3's netlists in sign-off run 7, and
+has not yet run it on a layout of main.
 
 Coverage and mutants
 --------------------
@@ -481,11 +493,21 @@ The project's own checks
 
 The release 1.2 column is from the own checks of sign-off run 6, the release
 1.3 column from those of sign-off run 7 on ECO 2's layout (``make
-eco2-own-checks``). Apart from
+eco2-own-checks``, a target of release 1.3's commit). Apart from
 the cut chain, which the script runs every time, the bad inputs of the checks
 were run on earlier layouts, and those of the power script on its own small
 cases (``scripts/test_power.py``). The pin table check runs on the placed
 layout in CI, with its bad input (``make pin-table-check-bad``).
+
+The spare check (``require_spare_cells`` in ``flow/spare_cells.tcl``) runs at
+the end of the placement and final stages. It wants exactly 25 clusters of
+the same cells, and every free gate held from repair, with each input on a
+tie of its own cluster at the gate's level and its outputs open. Spares in use
+can be listed, and the gate checks leave them out. Its bad input, ``make
+spare-check-bad`` (in CI), runs it on the placed layout as built and then once
+on each of five faults: a free spare let go from repair, one taken off its
+tie, one driving a load, one removed, and a whole cluster removed. On a trial
+placement with the flow of commit b0a2f8a all five were caught.
 
 The scan reorder of the clock-tree stage has guards of its own, which ``make
 scan-reorder-check-bad`` plants faults for, one at a time, in that stage's
@@ -595,6 +617,11 @@ catches.
    * - ``free_low_off_by_one``
      - no design review fix: bit 5 is set at ``FREE_COUNT <= FREE_LOW``
      - bench runs ``free_low`` and ``idle`` (section The free_low run)
+   * - ``status_low_or_equal``, ``status_low_or_equal_message``
+     - no design review fix: ``STATUS`` bit 4 reads ``FREE_COUNT <=
+       FREE_LOW``
+     - bench run ``free_low`` in sign-off's bench, and the STATUS check's
+       message in ``sh tb/run.sh`` (section STATUS bit 4 in release 1.3)
 
 The ``attn_every`` run reads the closing group's value macro in every cycle
 across the close of group 3. A trace of the window's write queue in that run
@@ -734,6 +761,10 @@ Not run, or left out
   the windows that
   they reached together are not listed, so the rest of the die may be
   unchecked.
+- No layout of main uses a spare, so ``make spare-check-bad`` runs the spare
+  check with an empty list of spares in use. The list was tried on a bad input
+  only in release 1.3's ``make eco2-check-bad``, with one used spare left off
+  it, and that target stays with release 1.3's commit.
 - Flat timing across a hierarchy does not apply: the block is flat, with no
   hardened partition inside it.
 - Equivalence, the RTL comparison and the four-state checks hold ``scan_en``
