@@ -6,8 +6,9 @@ saw only the requirements and the plan. Each finding below came with a failing
 case. The plan was fixed as the table says, and no requirement was eased. The
 second table holds the cases of a later reading of the plan and the
 requirements, the third those of the plan for ECO 1 (release 1.1), which
-was reviewed the same way before the ECO was made, and the fourth those of
-the plan for release 1.2.
+was reviewed the same way before the ECO was made, the fourth those of
+the plan for release 1.2, and the fifth those of the plan for ECO 2 (release
+1.3).
 
 First review
 ------------
@@ -318,7 +319,8 @@ Release 1.2
        pins, and sign-off's timer does not time them either (run record
        "Spare cells for metal-only changes").
      - sign-off ``constrained`` and ``structure``; the scan shift check; the
-       placement stage's planted spare faults (``make place-check-bad``)
+       placement stage's planted spare faults (``make place-check-bad``) and
+       the spare check's bad input (``make spare-check-bad``)
    * - PR4
      - The corrected power script can take the SRAM read-data activity only
        from the gate-level trace, where the models drive unknowns between
@@ -335,7 +337,12 @@ Release 1.3
 -----------
 
 The plan of ECO 2 (``STATUS`` bit 4 and the new ``ID`` on spare gates, metal
-only, on release 1.2's final layout) was reviewed in the same way.
+only, on release 1.2's final layout) was reviewed in the same way. The ECO
+stage and the targets named below (``make eco2``, ``make eco2-check-bad``)
+stay with release 1.3's commit (00e3f34). Main keeps ``scripts/wire_compare``
+and ``scripts/gds_compare`` with their bad inputs, and the spare check with
+``make spare-check-bad``. The bench patch of MC2 is now part of ``tb/``, and
+its planted fault is in the design's own configuration.
 
 .. list-table::
    :header-rows: 1

@@ -49,11 +49,15 @@ RVT: 3 ``INVx2``, 1 ``BUFx2``, 2 ``BUFx4f``, 4 ``NAND2x1``, 3 ``NOR2x1``, 3
 ``AOI22x1``, 2 ``OAI22x1`` and 2 ``XOR2x1``, with 4 ``TIELOx1`` and 1
 ``TIEHIx1``. Each gate input is tied to the level of least leakage (low for
 INV, NAND, AOI, OAI and XOR, high for BUF and NOR), and each output is open.
-The cells are named ``spare_<cluster>_<n>``. Sixteen clusters sit among the
-cells of a unit, and the cover clusters fill the parts of the core farthest
-from them; no free point of the core is more than 54.1 um (x plus y) from a
-cluster. No spare flop is included. The table gives each cluster's centre on
-the die, from the placement stage's ``place/spares.txt``.
+The cells are named ``spare_<cluster>_<n>``. Every layout has exactly 25
+clusters. Sixteen sit among the cells of a unit, and cover clusters fill the
+parts of the core farthest from them until no free point of the core is more
+than 60 um (x plus y) from a cluster. Clusters left over to make up the 25 go,
+one at a time, to the free point of the core farthest from the others. In
+release 1.2 the nine clusters beyond the units' are all cover clusters, and no
+free point is more than 54.1 um from a cluster. No spare flop is included. The
+table gives each cluster's centre on the die, from the placement stage's
+``place/spares.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +174,8 @@ Release 1.3 (ECO 2) changes two registers in the metal layers only, on
 release 1.2's layout: every cell, its master and place, fill included, is
 release 1.2's, and so are the pins, the clock tree and the outline. A top that
 has placed release 1.2 takes release 1.3's GDS, LEF and Liberty in its place.
+These views are committed in ``views/release-1.3/`` of release 1.3's commit
+(00e3f34), and ``make release`` there builds them again.
 
 The register map is release 1.2's (see the interface document, section
 Registers) with two changes:
@@ -192,8 +198,8 @@ Registers) with two changes:
      - 0x4B565103
 
 The change took six spare gates of cluster 8, the register unit's; every
-other cluster is untouched (``build/eco2/final/spares.txt`` of the run record
-"ECO 2"):
+other cluster is untouched (``build/eco2/final/spares.txt``, built from
+release 1.3's commit, in the run record "ECO 2"):
 
 .. list-table::
    :header-rows: 1

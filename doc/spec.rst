@@ -652,15 +652,18 @@ so the gates stay where the placer puts them.
 Spare cells
 -----------
 
-The layout carries 500 spare gates in 25 clusters for later metal-only
-changes: inverters, buffers, NAND2, NOR2, AOI22, OAI22 and XOR2 (the library
-has no multiplexer), each cluster with its own tie cells. There is one cluster
-in every unit and the rest go by cell count and cover, so that every free
-point of the core has a cluster within 60 um (x plus y). Every input is tied to the level
-of least leakage, outputs are open, and repair never touches them. The
-integration notes list the clusters. No spare flops are included: behind a
-clock gate held off they are unclocked for the timer, which the placement
-stage's own constraint check refuses.
+Every layout carries 500 spare gates in exactly 25 clusters for later
+metal-only changes: inverters, buffers, NAND2, NOR2, AOI22, OAI22 and XOR2
+(the library has no multiplexer), each cluster with its own tie cells. Sixteen
+clusters are placed among the units' cells, one in every unit and the rest by
+cell count. Cover clusters follow until every free point of the core has a
+cluster within 60 um (x plus y), and any clusters left over to make up the 25
+then go, one at a time, to the free point of the core farthest from the
+others. If 25 cannot cover the core, the placement stage stops. Every input is
+tied to the level of least leakage, outputs are open, and repair never touches
+them. The integration notes list the clusters. No spare flops are included:
+behind a clock gate held off they are unclocked for the timer, which the
+placement stage's own constraint check refuses.
 
 Releases
 --------
@@ -674,10 +677,10 @@ release 1.1's outline and pins, which recovers the area and power of release
 1.1's hold repair.
 
 Release 1.3 adds ``STATUS`` bit 4 and the ``ID`` 0x4B565103 after release
-1.2's masks are made, so it changes metal only. Main's ``rtl/``, ``tb/`` and
-flow stay release 1.2's, and the RTL and bench changes are patches in ``eco/``
-that ``make`` applies to a copy. The ECO stage works on release 1.2's final
-database:
+1.2's masks are made, so it changes metal only. Its commit (00e3f34) keeps
+release 1.2's ``rtl/``, ``tb/`` and flow, and carries the RTL and bench
+changes as patches in ``eco/`` that ``make`` applies to a copy. Its ECO stage
+works on release 1.2's final database:
 
 - The new logic is a hand mapping onto six spare gates of the register
   unit's cluster (the run record "ECO 2" derives it). Each used gate's
@@ -693,5 +696,13 @@ database:
   missing within reach or a gate that does not give its function stops the
   stage; each stop has a bad input in ``make eco2-check-bad``.
 
-We would expect a later metal-only change to follow the same path, with the
-spares left in the other clusters.
+The stage and its targets stay with release 1.3's commit, because its taps and
+spare names are those of release 1.2's netlist, and a new synthesis of the
+same function restructures ``IRQ_STATUS`` bit 5's next state, so the stage
+would stop at once. On main the change is part of ``rtl/`` and ``tb/``, for a
+new layout of release 1.3's function at its outline and pins. The wire and
+mask comparisons (``scripts/wire_compare``, ``scripts/gds_compare``) work on
+any two layouts and the spare check on any layout, so they stay on main. We
+would expect a later metal-only change to follow the same method on its own
+base layout, with a stage written for that layout's names and the spares left
+in its other clusters.
