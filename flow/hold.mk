@@ -140,3 +140,29 @@ hold-check-bad:
 	grep -q 'no hold path timed' $(HOLD_BAD)/no_clock.log
 	test ! -e $(HOLD_BAD)/no_clock.tsv
 	@echo "the hold scripts failed on each bad input, as expected"
+
+# Every endpoint's setup and hold slack on a final layout, in the last stage's
+# session set-up against the timing step's; AGREEMENT_FLOW names another flow
+# folder for the stage view, to measure an older set-up
+AGREEMENT := $(BUILD)/agreement
+AGREEMENT_SOURCE ?= $(FINAL)
+AGREEMENT_FLOW ?=
+AGREEMENT_SCENES := func_slow func_fast shift_slow shift_fast
+AGREEMENT_TCL := scripts/endpoint_slacks.tcl flow/common.tcl flow/analysis.tcl $(FUNC_SDC) $(SHIFT_SDC)
+.PHONY: agreement
+agreement: $(AGREEMENT)/agreement.txt
+
+$(AGREEMENT)/stage.tsv: $(AGREEMENT_SOURCE)/final.odb $(AGREEMENT_TCL)
+	mkdir -p $(@D)
+	SLACK_VIEW=stage SLACK_FLOW=$(AGREEMENT_FLOW) SLACK_LAYOUT=$< SLACK_SPEF=$(AGREEMENT_SOURCE)/final.spef \
+	  SLACK_TABLE=$@ $(call run_layout,scripts/endpoint_slacks.tcl,$(@D)/stage.log)
+
+$(AGREEMENT)/step_%.tsv: $(AGREEMENT_SOURCE)/final.odb $(AGREEMENT_TCL)
+	mkdir -p $(@D)
+	SLACK_VIEW=step SLACK_SCENE=$* SLACK_LAYOUT=$(AGREEMENT_SOURCE)/final.def \
+	  SLACK_SPEF=$(AGREEMENT_SOURCE)/final.spef SLACK_TABLE=$@ openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit scripts/endpoint_slacks.tcl > $(@D)/step_$*.log
+
+$(AGREEMENT)/agreement.txt: $(AGREEMENT)/stage.tsv $(AGREEMENT_SCENES:%=$(AGREEMENT)/step_%.tsv) scripts/slack_agreement
+	scripts/slack_agreement --stage $< --step $(AGREEMENT_SCENES:%=$(AGREEMENT)/step_%.tsv) > $@.tmp
+	mv $@.tmp $@
