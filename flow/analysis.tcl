@@ -1,13 +1,10 @@
-# Timing set-up of the stages after placement: two corners and two modes
+# Timing set-up of the stages after placement: four scenes, each with a mode of its own
 
-# The SRAMs have a typical view only, which serves both corners.
+# Libraries of both corners; each scene takes its own in read_modes. The SRAMs
+# have a typical view only, which serves both corners.
 proc read_corners {} {
-  define_corners slow fast
-  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner fast $lib
+  foreach lib [concat $::env(CELL_LIBS) $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
   }
   source $::env(TIMER_SETTINGS)
 }
@@ -24,40 +21,204 @@ proc read_extracted {layout name} {
       -exit $::extract_script > $log 2>@1}]} {
     error "extraction of $layout failed, see $log"
   }
-  read_spef $spef
+  read_parasitics $spef
 }
 
-# func with the scenes slow and fast, shift with shift_slow and shift_fast; the
-# shift mode is there for hold on the chains, which func holds off by case analysis
-proc read_modes {} {
-  set_mode func
-  read_constraints $::env(FUNC_SDC)
-  set_mode shift
-  read_constraints $::env(SHIFT_SDC)
-  if {![info exists ::shift_scenes]} {
-    define_scene shift_slow -mode shift -liberty [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)]
-    define_scene shift_fast -mode shift -liberty [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)]
-    set ::shift_scenes {shift_slow shift_fast}
+# The port budgets are fixed times taken from the clock tree's timing, so they
+# are measured again on every new set of parasitics.
+proc read_parasitics {spef} {
+  read_spef $spef
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_budgets
   }
-  set_mode func
+}
+
+# modes and scenes
+# Each scene has a mode of its own, so that the port budgets of each corner
+# count from that corner's reference register, as in sign-off's sessions of one
+# corner. The shift mode is there for hold on the chains, which func holds off
+# by case analysis.
+set scene_modes {slow func_slow fast func_fast shift_slow shift_slow shift_fast shift_fast}
+
+proc scene_libraries {scene} {
+  set cells [expr {[string match *slow $scene] ? $::env(CELL_LIBS) : $::env(FAST_CELL_LIBS)}]
+  return [concat $cells $::env(MACRO_LIBS)]
+}
+
+proc mode_constraints {mode} {
+  return [expr {[string match func_* $mode] ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
+}
+
+proc read_modes {} {
+  if {![info exists ::modes_defined]} {
+    dict for {scene mode} $::scene_modes {
+      set_mode $mode
+      define_scene $scene -mode $mode -liberty [scene_libraries $scene]
+    }
+    wrap_port_delays
+    set ::modes_defined 1
+  }
+  dict for {scene mode} $::scene_modes {
+    set_mode $mode
+    read_mode_constraints [mode_constraints $mode]
+  }
+  set_mode func_slow
+}
+
+# Sign-off's reference register is chosen among the scenes the timer lists,
+# which in sign-off is one corner. While a mode's constraints are read, the
+# timer lists that mode's scene only, or else one register would be chosen for
+# both corners and the input paths would read up to 7.7 ps off sign-off.
+proc read_mode_constraints {sdc} {
+  rename ::sta::scenes ::port_budget::all_scenes
+  proc ::sta::scenes {args} {
+    set mode [sta::cmd_mode_name]
+    return [lmap scene [::port_budget::all_scenes {*}$args] {
+      if {[sta::scene_mode_name $scene] ne $mode} continue
+      set scene
+    }]
+  }
+  try {
+    read_constraints $sdc
+  } finally {
+    rename ::sta::scenes {}
+    rename ::port_budget::all_scenes ::sta::scenes
+  }
+}
+
+# port budgets as sign-off reads them
+# Sign-off's timer takes a budget's reference register at its clock arrival on
+# the side of the data, late for setup and early for hold, as a fixed time with
+# no common path removed. The layout tool reads an output budget's reference
+# as a capture clock instead, 15 to 49 ps worse for setup. In the repair
+# sessions every -reference_pin delay is therefore turned into a plain -clock
+# delay, offset by the pin's arrival at the mode's one scene: input delays gain
+# it, output delays lose it. Any other use of -reference_pin stops the stage.
+namespace eval port_budget {
+  variable references {}
+}
+
+proc wrap_port_delays {} {
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::port_budget::$command
+    proc ::$command {args} "port_budget $command {*}\$args"
+  }
+}
+
+proc port_budget {command args} {
+  set flags {}
+  set keys {}
+  set values {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -rise - -fall - -max - -min - -add_delay - -clock_fall - -source_latency_included - -network_latency_included {
+        lappend flags $word
+      }
+      -clock - -reference_pin {
+        if {$index + 1 >= [llength $args]} {
+          error "$command: $word without a value"
+        }
+        dict set keys $word [lindex $args [incr index]]
+      }
+      default {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          error "$command: option $word is not understood by the port budget wrapper"
+        }
+        lappend values $word
+      }
+    }
+  }
+  if {![dict exists $keys -reference_pin]} {
+    return [::port_budget::$command {*}$args]
+  }
+  foreach flag {-clock_fall -source_latency_included -network_latency_included} {
+    if {$flag in $flags} {
+      error "$command: $flag with -reference_pin is not understood by the port budget wrapper"
+    }
+  }
+  if {![dict exists $keys -clock]} {
+    error "$command: -reference_pin without -clock"
+  }
+  if {[llength $values] != 2 || ![string is double -strict [lindex $values 0]]} {
+    error "$command: a delay and the ports expected, not '$values'"
+  }
+  lassign $values delay ports
+  set sides {}
+  set kept {}
+  foreach flag $flags {
+    if {$flag in {-max -min}} {
+      lappend sides $flag
+    } else {
+      lappend kept $flag
+    }
+  }
+  if {[llength $sides] == 2} {
+    error "$command: -max and -min together"
+  }
+  if {![llength $sides]} {
+    set sides {-max -min}
+  }
+
+  # the pin's arrival at the one scene of the mode
+  set mode [sta::cmd_mode_name]
+  set scenes [lmap scene [sta::scenes] {
+    if {[sta::scene_mode_name $scene] ne $mode} continue
+    $scene name
+  }]
+  if {[llength $scenes] != 1} {
+    error "$command: mode $mode has the scenes {$scenes}, the port budget wrapper needs exactly one"
+  }
+  set clock [dict get $keys -clock]
+  set pin [dict get $keys -reference_pin]
+  if {[llength [get_pins $pin]] != 1} {
+    error "$command: one reference pin expected, not [llength [get_pins $pin]]"
+  }
+  if {[get_property [get_pins $pin] direction] ne "input" || ![sta::is_clock [get_pins $pin]]} {
+    error "$command: the reference pin [get_full_name $pin] is no clock pin"
+  }
+  set clock_object [lindex [get_clocks $clock] 0]
+  set clock_name [get_name $clock_object]
+  set rise [sta::time_sta_ui [lindex [$clock_object waveform] 0]]
+  with_output_to_variable text [list report_arrival -scene [lindex $scenes 0] -digits 6 $pin]
+  if {![regexp -line "^\\([string map {. \\.} $clock_name] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "$command: no rising $clock_name arrival at the reference pin [get_full_name $pin] in scene\
+      [lindex $scenes 0]:\n$text"
+  }
+  set reference [list $mode $clock_name [get_full_name $pin]]
+  if {![dict exists $::port_budget::references $reference]} {
+    dict set ::port_budget::references $reference 1
+    puts [format "port budget: mode %s, %s from %s, early %.2f late %.2f ps" $mode $clock_name [get_full_name $pin] \
+      [expr {$early - $rise}] [expr {$late - $rise}]]
+  }
+  set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+  foreach side $sides {
+    set arrival [expr {($side eq "-max" ? $late : $early) - $rise}]
+    ::port_budget::$command {*}$kept $side -clock $clock_object [expr {$delay + $sign * $arrival}] $ports
+  }
+}
+
+# port budgets of the built tree, read again whenever its timing changes
+proc read_budgets {} {
+  read_modes
+  dict for {scene mode} $::scene_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func_slow
 }
 
 # Port budgets count from the registers' mean clock arrival once the tree
-# stands, so both modes read their constraints again. In a new session they
-# are read once before, so that the fast view's warnings on linking come out
-# then and not while the budgets are measured.
+# stands. In a new session the constraints are read once before, so that the
+# fast view's warnings on linking come out then and not while the budgets are
+# measured.
 proc read_modes_after_tree {} {
-  if {![info exists ::shift_scenes]} {
+  if {![info exists ::modes_defined]} {
     read_modes
     estimate_parasitics -placement
   }
   set ::clock_tree_built 1
-  read_modes
-  foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-  }
-  set_mode func
+  read_budgets
 }
 
 # worst slack of a scene, setup (max) or hold (min), and the sum of its misses
@@ -91,21 +252,18 @@ proc scene_slack {scene side} {
 
 # slack by scene into the log and into metrics.txt of the stage
 proc report_scenes {metrics} {
-  set scenes [dict create func {slow fast} shift $::shift_scenes]
   puts "scene       setup WNS  setup TNS  misses   hold WNS   hold TNS  misses"
-  dict for {mode names} $scenes {
+  dict for {scene mode} $::scene_modes {
     set_mode $mode
-    foreach scene $names {
-      lassign [scene_slack $scene max] setup setup_total setup_count
-      lassign [scene_slack $scene min] hold hold_total hold_count
-      puts [format "%-10s %10s %10s %7d %10s %10s %7d" $scene $setup $setup_total $setup_count $hold $hold_total $hold_count]
-      puts $metrics "${scene}_setup_ps $setup"
-      puts $metrics "${scene}_setup_tns_ps $setup_total"
-      puts $metrics "${scene}_hold_ps $hold"
-      puts $metrics "${scene}_hold_tns_ps $hold_total"
-    }
+    lassign [scene_slack $scene max] setup setup_total setup_count
+    lassign [scene_slack $scene min] hold hold_total hold_count
+    puts [format "%-10s %10s %10s %7d %10s %10s %7d" $scene $setup $setup_total $setup_count $hold $hold_total $hold_count]
+    puts $metrics "${scene}_setup_ps $setup"
+    puts $metrics "${scene}_setup_tns_ps $setup_total"
+    puts $metrics "${scene}_hold_ps $hold"
+    puts $metrics "${scene}_hold_tns_ps $hold_total"
   }
-  set_mode func
+  set_mode func_slow
 }
 
 # Clock wires go on M5 and above, whose resistance is well under the

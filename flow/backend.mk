@@ -46,6 +46,17 @@ scan-reorder-check-bad: $(CTS)/cts.odb
 	if grep -q '^MISSED' $(SCAN_REORDER_BAD)/log.txt; then echo "the reorder missed a planted fault"; exit 1; fi
 	grep -qx 'every planted fault was caught' $(SCAN_REORDER_BAD)/log.txt
 
+# The repair sessions' port budget wrapper, seen to refuse each form of a
+# reference pin that it does not read as sign-off does
+PORT_BUDGET_BAD := $(BUILD)/port_budget_bad
+.PHONY: port-budget-check-bad
+port-budget-check-bad: $(FINAL)/final.odb
+	mkdir -p $(PORT_BUDGET_BAD)
+	DATABASE=$(FINAL)/final.odb $(call run_layout,tests/cases/port_budget_bad/faults.tcl,$(PORT_BUDGET_BAD)/log.txt)
+	grep -E '^(clean|caught|MISSED|every)' $(PORT_BUDGET_BAD)/log.txt
+	if grep -q '^MISSED' $(PORT_BUDGET_BAD)/log.txt; then echo "the wrapper passed a bad form"; exit 1; fi
+	grep -qx 'every bad form was refused' $(PORT_BUDGET_BAD)/log.txt
+
 # global and detailed route, fill
 $(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
 	$(call write_stamp,$< flow/route.tcl $(BACKEND_COMMON),$(ROUTE_THREADS))

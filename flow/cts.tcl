@@ -361,6 +361,7 @@ require_supplies
 
 # reports
 estimate_parasitics -placement
+read_budgets
 puts "cells added: tree $tree_cells, SRAM and root cells [expr {$clocked - $placed_cells - $tree_cells}],\
  design repair [expr {$designed - $clocked}], setup repair [expr {$timed - $designed}],\
  hold repair [expr {$held - $timed}]"

@@ -158,7 +158,8 @@ if {[worst_gap $gaps] > $root_tolerance} {
   }
 }
 
-# timing repair on extracted wires
+# timing repair on extracted wires, with the budgets of the corrected root
+read_budgets
 set setup_margin 0
 repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin_routed -hold_missed_only

@@ -13,13 +13,13 @@ proc masters {} {
 }
 
 proc write_probe_tables {when} {
-  foreach {mode scene} {func fast shift shift_fast} {
+  foreach {mode scene} {func_fast fast shift_fast shift_fast} {
     set_mode $mode
     set table $::env(STAGE_DIR)/eco_${when}_${mode}_fast.tsv
     set count [write_hold_table $table "ECO stage $when its hold repair, $mode mode, scene $scene" 0 -scenes $scene]
     puts "ECO probe: $count endpoints in $table"
   }
-  set_mode func
+  set_mode func_slow
 }
 
 rename repair_timing stage_repair_timing
