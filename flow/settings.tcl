@@ -87,17 +87,19 @@ set macro_power {fakeram7_256x256 0.006 fakeram_256x128 0.004 fakeram7_64x256 0.
 set place_density 0.62
 set place_seed 1
 
-# hold margins, on top of the constraints' 8 ps hold uncertainty, from the
-# drift of each endpoint's hold slack at the fast corner measured between the
-# stage and the routed layout's extraction
+# hold margins, on top of the constraints' 8 ps hold uncertainty
 # At the clock-tree stage, on estimates that foretell extraction, the slack of
-# the endpoints under 15 ps fell by up to 4.0 ps for 99% of them (6.4 at most)
-# by routing. On extracted parasitics the flow's timer and a one-corner session
-# like sign-off's agree within 0.1 ps on the endpoints between registers, but
-# the flow's two-corner session read a path from scan_in[11] 5.3 ps better at
-# the slow corner than sign-off, which found it at -0.77 ps; 6 ps covers that.
+# the endpoints under 15 ps at the fast corner fell by up to 4.0 ps for 99% of
+# them (6.4 at most) by routing.
+# The last stage's margin covers the reroute after its repair (1 ps) and the
+# stage view's optimism against the timing step at the endpoints under 20 ps
+# there, input paths included. Each scene now reads its own reference register,
+# so that optimism was 0.11 ps at most, where up to 7.7 ps was seen with one
+# reference for both corners. A port endpoint still reads up to 1.13 ps either
+# way, since the layout tool may pick another register near the mean than
+# sign-off does, so we take 1 ps for it.
 set hold_margin_tree 4
-set hold_margin_routed 6
+set hold_margin_routed 2
 
 # spare cells
 # Gates for later metal-only changes, in clusters placed among each unit's
