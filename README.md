@@ -216,6 +216,8 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 | `make hold-report` | each endpoint's hold slack at the fast corner after the clock-tree stage, after routing, around the ECO's hold repair and on the final layout, with the drift between them, and the hold-repair cells by stage and cause (`HOLD_SOURCE`, `HOLD_FINAL` and `HOLD_SIGNOFF` name another build; run record "Baseline 1.1: hold repair by stage and cause, and the drift of hold slack") |
 | `make hold-variants` | the ECO stage with other hold repair arguments, each to its final layout and timing step (about 8 minutes a variant) |
 | `make hold-check-bad` | the hold scripts on their small cases and bad inputs |
+| `make agreement` | every endpoint's setup and hold slack on the final layout in the last stage's session set-up against the timing step, by scene and kind (`AGREEMENT_SOURCE` names another stage folder, `AGREEMENT_FLOW` another flow folder; run record "Hold margin of the last stage for release 1.4") |
+| `make port-budget-check-bad` | the repair sessions' port budget wrapper on each form of a reference pin that it must refuse (needs a final layout) |
 | `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off and the own checks, then ECO 2 and its sign-off and own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
 | `make eco2-sources eco2-synth eco2` | ECO 2: the patched copy of the sources and its synthesis, then the ECO stage on release 1.2's final database (mapping onto spares, route plan, routing with every other net fixed, the wire and mask comparisons with release 1.2, timing, GDS) |
