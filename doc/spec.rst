@@ -422,13 +422,21 @@ passes from ``cfg_clk`` flops to ``clk`` flops. Until stitching, ``scan_out`` is
 tied low.
 
 Once the clock trees are built, the chains are stitched again in the order of
-the trees. The flops of one clock leaf net (the output of one tree buffer or
-clock gate) follow each other, in a short path by place, and the leaf nets
-follow the tree, so that most hops that leave a leaf net go to a leaf net of
-the same parent. The ``cfg_clk`` flops come first, and the order is cut into
-the 16 chains. A hop inside a leaf net sees almost no skew and needs no hold
-buffer. Each chain keeps its ports, and the clock-tree stage writes the chain
-table that the scan shift check compares with the final netlist.
+the trees. Each chain begins with a flop within 50 um of its ``scan_in`` port
+and ends with a flop within 50 um of its ``scan_out`` port, taken from the
+flops already placed there, because moving a flop after the tree would stretch
+its leaf net. Between the two, the flops of one clock leaf net (the output of
+one tree buffer or clock gate) follow each other, in a short path by place, and
+the leaf nets follow the tree, so that most hops that leave a leaf net go to a
+leaf net of the same parent. The ``cfg_clk`` flops come first, and the order is
+cut into the 16 chains. A hop inside a leaf net sees almost no skew and needs
+no hold buffer. The ``cfg_clk`` segment and its lockup latch go to the one of
+chains 2 to 9, whose ``scan_in`` ports lie by the register unit, that is
+nearest the ``cfg_clk`` flops. The short path from each ``scan_in`` port to its
+first flop gets its hold delay cells beside the port buffer. Each chain keeps
+its ports and port buffers, and the clock-tree stage writes the chain table
+(counts, end flops and their distances from the ports) that the scan shift
+check compares with the final netlist.
 
 Floorplan
 ---------

@@ -33,7 +33,10 @@ $(CTS)/cts.odb: $(CTS)/inputs.sha
 # The scan reorder's own guards, each seen to stop it on a fault planted in the
 # clock-tree stage's database. That database has been reordered and repaired
 # already, but the reorder takes apart whatever chains it finds, so a clean run
-# on it must pass first and give the stage's chain table again.
+# on it must pass first and give the stage's chain counts again. The end flops
+# are left out of that comparison, because the stage's detailed placement
+# moves flops by fractions of a um after the reorder, and that can swap two
+# end flops that lie about equally near their ports.
 SCAN_REORDER_BAD := $(BUILD)/scan_reorder_bad
 .PHONY: scan-reorder-check-bad
 scan-reorder-check-bad: $(CTS)/cts.odb
@@ -42,7 +45,8 @@ scan-reorder-check-bad: $(CTS)/cts.odb
 	DATABASE=$(CTS)/cts.odb TABLE_DIR=$(SCAN_REORDER_BAD) \
 	  $(call run_layout,tests/cases/scan_reorder_bad/faults.tcl,$(SCAN_REORDER_BAD)/log.txt) || true
 	grep -E '^(clean|caught|MISSED|every)' $(SCAN_REORDER_BAD)/log.txt
-	diff $(CTS)/chains.txt $(SCAN_REORDER_BAD)/chains.txt
+	diff <(awk 'NR == 1 {print; next} {print $$1, $$2, $$3, $$4}' $(CTS)/chains.txt) \
+	  <(awk 'NR == 1 {print; next} {print $$1, $$2, $$3, $$4}' $(SCAN_REORDER_BAD)/chains.txt)
 	if grep -q '^MISSED' $(SCAN_REORDER_BAD)/log.txt; then echo "the reorder missed a planted fault"; exit 1; fi
 	grep -qx 'every planted fault was caught' $(SCAN_REORDER_BAD)/log.txt
 

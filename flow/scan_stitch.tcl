@@ -197,11 +197,16 @@ proc stitch_scan_chains {} {
   return $summary
 }
 
-# the table that the scan shift check compares with the netlist
+# the table that the scan shift check compares with the netlist; the clock-tree
+# stage adds each chain's end flops and their distances from the ports in um
 proc chain_table {summary} {
-  set lines [list "scan chains: chain, flops, cfg_clk flops, lockup latches"]
+  set columns "chain, flops, cfg_clk flops, lockup latches"
+  if {[llength [lindex $summary 0]] > 4} {
+    append columns ", first flop, from scan_in, last flop, from scan_out"
+  }
+  set lines [list "scan chains: $columns"]
   foreach line $summary {
-    lappend lines "  $line"
+    lappend lines "  [join $line]"
   }
   return [join $lines \n]
 }
@@ -266,7 +271,10 @@ proc scan_hops {cells} {
   return [list $hops $shared [format %.0f [to_microns $length]]]
 }
 
-# the net that a scan_in port drives through its buffers to the first cell
+# The ends of a chain at its ports: the output of the scan_in port's buffer
+# and the input of the scan_out port's buffer, or the ports themselves where
+# they have none. The repeaters that repair put between a port buffer and the
+# old end flop are let go, as they lead to where that flop was.
 proc chain_head {chain} {
   set port [[block] findBTerm "$::scan_in_port\[$chain\]"]
   if {$port eq "NULL"} {
@@ -276,38 +284,31 @@ proc chain_head {chain} {
   if {$net eq "NULL"} {
     error "$::scan_in_port\[$chain\] is not connected"
   }
-  while {[load_count $net] == 1} {
-    set term [lindex [lmap term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set term
-    }] 0]
-    set inst [$term getInst]
-    if {![is_buffer $inst]} {
-      return $net
-    }
-    set net [[$inst findITerm Y] getNet]
+  if {[load_count $net] != 1} {
+    error "$::scan_in_port\[$chain\] drives [load_count $net] loads"
   }
-  error "$::scan_in_port\[$chain\] drives [load_count $net] loads"
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [is_buffer [$term getInst]]} {
+      return [[[$term getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
 }
 
-# the pin, a scan_out port or its buffer's input, that the last cell drives
 proc chain_tail {chain} {
   set port [[block] findBTerm "$::scan_out_port\[$chain\]"]
   if {$port eq "NULL"} {
     error "no port $::scan_out_port\[$chain\]"
   }
-  set term $port
   set net [$port getNet]
   if {$net eq "NULL"} {
     error "$::scan_out_port\[$chain\] is not connected"
   }
-  while {[load_count $net] == 1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
-    set term [[$driver getInst] findITerm A]
-    set net [$term getNet]
+  set driver [$net getFirstOutput]
+  if {[load_count $net] == 1 && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    return [[$driver getInst] findITerm A]
   }
-  return $term
+  return $port
 }
 
 # Buffers left driving nothing, and nets left with no pin, are taken out; the
@@ -430,17 +431,47 @@ proc visit_clock_node {node target} {
   }
 }
 
+# End flops by the ports: each chain's first flop near its scan_in port and
+# its last near its scan_out port, among the flops already placed there,
+# nearest pair first. No flop is moved, because a leaf net stretched across to
+# a port would break the tree's slew limit and the port registers' skew.
+proc choose_end_flops {ends domains reach} {
+  set pairs {}
+  foreach {key port domain} $ends {
+    set place [location [[block] findBTerm $port]]
+    foreach inst [dict get $domains $domain] {
+      set gap [distance [dict get $::scan_places $inst] $place]
+      if {$gap <= $reach} {
+        lappend pairs [list $gap $key [$inst getName] $inst]
+      }
+    }
+  }
+  set chosen {}
+  set taken {}
+  foreach pair [lsort -integer -index 0 [lsort -index 2 $pairs]] {
+    lassign $pair gap key name inst
+    if {[dict exists $chosen $key] || [dict exists $taken $inst]} continue
+    dict set chosen $key [list $inst $gap]
+    dict set taken $inst 1
+  }
+  foreach {key port domain} $ends {
+    if {![dict exists $chosen $key]} {
+      error "chain [lindex $key 0]: no $domain flop left within [format %g [to_microns $reach]] um of $port"
+    }
+  }
+  return $chosen
+}
+
 # Chains again once the clock tree stands. A hop between flops on different
 # leaf nets sees the skew and the derates of the tree below their common
-# cell, which hold repair pays for in buffers, so we take the flops leaf net
-# by leaf net in the tree's own order (cfg_clk first) and cut that order into
-# the chains. Each chain keeps its ports and its length, and gets a lockup
-# latch where it passes from cfg_clk to clk.
+# cell, which hold repair pays for in buffers, so the flops between the end
+# flops are taken leaf net by leaf net in the tree's own order (cfg_clk
+# first), and that order is cut into the chains. The cfg_clk segment and its
+# lockup latch go to the chain whose scan_in lies by the register unit.
 proc reorder_scan_chains {table} {
   set ::scan_places {}
-  set ::clock_leaves {}
-  set ::clock_children {}
-  set ::clock_sums {}
+  set paths {}
+  set domains {clk {} cfg_clk {}}
   set flops {}
   foreach inst [[block] getInsts] {
     if {![is_scan_flop $inst]} continue
@@ -448,17 +479,13 @@ proc reorder_scan_chains {table} {
     if {[lindex $path 0] ni {clk cfg_clk}} {
       error "scan flop [$inst getName] on clock [lindex $path 0]"
     }
-    set place [location $inst]
-    dict set ::scan_places $inst $place
-    dict lappend ::clock_leaves [lindex $path end] $inst
-    foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
-      dict set ::clock_children $parent $child 1
-    }
-    foreach node $path {
-      set sum [expr {[dict exists $::clock_sums $node] ? [dict get $::clock_sums $node] : {0 0 0}}]
-      dict set ::clock_sums $node [lmap total $sum value [list {*}$place 1] {expr {$total + $value}}]
-    }
+    dict set ::scan_places $inst [location $inst]
+    dict set paths $inst $path
+    dict lappend domains [lindex $path 0] $inst
     lappend flops $inst
+  }
+  if {[llength $flops] < 3 * $::scan_chains} {
+    error "[llength $flops] scan flops for $::scan_chains chains"
   }
   set latches [lmap inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ne $::lockup_latch} continue
@@ -477,6 +504,50 @@ proc reorder_scan_chains {table} {
   set kept [dict create]
   foreach net $heads {
     dict set kept [$net getName] 1
+  }
+
+  # the chain of the cfg_clk segment
+  set register_chain {}
+  if {[llength [dict get $domains cfg_clk]]} {
+    set middle [centroid [lmap inst [dict get $domains cfg_clk] {dict get $::scan_places $inst}]]
+    set best {}
+    foreach chain $::scan_register_chains {
+      set gap [distance [location [[block] findBTerm "$::scan_in_port\[$chain\]"]] $middle]
+      if {$best eq "" || $gap < $best} {
+        set best $gap
+        set register_chain $chain
+      }
+    }
+  }
+
+  # end flops
+  set ends {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    lappend ends [list $chain head] "$::scan_in_port\[$chain\]" [expr {$chain eq $register_chain ? "cfg_clk" : "clk"}]
+    lappend ends [list $chain tail] "$::scan_out_port\[$chain\]" clk
+  }
+  set end_flops [choose_end_flops $ends $domains [microns $::scan_end_reach]]
+  set taken [dict create]
+  foreach end [dict values $end_flops] {
+    dict set taken [lindex $end 0] 1
+  }
+
+  # the tree of the other flops
+  set ::clock_leaves {}
+  set ::clock_children {}
+  set ::clock_sums {}
+  foreach inst $flops {
+    if {[dict exists $taken $inst]} continue
+    set path [dict get $paths $inst]
+    set place [dict get $::scan_places $inst]
+    dict lappend ::clock_leaves [lindex $path end] $inst
+    foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
+      dict set ::clock_children $parent $child 1
+    }
+    foreach node $path {
+      set sum [expr {[dict exists $::clock_sums $node] ? [dict get $::clock_sums $node] : {0 0 0}}]
+      dict set ::clock_sums $node [lmap total $sum value [list {*}$place 1] {expr {$total + $value}}]
+    }
   }
 
   # the old chains taken apart
@@ -501,9 +572,14 @@ proc reorder_scan_chains {table} {
   }
   set removed [remove_dangling $loose $kept]
 
-  # one order over both trees, cut into chains of equal length
+  # one order over both trees, from the cfg_clk chain's first flop, cut into
+  # segments of equal length
   set ::scan_order {}
-  set ::scan_position [location [[block] findBTerm "$::scan_in_port\[0\]"]]
+  if {$register_chain ne ""} {
+    set ::scan_position [dict get $::scan_places [lindex [dict get $end_flops [list $register_chain head]] 0]]
+  } else {
+    set ::scan_position [location [[block] findBTerm "$::scan_in_port\[0\]"]]
+  }
   set end [location [[block] findBTerm "$::scan_out_port\[[expr {$::scan_chains - 1}]\]"]]
   foreach root {cfg_clk clk} target [list [centroid [dict values $::scan_places]] $end] {
     if {[dict exists $::clock_sums $root]} {
@@ -511,21 +587,57 @@ proc reorder_scan_chains {table} {
     }
   }
   set total [llength $::scan_order]
-  if {$total != [llength $flops]} {
-    error "the tree order holds $total of [llength $flops] scan flops"
+  if {$total + 2 * $::scan_chains != [llength $flops]} {
+    error "the tree order and the end flops hold [expr {$total + 2 * $::scan_chains}] of [llength $flops] scan flops"
+  }
+  set segments {}
+  for {set index 0} {$index < $::scan_chains} {incr index} {
+    lappend segments [lrange $::scan_order [expr {($index * $total) / $::scan_chains}] \
+      [expr {(($index + 1) * $total) / $::scan_chains - 1}]]
+  }
+
+  # The first segment holds the cfg_clk flops and goes to their chain. The
+  # others go pair by pair, the least wire to a chain's end flops first, each
+  # either way round.
+  set interiors [dict create]
+  set open [lsearch -all $segments *]
+  if {$register_chain ne ""} {
+    dict set interiors $register_chain [lindex $segments 0]
+    set open [lrange $open 1 end]
+  }
+  set pairs {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    if {$chain eq $register_chain} continue
+    set head [dict get $::scan_places [lindex [dict get $end_flops [list $chain head]] 0]]
+    set tail [dict get $::scan_places [lindex [dict get $end_flops [list $chain tail]] 0]]
+    foreach index $open {
+      set first [dict get $::scan_places [lindex $segments $index 0]]
+      set last [dict get $::scan_places [lindex $segments $index end]]
+      lappend pairs [list [expr {[distance $head $first] + [distance $last $tail]}] $chain $index 0]
+      lappend pairs [list [expr {[distance $head $last] + [distance $first $tail]}] $chain $index 1]
+    }
+  }
+  set used {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair cost chain index reversed
+    if {[dict exists $interiors $chain] || [dict exists $used $index]} continue
+    set segment [lindex $segments $index]
+    dict set interiors $chain [expr {$reversed ? [lreverse $segment] : $segment}]
+    dict set used $index 1
   }
 
   set summary {}
   set new_latches {}
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
-    set order [lrange $::scan_order [expr {($chain * $total) / $::scan_chains}] \
-      [expr {(($chain + 1) * $total) / $::scan_chains - 1}]]
+    lassign [dict get $end_flops [list $chain head]] head head_gap
+    lassign [dict get $end_flops [list $chain tail]] tail tail_gap
+    set order [list $head {*}[dict get $interiors $chain] $tail]
     set previous [lindex $heads $chain]
     set last_register {}
     set early 0
     set count 0
     foreach inst $order {
-      set root [clock_root [$inst findITerm CLK]]
+      set root [lindex [dict get $paths $inst] 0]
       if {$root eq "cfg_clk"} {
         if {$count > $early} {
           error "chain $chain: cfg_clk flop [$inst getName] after clk flops"
@@ -544,11 +656,16 @@ proc reorder_scan_chains {table} {
       incr count
     }
     [lindex $tails $chain] connect $previous
-    lappend summary [list $chain $count $early [expr {$last_register ne "" && $count > $early}]]
+    lappend summary [list $chain $count $early [expr {$last_register ne "" && $count > $early}] \
+      [string map {\\ {}} [$head getName]] [format %.1f [to_microns $head_gap]] \
+      [string map {\\ {}} [$tail getName]] [format %.1f [to_microns $tail_gap]]]
   }
   lassign [scan_hops [concat $flops $new_latches]] hops shared length
   puts "scan hops after: $hops, $shared on one leaf net, $length um; $removed buffers left\
  driving nothing taken out"
+  set gaps [lmap end [dict values $end_flops] {lindex $end 1}]
+  puts [format "scan end flops: cfg_clk segment on chain %s, farthest %.1f um from its port, limit %g um" \
+    $register_chain [to_microns [tcl::mathfunc::max {*}$gaps]] $::scan_end_reach]
 
   set table_text [chain_table $summary]
   puts $table_text

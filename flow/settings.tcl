@@ -67,6 +67,15 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set lockup_latch DLLx1_ASAP7_75t_R
+# scan_in[2] to scan_in[9] lie on the east edge by the register unit, where
+# one of their chains takes the cfg_clk flops.
+set scan_register_chains {2 3 4 5 6 7 8 9}
+# End flops are taken within this distance (x plus y, um) of their port. The
+# southeast corner, between the staging SRAM and the east edge, holds 20 flops
+# within 28 um of its 8 scan_in and 16 scan_out ports. The other 4 of the 24
+# end flops there come from 40 to 42 um up the edge, and the next few lie
+# within 45 um.
+set scan_end_reach 50
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 # The trunk's nets reach 24 leaf buffers spread over up to a tenth of the core,
 # where a BUFx4f gave 0.44 ns of slew at the slow corner, over the 0.32 ns limit.

@@ -98,11 +98,39 @@ expect_fault "scan_out port unconnected" {^scan_out\[7\] is not connected$} {
 # lockup latch
 # A latch of another size is no longer taken for the lockup latch and stays
 # under its name; a stray load keeps the old latch's output net alive.
-expect_fault "lockup latch resized" {^instance scan_lockup_0 exists$} {
-  [[block] findInst scan_lockup_0] swapMaster [[ord::get_db] findMaster DLLx2_ASAP7_75t_R]
+proc lockup_latch {} {
+  foreach inst [[block] getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no lockup latch in the database"
 }
-expect_fault "lockup latch output loaded" {^net scan_lockup_0_Q exists$} {
-  [[new_buffer stray_buffer] findITerm A] connect [[block] findNet scan_lockup_0_Q]
+expect_fault "lockup latch resized" {^instance scan_lockup_\d+ exists$} {
+  [lockup_latch] swapMaster [[ord::get_db] findMaster DLLx2_ASAP7_75t_R]
+}
+expect_fault "lockup latch output loaded" {^net scan_lockup_\d+_Q exists$} {
+  [[new_buffer stray_buffer] findITerm A] connect [[[lockup_latch] findITerm Q] getNet]
+}
+
+# end flops
+# Flops are moved in these two only, to leave the ports with no flop in reach.
+expect_fault "cfg_clk flops away from the register unit" \
+  {^chain \d+: no cfg_clk flop left within \d+ um of scan_in\[\d\]$} {
+  foreach inst [scan_flops] {
+    if {[clock_root [$inst findITerm CLK]] eq "cfg_clk"} {
+      $inst setLocation [microns 150] [microns 120]
+    }
+  }
+}
+expect_fault "southeast flops away from the ports" \
+  {^chain \d+: no clk flop left within \d+ um of scan_(in|out)\[\d+\]$} {
+  set corner [location [[block] findBTerm scan_out\[0\]]]
+  foreach inst [scan_flops] {
+    if {[distance [location $inst] $corner] < [microns 60]} {
+      $inst setLocation [microns 150] [microns 60]
+    }
+  }
 }
 
 if {[llength $missed]} {
