@@ -347,6 +347,84 @@ set designed [cell_count]
 set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin
 set timed [cell_count]
+
+# scan_in hold at the ports
+# Each chain's first flop lies within a few tens of um of its scan_in port, so
+# that path is short and misses hold by up to 47 ps in the shift mode at the
+# fast corner, where hold repair would put its buffers at the flop's SI.
+# Delay cells go in here instead, on the port buffer's output and beside it,
+# one at a time until the SI holds the last stage's margin and 4 ps more for
+# the routed wire.
+proc hold_slack {pin} {
+  set worst {}
+  foreach {mode scenes} [list func {slow fast} shift $::shift_scenes] {
+    set_mode $mode
+    foreach scene $scenes {
+      tee -variable text -quiet [list report_checks -scenes $scene -path_delay min -to [get_pins $pin] \
+        -format end -digits 2]
+      foreach {-> slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  set_mode func
+  return $worst
+}
+
+set scan_in_delay_cell BUFx2_ASAP7_75t_R
+set scan_in_hold_target [expr {$hold_margin_routed + 4}]
+set scan_in_delay_most 8
+set scan_in_report {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [chain_head $chain]
+  set term {}
+  while {$term eq ""} {
+    set loads [lmap load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set load
+    }]
+    if {[llength $loads] != 1} {
+      error "$scan_in_port\[$chain\]: [llength $loads] loads after the port buffer"
+    }
+    set load [lindex $loads 0]
+    if {[is_buffer [$load getInst]]} {
+      set net [[[$load getInst] findITerm Y] getNet]
+    } else {
+      set term $load
+    }
+  }
+  set pin [pin_name $term]
+  set driver [[chain_head $chain] getFirstOutput]
+  set anchor [expr {$driver eq "NULL" ? [[block] findBTerm "$scan_in_port\[$chain\]"] : [$driver getInst]}]
+  lassign [location $anchor] x y
+  set before [hold_slack $pin]
+  if {$before eq ""} {
+    error "$pin: no hold path from $scan_in_port\[$chain\]"
+  }
+  set slack $before
+  set count 0
+  while {$slack < $scan_in_hold_target} {
+    if {$count == $scan_in_delay_most} {
+      error "$pin: hold slack $slack ps after $count delay cells"
+    }
+    set name "scan_in_delay_${chain}_$count"
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    set row [expr {$y + ($count % 2 ? 1 : -1) * (($count + 2) / 2) * [microns $row_height]}]
+    set row [expr {min(max($row, $core_y0), $core_y1 - [microns $row_height])}]
+    insert_buffer -net [[chain_head $chain] getName] -buffer_cell $scan_in_delay_cell -buffer_name $name \
+      -net_name $name -location [list [to_microns $x] [to_microns $row]]
+    estimate_parasitics -placement
+    incr count
+    set slack [hold_slack $pin]
+  }
+  lappend scan_in_report [format "  %s\[%d\] %-50s %7.2f ps, %d cells, %7.2f ps" \
+    $scan_in_port $chain $pin $before $count $slack]
+}
+puts "scan_in hold, worst of both modes and corners, before and after the delay cells:"
+puts [join $scan_in_report \n]
+set delayed [cell_count]
 repair_timing -hold -hold_margin $hold_margin_tree -hold_missed_only
 set held [cell_count]
 
@@ -363,7 +441,7 @@ require_supplies
 estimate_parasitics -placement
 puts "cells added: tree $tree_cells, SRAM and root cells [expr {$clocked - $placed_cells - $tree_cells}],\
  design repair [expr {$designed - $clocked}], setup repair [expr {$timed - $designed}],\
- hold repair [expr {$held - $timed}]"
+ scan_in delay cells [expr {$delayed - $timed}], hold repair [expr {$held - $delayed}]"
 puts "cfg_clk root after repair: clk - cfg_clk mean [lmap gap [root_gaps] {format %.1f $gap}] ps"
 report_clock_latency
 report_clock_skew
@@ -375,7 +453,8 @@ puts $metrics "area $area"
 puts $metrics "tree_cells $tree_cells"
 puts $metrics "design_repair_cells [expr {$designed - $clocked}]"
 puts $metrics "setup_repair_cells [expr {$timed - $designed}]"
-puts $metrics "hold_repair_cells [expr {$held - $timed}]"
+puts $metrics "scan_in_delay_cells [expr {$delayed - $timed}]"
+puts $metrics "hold_repair_cells [expr {$held - $delayed}]"
 close $metrics
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
