@@ -50,6 +50,20 @@ scan-reorder-check-bad: $(CTS)/cts.odb
 	if grep -q '^MISSED' $(SCAN_REORDER_BAD)/log.txt; then echo "the reorder missed a planted fault"; exit 1; fi
 	grep -qx 'every planted fault was caught' $(SCAN_REORDER_BAD)/log.txt
 
+# The scan shift check compares the end flops of the chain table with the
+# netlist, so a table with two chains' last flops swapped must fail it.
+SCAN_ENDS_BAD := $(BUILD)/scan_ends_bad
+.PHONY: scan-ends-check-bad
+scan-ends-check-bad: $(VIEWS)/$(TOP).v
+	rm -rf $(SCAN_ENDS_BAD)
+	mkdir -p $(SCAN_ENDS_BAD)
+	$(PYTHON) tests/cases/scan_ends_bad/swap_last_flops.py $(CTS)/chains.txt > $(SCAN_ENDS_BAD)/chains.txt
+	if scripts/scan_shift $(VIEWS)/$(TOP).v --top $(TOP) --chain-report $(SCAN_ENDS_BAD)/chains.txt \
+	  --work $(SCAN_ENDS_BAD)/shift > $(SCAN_ENDS_BAD)/log.txt; then \
+	  echo "the scan shift check passed a table with swapped end flops"; exit 1; fi
+	grep -E '^error: chain [01]: report last flop' $(SCAN_ENDS_BAD)/log.txt
+	grep -q '^CHECK scan_shift FAIL' $(SCAN_ENDS_BAD)/log.txt
+
 # global and detailed route, fill
 $(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
 	$(call write_stamp,$< flow/route.tcl $(BACKEND_COMMON),$(ROUTE_THREADS))
