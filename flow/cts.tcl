@@ -350,8 +350,8 @@ set timed [cell_count]
 
 # scan_in hold at the ports
 # Each chain's first flop lies within a few tens of um of its scan_in port, so
-# that path is short and misses hold by up to 47 ps in the shift mode at the
-# fast corner, where hold repair would put its buffers at the flop's SI.
+# that path is short and misses hold by up to 47 ps, and hold repair would put
+# its buffers at the flop's SI.
 # Delay cells go in here instead, on the port buffer's output and beside it,
 # one at a time until the SI holds the last stage's margin and 4 ps more for
 # the routed wire.
