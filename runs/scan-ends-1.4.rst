@@ -36,7 +36,7 @@ the placement stage had put between a port buffer and the old end flop are
 taken out (63 of them).
 
 With the heads by the ports, the 16 ``scan_in`` paths missed hold by 22 to
-47 ps (shift mode, fast corner), and a first build showed that the stage's
+47 ps (worst of both modes and corners), and a first build showed that the stage's
 hold repair put 2 to 4 buffers at each first flop's SI. The stage now adds
 ``BUFx2`` delay cells on the port buffer's output, beside it, until the SI has
 10 ps (the last stage's 6 ps margin and 4 ps for the routed wire). It took 3
