@@ -127,8 +127,8 @@ sizes every cell together before routing, whichever ends fail, and here it
 resized 4,290 more cells, took out and put back buffers and rebuilt 355 cones
 of logic. Its slack at each row depends on the whole placement, as earlier
 trials found (run record "Release 1.2 trials"), so one build cannot tell
-whether this growth comes from the new order. The hops grew by 6,082 um, mostly
-on the 30 hops from an end flop to its segment of the tree order, and the
+whether this growth comes from the new order. The hops grew by 6,082 um with the
+30 hops from an end flop to its segment of the tree order, and the
 stage's design repair added 106 buffers against 95 before. Which of the 220
 buffers on scan hops are repeaters and which hold cells was not counted. The stage's "SRAM and root cells" count in its log is -40, because it is
 taken after the reorder and the 63 removed repeaters fall into it.
