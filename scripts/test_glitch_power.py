@@ -64,3 +64,13 @@ def test_group_without_registers_fails():
     assert run.returncode == 2
     assert "cell group write queues" in run.stdout and "matches no register" in run.stdout
     assert run.stdout.rstrip().endswith("GLITCH FAIL not done")
+
+
+def test_arrivals_without_parasitics_fail(tmp_path):
+    command = [os.path.join(ROOT, "scripts", "glitch_power"), "--top", "glitch_groups", "--cells-only", "--arrivals",
+               "--netlist", os.path.join(GROUP_CASES, "netlist.v"), "--spef", str(tmp_path / "missing.spef"),
+               "--sdc", os.path.join(CASES, "clock.sdc"), "--work", str(tmp_path)]
+    run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=300)
+    assert run.returncode == 2
+    assert "the arrival run ended with" in run.stdout
+    assert run.stdout.rstrip().endswith("GLITCH FAIL not done")
