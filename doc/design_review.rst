@@ -7,8 +7,8 @@ case. The plan was fixed as the table says, and no requirement was eased. The
 second table holds the cases of a later reading of the plan and the
 requirements, the third those of the plan for ECO 1 (release 1.1), which
 was reviewed the same way before the ECO was made, the fourth those of
-the plan for release 1.2, and the fifth those of the plan for ECO 2 (release
-1.3).
+the plan for release 1.2, the fifth those of the plan for ECO 2 (release
+1.3), and the sixth those of the plan for release 1.4.
 
 First review
 ------------
@@ -431,3 +431,80 @@ its planted fault is in the design's own configuration.
        cluster, and the changed masks by a layer-by-layer comparison of the
        two GDS files.
      - run record "ECO 2"; ``scripts/gds_compare`` and its bad input
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (a new layout of release 1.3's function at its
+outline and pins, with the chain ends at their ports and release 1.2's
+recovery misses worked at their causes) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - BR1
+     - The plan named only the chain ends as the area cause, but cutting the
+       whole tree-stage setup repair to failing paths saved 25 um2 in
+       release 1.2's trial 11, while 50 um2 must go, and the write queues'
+       256 holding gates grew area by about 119 um2 and earned 0.55 mW.
+     - high
+     - The trials record gives a budget of the area by cause, each share
+       measured on a whole layout: the tree stage's repair, the last stage's
+       repair, the holding gates in a cheaper form (the value queue's only,
+       and none), the scan_en leaves, and the placement's own buffering.
+     - run record "Release 1.4 trials", section Area budget; sign-off run of
+       release 1.4 (``goals``)
+   * - BR2
+     - Folding ECO 2 into ``rtl/`` lets synthesis restructure ``IRQ_STATUS``
+       bit 5's next state, so release 1.3's ECO stage stops at once, and its
+       bad inputs need release 1.3's mapped database.
+     - medium
+     - The ECO stage and its bad inputs stay with release 1.3's commit. Main
+       keeps the wire and mask comparisons and the spare check, each with
+       its bad input.
+     - CI (script tests of ``scripts/wire_compare`` and
+       ``scripts/gds_compare``, ``make spare-check-bad``); the README's
+       release table
+   * - BR3
+     - The plan based the hold margin on one 5.3 ps disagreement, while input
+       paths read up to 7.7 ps better in the layout tool than in sign-off,
+       and a margin taken over the output paths, read 15 to 49 ps worse,
+       would put it near 45 ps.
+     - medium
+     - The repair sessions give each corner a mode of its own and read each
+       reference register's arrival as sign-off does. The margin comes from
+       the endpoints where the layout tool is optimistic, input paths
+       included, measured on the final layout. The ``scan_in`` paths get
+       delay cells beside their port buffers.
+     - run record "Hold margin of the last stage for release 1.4";
+       ``make agreement`` and ``make port-budget-check-bad``; sign-off hold
+       at both corners
+   * - BR4
+     - The reorder put all 89 ``cfg_clk`` flops and the lockup latch at the
+       head of chain 0, whose ``scan_in`` is at the southeast corner, far
+       from the register unit's flops.
+     - medium
+     - The ``cfg_clk`` segment and its latch go to the chain of
+       ``scan_in[2]`` to ``scan_in[9]`` nearest the ``cfg_clk`` flops (chain
+       2), recorded in the chain table.
+     - the scan shift check (own checks) against the chain table; the
+       reorder's guards (``make scan-reorder-check-bad``)
+   * - BR5
+     - A reorder after the tree that moves an end flop to its port stretches
+       its leaf past the clock slew limit and the port registers' skew, and
+       a chain check that counts flops passes chains whose ends stay far
+       from their ports.
+     - low
+     - End flops are chosen among flops already within 50 um of their ports,
+       and none is moved. The reorder stops when a port has no flop in
+       reach, and the scan shift check compares the table's end flops with
+       the netlist.
+     - sign-off ``clocks``; ``make scan-reorder-check-bad`` (the reach guard)
+       and ``make scan-ends-check-bad``
+

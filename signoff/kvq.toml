@@ -6,17 +6,17 @@ synth = "build/kvq/synth/kvq.v"
 def = "build/kvq/final/kvq.def"
 gds = "build/kvq/final/kvq.gds"
 
-# Release 1.2 is a new layout of release 1.1's function. Chip integration has
-# placed the block with release 1.1's outline and pins, which release 1.0's
-# placement stage placed; make frozen-start builds that stage from release
-# 1.0's commit.
+# Release 1.4 is a new layout of release 1.3's function. Chip integration has
+# placed the block with release 1.3's outline and pins, which are release
+# 1.0's, as its placement stage placed them; make frozen-start builds that
+# stage from release 1.0's commit.
 [frozen]
 start = "build/release-1.0/build/kvq/place/place.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 keeps the outline, ports and pins of release 1.1, which chip integration has placed"
+reason = "release 1.4 keeps the outline, ports and pins of release 1.3, which chip integration has placed"
 
-# release 1.2 recovers area: standard cells, spare cells included, no larger
-# than release 1.1's 8,848.1 um2 (run record "Sign-off run 5")
+# standard cells, spare cells included, no larger than release 1.1's
+# 8,848.1 um2 (run record "Sign-off run 5")
 [[goal]]
 figure = "cell_area_um2"
 max = 8848
