@@ -113,13 +113,13 @@ module kvq_window (
 
   // write queues
   // Keys and values come in runs of 16 beats, and a queue reads its data only
-  // on its own side's beats. Each queue's data is held at zero through the
-  // other side's run, so that its long wires from the input register toggle
-  // about half as often.
+  // on its own side's beats. The value queue's data is held at zero through
+  // the key run, so that its long wires from the input register toggle about
+  // half as often. The key queue takes the register's bus as it is.
   logic [127:0] key_beat_data;
   logic [127:0] value_beat_data;
 
-  assign key_beat_data = beat_index[4] ? '0 : beat_data;
+  assign key_beat_data = beat_data;
   assign value_beat_data = beat_index[4] ? beat_data : '0;
 
   kvq_write_queue u_key_queue (
