@@ -54,10 +54,11 @@ clusters. Sixteen sit among the cells of a unit, and cover clusters fill the
 parts of the core farthest from them until no free point of the core is more
 than 60 um (x plus y) from a cluster. Clusters left over to make up the 25 go,
 one at a time, to the free point of the core farthest from the others. In
-release 1.2 the nine clusters beyond the units' are all cover clusters, and no
-free point is more than 54.1 um from a cluster. No spare flop is included. The
-table gives each cluster's centre on the die, from the placement stage's
-``place/spares.txt``.
+release 1.4 the nine clusters beyond the units' are all cover clusters, and no
+free point is more than 53.7 um from a cluster (release 1.2: 54.1 um). No
+spare flop is included. All 625 cells are free. The table gives each
+cluster's centre on the die in release 1.4, copied from the placement stage's
+report ``place/spares.txt`` of the build of commit d9af120.
 
 .. list-table::
    :header-rows: 1
@@ -68,68 +69,68 @@ table gives each cluster's centre on the die, from the placement stage's
      - y (um)
    * - 0
      - ``u_flush``
-     - 145.7
-     - 33.7
+     - 144.2
+     - 34.9
    * - 1
      - ``u_flush``
-     - 142.5
-     - 68.1
+     - 144.3
+     - 67.4
    * - 2
      - ``u_flush``
-     - 175.8
-     - 30.3
+     - 175.9
+     - 30.1
    * - 3
      - ``u_flush``
-     - 181.9
-     - 54.1
+     - 184.0
+     - 53.4
    * - 4
      - ``u_flush``
-     - 185.6
-     - 77.0
+     - 184.9
+     - 74.8
    * - 5
      - ``u_ingest``
-     - 87.5
-     - 80.3
+     - 69.4
+     - 76.9
    * - 6
      - ``u_page_writer``
      - 257.1
-     - 37.7
+     - 37.8
    * - 7
      - ``u_page_writer``
-     - 288.1
-     - 92.2
+     - 286.7
+     - 92.0
    * - 8
      - ``u_regs``
-     - 304.0
-     - 117.5
+     - 303.8
+     - 117.3
    * - 9
      - ``u_stats``
-     - 60.1
-     - 36.9
+     - 58.9
+     - 35.9
    * - 10
      - ``u_stats``
-     - 60.8
-     - 68.6
+     - 57.3
+     - 65.9
    * - 11
      - ``u_stats``
-     - 95.8
-     - 51.5
+     - 98.8
+     - 51.3
    * - 12
      - ``u_stats``
-     - 132.6
-     - 13.5
+     - 133.1
+     - 13.6
    * - 13
      - ``u_window``
      - 60.0
-     - 127.7
+     - 126.2
    * - 14
      - ``u_window``
-     - 139.4
-     - 121.2
+     - 139.3
+     - 121.6
    * - 15
      - ``u_window``
-     - 157.1
-     - 134.6
+     - 157.0
+     - 134.9
    * - 16
      - cover
      - 239.0
@@ -137,14 +138,14 @@ table gives each cluster's centre on the die, from the placement stage's
    * - 17
      - cover
      - 7.0
-     - 27.1
+     - 23.1
    * - 18
      - cover
      - 305.0
      - 17.1
    * - 19
      - cover
-     - 217.0
+     - 219.0
      - 7.1
    * - 20
      - cover
@@ -156,16 +157,16 @@ table gives each cluster's centre on the die, from the placement stage's
      - 107.0
    * - 22
      - cover
-     - 13.0
+     - 9.0
      - 83.0
    * - 23
      - cover
      - 197.5
-     - 171.0
+     - 170.9
    * - 24
      - cover
      - 280.6
-     - 171.1
+     - 171.0
 
 Release 1.3
 -----------

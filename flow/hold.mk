@@ -179,6 +179,7 @@ $(TRIAL)/leakage.log: $(BUILD)/views/$(TOP).v
 $(TRIAL)/vt_share.log: $(FINAL)/final.odb
 	mkdir -p $(@D)
 	scripts/vt_share $(FINAL)/$(TOP).def > $@.tmp || { tail -n 5 $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # Every endpoint's setup and hold slack on a final layout, in the last stage's
 # session set-up against the timing step's; AGREEMENT_FLOW names another flow
