@@ -100,15 +100,15 @@ set place_seed 1
 # At the clock-tree stage, on estimates that foretell extraction, the slack of
 # the endpoints under 15 ps at the fast corner fell by up to 4.0 ps for 99% of
 # them (6.4 at most) by routing.
-# The last stage's margin covers the reroute after its repair (1 ps) and the
-# stage view's optimism against the timing step at the endpoints under 20 ps
-# there, input paths included. Each scene now reads its own reference register,
-# so that optimism was 0.11 ps at most, where up to 7.7 ps was seen with one
-# reference for both corners. A port endpoint still reads up to 1.13 ps either
-# way, since the layout tool may pick another register near the mean than
-# sign-off does, so we take 1 ps for it.
+# The last stage's margin covers the reroute after its repair and the stage
+# view's optimism against the timing step at the endpoints under 20 ps there,
+# input paths included. Each scene now reads its own reference register, so
+# that optimism was 0.12 ps at most, where up to 7.7 ps was seen with one
+# reference for both corners. The hand-off views read an input's hold up to
+# 6.0 ps below the timing step, though (attn_req_addr[5] at +5.04 ps read
+# -0.99 ps in the fast view), so the margin stays at the 7.7 ps floor.
 set hold_margin_tree 4
-set hold_margin_routed 2
+set hold_margin_routed 7.7
 
 # spare cells
 # Gates for later metal-only changes, in clusters placed among each unit's
