@@ -1,5 +1,5 @@
-Glitch study
-============
+Glitch power from release 1.1 to release 1.3
+============================================
 
 Glitch power at full load rose from 1.956 mW on release 1.1 to 2.208 mW on
 release 1.2 and 1.3. We traced the rise by cell group and by unit on three

@@ -1,5 +1,5 @@
-Hold margin of the last stage for release 1.4 (draft)
-=====================================================
+Hold margin of the last stage for release 1.4
+==============================================
 
 The repair sessions after placement (clock trees, routing and the last stage)
 time kvq at the slow and the fast corner in one session of the layout tool.
