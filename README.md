@@ -12,16 +12,26 @@ nine fakeram SRAMs. The NPU places eight copies.
 
 The routed block of release 1.3 is in `doc/layout.png`.
 
-**Status.** Release 1.3 is commit 00e3f34: ECO 2, which adds `STATUS` bit 4
+**Status.** Main builds release 1.4, a new layout of release 1.3's function
+at its outline and pins, which is not yet released. Its sources fold ECO 2
+into `rtl/` and `tb/`, the repair sessions read each corner's port budgets as
+sign-off does, every chain begins and ends at a flop by its ports with the
+`cfg_clk` segment on chain 2, and only the value queue's beat data is held at
+zero. The run record "Release 1.4 trials" gives each trial: trial j (commit
+d9af120) gave SIGNOFF PASS in a whole sign-off run (setup +21.1 ps, hold
++2.3 ps, 8,648.8 um2 of cells without spares, 19.556 mW at full load,
+0.3117 mW slow-corner leakage) but failed the own `views` check by 0.99 ps of
+hold, so the last stage's margin went back to 7.7 ps (trial k, built, not yet
+signed off). Glitch power (2.045 mW) stays above release 1.1's 1.956 mW after
+three attempts, and `signoff/pending` lists it. `runs/signoff.csv` still
+holds release 1.2's figures, and `views/` trial j's views.
+
+Release 1.3 is commit 00e3f34: ECO 2, which adds `STATUS` bit 4
 (the live level of `FREE_COUNT < FREE_LOW`) and makes `ID` read 0x4B565103,
 as a metal-only change on release 1.2's final database with six of its spare
-gates. Every cell, the clock tree, the pins and the masks of M1, M6, M7 and
-the vias from V5 up are release 1.2's; M2 to M5 and V1 to V4 change. `make
-release` on a clean checkout of it, in an environment holding only `PATH` and
-`HOME`, rebuilt release 1.2 exactly and gave SIGNOFF PASS for release 1.2 and
-for release 1.3, with every own check passing on both (run record "Sign-off
-run 7"). Commits after 00e3f34 change only documents and one bad input of
-`make eco2-check-bad`, which `make release` does not run.
+gates. `make release` on a clean checkout of it gave SIGNOFF PASS for release
+1.2 and for release 1.3 (run record "Sign-off run 7"). Its ECO stage,
+configuration and bad inputs stay with that commit.
 
 Release 1.2 is commit d37576c: a new layout of release 1.1's
 function at release 1.1's outline, ports and pins, which removes most of
@@ -43,15 +53,11 @@ power above release 1.1's.
 | 1.2 | d37576c | release 1.1's function in `rtl/` and `tb/`, a new layout at release 1.1's outline and pins: pins from a table, estimates from the extraction rules, hold margins from measured drift, scan order after the clock tree, three RTL power changes, spare cells | run record "Sign-off run 6" |
 | 1.3 | 00e3f34 | release 1.2 with ECO 2 (`STATUS` bit 4, `ID` 0x4B565103) on six spare gates, metal only, on release 1.2's final database; the RTL and bench changes are patches in `eco/` | run record "Sign-off run 7" |
 
-Main's `rtl/`, `tb/` and flow build release 1.2; `make signoff` signs it off
-with `signoff/kvq.toml`, then applies `eco/`'s patches to a copy of the
-sources, runs ECO 2 on release 1.2's final database and signs that off with
-`signoff/kvq-eco2.toml`, each in folders of its own. An earlier release is
-rebuilt from its own commit: `git checkout COMMIT` in a clean clone and `make
-release` there, which for 1.1 rebuilds release 1.0's layout and then ECO 1 on
-it. `make signoff` also builds release 1.0's commit through placement in
-`build/release-1.0`, because its pins are the start of release 1.2's
-`[frozen]` table.
+Main's `rtl/`, `tb/` and flow build release 1.4; `make signoff` signs it off
+with `signoff/kvq.toml`. An earlier release is rebuilt from its own commit:
+`git checkout COMMIT` in a clean clone and `make release` there. `make
+signoff` also builds release 1.0's commit through placement in
+`build/release-1.0`, because its pins are the start of the `[frozen]` table.
 
 ### Release 1.3 against release 1.2
 
@@ -218,13 +224,12 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 | `make hold-check-bad` | the hold scripts on their small cases and bad inputs |
 | `make agreement` | every endpoint's setup and hold slack on the final layout in the last stage's session set-up against the timing step, by scene and kind (`AGREEMENT_SOURCE` names another stage folder, `AGREEMENT_FLOW` another flow folder; run record "Hold margin of the last stage for release 1.4") |
 | `make port-budget-check-bad` | the repair sessions' port budget wrapper on each form of a reference pin that it must refuse (needs a final layout) |
-| `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off and the own checks, then ECO 2 and its sign-off and own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
+| `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off and the own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
-| `make eco2-sources eco2-synth eco2` | ECO 2: the patched copy of the sources and its synthesis, then the ECO stage on release 1.2's final database (mapping onto spares, route plan, routing with every other net fixed, the wire and mask comparisons with release 1.2, timing, GDS) |
-| `make eco2-bench` | the testbench's runs on the patched copy |
-| `make eco2-check-bad` | each stop of the ECO stage and the spare check on a bad input |
-| `make eco2-views eco2-views-commit eco2-own-checks` | release 1.3's views, their copies in `views/release-1.3/`, and the own checks on the ECO's layout |
-| `make scan-reorder-check-bad` | the scan reorder's guards on 13 planted faults (needs a build through the clock-tree stage) |
+| `make scan-reorder-check-bad` | the scan reorder's guards on 15 planted faults (needs a build through the clock-tree stage) |
+| `make scan-ends-check-bad` | the scan shift check on a chain table with two end flops swapped, which must fail |
+| `make spare-check-bad` | the spare check on the placed layout and on five planted faults |
+| `make trial-figures` | a trial's figures on its whole layout: timing, hold cells, area by cause, the tree stage's repair, power, glitch, leakage, SLVT share |
 
 The sign-off command `signoff` is a required tool; it is not part of this
 repository. `make signoff` and `make release` need it and the tools listed in
@@ -249,6 +254,5 @@ every generated file and is never committed.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
-| `eco/` | ECO 2: the RTL and bench patches, the ECO stage's scripts and make include |
 | `views/` | the hand-off LEF abstract and Liberty views of release 1.2, generated by `make views views-commit`, and of release 1.3 in `views/release-1.3/`, by `make eco2-views eco2-views-commit` |
 | `tests/cases/` | test inputs the project writes |
