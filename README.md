@@ -151,6 +151,10 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
 
 ### Closed
 
+The items below are releases 1.3 and 1.2 as signed at their commits (00e3f34,
+d37576c); the files and targets they name are in those commits. Release 1.4
+has closed nothing yet by a release run.
+
 - Release 1.3: every sign-off check of `signoff/kvq-eco2.toml` (the same
   locked limits and design settings) on the ECO's layout, with `equiv`
   against the patched RTL's netlist, the `[frozen]` table against release
@@ -179,19 +183,21 @@ as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
   4's timing is bounded only to about 10 cycles (`doc/verification.rst`).
   The new gates have no activity in any bench run, so their power is not
   measured.
-- Release 1.2's misses below stand for release 1.3 too, which has the same
-  cells.
-- Release 1.2's own recovery targets missed, in `signoff/pending`:
-  full-load power, standard-cell area, slow-corner leakage and glitch power.
-  The run record "Release 1.2 trials" gives the cause found last: the scan
-  order leaves chain ends far from their scan ports, so the clock-tree
-  stage's setup repair starts from -327 ps on `scan_out[1]` (the func mode's
-  400 ps port budget) and resizes, rebuilds and swaps the threshold of
-  several thousand cells. Placing chain ends by their ports was not tried.
-- The layout tool's own timer, which the clock-tree stage and the last stage
-  repair with, reads output budgets worse and some input-port paths better
-  than sign-off; the flow's figures come from its timing step, and the last
-  stage's 6 ps hold margin covers the input-port paths seen so far.
+- Release 1.4 (main) is not signed off, as `signoff/pending` lists
+  (`release:unsigned`). Trial j (commit d9af120) gave SIGNOFF PASS in a whole
+  sign-off run but failed the own `views` check (hold -0.99 ps at
+  `attn_req_addr[5]`, fast view); trial k (commit de5ced4, hold margin 7.7
+  ps) was built but neither checked nor signed off (run record "Release 1.4
+  trials").
+- Release 1.4's glitch power at full load stays above release 1.1's 1.956 mW
+  (trial k 2.045 mW), after three attempts at its cause (trials c and f, and
+  the glitch record's layout D); `signoff/pending` (`recovery:glitch_power`).
+  Releases 1.2 and 1.3 keep their four recovery misses of release 1.2 (run
+  record "Release 1.2 trials").
+- The layout tool's own timer now reads each corner's port budgets as
+  sign-off does in the repair sessions (run record "Hold margin of the last
+  stage for release 1.4"); the hand-off views read input hold up to 6 ps
+  worse than the timing step, which sets the last stage's 7.7 ps margin.
 - `LANES` = 4 is allowed; the bench runs pass with it, but it has not been
   built or signed off. Sign-off's DRC deck checks a fifth of the die's
   windows a run. Glitch power is not in sign-off's power figure and is given
