@@ -1,0 +1,111 @@
+Sign-off run 8: make release of release 1.4
+===========================================
+
+``make release`` on a clean clone of commit 384a0cf, beside the lock, with
+``build/`` linked to an empty folder under ``/var/cache``, in a shell whose
+environment held only ``PATH`` and ``HOME`` (an empty folder)::
+
+   env -i PATH=$PATH HOME=$(mktemp -d) make release
+
+``make requirements`` reported what the build takes from the environment,
+found every tool (each with its path, as ``tools/README.rst`` lists them),
+and set up ``build/python`` with the model's test packages::
+
+   environment: FLOW_HOME=/opt/orfs/flow (the Makefile's default), kit /opt/orfs/flow/platforms/asap7
+   environment: python3 /root/.pyenv/shims/python3
+
+The run rebuilt the layout from synthesis to GDS, the views and both
+pictures, and release 1.0's commit through placement in
+``build/release-1.0`` as the start of ``[frozen]``, then ran the whole
+sign-off and the own checks, in 49 minutes.
+
+- The flow repeated the layout exactly: its final DEF, the clock-tree stage's
+  chain table, the placement stage's spare table, the three committed views
+  and the layout picture equal, byte for byte, those of the working tree's
+  build, from which ``views/``, the pictures and ``runs/signoff.csv`` were
+  made.
+- Sign-off: "SIGNOFF PASS kvq: 32 passed; not applicable: antenna, levels", among them ``lock``, ``frozen`` (4 of 4: ports,
+  pins, pin order, outline against release 1.0's placement stage),
+  ``goals`` (9 of 9, cell area 8,711.5 um2 against at most 8,848),
+  ``faults`` (12 of 12, the ``STATUS`` fault caught by the ``free_low`` run
+  and by ``sh tb/run.sh``'s message), ``rebuilt`` (3 of 3) and ``record``
+  (21 of 21 against ``runs/signoff.csv``).
+- Figures: setup +21.49 ps (SS, func, ``rst_n`` to ``kv_tready``; +27.48 ps
+  register to register), hold +7.97 ps (FF), IR drop 0.40% VDD and 0.40% VSS,
+  port skew of ``clk`` 17.2 ps, lines 99.48% and branches 98.03%, mutants 29
+  of 30 and 18 of 20, 42,351 cells in the synthesis netlist, 87.78 mW in the
+  power check (estimate: SRAM power); the DRC deck ran on 116 of the die's
+  576 windows.
+- The own checks: 10 passed, 0 failed. Full-load standard-cell power
+  19.557 mW (0.595 mW more on the SRAM read-data nets), idle 13.2%,
+  attention-only 24.5%; 94.1% of flop bits behind 235 clock gates; SLVT 5.4%;
+  utilization 52.7%; clk less cfg_clk 6.7 ps at the worse corner; the views
+  read back with setup +34.1 ps and hold +0.05 ps (``attn_req_addr[5]``,
+  fast view; the check prints +0.0); 16 chains shift with the chain table's
+  end flops, and a cut chain fails.
+
+The verdict lines of the run's log, without its notes::
+
+   signoff 1.6d: kvq (block, asap7); logs in build/signoff/kvq
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 53 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 116 s
+   PASS  design       14 of 14 items passed, 129 s
+   PASS  frozen       4 of 4 items passed, 146 s
+   PASS  coverage     3 of 3 items passed, 148 s
+   PASS  grid         7 of 7 items passed, 211 s
+   PASS  placement    4 of 4 items passed, 228 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  crossings    4 of 4 items passed, 277 s
+   PASS  rtl          6 of 6 items passed, 288 s
+   PASS  electrical   13 of 13 items passed, 307 s
+   PASS  parasitics   3 of 3 items passed, 308 s
+   PASS  slack        36 of 36 items passed, 311 s
+   PASS  corners      11 of 11 items passed, 311 s
+   PASS  lvs          7 of 7 items passed, 336 s
+   PASS  gatesim      22 of 22 items passed, 479 s
+   PASS  power        4 of 4 items passed, 527 s
+   PASS  macros       15 of 15 items passed, 584 s
+   PASS  exceptions   3 of 3 items passed, 619 s
+   PASS  constrained  19 of 19 items passed, 620 s
+   PASS  clocks       16 of 16 items passed, 620 s
+   PASS  sdc          21 of 21 items passed, 621 s
+   PASS  routing      6 of 6 items passed, 649 s
+   PASS  mutants      2 of 2 items passed, 741 s
+   PASS  drc          3 of 3 items passed, 776 s
+   PASS  ir           2 of 2 items passed, 797 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 763 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kvq: 32 passed; not applicable: antenna, levels
+
+Before it, a whole sign-off run with ``--record`` on the same layout, in the
+working tree at commit 02ee2b7 (sign-off refuses ``--record`` with
+``--release``), gave "SIGNOFF PASS kvq: 31 passed; not applicable: antenna,
+levels, record" and wrote ``runs/signoff.csv``, which commit 384a0cf holds.
+
+A first ``make release`` of the same commit ran from a clone under
+``/var/cache``, away from the lock. It gave "SIGNOFF PASS kvq: 31 passed; not
+applicable: lock, antenna, levels" with the same figures and 10 own checks
+passed, but ``lock`` had nothing to compare there, so the run was made again
+beside the lock; the run above is that second one.
+
+On the working tree's build, whose final layout equals this run's, ``make
+trial-figures`` gave 636 hold cells (533 tree stage, 25 last stage, 78
+``scan_in`` delay cells), 8,651.7 um2 of cells without spares, glitch power
+2.045 mW (internal 1.061, switching 0.984) and the tree stage's setup repair
+from -42.0 ps with 9,564 cells resized; ``make leakage`` gave 0.3117 mW of
+standard-cell leakage at the slow corner and 0.0383 mW at the typical one;
+``make agreement`` found the final stage's session and the timing step
+within 0.25 ps on every input path and 0.92 ps on register paths at the fast
+corner; ``make scan-reorder-check-bad`` caught 15 of 15 faults after a clean
+reorder that gave the same chain table; ``make scan-ends-check-bad`` and
+``make port-budget-check-bad`` passed.
+
+Not run here: CI's steps (run apart on the same sources, README), and the
+glitch, leakage, agreement and scan fault targets above, which ran on the
+working tree's identical build.
