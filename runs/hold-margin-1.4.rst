@@ -394,6 +394,24 @@ The stage view of the final layout read +31.38 ps setup at the slow corner
 Paths through the SRAMs rest on their typical-only views; none of the worst
 paths above touches an SRAM.
 
+The margin on whole layouts
+---------------------------
+
+The 2 ps margin went into trial j of the run record "Release 1.4 trials"
+(commit d9af120). Sign-off passed on its layout with hold +2.3 ps, but the
+project's own ``views`` check, which reads the hand-off Liberty views back
+under the port budgets, failed at the fast corner: ``attn_req_addr[4]``,
+``[5]`` and ``[8]`` read below their hold budget, worst -0.99 ps, where the
+timing step gives +5.04 ps, 6.03 ps apart. The views give each input's hold as
+timing arcs at the port, and that reading, not the layout tool's, was the
+worse one. The margin therefore went back to 7.7 ps (commit de5ced4). On the
+resulting layout, release 1.4 (sign-off run 8), the timing step gives
+``attn_req_addr[5]`` +8.54 ps at the fast corner (``make agreement``'s step
+table) and the fast view +0.05 ps, 8.49 ps apart. The gap between the views
+and the timing step is thus not a fixed figure, and 7.7 ps covered it on
+release 1.4 by 0.05 ps. Why the views read these paths 6 to 8.5 ps worse was
+not studied.
+
 Not done
 --------
 

@@ -108,6 +108,15 @@ Trials
      - 19.556, 2.035
      - 0.3117, 5.4%
      - -42.0 ps at a lane's ``align_window[32]``; 9,564 (1,317 / 662 / 7,585)
+   * - k
+     - j with the last stage's hold margin 7.7 ps (commit de5ced4): release
+       1.4, sign-off run 8
+     - +21.49, +7.97
+     - 533 / 25 (+78)
+     - 8,651.7
+     - 19.557, 2.045
+     - 0.3117, 5.4%
+     - as j
 
 Trials d, g and h fail sign-off's ``electrical`` check: with BUFx2 leaves,
 75 ``SE`` pins see up to 0.454 ns of slew at the slow corner against 0.32 ns
@@ -124,7 +133,16 @@ stage's hold margin therefore went back to 7.7 ps (commit de5ced4). Its
 whole layout (trial k, the working tree's build of de5ced4) gave setup
 +21.49 ps, hold +7.97 ps, 533 / 25 hold cells and 78 ``scan_in`` delay cells
 (636 in all), 8,651.7 um2, 19.557 mW, glitch 2.045 mW, slow-corner leakage
-0.3117 mW and SLVT 5.4%. Neither the own checks nor sign-off were run on it.
+0.3117 mW and SLVT 5.4%. Its own checks passed (10 of 10) with the views at
+setup +34.1 ps and hold +0.05 ps (``attn_req_addr[5]``, fast view), where the
+timing step gives that path +8.54 ps (``make agreement``'s step table): the
+views read it 8.49 ps worse, against 6.03 ps on trial j, so the margin of
+7.7 ps holds here by 0.05 ps and bounds nothing in general. A whole sign-off
+run with ``--record`` gave SIGNOFF PASS (31 passed, ``cell_area_um2``
+8,711.5 um2) and wrote ``runs/signoff.csv``; ``make release`` on a clean
+checkout of the commit that holds its views and record (384a0cf) signed it
+as release 1.4 (run record "Sign-off run 8"), with a final layout equal to
+the working tree's.
 
 Area budget
 -----------
