@@ -3,9 +3,9 @@ Integration notes
 
 Chinquapin-KVQ is delivered as one hard macro, ``kvq``, for the NPU top, which
 places eight copies, one per KV head. These notes give what the top needs to
-place, connect, time and power it. Figures come from release 1.2's layout
-(commit d37576c) and its whole sign-off run (run record "Sign-off run 6"),
-unless another run is named.
+place, connect, time and power it. Figures come from release 1.4's layout
+(commit 384a0cf) and its whole sign-off run with the own checks (run record
+"Sign-off run 8"), unless another run is named.
 
 Outline and pins
 ----------------
@@ -38,7 +38,8 @@ but its floorplan places every pin from a table written from release 1.1's
 final layout, and sign-off's ``[frozen]`` table compares ports, pins, pin order
 and outline with release 1.0's placement stage, so a top that has placed
 release 1.0 or 1.1 takes release 1.2 without moving anything. Its views and
-timing are new.
+timing are new. Release 1.4 is another new layout in the same way (section
+Release 1.4).
 
 Spare cells
 -----------
@@ -58,7 +59,8 @@ release 1.4 the nine clusters beyond the units' are all cover clusters, and no
 free point is more than 53.7 um from a cluster (release 1.2: 54.1 um). No
 spare flop is included. All 625 cells are free. The table gives each
 cluster's centre on the die in release 1.4, copied from the placement stage's
-report ``place/spares.txt`` of the build of commit d9af120.
+report ``place/spares.txt`` of sign-off run 8's build (the working tree's
+build gave the same report).
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,65 @@ report ``place/spares.txt`` of the build of commit d9af120.
      - 280.6
      - 171.0
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of release 1.3's function. ECO 2 is part of the
+RTL, so the register map is release 1.3's (``STATUS`` bit 4, ``ID``
+0x4B565103), and the outline, ports, pins and pin order are release 1.0's,
+which sign-off's ``[frozen]`` table compares. The LEF abstract is release
+1.2's byte for byte (release 1.3's lists the same shapes in another order).
+Every cell is placed and routed anew, so the GDS, the Liberty views, the
+netlist and the parasitics are new, and a top takes them all in place of
+release 1.3's. The port budgets (section Port budgets) are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 (sign-off run 7)
+     - release 1.4 (sign-off run 8)
+   * - LEF abstract, pins, register map
+     - release 1.2's
+     - unchanged
+   * - clock arrival at the registers in the Liberty headers, ``clk`` early /
+       late, slow view
+     - 254.7 / 296.7 ps
+     - 267.0 / 307.8 ps
+   * - the same, fast view
+     - 155.6 / 179.7 ps
+     - 161.2 / 187.3 ps
+   * - the views read back under the port budgets, worst setup / hold
+     - +20.6 / +1.7 ps
+     - +34.1 / +0.05 ps (hold at ``attn_req_addr[5]``, fast view)
+   * - setup (func, slow corner) / hold (fast corner) inside the block
+     - +12.96 / +3.83 ps
+     - +21.49 / +7.97 ps
+   * - port clock skew of ``clk``, slow corner
+     - 14.9 ps
+     - 17.2 ps
+   * - static IR drop, VDD
+     - 0.69%
+     - 0.40%
+   * - standard-cell power at full load, typical corner
+     - 19.691 mW
+     - 19.557 mW
+   * - standard-cell leakage, slow corner
+     - 0.4132 mW (release 1.2's cells)
+     - 0.3117 mW
+   * - spare cells
+     - release 1.2's 25 clusters, 6 gates of cluster 8 in use
+     - 25 new clusters, all 500 gates free (section Spare cells)
+   * - scan chains
+     - release 1.2's order, the ``cfg_clk`` segment at the head of chain 0
+     - new order; each chain begins and ends at a flop within 50 um of its
+       ports, the ``cfg_clk`` segment and its latch on chain 2 (section Scan
+       chains)
+
+The top therefore times the block again with the new Liberty views, merges
+the new GDS, and runs its scan patterns again from the new netlist and chain
+table. Nothing on the top's floorplan, pins or register software changes.
+
 Release 1.3
 -----------
 
@@ -255,10 +316,10 @@ vias use a cut pitch of 0.078 um, below which the deck's spacing rule fails.
 
 The requirement allows 3% static drop per rail, shared between the levels
 because their drops add. The block's own drop, from sign-off's IR check with
-the grid fed over all its M7 straps, is 0.69% on VDD and 0.64% on VSS at the
-typical corner (4.8 and 4.5 mV of 0.7 V). The levels above may therefore use
-about 2.3% per rail. The IR check draws the power of sign-off's power check,
-88.0 mW over the full-load window, in which each SRAM carries its Liberty power
+the grid fed over all its M7 straps, is 0.40% on VDD and 0.40% on VSS at the
+typical corner (2.80 and 2.81 mV of 0.7 V). The levels above may therefore use
+about 2.6% per rail. The IR check draws the power of sign-off's power check,
+87.8 mW over the full-load window, in which each SRAM carries its Liberty power
 and its stated power together (section Power). The SRAMs are counted twice
 there, so the drop is on the safe side. The SRAM power in it is an estimate.
 
@@ -313,8 +374,8 @@ the ``clk`` tree within 20 ps. The top should deliver both clocks to the pins
 with the same latency. In the ``shift`` mode both clocks run at 100 MHz from
 the tester clock.
 
-The mean insertion delay from each clock pin to the block's registers, as
-sign-off measured it on release 1.2's layout:
+The mean insertion delay from each clock pin to the block's port registers,
+as sign-off's ``clocks`` check measured it on release 1.4's layout:
 
 .. list-table::
    :header-rows: 1
@@ -323,18 +384,18 @@ sign-off measured it on release 1.2's layout:
      - ``clk``
      - ``cfg_clk``
    * - slow (SS, 0.63 V, 100 C)
-     - 284.6 ps
-     - 283.8 ps
+     - 297.9 ps
+     - 293.4 ps
    * - typical
-     - 212.0 ps
-     - 210.4 ps
+     - 221.4 ps
+     - 218.4 ps
    * - fast
-     - 171.7 ps
-     - 169.5 ps
+     - 178.9 ps
+     - 177.5 ps
 
 The port budgets below count from these arrivals, and the Liberty views give
 the early and late arrival of the reference register in their headers. Clock
-skew at the registers of port paths is 14.9 ps.
+skew at the registers of port paths is 17.2 ps at the slow corner.
 
 Resets
 ------
@@ -358,7 +419,8 @@ the AXI4-Lite side and leaves the data path running with its settings.
 through a gate with no register, so both are port-to-port paths. With
 ``rst_n``'s 400 ps input delay and the readies' output delays (400 ps and
 450 ps) the block keeps 170 ps and 120 ps of the 1 ns cycle less 30 ps of
-uncertainty for them, and met them with 27.9 ps to spare at the slow corner.
+uncertainty for them, and met them with 21.5 ps to spare at the slow corner
+(the block's worst setup path in release 1.4).
 The top must register ``rst_n`` close to the block's north edge and take the
 readies directly into their partners' registers.
 
@@ -407,11 +469,132 @@ figure, and holds until the early arrival.
      - east
      - 2.5 ns of 10 ns, ``shift`` mode
 
+Scan chains
+-----------
+
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``,
+shifted with ``scan_en`` high in the ``shift`` mode (section Port budgets).
+The chains are stitched after the clock trees, in the order of the trees'
+leaves, and each begins and ends at a flop within 50 um of its ports. The 89
+``cfg_clk`` flops form one segment on chain 2, behind a lockup latch, and
+every chain holds 872 flops. The table below gives each chain's ends in
+release 1.4; the whole order is in the hand-off netlist, and the tester's
+patterns must be made again from it. It was written by ``scripts/chain_table``
+from the clock-tree stage's chain table (``cts/chains.txt``) of sign-off run
+8's build and is not edited by hand. The distances are x plus y, in um, from
+the flop's centre to the centre of its port's pin, as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - ``cfg_clk`` flops
+     - lockup latches
+     - first flop (um from ``scan_in``)
+     - last flop (um from ``scan_out``)
+   * - 0
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_writer.m_axi_wdata[92]$_DFF_P_`` (19.2)
+     - ``u_page_writer.u_writer.m_axi_wdata[9]$_DFF_P_`` (14.6)
+   * - 1
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_writer.m_axi_wdata[93]$_DFF_P_`` (15.6)
+     - ``u_page_writer.u_writer.burst_error$_SDFF_PP0_`` (16.4)
+   * - 2
+     - 872
+     - 89
+     - 1
+     - ``u_regs.u_axil_port.answer_code[0]$_SDFFE_PP0P_`` (17.9)
+     - ``u_page_writer.u_writer.m_axi_bready$_DFF_P_`` (16.9)
+   * - 3
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_cpl_queue.record[46]$_DFF_P_`` (13.8)
+     - ``u_page_writer.u_writer.m_axi_wdata[124]$_DFF_P_`` (28.8)
+   * - 4
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_cpl_queue.record[41]$_DFF_P_`` (14.4)
+     - ``u_page_writer.u_writer.burst_response$_SDFF_PP0_`` (17.7)
+   * - 5
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_cpl_queue.record[37]$_DFF_P_`` (15.0)
+     - ``u_page_writer.u_writer.m_axi_wdata[91]$_DFF_P_`` (29.8)
+   * - 6
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_cpl_queue.g_entry[0].value[46]$_DFF_P_`` (15.4)
+     - ``u_page_writer.u_writer.aw_page[13]$_DFFE_PP_`` (43.0)
+   * - 7
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_cpl_queue.record[44]$_DFF_P_`` (15.6)
+     - ``u_page_writer.u_writer.aw_page[20]$_DFFE_PP_`` (42.3)
+   * - 8
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_cpl_queue.record[36]$_DFF_P_`` (15.7)
+     - ``u_page_writer.u_writer.m_axi_wdata[90]$_DFF_P_`` (27.0)
+   * - 9
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_cpl_queue.g_entry[3].value[46]$_DFF_P_`` (16.1)
+     - ``u_page_writer.u_writer.m_axi_wdata[119]$_DFF_P_`` (27.4)
+   * - 10
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_writer.m_axi_wdata[1]$_DFF_P_`` (18.8)
+     - ``u_page_writer.u_writer.m_axi_wdata[98]$_DFF_P_`` (25.9)
+   * - 11
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_writer.m_axi_wdata[94]$_DFF_P_`` (18.6)
+     - ``u_page_writer.u_cpl_queue.g_entry[3].value[23]$_DFF_P_`` (43.5)
+   * - 12
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_writer.m_axi_wdata[97]$_DFF_P_`` (17.9)
+     - ``u_page_writer.u_writer.aw_page[18]$_DFFE_PP_`` (41.2)
+   * - 13
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_writer.m_axi_wdata[95]$_DFF_P_`` (17.8)
+     - ``u_page_writer.u_writer.m_axi_wdata[123]$_DFF_P_`` (28.0)
+   * - 14
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_writer.m_axi_wdata[96]$_DFF_P_`` (17.4)
+     - ``u_page_writer.u_writer.m_axi_wdata[78]$_DFF_P_`` (29.6)
+   * - 15
+     - 872
+     - 0
+     - 0
+     - ``u_page_writer.u_writer.m_axi_wdata[99]$_DFF_P_`` (15.9)
+     - ``u_page_writer.u_writer.m_axi_wdata[16]$_DFF_P_`` (30.7)
+
 Power
 -----
 
 Power at the typical corner over the steady window of each bench run, on the
-routed netlist of release 1.2 with its parasitics (``scripts/power``, run by
+routed netlist of release 1.4 with its parasitics (``scripts/power``, run by
 the own checks). In these runs the SRAM models hold their read data between
 reads, as the macros do, and the switching of the SRAMs' read-data nets is in
 the SRAM rows. The SRAM rows rest on the fakerams' typical-only Liberty views
@@ -421,8 +604,10 @@ estimate.
 
 These runs have no cell delays, so they leave out glitches. The glitch row is
 the extra standard-cell power of the same netlist simulated with its routed
-delays over 4,000 cycles of the full-load window (``scripts/glitch_power``). It
-is an estimate and comes on top of the full-load standard-cell row.
+delays over 4,000 cycles of the full-load window (``scripts/glitch_power``,
+run by ``make trial-figures`` on the working tree's build, whose final layout
+equals sign-off run 8's). It is an estimate and comes on top of the full-load
+standard-cell row.
 
 .. list-table::
    :header-rows: 1
@@ -435,40 +620,40 @@ is an estimate and comes on top of the full-load standard-cell row.
      - total (mW)
    * - full (ingest, flush, attention reads)
      - standard cells
-     - 11.309
-     - 8.324
-     - 0.058
-     - 19.691
+     - 11.198
+     - 8.318
+     - 0.040
+     - 19.557
    * - full
      - glitches in standard cells (estimate)
-     - 1.182
-     - 1.026
+     - 1.061
+     - 0.984
      - 0.000
-     - 2.208
+     - 2.045
    * - full
      - SRAMs, read-data nets included (estimate)
      - 24.264
-     - 0.688
+     - 0.595
      - 1.160
-     - 26.112
+     - 26.019
    * - partial (attention reads only)
      - standard cells
-     - 2.619
-     - 2.146
-     - 0.084
-     - 4.849
+     - 2.558
+     - 2.180
+     - 0.054
+     - 4.792
    * - partial
      - SRAMs (estimate)
      - 24.223
-     - 0.092
+     - 0.080
      - 1.160
-     - 25.475
+     - 25.463
    * - idle (enabled, no traffic)
      - standard cells
-     - 1.602
-     - 1.006
-     - 0.053
-     - 2.660
+     - 1.534
+     - 1.016
+     - 0.038
+     - 2.588
    * - idle
      - SRAMs (estimate)
      - 24.210
@@ -476,25 +661,25 @@ is an estimate and comes on top of the full-load standard-cell row.
      - 1.160
      - 25.370
 
-Idle and partial load are 13.5% and 24.6% of full-load standard-cell power,
+Idle and partial load are 13.2% and 24.5% of full-load standard-cell power,
 without glitches. The idle and partial runs were not simulated with delays, so
 their glitches are not known. The SRAMs' Liberty figure is nearly all clock-pin
 power, 2.69 mW per macro at 1 GHz whatever its size.
 
-For the top's budget we give 62.4 mW at full load and the typical corner, an
-estimate that counts the SRAMs once: 19.69 mW of standard cells, 0.69 mW on
+For the top's budget we give 62.2 mW at full load and the typical corner, an
+estimate that counts the SRAMs once: 19.56 mW of standard cells, 0.60 mW on
 the SRAMs' read-data nets and the SRAMs at their stated 42 mW, without the
-2.21 mW of glitches. Sign-off's power check reports 88.0 mW for the same
+2.05 mW of glitches. Sign-off's power check reports 87.8 mW for the same
 window, because it adds the stated power to each SRAM's Liberty power (run
 record "SRAM power in sign-off, release 1.0"). Its IR check runs at those
-88.0 mW.
+87.8 mW.
 
 Leakage
 -------
 
 Standby power in a hot phone is mostly leakage, so we give it at the slow
 corner beside the typical one. ``make leakage`` runs ``scripts/leakage`` on
-the hand-off netlist, and the figures below come from release 1.2's netlist.
+the hand-off netlist, and the figures below come from release 1.4's netlist.
 The
 standard cells are read with the kit's TT and SS views. The SRAMs have typical
 views only, so their figure is that view's at both corners and is an estimate.
@@ -506,10 +691,10 @@ views only, so their figure is that view's at both corners and is an estimate.
      - typical (TT, 0.7 V, 25 C), mW
      - slow (SS, 0.63 V, 100 C), mW
    * - standard cells
-     - 0.055
-     - 0.413
+     - 0.038
+     - 0.312
    * - of them, the spare cells
-     - 0.00006
+     - 0.00006 (release 1.2's figure, the same cells at the same tie levels)
      - 0.0006
    * - SRAMs (estimate, typical view at both corners)
      - 1.160
@@ -517,11 +702,12 @@ views only, so their figure is that view's at both corners and is an estimate.
 
 The report has no activity, so each cell's state-dependent leakage is weighted
 with the block's inputs at duty 0.5 and the states that follow from them
-through the logic. This is why the typical figure differs from the 0.058 mW of
+through the logic. This is why the typical figure differs from the 0.040 mW of
 the full-load row above, which weights the states of the bench run. The
-standard cells leak 7.5 times more at the slow corner than at the typical one.
-Release 1.1's cells leaked 0.3895 mW at the slow corner; release 1.2 has more
-SLVT cells (9.5% against 7.8%), which its setup repair chose.
+standard cells leak 8.1 times more at the slow corner than at the typical one.
+Release 1.1's cells leaked 0.3895 mW and release 1.2's 0.4132 mW at the slow
+corner, with 7.8% and 9.5% SLVT cells, which their setup repair chose; release
+1.4 has 5.4%.
 The SRAMs' views give 128.9 uW for every macro, whatever its size, and nothing
 at 100 C, so their leakage at the slow corner is likely higher than 1.16 mW.
 The kit gives no figure for how much higher.
