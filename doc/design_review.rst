@@ -458,8 +458,8 @@ recovery misses worked at their causes) was reviewed in the same way.
        measured on a whole layout: the tree stage's repair, the last stage's
        repair, the holding gates in a cheaper form (the value queue's only,
        and none), the scan_en leaves, and the placement's own buffering.
-     - run record "Release 1.4 trials", section Area budget; sign-off run of
-       release 1.4 (``goals``)
+     - run record "Release 1.4 trials", section Area budget; sign-off run 8
+       (``goals``, ``cell_area_um2`` 8,711.5 um2)
    * - BR2
      - Folding ECO 2 into ``rtl/`` lets synthesis restructure ``IRQ_STATUS``
        bit 5's next state, so release 1.3's ECO stage stops at once, and its
@@ -483,8 +483,8 @@ recovery misses worked at their causes) was reviewed in the same way.
        included, measured on the final layout. The ``scan_in`` paths get
        delay cells beside their port buffers.
      - run record "Hold margin of the last stage for release 1.4";
-       ``make agreement`` and ``make port-budget-check-bad``; sign-off hold
-       at both corners
+       ``make agreement`` and ``make port-budget-check-bad``; sign-off run 8
+       (hold at both corners) and its own ``views`` check
    * - BR4
      - The reorder put all 89 ``cfg_clk`` flops and the lockup latch at the
        head of chain 0, whose ``scan_in`` is at the southeast corner, far
@@ -505,6 +505,6 @@ recovery misses worked at their causes) was reviewed in the same way.
        and none is moved. The reorder stops when a port has no flop in
        reach, and the scan shift check compares the table's end flops with
        the netlist.
-     - sign-off ``clocks``; ``make scan-reorder-check-bad`` (the reach guard)
+     - sign-off run 8 (``clocks``); ``make scan-reorder-check-bad`` (the reach guard)
        and ``make scan-ends-check-bad``
 

@@ -714,3 +714,17 @@ any two layouts and the spare check on any layout, so they stay on main. We
 would expect a later metal-only change to follow the same method on its own
 base layout, with a stage written for that layout's names and the spares left
 in its other clusters.
+
+Release 1.4 is that new layout. Its flow differs from release 1.2's in five
+ways, each measured on whole layouts in the run record "Release 1.4 trials":
+the repair sessions give each corner a mode of its own and read the port
+budgets from each corner's reference register as sign-off does; every chain
+begins and ends at a flop within 50 um of its ports, with the ``cfg_clk``
+segment and its latch on chain 2 (section Scan); the ``scan_in`` paths get
+their hold delay cells beside the port buffers; only the value queue's beat
+data is held at zero while unread, since holding the key queue's as well
+cost 11.6 um2 without a power gain and holding neither cost 0.37 mW at full
+load; and the last stage keeps a
+hold margin of 7.7 ps, because the hand-off views read some input paths
+about 6 to 8.5 ps worse for hold than the flow's timing step. Every layout has
+exactly 25 spare clusters.

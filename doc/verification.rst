@@ -444,8 +444,10 @@ The project's own checks
      - layout 6 (release 1.0)
      - release 1.2
      - release 1.3
+     - release 1.4
    * - four-state run after reset, RTL and final netlist (``scripts/xcheck``)
      - no unknown control output
+     - 0 and 0
      - 0 and 0
      - 0 and 0
      - 0 and 0
@@ -456,6 +458,8 @@ The project's own checks
      - 16, against the chain table of the clock-tree stage; fails as it
        should
      - 16, against release 1.2's chain table; fails as it should
+     - 16, against the chain table of the clock-tree stage, end flops
+       compared; fails as it should
    * - power over each run's window (``scripts/power``), typical corner,
        routed netlist with its parasitics
      - idle 15%, attention-only 45% of full load
@@ -463,26 +467,31 @@ The project's own checks
        its correction)
      - 13.5% and 24.6% (full load 19.69 mW of standard cells)
      - 13.5% and 24.6% (full load 19.69 mW of standard cells)
+     - 13.2% and 24.5% (full load 19.56 mW of standard cells)
    * - flops behind clock gates (``scripts/gating_share``)
      - at least 90%
      - 94.2% (13,119 of 13,927 bits behind 210 gates)
      - 94.1% (13,126 of 13,952 bits behind 235 gates)
      - 94.1%, the same gates
+     - 94.1% (13,126 of 13,952 bits behind 235 gates)
    * - SLVT cells (``scripts/vt_share``)
      - at most 32%
      - 7.8%
      - 9.5%
      - 9.5%
+     - 5.4%
    * - utilization (``scripts/utilization``)
      - 53% within 1 point
      - 53.0%
      - 52.9%
      - 52.9%
+     - 52.7%
    * - clk mean insertion less cfg_clk mean (``scripts/skew``)
      - 20 ps at each corner
      - 3.0 ps at the worse corner
      - 3.4 ps
      - 3.4 ps
+     - 6.7 ps
    * - the LEF and both Liberty views read back under the port budgets
        (``scripts/views_check``), and the same on a view with an arc cut and
        one shifted
@@ -490,14 +499,22 @@ The project's own checks
      - setup +25.3 ps, hold +8.9 ps; fails as it should
      - setup +20.6 ps, hold +1.4 ps
      - setup +20.6 ps, hold +1.7 ps
+     - setup +34.1 ps, hold +0.05 ps (``attn_req_addr[5]``, fast view)
 
 The release 1.2 column is from the own checks of sign-off run 6, the release
 1.3 column from those of sign-off run 7 on ECO 2's layout (``make
-eco2-own-checks``, a target of release 1.3's commit). Apart from
+eco2-own-checks``, a target of release 1.3's commit), and the release 1.4
+column from those of sign-off run 8. Apart from
 the cut chain, which the script runs every time, the bad inputs of the checks
 were run on earlier layouts, and those of the power script on its own small
 cases (``scripts/test_power.py``). The pin table check runs on the placed
 layout in CI, with its bad input (``make pin-table-check-bad``).
+
+Release 1.4's views pass with +0.05 ps of hold at ``attn_req_addr[5]``. The
+flow's timing step gives the same path +8.54 ps, so the fast view reads it
+8.49 ps worse; on trial j's layout the gap was 6.03 ps and the check failed.
+The last stage's 7.7 ps hold margin does not bound this gap, and the views
+check is the only guard on it (run record "Release 1.4 trials").
 
 The spare check (``require_spare_cells`` in ``flow/spare_cells.tcl``) runs at
 the end of the placement and final stages. It wants exactly 25 clusters of
