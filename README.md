@@ -8,23 +8,22 @@ the attention engine, and turns every closed group into a 4,736-byte INT4 page
 one flat ASAP7 macro at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with
 nine fakeram SRAMs. The NPU places eight copies.
 
-![floorplan of release 1.2 and 1.3: macros by slot, cells coloured by unit](doc/floorplan.png)
+![floorplan of release 1.4: macros by slot, cells coloured by unit](doc/floorplan.png)
 
-The routed block of release 1.3 is in `doc/layout.png`.
+The routed block of release 1.4 is in `doc/layout.png`. Both pictures come from
+the build of sign-off run 8.
 
-**Status.** Main builds release 1.4, a new layout of release 1.3's function
-at its outline and pins, which is not yet released. Its sources fold ECO 2
-into `rtl/` and `tb/`, the repair sessions read each corner's port budgets as
-sign-off does, every chain begins and ends at a flop by its ports with the
-`cfg_clk` segment on chain 2, and only the value queue's beat data is held at
-zero. The run record "Release 1.4 trials" gives each trial: trial j (commit
-d9af120) gave SIGNOFF PASS in a whole sign-off run (setup +21.1 ps, hold
-+2.3 ps, 8,648.8 um2 of cells without spares, 19.556 mW at full load,
-0.3117 mW slow-corner leakage) but failed the own `views` check by 0.99 ps of
-hold, so the last stage's margin went back to 7.7 ps (trial k, built, not yet
-signed off). Glitch power (2.045 mW) stays above release 1.1's 1.956 mW after
-three attempts, and `signoff/pending` lists it. `runs/signoff.csv` still
-holds release 1.2's figures, and `views/` trial j's views.
+**Status.** Release 1.4 is commit 384a0cf: a new layout of release 1.3's
+function at its outline and pins. Its sources fold ECO 2 into `rtl/` and
+`tb/`; the repair sessions read each corner's port budgets as sign-off does;
+every chain begins and ends at a flop by its ports, with the `cfg_clk`
+segment on chain 2; only the value queue's beat data is held at zero; and the
+last stage keeps a hold margin of 7.7 ps. `make release` on a clean checkout
+of it, in an environment holding only `PATH` and `HOME`, gave SIGNOFF PASS
+with every own check passing (run record "Sign-off run 8"). Of its recovery
+targets against release 1.1 all are met but glitch power (2.045 mW against
+1.956 mW), which three attempts at its cause did not bring down and
+`signoff/pending` lists. Main builds release 1.4.
 
 Release 1.3 is commit 00e3f34: ECO 2, which adds `STATUS` bit 4
 (the live level of `FREE_COUNT < FREE_LOW`) and makes `ID` read 0x4B565103,
@@ -52,12 +51,53 @@ power above release 1.1's.
 | 1.1 | b791fce | release 1.0.1 with ECO 1 (`FREE_LOW`, `IRQ_STATUS` bit 5, `ID` 0x4B565102) as an ECO on release 1.0's final database | run record "Sign-off run 5" |
 | 1.2 | d37576c | release 1.1's function in `rtl/` and `tb/`, a new layout at release 1.1's outline and pins: pins from a table, estimates from the extraction rules, hold margins from measured drift, scan order after the clock tree, three RTL power changes, spare cells | run record "Sign-off run 6" |
 | 1.3 | 00e3f34 | release 1.2 with ECO 2 (`STATUS` bit 4, `ID` 0x4B565103) on six spare gates, metal only, on release 1.2's final database; the RTL and bench changes are patches in `eco/` | run record "Sign-off run 7" |
+| 1.4 | 384a0cf | release 1.3's function with ECO 2 in `rtl/` and `tb/`, a new layout at release 1.0's outline and pins: per-corner port budgets in the repair sessions, chain ends at their ports, the `cfg_clk` segment on chain 2, `scan_in` delay cells, only the value queue's beat data held, 25 new spare clusters | run record "Sign-off run 8" |
 
 Main's `rtl/`, `tb/` and flow build release 1.4; `make signoff` signs it off
 with `signoff/kvq.toml`. An earlier release is rebuilt from its own commit:
 `git checkout COMMIT` in a clean clone and `make release` there. `make
 signoff` also builds release 1.0's commit through placement in
 `build/release-1.0`, because its pins are the start of the `[frozen]` table.
+
+### Release 1.4 against release 1.3 and release 1.1
+
+Release 1.4's figures come from sign-off run 8 (`make release` on a clean
+checkout of commit 384a0cf) and its own checks, and those that the own checks
+do not give from `make trial-figures` and `make leakage` on the working
+tree's build, whose final DEF, views and chain table equal run 8's byte for
+byte.
+Release 1.3's are from sign-off run 7 and, where it changed no cell, release
+1.2's runs named in the next table; release 1.1's are the run record "Baseline
+of release 1.1", taken with the same scripts. Power is at the typical corner
+over the workload window with zero-delay activity, by the corrected power
+script; figures that rest on the SRAMs' typical-only views are estimates.
+
+| figure | target of release 1.4 | release 1.1 | release 1.3 | release 1.4 |
+|---|---|---|---|---|
+| setup, func, slow corner | >= 0 | +15.1 ps | +12.96 ps | +21.49 ps (estimate: SRAM views) |
+| hold, fast corner | >= 0 | +9.0 ps | +3.83 ps | +7.97 ps |
+| full-load standard-cell power | at most 19.662 mW (5% below release 1.1) | 20.697 mW | 19.691 mW | 19.557 mW (5.5% below), met |
+| glitch power at full load | at most 1.956 mW | 1.956 mW | 2.208 mW | 2.045 mW, missed (`signoff/pending`) |
+| standard-cell leakage, slow corner | at most 0.3895 mW | 0.3895 mW | 0.4132 mW | 0.3117 mW, met |
+| SLVT cells | (cause of leakage) | 7.8% | 9.5% | 5.4% |
+| standard-cell area without spare cells | at most 8,671 um2 (2% below release 1.1) | 8,848 um2 | 8,721.0 um2 | 8,651.7 um2 (2.2% below), met |
+| sign-off's `cell_area_um2`, spares in | at most 8,848 um2 (goal) | 8,848.1 um2 | 8,780.8 um2 | 8,711.5 um2, met |
+| hold-repair cells in the final layout | at most 1,000 | 3,019 | 571 | 636 (533 tree stage, 25 last stage, 78 `scan_in` delay cells), met |
+| idle share of full load | at most 15% | 12.1% | 13.5% | 13.2% (2.588 mW), met |
+| attention-only share of full load | at most 45% | 22.7% | 24.6% | 24.5% (4.792 mW), met |
+| spare cells | release 1.2's 500 gates and 125 ties, all free | none | 494 gates free | 500 gates and 125 ties in 25 clusters, all free, met |
+| clock power (clock group) at full load | (reported) | 3.651 mW | 3.545 mW | 3.497 mW (235 clock gates, 694 buffers) |
+| SRAM read-data nets at full load (estimate) | (reported) | 0.599 mW | 0.688 mW | 0.595 mW |
+| static IR drop, VDD | at most 3% | not taken | 0.69% | 0.40% (estimate: SRAM power) |
+| views read back, setup / hold | every port within budget | not taken | +20.6 / +1.7 ps | +34.1 / +0.05 ps |
+
+The trials that led there, each on a whole layout, with the area budget by
+cause, the hold margin's basis and the glitch study, are in the run record
+"Release 1.4 trials". The views' hold of +0.05 ps (`attn_req_addr[5]`, fast
+view) is the thinnest figure of the release: the flow's timing step gives
+that path +8.54 ps, so the Liberty view reads it 8.49 ps worse, where trial
+j's views read the same kind of path 6.03 ps worse. The 7.7 ps margin
+therefore does not bound that gap; the own `views` check is what holds it.
 
 ### Release 1.3 against release 1.2
 
@@ -114,90 +154,103 @@ changes for release 1.2".
 
 ## Targets and results
 
-Targets are the requirements'; figures are release 1.2's and come from the
-run named in the last column. Sign-off run 6 is `make release` on a clean
-checkout of commit d37576c in an environment holding only `PATH` and `HOME`.
-Figures that rest on the SRAMs' typical-only timing views or on their stated
-power are estimates.
+Targets are the requirements'; figures are release 1.4's and come from the
+run named in the third column. Sign-off run 8 is `make release` on a clean
+checkout of commit 384a0cf in an environment holding only `PATH` and `HOME`;
+"own checks, run 8" are the project's checks that the same `make release`
+ran after sign-off. Figures that rest on the SRAMs' typical-only timing views
+or on their stated power are estimates. The last column is release 1.3's,
+from sign-off run 7.
 
-| target | limit | release 1.2 | run | release 1.3 (run 7) |
+| target | limit | release 1.4 | run | release 1.3 (run 7) |
 |---|---|---|---|---|
-| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +12.4 ps (estimate: SRAM views) | sign-off run 6 | +13.0 ps (estimate: SRAM views) |
-| hold, every mode and corner | >= 0 | +2.9 ps (fast corner) | sign-off run 6 | +3.8 ps (fast corner) |
-| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 6 (goals, frozen) | the same |
-| outline, ports, pins, pin order | release 1.1's | equal to release 1.0's placement stage | sign-off run 6 (frozen) | equal to release 1.2's final layout, as are the clock tree, the base layers and M6 to M9 |
-| utilization (cells + macros) / (core - keep-out) | 53% | 52.9% | own checks, run 6 | 52.9% |
-| placed cells | about 47,000 | 49,275 in the final layout without taps and fill, spare cells included; 42,877 in the synthesis netlist | sign-off run 6 | 49,275, the same cells |
-| quantizer lanes | 4 to 8 | 8 | sign-off run 6, workload | 8 |
-| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 6, workload | 1000 |
-| attention latency, no contention | at most 5 cycles | 4 | sign-off run 6, workload | 4 |
-| idle standard-cell power | at most 15% of full load | 13.5% (2.660 mW) | own checks, run 6 | 13.5% (2.660 mW) |
-| attention-only standard-cell power | at most 45% of full load | 24.6% (4.849 mW) | own checks, run 6 | 24.6% (4.849 mW) |
-| flops behind clock gates | at least 90% | 94.1% (13,126 of 13,952 bits behind 235 gates) | own checks, run 6 | 94.1% |
-| SLVT cells | at most 32% | 9.5% | own checks, run 6 | 9.5% |
-| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.4 ps at the worse corner | own checks, run 6 | 3.4 ps |
-| static IR drop per rail | at most 3% | 0.69% VDD, 0.64% VSS (estimate: SRAM power) | sign-off run 6 | 0.69% VDD (estimate: SRAM power) |
-| power of the IR check, full-load window | (reported) | 88.0 mW, SRAMs at Liberty plus stated power (estimate) | sign-off run 6 | 88.0 mW (estimate) |
-| port clock skew, clk | at most 50 ps | 14.9 ps | sign-off run 6 | 14.9 ps |
-| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 6 | pass |
-| line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 6 | 99.5% and 98.0% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 6 | 29 of 30, 18 of 20 |
-| scan | 16 balanced chains | 16 chains shift, lengths within one flop | own checks, run 6 | 16 chains shift, release 1.2's chain table |
-| hand-off views read back under the port budgets | every port within budget | setup +20.6 ps, hold +1.4 ps | own checks, run 6 | setup +20.6 ps, hold +1.7 ps |
+| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +21.5 ps, `rst_n` to `kv_tready`; +27.5 ps register to register (estimate: SRAM views) | sign-off run 8 | +13.0 ps (estimate: SRAM views) |
+| hold, every mode and corner | >= 0 | +8.0 ps (fast corner) | sign-off run 8 | +3.8 ps (fast corner) |
+| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 8 (goals, frozen) | the same |
+| outline, ports, pins, pin order | release 1.1's | equal to release 1.0's placement stage | sign-off run 8 (frozen) | equal to release 1.2's final layout, as were the clock tree, the base layers and M6 to M9 |
+| utilization (cells + macros) / (core - keep-out) | 53% | 52.7% | own checks, run 8 | 52.9% |
+| placed cells | about 47,000 | 48,701 in the final netlist without taps and fill, spare cells and the nine SRAMs included; 42,351 in the synthesis netlist | `scripts/count_cells.py` on run 8's hand-off netlist; sign-off run 8 (size) | 49,275 in the final layout; 42,877 in the synthesis netlist |
+| quantizer lanes | 4 to 8 | 8 | sign-off run 8, workload | 8 |
+| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 8, workload | 1000 |
+| attention latency, no contention | at most 5 cycles | 4 | sign-off run 8, workload | 4 |
+| idle standard-cell power | at most 15% of full load | 13.2% (2.588 mW) | own checks, run 8 | 13.5% (2.660 mW) |
+| attention-only standard-cell power | at most 45% of full load | 24.5% (4.792 mW) | own checks, run 8 | 24.6% (4.849 mW) |
+| flops behind clock gates | at least 90% | 94.1% (13,126 of 13,952 bits behind 235 gates) | own checks, run 8 | 94.1% |
+| SLVT cells | at most 32% | 5.4% | own checks, run 8 | 9.5% |
+| clk less cfg_clk mean insertion | at most 20 ps at each corner | 6.7 ps at the worse corner | own checks, run 8 | 3.4 ps |
+| static IR drop per rail | at most 3% | 0.40% VDD, 0.40% VSS (estimate: SRAM power) | sign-off run 8 | 0.69% VDD (estimate: SRAM power) |
+| power of the IR check, full-load window | (reported) | 87.8 mW, SRAMs at Liberty plus stated power (estimate) | sign-off run 8 | 88.0 mW (estimate) |
+| port clock skew, clk | at most 50 ps | 17.2 ps | sign-off run 8 | 14.9 ps |
+| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 8 | pass |
+| line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 8 | 99.5% and 98.0% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 8 | 29 of 30, 18 of 20 |
+| scan | 16 balanced chains | 16 chains of 872 flops shift, each from and to a flop within 50 um of its ports (integration notes, section Scan chains) | own checks, run 8 | 16 chains shift, release 1.2's chain table |
+| hand-off views read back under the port budgets | every port within budget | setup +34.1 ps, hold +0.05 ps | own checks, run 8 | setup +20.6 ps, hold +1.7 ps |
 
 The flow's own timing step, which reads the routed layout one corner at a time
 as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
-"Timer", "Layout 6" and "Release 1.2 trials").
+"Timer", "Layout 6" and "Release 1.2 trials"; sign-off run 8 against the
+build's timing step).
 
 ### Closed
 
-The items below are releases 1.3 and 1.2 as signed at their commits (00e3f34,
-d37576c); the files and targets they name are in those commits. Release 1.4
-has closed nothing yet by a release run.
+The items below are releases 1.4, 1.3 and 1.2 as signed at their commits
+(384a0cf, 00e3f34, d37576c); the files and targets they name are in those
+commits.
 
-- Release 1.3: every sign-off check of `signoff/kvq-eco2.toml` (the same
+- Release 1.4: every sign-off check in both modes at the slow, typical and
+  fast corners, the `[frozen]` table against release 1.0's placement stage
+  (ports, pins, pin order, outline), the cell area goal, the record of
+  figures (`runs/signoff.csv`), the twelve planted faults among them the
+  `STATUS` fault, and the committed views (sign-off run 8); every own check;
+  the recovery targets of full-load power, slow-corner leakage, area without
+  spares, hold-repair cells, idle and attention-only shares and spare cells
+  (table above); the design review's BR1 to BR5, each with the run or test
+  that the review table names; the spare check's five faults (`make
+  spare-check-bad`, in CI), the scan reorder's guards (`make
+  scan-reorder-check-bad`, 15 faults), the end-flop compare (`make
+  scan-ends-check-bad`) and the port budget wrapper's refusals (`make
+  port-budget-check-bad`), each seen to fail on its bad input.
+- Release 1.3: every sign-off check of its own configuration (the same
   locked limits and design settings) on the ECO's layout, with `equiv`
   against the patched RTL's netlist, the `[frozen]` table against release
   1.2's final layout (ports, pins, pin order, outline, clock tree, base
   layers, M6 to M9 and V5 to V8), the `nets_rerouted` goal, the record of
-  figures, the planted `STATUS` fault and the committed views in
-  `views/release-1.3/`; every own check with release 1.2's chain table; the
-  design review's MC1 to MC7, each with the run or test that the review
-  table names; the stage's stops, each seen to fire on a bad input (`make
-  eco2-check-bad`); the scan reorder's guards (`make scan-reorder-check-bad`,
-  13 of 13 faults caught).
+  figures, the planted `STATUS` fault and its committed views; every own
+  check with release 1.2's chain table; the design review's MC1 to MC7.
 - Release 1.2: every sign-off check in both modes at the slow, typical and
-  fast corners, the `[frozen]` table against release 1.0's placement stage
-  (ports, pins, pin order, outline), the cell area goal, the record of
-  figures, the ten planted faults and the committed views, and every own
-  check; hold repair at most 1,000 cells; the design review's PR1 to PR4,
-  each with the run or test that the review table names.
+  fast corners, the `[frozen]` table against release 1.0's placement stage,
+  the cell area goal, the record of figures, the ten planted faults and the
+  committed views, and every own check; hold repair at most 1,000 cells; the
+  design review's PR1 to PR4.
 - Releases 1.0, 1.0.1 and 1.1 as signed in their runs.
 
 ### Open
 
-- Release 1.3: M5 and V4 change, since the inverted `ID` select and one tie
-  net of cluster 8 had wires there and every touched net is routed again on M2
-  to M4. The bench cannot place a `STATUS` read on the edge of a pop, so two
-  cases of the interface document's table are not checked as such, and bit
-  4's timing is bounded only to about 10 cycles (`doc/verification.rst`).
-  The new gates have no activity in any bench run, so their power is not
-  measured.
-- Release 1.4 (main) is not signed off, as `signoff/pending` lists
-  (`release:unsigned`). Trial j (commit d9af120) gave SIGNOFF PASS in a whole
-  sign-off run but failed the own `views` check (hold -0.99 ps at
-  `attn_req_addr[5]`, fast view); trial k (commit de5ced4, hold margin 7.7
-  ps) was built but neither checked nor signed off (run record "Release 1.4
-  trials").
 - Release 1.4's glitch power at full load stays above release 1.1's 1.956 mW
-  (trial k 2.045 mW), after three attempts at its cause (trials c and f, and
-  the glitch record's layout D); `signoff/pending` (`recovery:glitch_power`).
+  (2.045 mW), after three attempts at its cause (trials c and f, and the
+  glitch record's layout D); `signoff/pending` (`recovery:glitch_power`).
+  The lane parameter gates' clock skew, which the glitch record names as a
+  cause, was not changed.
+- The hand-off views read the input hold of `attn_req_addr[5]` 8.49 ps worse
+  than the flow's timing step (+0.05 ps against +8.54 ps); on trial j the gap
+  was 6.03 ps. The last stage's 7.7 ps margin does not bound it, and a later
+  layout may fail the own `views` check again (run records "Release 1.4
+  trials" and "Hold margin of the last stage for release 1.4").
+- The tree stage's setup repair still resizes about 9,500 cells on its way
+  from -42 ps, and synthesis moves the area by about 1% between source
+  changes, so area and power figures between two netlists carry that spread
+  (run record "Release 1.4 trials").
+- The chain ends are held within 50 um of their ports by the clock-tree
+  stage, which stops otherwise, and by the scan shift check's compare of the
+  end flops; the distance is not measured again on the final layout.
+- Release 1.3: M5 and V4 changed, since the inverted `ID` select and one tie
+  net of cluster 8 had wires there. The bench cannot place a `STATUS` read on
+  the edge of a pop, so two cases of the interface document's table are not
+  checked as such, and bit 4's timing is bounded only to about 10 cycles
+  (`doc/verification.rst`). Its new gates had no activity in any bench run.
   Releases 1.2 and 1.3 keep their four recovery misses of release 1.2 (run
   record "Release 1.2 trials").
-- The layout tool's own timer now reads each corner's port budgets as
-  sign-off does in the repair sessions (run record "Hold margin of the last
-  stage for release 1.4"); the hand-off views read input hold up to 6 ps
-  worse than the timing step, which sets the last stage's 7.7 ps margin.
 - `LANES` = 4 is allowed; the bench runs pass with it, but it has not been
   built or signed off. Sign-off's DRC deck checks a fifth of the die's
   windows a run. Glitch power is not in sign-off's power figure and is given
@@ -236,6 +289,7 @@ has closed nothing yet by a release run.
 | `make scan-ends-check-bad` | the scan shift check on a chain table with two end flops swapped, which must fail |
 | `make spare-check-bad` | the spare check on the placed layout and on five planted faults |
 | `make trial-figures` | a trial's figures on its whole layout: timing, hold cells, area by cause, the tree stage's repair, power, glitch, leakage, SLVT share |
+| `scripts/chain_table build/kvq/cts/chains.txt` | the integration notes' chain table from the clock-tree stage's chain table |
 
 The sign-off command `signoff` is a required tool; it is not part of this
 repository. `make signoff` and `make release` need it and the tools listed in
@@ -260,5 +314,5 @@ every generated file and is never committed.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off LEF abstract and Liberty views of trial j's layout (release 1.4 in progress), generated by `make views views-commit`; earlier releases' views are in their commits |
+| `views/` | the hand-off LEF abstract and Liberty views of release 1.4's layout, generated by `make views views-commit`; earlier releases' views are in their commits |
 | `tests/cases/` | test inputs the project writes |
