@@ -62,7 +62,9 @@ port-budget-check-bad: $(FINAL)/final.odb
 	grep -qx 'every bad form was refused' $(PORT_BUDGET_BAD)/log.txt
 
 # The scan shift check compares the end flops of the chain table with the
-# netlist, so a table with two chains' last flops swapped must fail it.
+# netlist, so a table with two chains' last flops swapped must fail it; and it
+# bounds each end flop's distance from its port on the final layout, so a copy
+# with chain 0's first flop 60 um off must fail it too.
 SCAN_ENDS_BAD := $(BUILD)/scan_ends_bad
 .PHONY: scan-ends-check-bad
 scan-ends-check-bad: $(VIEWS)/$(TOP).v
@@ -74,6 +76,12 @@ scan-ends-check-bad: $(VIEWS)/$(TOP).v
 	  echo "the scan shift check passed a table with swapped end flops"; exit 1; fi
 	grep -E '^error: chain [01]: report last flop' $(SCAN_ENDS_BAD)/log.txt
 	grep -q '^CHECK scan_shift FAIL' $(SCAN_ENDS_BAD)/log.txt
+	$(PYTHON) tests/cases/scan_ends_bad/move_first_flop.py $(CTS)/chains.txt $(FINAL)/$(TOP).def $(SCAN_ENDS_BAD)/moved.def
+	if scripts/scan_shift $(VIEWS)/$(TOP).v --top $(TOP) --chain-report $(CTS)/chains.txt --def $(SCAN_ENDS_BAD)/moved.def \
+	  --work $(SCAN_ENDS_BAD)/shift_moved > $(SCAN_ENDS_BAD)/log_moved.txt; then \
+	  echo "the scan shift check passed a layout with an end flop 60 um off"; exit 1; fi
+	grep -E '^error: chain 0: first flop .* from scan_in\[0\], over' $(SCAN_ENDS_BAD)/log_moved.txt
+	grep -q '^CHECK scan_shift FAIL' $(SCAN_ENDS_BAD)/log_moved.txt
 
 # global and detailed route, fill
 $(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE

@@ -42,7 +42,7 @@ check() {
 
 check xcheck-rtl scripts/xcheck --rtl "${RTL[@]}" --work "$OUT/xcheck_rtl"
 check xcheck-netlist scripts/xcheck --netlist "$NETLIST" --work "$OUT/xcheck_netlist"
-check scan-shift scripts/scan_shift "$NETLIST" --top kvq --chain-report "$CHAIN_REPORT" --work "$OUT/scan_shift"
+check scan-shift scripts/scan_shift "$NETLIST" --top kvq --chain-report "$CHAIN_REPORT" --def "$DEF" --work "$OUT/scan_shift"
 
 # the scan shift on a copy with one chain cut must fail
 echo "== scan-shift-cut"
