@@ -140,9 +140,11 @@ views read it 8.49 ps worse, against 6.03 ps on trial j, so the margin of
 7.7 ps holds here by 0.05 ps and bounds nothing in general. A whole sign-off
 run with ``--record`` gave SIGNOFF PASS (31 passed, ``cell_area_um2``
 8,711.5 um2) and wrote ``runs/signoff.csv``; ``make release`` on a clean
-checkout of the commit that holds its views and record (384a0cf) signed it
-as release 1.4 (run record "Sign-off run 8"), with a final layout equal to
-the working tree's.
+checkout of the commit that holds its views and record (384a0cf) gave
+SIGNOFF PASS twice, and after the scan shift check gained its bound on the
+end flops' distance, ``make release`` of commit 061389c signed it as release
+1.4 (run record "Sign-off run 8"), each time with a final layout equal to the
+working tree's.
 
 Area budget
 -----------

@@ -293,3 +293,44 @@ Misses and open items
   below zero for every layout here, branch point included (-17.53 ps there),
   while the timing step on the extracted parasitics meets. We used the timing
   step's figure.
+
+Release 1.4: the key queue's holding gates
+------------------------------------------
+
+The design review of release 1.4's plan (BR1) named the write queues' 256
+holding gates, which grew release 1.2's area by about 119 um2 for 0.55 mW at
+full load, and the glitch record ("Glitch power from release 1.1 to release
+1.3") found the write queues' glitch up by 0.011 mW and the window's logic
+toward the SRAM write side up by 0.050 mW. Each form of the gates was
+measured on a whole layout with release 1.3's sources and release 1.2's flow
+(run record "Release 1.4 trials", trials 0, c and f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - area without spares (um2)
+     - full-load power, glitch (mW)
+     - slow-corner leakage (mW)
+   * - both queues' beat data held at zero (release 1.2, trial 0)
+     - 8,747.9
+     - 19.487, 2.201
+     - 0.2992
+   * - only the value queue's held (trial c)
+     - 8,637.5
+     - 19.490, 1.978
+     - 0.2672
+   * - neither held (trial f)
+     - 8,635.2
+     - 19.856, 1.968
+     - 0.3927
+
+The key queue's own cells lost 11.6 um2 between trials 0 and c; the rest of
+the 110.4 um2 came from ``u_flush``, which the change does not touch, where
+synthesis took another form of the lanes' logic. Power at full load did not
+move, so the key queue's gates earned nothing there. Holding neither queue
+cost 0.37 mW at full load, so the value queue's gates stay. Commit d9af120
+makes the change: the key queue takes the input register's bus as it is. The
+locked bench passed it (11 of 11 runs), and so did sign-off's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` before the trials, and the
+whole of sign-off run 8 on release 1.4.

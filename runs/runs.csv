@@ -37,4 +37,5 @@ release-1.2-trial-12,dba1b60-dirty,eco,11.16,0.00,1.70,timing step,0,0,27366,
 release-1.2-trial-13,26dc8d0,eco,11.66,0.00,-0.77,timing step,0,0,27448,
 release-1.2,ccb4dd0,eco,12.43,0.00,2.88,timing step,0,0,27454,
 eco2,00e3f34,eco,12.96,0.00,3.83,timing step,0,0,27454,
-release-1.4,384a0cf,eco,21.49,0.00,7.97,timing step,,0,27385,
+release-1.4-384a0cf,384a0cf,eco,21.49,0.00,7.97,timing step,,0,27385,
+release-1.4,061389c,eco,21.49,0.00,7.97,timing step,,0,27385,

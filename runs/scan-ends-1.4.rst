@@ -245,6 +245,15 @@ flops for chains 1, 2, 3, 14 and 15, each within 0.6 um as near its port. ``make
 flops in a copy of the table, and the scan shift check failed on it as it
 should.
 
+Since commit 061389c the scan shift check also measures each end flop's
+distance from its port on the final layout (flop centre to pin centre, x plus
+y) and fails above the stage's 50 um reach. On release 1.4's layout the worst
+is 43.9 um (chain 11's last flop from ``scan_out[11]``; the stage's table
+gives 43.5 um, and the flop stands at the same place in the clock-tree and the
+final DEF, so the 0.4 um lies in how the two measure and was not traced). ``make
+scan-ends-check-bad`` also moves chain 0's first flop 60 um west in a copy of
+the final DEF, and the check failed on it at 79.4 um.
+
 ``make build/kvq/hold/cells.txt`` failed on the after layout: the hold table
 script stops at ``hold7173``, a tree-stage hold buffer whose only load is an
 AND2 gate, which it cannot give a cause. The hold cell counts above were taken

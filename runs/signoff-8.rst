@@ -1,7 +1,7 @@
 Sign-off run 8: make release of release 1.4
 ===========================================
 
-``make release`` on a clean clone of commit 384a0cf, beside the lock, with
+``make release`` on a clean clone of commit 061389c, beside the lock, with
 ``build/`` linked to an empty folder under ``/var/cache``, in a shell whose
 environment held only ``PATH`` and ``HOME`` (an empty folder)::
 
@@ -17,7 +17,7 @@ and set up ``build/python`` with the model's test packages::
 The run rebuilt the layout from synthesis to GDS, the views and both
 pictures, and release 1.0's commit through placement in
 ``build/release-1.0`` as the start of ``[frozen]``, then ran the whole
-sign-off and the own checks, in 49 minutes.
+sign-off and the own checks, in 50 minutes.
 
 - The flow repeated the layout exactly: its final DEF, the clock-tree stage's
   chain table, the placement stage's spare table, the three committed views
@@ -42,44 +42,46 @@ sign-off and the own checks, in 49 minutes.
   utilization 52.7%; clk less cfg_clk 6.7 ps at the worse corner; the views
   read back with setup +34.1 ps and hold +0.05 ps (``attn_req_addr[5]``,
   fast view; the check prints +0.0); 16 chains shift with the chain table's
-  end flops, and a cut chain fails.
+  end flops, each within 50 um of its port on the final layout (worst
+  43.9 um, the last flop of chain 11 from ``scan_out[11]``), and a cut chain
+  fails.
 
 The verdict lines of the run's log, without its notes::
 
    signoff 1.6d: kvq (block, asap7); logs in build/signoff/kvq
-   PASS  rebuilt      3 of 3 items passed, 1 s
-   PASS  lock         3 of 3 items passed, 1 s
-   PASS  size         2 of 2 items passed, 45 s
-   PASS  structure    7 of 7 items passed, 53 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  size         2 of 2 items passed, 56 s
    N/A   antenna      the kit has no antenna rules
-   PASS  bench        15 of 15 items passed, 116 s
-   PASS  design       14 of 14 items passed, 129 s
-   PASS  frozen       4 of 4 items passed, 146 s
-   PASS  coverage     3 of 3 items passed, 148 s
-   PASS  grid         7 of 7 items passed, 211 s
-   PASS  placement    4 of 4 items passed, 228 s
-   PASS  equiv        6 of 6 items passed, 230 s
-   PASS  crossings    4 of 4 items passed, 277 s
-   PASS  rtl          6 of 6 items passed, 288 s
-   PASS  electrical   13 of 13 items passed, 307 s
-   PASS  parasitics   3 of 3 items passed, 308 s
-   PASS  slack        36 of 36 items passed, 311 s
-   PASS  corners      11 of 11 items passed, 311 s
-   PASS  lvs          7 of 7 items passed, 336 s
-   PASS  gatesim      22 of 22 items passed, 479 s
-   PASS  power        4 of 4 items passed, 527 s
-   PASS  macros       15 of 15 items passed, 584 s
-   PASS  exceptions   3 of 3 items passed, 619 s
-   PASS  constrained  19 of 19 items passed, 620 s
-   PASS  clocks       16 of 16 items passed, 620 s
-   PASS  sdc          21 of 21 items passed, 621 s
-   PASS  routing      6 of 6 items passed, 649 s
-   PASS  mutants      2 of 2 items passed, 741 s
-   PASS  drc          3 of 3 items passed, 776 s
-   PASS  ir           2 of 2 items passed, 797 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  bench        15 of 15 items passed, 109 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  coverage     3 of 3 items passed, 163 s
+   PASS  frozen       4 of 4 items passed, 189 s
+   PASS  grid         7 of 7 items passed, 253 s
+   PASS  crossings    4 of 4 items passed, 262 s
+   PASS  equiv        6 of 6 items passed, 267 s
+   PASS  placement    4 of 4 items passed, 267 s
+   PASS  parasitics   3 of 3 items passed, 353 s
+   PASS  electrical   13 of 13 items passed, 353 s
+   PASS  rtl          6 of 6 items passed, 357 s
+   PASS  slack        36 of 36 items passed, 358 s
+   PASS  corners      11 of 11 items passed, 358 s
+   PASS  lvs          7 of 7 items passed, 402 s
+   PASS  gatesim      22 of 22 items passed, 510 s
+   PASS  macros       15 of 15 items passed, 550 s
+   PASS  power        4 of 4 items passed, 576 s
+   PASS  routing      6 of 6 items passed, 658 s
+   PASS  exceptions   3 of 3 items passed, 687 s
+   PASS  clocks       16 of 16 items passed, 688 s
+   PASS  constrained  19 of 19 items passed, 688 s
+   PASS  sdc          21 of 21 items passed, 688 s
+   PASS  ir           2 of 2 items passed, 789 s
+   PASS  mutants      2 of 2 items passed, 800 s
+   PASS  drc          3 of 3 items passed, 857 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        9 of 9 items passed, 0 s
-   PASS  faults       12 of 12 items passed, 763 s
+   PASS  faults       12 of 12 items passed, 730 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS kvq: 32 passed; not applicable: antenna, levels
 
@@ -88,11 +90,17 @@ working tree at commit 02ee2b7 (sign-off refuses ``--record`` with
 ``--release``), gave "SIGNOFF PASS kvq: 31 passed; not applicable: antenna,
 levels, record" and wrote ``runs/signoff.csv``, which commit 384a0cf holds.
 
-A first ``make release`` of the same commit ran from a clone under
-``/var/cache``, away from the lock. It gave "SIGNOFF PASS kvq: 31 passed; not
-applicable: lock, antenna, levels" with the same figures and 10 own checks
-passed, but ``lock`` had nothing to compare there, so the run was made again
-beside the lock; the run above is that second one.
+Two ``make release`` runs of commit 384a0cf came first, with the same layout.
+The first ran from a clone under ``/var/cache``, away from the lock, and gave
+"SIGNOFF PASS kvq: 31 passed; not applicable: lock, antenna, levels" with 10
+own checks passed; ``lock`` had nothing to compare there. The second, beside
+the lock, gave "SIGNOFF PASS kvq: 32 passed; not applicable: antenna, levels"
+and 10 own checks passed, in 49 minutes. The scan shift check then gained
+its bound on the end flops' distance from their ports on the final layout
+(commit 061389c), which the release asks of the chain check, and the release
+was made again on that commit; the run above is that one. Between 384a0cf
+and 061389c only the scan shift check, the own checks' call of it and its
+bad input changed.
 
 On the working tree's build, whose final layout equals this run's, ``make
 trial-figures`` gave 636 hold cells (533 tree stage, 25 last stage, 78
