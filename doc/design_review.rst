@@ -505,6 +505,7 @@ recovery misses worked at their causes) was reviewed in the same way.
        and none is moved. The reorder stops when a port has no flop in
        reach, and the scan shift check compares the table's end flops with
        the netlist.
-     - sign-off run 8 (``clocks``); ``make scan-reorder-check-bad`` (the reach guard)
-       and ``make scan-ends-check-bad``
+     - sign-off run 8 (``clocks``); ``make scan-reorder-check-bad`` (the reach guard);
+       the scan shift check's end-flop compare and distance bound on the final
+       layout (own checks of sign-off run 8) and ``make scan-ends-check-bad``
 

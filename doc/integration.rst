@@ -4,7 +4,7 @@ Integration notes
 Chinquapin-KVQ is delivered as one hard macro, ``kvq``, for the NPU top, which
 places eight copies, one per KV head. These notes give what the top needs to
 place, connect, time and power it. Figures come from release 1.4's layout
-(commit 384a0cf) and its whole sign-off run with the own checks (run record
+(commit 061389c) and its whole sign-off run with the own checks (run record
 "Sign-off run 8"), unless another run is named.
 
 Outline and pins

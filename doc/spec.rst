@@ -436,7 +436,9 @@ nearest the ``cfg_clk`` flops. The short path from each ``scan_in`` port to its
 first flop gets its hold delay cells beside the port buffer. Each chain keeps
 its ports and port buffers, and the clock-tree stage writes the chain table
 (counts, end flops and their distances from the ports) that the scan shift
-check compares with the final netlist.
+check compares with the final netlist. The scan shift check also measures
+each end flop's distance from its port on the final layout and fails above
+50 um.
 
 Floorplan
 ---------

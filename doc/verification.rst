@@ -459,7 +459,8 @@ The project's own checks
        should
      - 16, against release 1.2's chain table; fails as it should
      - 16, against the chain table of the clock-tree stage, end flops
-       compared; fails as it should
+       compared and within 50 um of their ports on the final layout (worst
+       43.9 um); fails as it should
    * - power over each run's window (``scripts/power``), typical corner,
        routed netlist with its parasitics
      - idle 15%, attention-only 45% of full load

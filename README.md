@@ -13,7 +13,7 @@ nine fakeram SRAMs. The NPU places eight copies.
 The routed block of release 1.4 is in `doc/layout.png`. Both pictures come from
 the build of sign-off run 8.
 
-**Status.** Release 1.4 is commit 384a0cf: a new layout of release 1.3's
+**Status.** Release 1.4 is commit 061389c: a new layout of release 1.3's
 function at its outline and pins. Its sources fold ECO 2 into `rtl/` and
 `tb/`; the repair sessions read each corner's port budgets as sign-off does;
 every chain begins and ends at a flop by its ports, with the `cfg_clk`
@@ -51,7 +51,7 @@ power above release 1.1's.
 | 1.1 | b791fce | release 1.0.1 with ECO 1 (`FREE_LOW`, `IRQ_STATUS` bit 5, `ID` 0x4B565102) as an ECO on release 1.0's final database | run record "Sign-off run 5" |
 | 1.2 | d37576c | release 1.1's function in `rtl/` and `tb/`, a new layout at release 1.1's outline and pins: pins from a table, estimates from the extraction rules, hold margins from measured drift, scan order after the clock tree, three RTL power changes, spare cells | run record "Sign-off run 6" |
 | 1.3 | 00e3f34 | release 1.2 with ECO 2 (`STATUS` bit 4, `ID` 0x4B565103) on six spare gates, metal only, on release 1.2's final database; the RTL and bench changes are patches in `eco/` | run record "Sign-off run 7" |
-| 1.4 | 384a0cf | release 1.3's function with ECO 2 in `rtl/` and `tb/`, a new layout at release 1.0's outline and pins: per-corner port budgets in the repair sessions, chain ends at their ports, the `cfg_clk` segment on chain 2, `scan_in` delay cells, only the value queue's beat data held, 25 new spare clusters | run record "Sign-off run 8" |
+| 1.4 | 061389c | release 1.3's function with ECO 2 in `rtl/` and `tb/`, a new layout at release 1.0's outline and pins: per-corner port budgets in the repair sessions, chain ends at their ports, the `cfg_clk` segment on chain 2, `scan_in` delay cells, only the value queue's beat data held, 25 new spare clusters | run record "Sign-off run 8" |
 
 Main's `rtl/`, `tb/` and flow build release 1.4; `make signoff` signs it off
 with `signoff/kvq.toml`. An earlier release is rebuilt from its own commit:
@@ -62,7 +62,7 @@ signoff` also builds release 1.0's commit through placement in
 ### Release 1.4 against release 1.3 and release 1.1
 
 Release 1.4's figures come from sign-off run 8 (`make release` on a clean
-checkout of commit 384a0cf) and its own checks, and those that the own checks
+checkout of commit 061389c) and its own checks, and those that the own checks
 do not give from `make trial-figures` and `make leakage` on the working
 tree's build, whose final DEF, views and chain table equal run 8's byte for
 byte.
@@ -156,7 +156,7 @@ changes for release 1.2".
 
 Targets are the requirements'; figures are release 1.4's and come from the
 run named in the third column. Sign-off run 8 is `make release` on a clean
-checkout of commit 384a0cf in an environment holding only `PATH` and `HOME`;
+checkout of commit 061389c in an environment holding only `PATH` and `HOME`;
 "own checks, run 8" are the project's checks that the same `make release`
 ran after sign-off. Figures that rest on the SRAMs' typical-only timing views
 or on their stated power are estimates. The last column is release 1.3's,
@@ -184,7 +184,7 @@ from sign-off run 7.
 | DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 8 | pass |
 | line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 8 | 99.5% and 98.0% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 8 | 29 of 30, 18 of 20 |
-| scan | 16 balanced chains | 16 chains of 872 flops shift, each from and to a flop within 50 um of its ports (integration notes, section Scan chains) | own checks, run 8 | 16 chains shift, release 1.2's chain table |
+| scan | 16 balanced chains | 16 chains of 872 flops shift, each from and to a flop within 50 um of its ports on the final layout (worst 43.9 um; integration notes, section Scan chains) | own checks, run 8 | 16 chains shift, release 1.2's chain table |
 | hand-off views read back under the port budgets | every port within budget | setup +34.1 ps, hold +0.05 ps | own checks, run 8 | setup +20.6 ps, hold +1.7 ps |
 
 The flow's own timing step, which reads the routed layout one corner at a time
@@ -195,7 +195,7 @@ build's timing step).
 ### Closed
 
 The items below are releases 1.4, 1.3 and 1.2 as signed at their commits
-(384a0cf, 00e3f34, d37576c); the files and targets they name are in those
+(061389c, 00e3f34, d37576c); the files and targets they name are in those
 commits.
 
 - Release 1.4: every sign-off check in both modes at the slow, typical and
@@ -208,7 +208,8 @@ commits.
   (table above); the design review's BR1 to BR5, each with the run or test
   that the review table names; the spare check's five faults (`make
   spare-check-bad`, in CI), the scan reorder's guards (`make
-  scan-reorder-check-bad`, 15 faults), the end-flop compare (`make
+  scan-reorder-check-bad`, 15 faults), the scan shift check's end-flop
+  compare and its 50 um bound on the final layout (`make
   scan-ends-check-bad`) and the port budget wrapper's refusals (`make
   port-budget-check-bad`), each seen to fail on its bad input.
 - Release 1.3: every sign-off check of its own configuration (the same
@@ -241,9 +242,6 @@ commits.
   from -42 ps, and synthesis moves the area by about 1% between source
   changes, so area and power figures between two netlists carry that spread
   (run record "Release 1.4 trials").
-- The chain ends are held within 50 um of their ports by the clock-tree
-  stage, which stops otherwise, and by the scan shift check's compare of the
-  end flops; the distance is not measured again on the final layout.
 - Release 1.3: M5 and V4 changed, since the inverted `ID` select and one tie
   net of cluster 8 had wires there. The bench cannot place a `STATUS` read on
   the edge of a pop, so two cases of the interface document's table are not
