@@ -284,7 +284,7 @@ commits.
 | `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off and the own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
 | `make scan-reorder-check-bad` | the scan reorder's guards on 15 planted faults (needs a build through the clock-tree stage) |
-| `make scan-ends-check-bad` | the scan shift check on a chain table with two end flops swapped, which must fail |
+| `make scan-ends-check-bad` | the scan shift check on a chain table with two end flops swapped, and on a copy of the final layout with chain 0's first flop 60 um off; both must fail |
 | `make spare-check-bad` | the spare check on the placed layout and on five planted faults |
 | `make trial-figures` | a trial's figures on its whole layout: timing, hold cells, area by cause, the tree stage's repair, power, glitch, leakage, SLVT share |
 | `scripts/chain_table build/kvq/cts/chains.txt` | the integration notes' chain table from the clock-tree stage's chain table |
