@@ -316,7 +316,9 @@ check's message from ``sh tb/run.sh``. On commit b0a2f8a, ``sh tb/run.sh``
 passed 11 of 11 (runs 1.6 s), also with 4 lanes (ingest 572 per mille). With
 the patch applied to a copy of ``rtl/`` it failed ``free_low`` alone, at
 "STATUS bit 4 reads 1, expected 0 with FREE_COUNT 0 and FREE_LOW 0, after
-reset". Sign-off's faults check has not yet run the two entries on main.
+reset". Sign-off's faults check caught both entries on main in sign-off run 8
+(``free_low`` failed, and ``sh tb/run.sh`` printed "STATUS bit 4 reads 1,
+expected 0").
 
 The bench cannot place a ``STATUS`` read on a chosen edge, so the cases of a
 read at a pop's edge and of bit 4 leading ``IRQ_STATUS`` bit 5 by one edge
@@ -329,7 +331,8 @@ takes at once is seen only after its pop. Bit 4 cannot be read while
 only in the value read after the reset ends. The other runs do not read bit 4, and
 thresholds other than 0, 1, 3, 32, 33 and 63 are not tried. Sign-off's
 ``gatesim`` ran this bench on release 1.3's netlists in sign-off run 7, and
-has not yet run it on a layout of main.
+on release 1.4's synthesis and final netlists in sign-off run 8 (``free_low``
+passed on both).
 
 Coverage and mutants
 --------------------
