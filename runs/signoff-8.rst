@@ -114,6 +114,8 @@ corner; ``make scan-reorder-check-bad`` caught 15 of 15 faults after a clean
 reorder that gave the same chain table; ``make scan-ends-check-bad`` and
 ``make port-budget-check-bad`` passed.
 
-Not run here: CI's steps (run apart on the same sources, README), and the
-glitch, leakage, agreement and scan fault targets above, which ran on the
-working tree's identical build.
+Not run here: CI's steps, and the glitch, leakage, agreement and scan fault
+targets above, which ran on the working tree's identical build. CI ran apart:
+``bash .ci/run`` on a clean clone of commit 061389c, in an environment holding
+only ``PATH`` and an empty ``HOME``, gave "19 passed, 0 failed" in 22 minutes,
+its first four beside this run's own checks.
