@@ -118,4 +118,4 @@ Not run here: CI's steps, and the glitch, leakage, agreement and scan fault
 targets above, which ran on the working tree's identical build. CI ran apart:
 ``bash .ci/run`` on a clean clone of commit 061389c, in an environment holding
 only ``PATH`` and an empty ``HOME``, gave "19 passed, 0 failed" in 22 minutes,
-its first four beside this run's own checks.
+its first four minutes beside this run's own checks.
