@@ -254,6 +254,14 @@ def component_box(component, masters):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+def pin_box(pin):
+    """The box around all shapes of a pin (layer left out), or None for an unplaced pin."""
+    if not pin["shapes"]:
+        return None
+    return (min(shape[1] for shape in pin["shapes"]), min(shape[2] for shape in pin["shapes"]),
+            max(shape[3] for shape in pin["shapes"]), max(shape[4] for shape in pin["shapes"]))
+
+
 def wire_boxes(wire):
     half = wire["width"] / 2
     points = wire["points"]
@@ -426,13 +434,11 @@ def main():
             if len(wanted) != 1:
                 faults.append(f"pin {plain}: {len(wanted)} sides in the settings")
                 continue
-            if not pin["shapes"]:
+            box = pin_box(pin)
+            if box is None:
                 faults.append(f"pin {plain} is not placed")
                 continue
-            x0 = min(shape[1] for shape in pin["shapes"])
-            y0 = min(shape[2] for shape in pin["shapes"])
-            x1 = max(shape[3] for shape in pin["shapes"])
-            y1 = max(shape[4] for shape in pin["shapes"])
+            x0, y0, x1, y1 = box
             edges = []
             if abs(x0 - die[0]) < 1e-6:
                 edges.append("west")
