@@ -225,6 +225,12 @@ release 1.3's. The port budgets (section Port budgets) are unchanged.
        ports, the ``cfg_clk`` segment and its latch on chain 2 (section Scan
        chains)
 
+The power and leakage rows of release 1.4 come from the working tree's build
+of the same layout (sections Power and Leakage), and release 1.3's from
+release 1.2's layout (the README, section Release 1.2 against release 1.1),
+since ECO 2 added no cell and its six spare gates had no activity in any bench
+run.
+
 The top therefore times the block again with the new Liberty views, merges
 the new GDS, and runs its scan patterns again from the new netlist and chain
 table. Nothing on the top's floorplan, pins or register software changes.
@@ -595,7 +601,9 @@ Power
 
 Power at the typical corner over the steady window of each bench run, on the
 routed netlist of release 1.4 with its parasitics (``scripts/power``, run by
-the own checks). In these runs the SRAM models hold their read data between
+the own checks in the working tree's build, whose final layout equals sign-off
+run 8's; run 8's own checks gave the same idle and partial shares). In these
+runs the SRAM models hold their read data between
 reads, as the macros do, and the switching of the SRAMs' read-data nets is in
 the SRAM rows. The SRAM rows rest on the fakerams' typical-only Liberty views
 and are estimates. The requirements state the SRAMs' power at 1 GHz as 42 mW
@@ -679,7 +687,8 @@ Leakage
 
 Standby power in a hot phone is mostly leakage, so we give it at the slow
 corner beside the typical one. ``make leakage`` runs ``scripts/leakage`` on
-the hand-off netlist, and the figures below come from release 1.4's netlist.
+the hand-off netlist, and the figures below come from release 1.4's netlist
+in the working tree's build, whose final layout equals sign-off run 8's.
 The
 standard cells are read with the kit's TT and SS views. The SRAMs have typical
 views only, so their figure is that view's at both corners and is an estimate.

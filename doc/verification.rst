@@ -471,13 +471,15 @@ The project's own checks
        its correction)
      - 13.5% and 24.6% (full load 19.69 mW of standard cells)
      - 13.5% and 24.6% (full load 19.69 mW of standard cells)
-     - 13.2% and 24.5% (full load 19.56 mW of standard cells)
+     - 13.2% and 24.5% (full load 19.56 mW of standard cells in the working
+       tree's own checks of the same layout)
    * - flops behind clock gates (``scripts/gating_share``)
      - at least 90%
      - 94.2% (13,119 of 13,927 bits behind 210 gates)
      - 94.1% (13,126 of 13,952 bits behind 235 gates)
      - 94.1%, the same gates
-     - 94.1% (13,126 of 13,952 bits behind 235 gates)
+     - 94.1% (13,126 of 13,952 bits behind 235 gates in the working tree's
+       own checks of the same layout)
    * - SLVT cells (``scripts/vt_share``)
      - at most 32%
      - 7.8%

@@ -37,7 +37,8 @@ sign-off and the own checks, in 50 minutes.
   power check (estimate: SRAM power); the DRC deck ran on 116 of the die's
   576 windows.
 - The own checks: 10 passed, 0 failed. Full-load standard-cell power
-  19.557 mW (0.595 mW more on the SRAM read-data nets), idle 13.2%,
+  19.557 mW (0.595 mW more on the SRAM read-data nets; both read in the
+  working tree's own checks, whose verdict lines are the same), idle 13.2%,
   attention-only 24.5%; 94.1% of flop bits behind 235 clock gates; SLVT 5.4%;
   utilization 52.7%; clk less cfg_clk 6.7 ps at the worse corner; the views
   read back with setup +34.1 ps and hold +0.05 ps (``attn_req_addr[5]``,

@@ -10,8 +10,9 @@ nine fakeram SRAMs. The NPU places eight copies.
 
 ![floorplan of release 1.4: macros by slot, cells coloured by unit](doc/floorplan.png)
 
-The routed block of release 1.4 is in `doc/layout.png`. Both pictures come from
-the build of sign-off run 8.
+The routed block of release 1.4 is in `doc/layout.png`. Both pictures were made
+in the working tree's build and equal, byte for byte, those of sign-off run
+8's build.
 
 **Status.** Release 1.4 is commit 061389c: a new layout of release 1.3's
 function at its outline and pins. Its sources fold ECO 2 into `rtl/` and
@@ -61,35 +62,35 @@ signoff` also builds release 1.0's commit through placement in
 
 ### Release 1.4 against release 1.3 and release 1.1
 
-Release 1.4's figures come from sign-off run 8 (`make release` on a clean
-checkout of commit 061389c) and its own checks, and those that the own checks
-do not give from `make trial-figures` and `make leakage` on the working
-tree's build, whose final DEF, views and chain table equal run 8's byte for
-byte.
+Release 1.4's figures come from the run in the last column: sign-off run 8
+(`make release` on a clean checkout of commit 061389c) and its own checks, or
+`make trial-figures` and `make leakage` on the working tree's build, whose
+final DEF, views and chain table equal run 8's byte for byte ("working
+tree").
 Release 1.3's are from sign-off run 7 and, where it changed no cell, release
 1.2's runs named in the next table; release 1.1's are the run record "Baseline
 of release 1.1", taken with the same scripts. Power is at the typical corner
 over the workload window with zero-delay activity, by the corrected power
 script; figures that rest on the SRAMs' typical-only views are estimates.
 
-| figure | target of release 1.4 | release 1.1 | release 1.3 | release 1.4 |
-|---|---|---|---|---|
-| setup, func, slow corner | >= 0 | +15.1 ps | +12.96 ps | +21.49 ps (estimate: SRAM views) |
-| hold, fast corner | >= 0 | +9.0 ps | +3.83 ps | +7.97 ps |
-| full-load standard-cell power | at most 19.662 mW (5% below release 1.1) | 20.697 mW | 19.691 mW | 19.557 mW (5.5% below), met |
-| glitch power at full load | at most 1.956 mW | 1.956 mW | 2.208 mW | 2.045 mW, missed (`signoff/pending`) |
-| standard-cell leakage, slow corner | at most 0.3895 mW | 0.3895 mW | 0.4132 mW | 0.3117 mW, met |
-| SLVT cells | (cause of leakage) | 7.8% | 9.5% | 5.4% |
-| standard-cell area without spare cells | at most 8,671 um2 (2% below release 1.1) | 8,848 um2 | 8,721.0 um2 | 8,651.7 um2 (2.2% below), met |
-| sign-off's `cell_area_um2`, spares in | at most 8,848 um2 (goal) | 8,848.1 um2 | 8,780.8 um2 | 8,711.5 um2, met |
-| hold-repair cells in the final layout | at most 1,000 | 3,019 | 571 | 636 (533 tree stage, 25 last stage, 78 `scan_in` delay cells), met |
-| idle share of full load | at most 15% | 12.1% | 13.5% | 13.2% (2.588 mW), met |
-| attention-only share of full load | at most 45% | 22.7% | 24.6% | 24.5% (4.792 mW), met |
-| spare cells | release 1.2's 500 gates and 125 ties, all free | none | 494 gates free | 500 gates and 125 ties in 25 clusters, all free, met |
-| clock power (clock group) at full load | (reported) | 3.651 mW | 3.545 mW | 3.497 mW (235 clock gates, 694 buffers) |
-| SRAM read-data nets at full load (estimate) | (reported) | 0.599 mW | 0.688 mW | 0.595 mW |
-| static IR drop, VDD | at most 3% | not taken | 0.69% | 0.40% (estimate: SRAM power) |
-| views read back, setup / hold | every port within budget | not taken | +20.6 / +1.7 ps | +34.1 / +0.05 ps |
+| figure | target of release 1.4 | release 1.1 | release 1.3 | release 1.4 | run of release 1.4 |
+|---|---|---|---|---|---|
+| setup, func, slow corner | >= 0 | +15.1 ps | +12.96 ps | +21.49 ps (estimate: SRAM views) | sign-off run 8 |
+| hold, fast corner | >= 0 | +9.0 ps | +3.83 ps | +7.97 ps | sign-off run 8 |
+| full-load standard-cell power | at most 19.662 mW (5% below release 1.1) | 20.697 mW | 19.691 mW | 19.557 mW (5.5% below), met | working tree, own checks (run 8's gave the same shares) |
+| glitch power at full load | at most 1.956 mW | 1.956 mW | 2.208 mW | 2.045 mW, missed (`signoff/pending`) | working tree, `make trial-figures` |
+| standard-cell leakage, slow corner | at most 0.3895 mW | 0.3895 mW | 0.4132 mW | 0.3117 mW, met | working tree, `make leakage` |
+| SLVT cells | (cause of leakage) | 7.8% | 9.5% | 5.4% | own checks, run 8 |
+| standard-cell area without spare cells | at most 8,671 um2 (2% below release 1.1) | 8,848 um2 | 8,721.0 um2 | 8,651.7 um2 (2.2% below), met | working tree, `make trial-figures` |
+| sign-off's `cell_area_um2`, spares in | at most 8,848 um2 (goal) | 8,848.1 um2 | 8,780.8 um2 | 8,711.5 um2, met | sign-off run 8 (goals) |
+| hold-repair cells in the final layout | at most 1,000 | 3,019 | 571 | 636 (533 tree stage, 25 last stage, 78 `scan_in` delay cells), met | working tree, `make trial-figures` |
+| idle share of full load | at most 15% | 12.1% | 13.5% | 13.2% (2.588 mW), met | own checks, run 8; the mW from the working tree's own checks |
+| attention-only share of full load | at most 45% | 22.7% | 24.6% | 24.5% (4.792 mW), met | own checks, run 8; the mW from the working tree's own checks |
+| spare cells | release 1.2's 500 gates and 125 ties, all free | none | 494 gates free | 500 gates and 125 ties in 25 clusters, all free, met | working tree, `place/spares.txt` (equal to run 8's) |
+| clock power (clock group) at full load | (reported) | 3.651 mW | 3.545 mW | 3.497 mW (235 clock gates, 694 buffers) | working tree, own checks (run 8's gave the same shares) |
+| SRAM read-data nets at full load (estimate) | (reported) | 0.599 mW | 0.688 mW | 0.595 mW | working tree, own checks (run 8's gave the same shares) |
+| static IR drop, VDD | at most 3% | not taken | 0.69% | 0.40% (estimate: SRAM power) | sign-off run 8 |
+| views read back, setup / hold | every port within budget | not taken | +20.6 / +1.7 ps | +34.1 / +0.05 ps | own checks, run 8 |
 
 The trials that led there, each on a whole layout, with the area budget by
 cause, the hold margin's basis and the glitch study, are in the run record
@@ -169,13 +170,13 @@ from sign-off run 7.
 | die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 8 (goals, frozen) | the same |
 | outline, ports, pins, pin order | release 1.1's | equal to release 1.0's placement stage | sign-off run 8 (frozen) | equal to release 1.2's final layout, as were the clock tree, the base layers and M6 to M9 |
 | utilization (cells + macros) / (core - keep-out) | 53% | 52.7% | own checks, run 8 | 52.9% |
-| placed cells | about 47,000 | 48,701 in the final netlist without taps and fill, spare cells and the nine SRAMs included; 42,351 in the synthesis netlist | `scripts/count_cells.py` on run 8's hand-off netlist; sign-off run 8 (size) | 49,275 in the final layout; 42,877 in the synthesis netlist |
+| placed cells | about 47,000 | 48,701 in the final netlist without taps and fill, spare cells and the nine SRAMs included; 42,351 in the synthesis netlist | `scripts/count_cells.py` on the working tree's hand-off netlist, whose final DEF equals run 8's; sign-off run 8 (size) | 49,275 in the final layout; 42,877 in the synthesis netlist |
 | quantizer lanes | 4 to 8 | 8 | sign-off run 8, workload | 8 |
 | ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 8, workload | 1000 |
 | attention latency, no contention | at most 5 cycles | 4 | sign-off run 8, workload | 4 |
-| idle standard-cell power | at most 15% of full load | 13.2% (2.588 mW) | own checks, run 8 | 13.5% (2.660 mW) |
-| attention-only standard-cell power | at most 45% of full load | 24.5% (4.792 mW) | own checks, run 8 | 24.6% (4.849 mW) |
-| flops behind clock gates | at least 90% | 94.1% (13,126 of 13,952 bits behind 235 gates) | own checks, run 8 | 94.1% |
+| idle standard-cell power | at most 15% of full load | 13.2% (2.588 mW) | own checks, run 8; the mW from the working tree's own checks | 13.5% (2.660 mW) |
+| attention-only standard-cell power | at most 45% of full load | 24.5% (4.792 mW) | own checks, run 8; the mW from the working tree's own checks | 24.6% (4.849 mW) |
+| flops behind clock gates | at least 90% | 94.1% (13,126 of 13,952 bits behind 235 gates) | own checks, run 8; the counts from the working tree's own checks | 94.1% |
 | SLVT cells | at most 32% | 5.4% | own checks, run 8 | 9.5% |
 | clk less cfg_clk mean insertion | at most 20 ps at each corner | 6.7 ps at the worse corner | own checks, run 8 | 3.4 ps |
 | static IR drop per rail | at most 3% | 0.40% VDD, 0.40% VSS (estimate: SRAM power) | sign-off run 8 | 0.69% VDD (estimate: SRAM power) |
@@ -211,7 +212,8 @@ commits.
   scan-reorder-check-bad`, 15 faults), the scan shift check's end-flop
   compare and its 50 um bound on the final layout (`make
   scan-ends-check-bad`) and the port budget wrapper's refusals (`make
-  port-budget-check-bad`), each seen to fail on its bad input.
+  port-budget-check-bad`), each seen to fail on its bad input in the working
+  tree's build of the same layout (run record "Sign-off run 8").
 - Release 1.3: every sign-off check of its own configuration (the same
   locked limits and design settings) on the ECO's layout, with `equiv`
   against the patched RTL's netlist, the `[frozen]` table against release
@@ -246,16 +248,17 @@ commits.
   net of cluster 8 had wires there. The bench cannot place a `STATUS` read on
   the edge of a pop, so two cases of the interface document's table are not
   checked as such, and bit 4's timing is bounded only to about 10 cycles
-  (`doc/verification.rst`). Its new gates had no activity in any bench run.
+  (the verification document, section Testbench). Its new gates had no
+  activity in any bench run.
   Releases 1.2 and 1.3 keep their four recovery misses of release 1.2 (run
   record "Release 1.2 trials").
 - `LANES` = 4 is allowed; the bench runs pass with it, but it has not been
   built or signed off. Sign-off's DRC deck checks a fifth of the die's
   windows a run. Glitch power is not in sign-off's power figure and is given
   apart. SRAM leakage at the slow corner is not known (typical views only).
-- The `free_low` run leaves some orders untested, listed in
-  `doc/verification.rst`. Surviving mutants and their proofs are listed there
-  too.
+- The `free_low` run leaves some orders untested, listed in the verification
+  document, section Testbench. Surviving mutants and their proofs are listed
+  in its section Coverage and mutants.
 
 ## Using the repository
 
