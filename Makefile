@@ -89,7 +89,7 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 FLOORPLAN := $(BUILD)/floorplan
 PDN := $(BUILD)/pdn
 PLACE := $(BUILD)/place
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(ESTIMATE_SETTINGS) $(CELL_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/vt_budget.tcl flow/endpoint_units.tcl tools/tools.mk $(ESTIMATE_SETTINGS) $(CELL_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 floorplan: $(FLOORPLAN)/floorplan.odb
 pdn: $(PDN)/pdn.odb

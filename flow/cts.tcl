@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] analysis.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] vt_budget.tcl]
+source [file join [file dirname [info script]] endpoint_units.tcl]
 
 read_corners
 read_db $::env(DATABASE)
@@ -345,8 +347,17 @@ set clocked [cell_count]
 repair_design
 set designed [cell_count]
 set setup_margin 5
+report_vt "clock-tree stage, before setup repair"
+report_endpoints_by_unit "clock-tree stage, before setup repair" slow
+set vt_before [vt_snapshot]
+# Before routing, the repair sizes every cell together, also on paths that
+# meet, and resized some 6,300 cells here at 1.1 GHz. Held to the failing paths'
+# cells (-few_cells), it changed none and left -43.9 ps.
 repair_timing -setup -setup_margin $setup_margin
 set timed [cell_count]
+lassign [hold_leakage_cap cts $vt_before] leakage cap reverted
+puts [format "threshold budget, clock-tree stage: cap %.4f mW, %d cells taken back from SLVT" $cap $reverted]
+report_endpoints_by_unit "clock-tree stage, after setup repair" slow
 
 # scan_in hold at the ports
 # Each chain's first flop lies within a few tens of um of its scan_in port, so
@@ -454,6 +465,8 @@ puts $metrics "design_repair_cells [expr {$designed - $clocked}]"
 puts $metrics "setup_repair_cells [expr {$timed - $designed}]"
 puts $metrics "scan_in_delay_cells [expr {$delayed - $timed}]"
 puts $metrics "hold_repair_cells [expr {$held - $delayed}]"
+puts $metrics "slvt_reverted $reverted"
+report_vt "clock-tree stage, end" $metrics
 close $metrics
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] analysis.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] vt_budget.tcl]
+source [file join [file dirname [info script]] endpoint_units.tcl]
 
 read_corners
 read_db $::env(DATABASE)
@@ -161,7 +163,13 @@ if {[worst_gap $gaps] > $root_tolerance} {
 # timing repair on extracted wires, with the budgets of the corrected root
 read_budgets
 set setup_margin 0
+report_vt "routed stage, before setup repair"
+report_endpoints_by_unit "routed stage, before setup repair" slow
+set vt_before [vt_snapshot]
 repair_timing -setup -setup_margin $setup_margin -few_cells
+lassign [hold_leakage_cap final $vt_before] leakage cap reverted
+puts [format "threshold budget, routed stage: cap %.4f mW, %d cells taken back from SLVT" $cap $reverted]
+report_endpoints_by_unit "routed stage, after setup repair" slow
 repair_timing -hold -hold_margin $hold_margin_routed -hold_missed_only
 
 # legalize what changed, the rest held in place
@@ -243,6 +251,8 @@ puts $metrics "root_gap_fast_ps [format %.1f [lindex $gaps 1]]"
 tee -variable text -quiet {report_design_area}
 regexp {area (\d+)} $text -> area
 puts $metrics "area $area"
+puts $metrics "slvt_reverted $reverted"
+report_vt "routed stage, end" $metrics
 close $metrics
 report_wire_length -summary -detailed_route
 report_checks -path_delay max -group_path_count 10 -format end -digits 1

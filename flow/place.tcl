@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] vt_budget.tcl]
+source [file join [file dirname [info script]] endpoint_units.tcl]
 
 read_libraries
 read_db $::env(DATABASE)
@@ -50,8 +52,14 @@ set_dont_touch [get_nets $reset_nets]
 puts "rst_n paths held: $reset_path"
 repair_design
 set designed [cell_count]
+report_vt "placement, before setup repair"
+report_endpoints_by_unit "placement, before setup repair" {}
+set vt_before [vt_snapshot]
 repair_timing -setup
 set timed [cell_count]
+lassign [hold_leakage_cap place $vt_before] leakage cap reverted
+puts [format "threshold budget, placement: cap %.4f mW, %d cells taken back from SLVT" $cap $reverted]
+report_endpoints_by_unit "placement, after setup repair" {}
 
 # spare cells
 add_spare_cells
@@ -85,6 +93,8 @@ puts $metrics "port_buffers [expr {$ported - $stitched}]"
 puts $metrics "design_repair_cells [expr {$designed - $ported}]"
 puts $metrics "timing_repair_cells [expr {$timed - $designed}]"
 puts $metrics "scan_enable_buffers $scan_enable_buffers"
+puts $metrics "slvt_reverted $reverted"
+report_vt "placement, end" $metrics
 close $metrics
 report_checks -path_delay max -group_path_count 30 -format summary -digits 1
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1

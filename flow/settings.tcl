@@ -96,6 +96,16 @@ set macro_power {fakeram7_256x256 0.006 fakeram_256x128 0.004 fakeram7_64x256 0.
 set place_density 0.62
 set place_seed 1
 
+# threshold budget (SG4 of the design review)
+# The 1.1 GHz grade's slow-corner standard-cell leakage target is 0.623 mW,
+# twice release 1.4's; the requirements' 32% of SLVT cells stays their bound,
+# but at 0.025 to 0.028 mW a point of SLVT the leakage binds first. Each stage
+# that repairs setup may spend up to the target less the reserve named here,
+# which the stages after it still add: the clock tree's buffers and its repair
+# after placement, the routed stage's repair and hold cells after the tree.
+set leakage_target_mw 0.623
+set leakage_reserve_mw {place 0.15 cts 0.03 final 0.01}
+
 # hold margins, on top of the constraints' 8 ps hold uncertainty
 # At the clock-tree stage, on estimates that foretell extraction, the slack of
 # the endpoints under 15 ps at the fast corner fell by up to 4.0 ps for 99% of
