@@ -9,10 +9,12 @@ TOP := kvq
 THREADS := 4
 BUILD := build/$(TOP)
 RTL_FILES := rtl/kvq_pkg.sv $(sort $(filter-out rtl/kvq_pkg.sv,$(wildcard rtl/*.sv)))
-FUNC_SDC := constraints/kvq_func.sdc
+FUNC_SDC := constraints/kvq-1100_func.sdc
 SHIFT_SDC := constraints/kvq_shift.sdc
 PIN_TABLE := flow/pins.tsv
-SIGNOFF_CONFIG := signoff/kvq.toml
+# The layout is closed at the 1.1 GHz grade and signed at both grades.
+SIGNOFF_LEVELS := kvq-1100 kvq
+SIGNOFF_CONFIG := signoff/kvq-1100.toml
 SIGNOFF_DIR := /opt/signoff
 PYTHON := python3
 
@@ -207,7 +209,8 @@ $(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
 # Every result from a clean build: the layout to GDS, its views and pictures,
 # and the start layout of [frozen], then the whole sign-off run and the
 # project's own checks. Every verdict is printed; the target fails if any fails.
-SIGNOFF_OUT := build/signoff/$(TOP)
+# The sign-off runs go one after the other, a level at a time, each into
+# build/signoff/LEVEL with its log beside it.
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS :=
 .PHONY: signoff release own-checks requirements
@@ -215,9 +218,10 @@ signoff: requirements
 	rm -rf $(BUILD) $(FROZEN_SOURCE) build/signoff build/checks
 	$(MAKE) eco gds views picture-routed picture-floorplan frozen-start
 	export PATH=$(PYTHON_ENV_PATH); status=0; \
-	  $(call run_signoff,$(SIGNOFF_JOBS),$(SIGNOFF_OUT)) || status=1; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    $(call run_signoff,$(SIGNOFF_JOBS),build/signoff/$$level,signoff/$$level.toml) || status=1; done; \
 	  $(MAKE) own-checks || status=1; \
-	  for log in $(SIGNOFF_OUT).log build/checks/summary.txt; do \
+	  for log in $(SIGNOFF_LEVELS:%=build/signoff/%.log) build/checks/summary.txt; do \
 	    echo "$$log: $$(tail -n 1 $$log 2>/dev/null || echo missing)"; done; exit $$status
 
 # Release 1.0's layout through the placement stage, which placed the pins that

@@ -5,7 +5,7 @@ include tools/hold_variants.mk
 # the build under study, the layout that sign-off read, and sign-off's outputs
 HOLD_SOURCE ?= $(BUILD)
 HOLD_FINAL ?= $(HOLD_SOURCE)/final
-HOLD_SIGNOFF ?= $(SIGNOFF_OUT)
+HOLD_SIGNOFF ?= build/signoff/kvq-1100
 HOLD_STAGES ?= place=$(HOLD_SOURCE)/place/place.def cts=$(HOLD_SOURCE)/cts/cts.def \
   route=$(HOLD_SOURCE)/route/route.def eco=$(HOLD_SOURCE)/final/final.def
 HOLD := $(BUILD)/hold

@@ -1,16 +1,9 @@
-# The design's part of the sign-off configuration, shared by every release
+# The design's part of the sign-off configuration, shared by both grades'
+# configurations; modes and the power workload follow the grade's clock and
+# stand in each configuration
 
 # cfg_clk is clk divided by two at the root, every rising edge shared
 related_clocks = [["clk", "cfg_clk"]]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/kvq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kvq_shift.sdc"]
 
 # macro models: the kit's views OR their writes, ours replace whole words
 [[macro]]
@@ -45,10 +38,3 @@ reason = "every register write writes the whole register, as the interface speci
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from cfg_clk flops to clk flops"
-
-# Power over the sustained full load: groups 1 to 4 streaming at one beat a
-# cycle, with attention reads and flushes; the bench prints the window.
-[power]
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
