@@ -28,7 +28,9 @@ step script-tests python3 -m pytest -q scripts
 step vectors python3 model/gen_vectors.py --check
 
 # lock, design, bench, coverage and mutants
-step signoff-function signoff run signoff/kvq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+step signoff-function signoff run signoff/kvq-1100.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci -j 8
+step signoff-function-kvq signoff run signoff/kvq.toml --only lock,design,bench --out build/signoff/ci-kvq -j 8
 
 
 # unknown outputs after reset, on the RTL
@@ -36,6 +38,7 @@ step xcheck-rtl scripts/xcheck
 step bench-four-state tools/bench_four_state.sh
 step bench-lanes4 sh tb/run.sh 4
 step window-rules sh tests/rules/check_window_rules.sh
+step long-workload make long-workload
 
 # the flow through placement, with its own checks and their bad inputs
 step place make place
@@ -45,6 +48,7 @@ step spare-check make spare-check-bad
 step pin-table make pin-table-check pin-table-check-bad
 step equivalence make equivalence equivalence-bad
 step early make early
+step early-kvq make early SIGNOFF_CONFIG=signoff/kvq.toml
 step gating-share scripts/gating_share build/kvq/place/kvq.v
 step vt-share scripts/vt_share build/kvq/place/place.def
 step utilization scripts/utilization build/kvq/place/place.def
