@@ -10,7 +10,10 @@ BUILD=${BUILD:-build/kvq}
 OUT=${CHECKS:-build/checks}
 SOURCES=${SOURCES:-.}
 CHAIN_REPORT=${CHAIN_REPORT:-$BUILD/cts/chains.txt}
-CONFIG=${SIGNOFF_CONFIG:-signoff/kvq.toml}
+# The checks run at the grade that the flow closes, 1.1 GHz: its constraints
+# and configuration.
+CONFIG=${SIGNOFF_CONFIG:-signoff/kvq-1100.toml}
+SDC=${FUNC_SDC:-constraints/kvq-1100_func.sdc}
 NETLIST=$BUILD/views/kvq.v
 SPEF=$BUILD/views/kvq.spef
 DEF=$BUILD/final/kvq.def
@@ -56,12 +59,12 @@ else
   failed=$((failed + 1))
   echo "CHECK scan_shift_cut FAIL no verdict (see $OUT/scan-shift-cut.log)" | tee -a "$summary"
 fi
-check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --simulate --bench-files "${BENCH[@]}" --work "$OUT/power"
+check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --sdc "$SDC" --config "$CONFIG" --simulate --bench-files "${BENCH[@]}" --work "$OUT/power"
 check gating-share scripts/gating_share "$NETLIST" --top kvq
 check vt-share scripts/vt_share "$DEF"
 check utilization scripts/utilization "$DEF"
-check skew scripts/skew --def "$DEF" --spef "$SPEF" --work "$OUT/skew"
-check views scripts/views_check --views "$BUILD/views" --config "$CONFIG" --work "$OUT/views"
+check skew scripts/skew --def "$DEF" --spef "$SPEF" --sdc "$SDC" --work "$OUT/skew"
+check views scripts/views_check --views "$BUILD/views" --config "$CONFIG" --sdc "$SDC" --work "$OUT/views"
 
 echo "$passed passed, $failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]

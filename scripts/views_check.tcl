@@ -3,6 +3,9 @@
 read_lef $::env(VIEWS_TECH_LEF)
 read_lef $::env(VIEWS_LEF)
 read_liberty $::env(VIEWS_LIBERTY)
+if {[info exists ::env(VIEWS_CELL_LIBERTY)] && $::env(VIEWS_CELL_LIBERTY) ne ""} {
+  read_liberty $::env(VIEWS_CELL_LIBERTY)
+}
 read_verilog $::env(VIEWS_WRAPPER)
 link_design $::env(VIEWS_WRAPPER_TOP)
 
@@ -62,6 +65,16 @@ puts "VIEWS constraints begin"
 read_sdc $::env(VIEWS_SDC)
 puts "VIEWS constraints end"
 set_propagated_clock [all_clocks]
+
+# With the driving cells kept, the clock ports still get an ideal edge: the
+# arrivals that the budgets are shifted by were measured without a driver.
+if {[info exists ::env(VIEWS_DRIVING_CELLS)] && $::env(VIEWS_DRIVING_CELLS)} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set_input_transition 0 [get_ports [get_full_name $source]]
+    }
+  }
+}
 
 # worst setup and hold slack through each port
 set clock_ports {}
