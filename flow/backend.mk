@@ -203,3 +203,34 @@ picture-floorplan: $(FINAL)/floorplan.png
 $(FINAL)/floorplan.png: $(FINAL)/final.odb flow/picture_floorplan.py scripts/check_floorplan.py flow/settings.tcl
 	$(PYTHON) flow/picture_floorplan.py --def $(FINAL)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --settings flow/settings.tcl --width 800 --out $@ > $(FINAL)/picture_floorplan.log
+
+# Setup endpoints by unit on a routed layout at the slow corner, this build's
+# final layout unless ENDPOINT_LAYOUT and ENDPOINT_SPEF name another, against
+# the flow's constraints: where the time goes, for the trials record
+ENDPOINT_LAYOUT ?= $(FINAL)/final.def
+ENDPOINT_SPEF ?= $(FINAL)/final.spef
+.PHONY: endpoints-by-unit
+endpoints-by-unit:
+	LAYOUT=$(ENDPOINT_LAYOUT) SPEF=$(ENDPOINT_SPEF) LABEL="$(ENDPOINT_LAYOUT), $(FUNC_SDC)" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/endpoints_by_unit.tcl
+
+# A layout script of a study in the build's environment, with its log:
+# make layout-script SCRIPT=path LOG=path
+.PHONY: layout-script
+layout-script:
+	mkdir -p $(dir $(LOG))
+	$(call run_layout,$(SCRIPT),$(LOG))
+
+# Slack through each port of a routed layout at one corner, as the timing step
+# reads it: this build's final layout unless ENDPOINT_LAYOUT and ENDPOINT_SPEF
+# name another; PORT_CORNER slow or fast
+PORT_CORNER ?= fast
+.PHONY: port-slacks
+port-slacks:
+	LAYOUT=$(ENDPOINT_LAYOUT) SPEF=$(ENDPOINT_SPEF) PORT_CORNER=$(PORT_CORNER) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_slacks.tcl | grep '^PORT '
+
+# A timer script of a study in the build's environment: make timer-script SCRIPT=path
+.PHONY: timer-script
+timer-script:
+	openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPT)
