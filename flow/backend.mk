@@ -155,7 +155,7 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).spef
 view_corner = $(call timed,VIEW_CORNER=$* VIEWS=$(@D) VIEW_SDC=$(2) DATABASE=$(1) SPEF=$(@D)/$(TOP)_$*.spef \
   $(call run_layout,flow/views.tcl,$(@D)/log_$*.txt))
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(VIEWS)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/final.odb $(VIEWS)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl $(TIMER_SETTINGS)
 	$(call view_corner,$(FINAL)/final.odb,$(VIEW_SDC))
 
 # the abstract and the netlist come from the slow corner's session

@@ -80,6 +80,10 @@ if {[info exists ::env(VIEW_CHECK_LEF)]} {
   foreach lib [concat $libraries $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
+  # The timer's own settings, as in every other session: without them, two
+  # inputs of a gate on one net switch together, and the fast view read 11
+  # inputs' hold 6 to 8.5 ps worse than the timing step.
+  source $::env(TIMER_SETTINGS)
   read_db $::env(DATABASE)
   set_wire_values
 

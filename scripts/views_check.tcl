@@ -66,16 +66,6 @@ read_sdc $::env(VIEWS_SDC)
 puts "VIEWS constraints end"
 set_propagated_clock [all_clocks]
 
-# With the driving cells kept, the clock ports still get an ideal edge: the
-# arrivals that the budgets are shifted by were measured without a driver.
-if {[info exists ::env(VIEWS_DRIVING_CELLS)] && $::env(VIEWS_DRIVING_CELLS)} {
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set_input_transition 0 [get_ports [get_full_name $source]]
-    }
-  }
-}
-
 # worst setup and hold slack through each port
 set clock_ports {}
 foreach clock [all_clocks] {
