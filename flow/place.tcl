@@ -31,22 +31,83 @@ buffer_ports
 set ported [cell_count]
 
 # rst_n to the readies
-# rst_n gates kv_tready and attn_req_ready without a register. Its port buffer,
-# the two gates and their output buffers are kept as they stand, so that repair
-# does not hang the gates on the reset tree's inverter out in the die.
+# rst_n gates kv_tready and attn_req_ready without a register. Timing-driven
+# placement hangs both gates on the reset tree's first inverter behind a
+# second one, and puts an inverter pair after the kv_tready gate: 132 and 104
+# ps from port to port, where the 1.1 GHz budgets leave 151 and 105. Each gate
+# input that reaches the port buffer through an even number of inverters is
+# taken onto the port buffer's output, and each output buffer onto its gate,
+# and the buffers and inverters left without loads go. The port buffer, the
+# gates and the output buffers are then kept as they stand, so that repair
+# leaves the two paths alone.
+proc chain_source {net stop} {
+  set inverters 0
+  set cells {}
+  while {$net ne $stop} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} break
+    if {[string match INV* $master]} {
+      incr inverters
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $net $inverters $cells]
+}
+
+proc remove_unloaded {names} {
+  set removed 0
+  foreach name $names {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
+
 set reset_buffer [[lindex [[[block] findNet rst_n] getITerms] 0] getInst]
+set reset_net [[$reset_buffer findITerm Y] getNet]
 set reset_path [list [$reset_buffer getName]]
-set reset_nets [list [[[$reset_buffer findITerm Y] getNet] getName]]
+set reset_nets [list [$reset_net getName]]
+set rewired {}
+set bypassed {}
 foreach port {kv_tready attn_req_ready} {
   set output_buffer [[lindex [[[block] findNet $port] getITerms] 0] getInst]
-  set gate_net [[$output_buffer findITerm A] getNet]
-  set gate [[lindex [lmap term [$gate_net getITerms] {
-    if {![$term isOutputSignal]} continue
-    set term
-  }] 0] getInst]
+  set buffer_input [$output_buffer findITerm A]
+  lassign [chain_source [$buffer_input getNet] NULL] gate_net inverters cells
+  if {$inverters % 2 == 0 && [llength $cells]} {
+    $buffer_input disconnect
+    $buffer_input connect $gate_net
+    lappend rewired "$port buffer"
+    lappend bypassed {*}[lmap inst $cells {$inst getName}]
+  }
+  set gate [[$gate_net getFirstOutput] getInst]
+  foreach term [$gate getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [chain_source [$term getNet] $reset_net] source inverters cells
+    if {$source eq $reset_net && $inverters % 2 == 0 && [llength $cells]} {
+      $term disconnect
+      $term connect $reset_net
+      lappend rewired "[$gate getName]/[[$term getMTerm] getName]"
+      lappend bypassed {*}[lmap inst $cells {$inst getName}]
+    }
+  }
   lappend reset_path [$output_buffer getName] [$gate getName]
   lappend reset_nets [$gate_net getName]
 }
+set removed 0
+while {[set step [remove_unloaded [lsort -unique $bypassed]]] > 0} {
+  incr removed $step
+}
+puts "rst_n paths: rewired [join $rewired {, }]; $removed buffers and inverters left without loads taken out"
 set_dont_touch [get_cells $reset_path]
 set_dont_touch [get_nets $reset_nets]
 puts "rst_n paths held: $reset_path"
