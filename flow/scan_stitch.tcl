@@ -689,7 +689,8 @@ proc build_scan_enable_tree {} {
   while {[llength $loads] > 1} {
     set next {}
     set index 0
-    foreach group [split_by_location $loads $::scan_enable_fanout] {
+    set fanout [expr {$level ? $::scan_enable_trunk_fanout : $::scan_enable_fanout}]
+    foreach group [split_by_location $loads $fanout] {
       set xs [lmap item $group {lindex $item 1}]
       set ys [lmap item $group {lindex $item 2}]
       set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]

@@ -81,6 +81,9 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_R
 # where a BUFx4f gave 0.44 ns of slew at the slow corner, over the 0.32 ns limit.
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
 set scan_enable_fanout 24
+# With 24 leaf buffers on a trunk net too, release 2.0's first layout read
+# 0.364 ns at the inputs of 9 of them, so the trunk takes 12 a buffer.
+set scan_enable_trunk_fanout 12
 
 # power grid
 set rail_width 0.018
