@@ -115,11 +115,12 @@ set leakage_reserve_mw {place 0.15 cts 0.03 final 0.01}
 # them (6.4 at most) by routing.
 # The last stage's margin covers the reroute after its repair and the stage
 # view's optimism against the timing step at the endpoints under 20 ps there,
-# input paths included. Each scene now reads its own reference register, so
-# that optimism was 0.12 ps at most, where up to 7.7 ps was seen with one
-# reference for both corners. The hand-off views read an input's hold up to
-# 6.0 ps below the timing step, though (attn_req_addr[5] at +5.04 ps read
-# -0.99 ps in the fast view), so the margin stays at the 7.7 ps floor.
+# input paths included. On release 2.0's layout that optimism is 2.48 ps at
+# most (an input path; 0.10 ps on register paths), and the hand-off views,
+# written with the timer's settings and read back with the budgets' drivers
+# and derates, read every input's hold 0 to 1.8 ps better than the timing
+# step. The margin stays at release 1.4's 7.7 ps, which covers both with room
+# for the reroute, at 603 hold cells in all.
 set hold_margin_tree 4
 set hold_margin_routed 7.7
 
