@@ -509,3 +509,71 @@ recovery misses worked at their causes) was reviewed in the same way.
        the scan shift check's end-flop compare and distance bound on the final
        layout (own checks of sign-off run 8) and ``make scan-ends-check-bad``
 
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (the 1.1 GHz grade of release 1.4's function at the
+same outline and pins, one layout signed at both grades) was reviewed in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SG1
+     - ``signoff/kvq.toml`` kept release 1.2's goal ``cell_area_um2`` of at
+       most 8,848 um2 (spares in), so a release 2.0 layout between 8,788 and
+       9,084 um2 without spares would pass ``kvq-1100`` and fail ``goals`` at
+       ``kvq``.
+     - high
+     - Both configurations carry the grade's goal, 9,144 um2 (9,084 um2 plus
+       the spares). The 8,848 um2 goal stays with the 1.0 GHz releases'
+       commits.
+     - sign-off ``goals`` at both levels in sign-off run 9
+   * - SG2
+     - The plan let the attention latency grow to 5 cycles, but the bench's
+       ``attn_only`` run fails on any figure but 4.
+     - high
+     - No RTL change was needed: the latency stays at 4 cycles, and the read
+       path from the window macros closes within its four stages.
+     - bench ``attn_only`` and goal ``bench_attn_latency_cycles`` in sign-off
+       run 9 at both levels
+   * - SG3
+     - A flush that grows by k cycles a group slips every release by
+       (n+1)k cycles, which the five groups of the workload run do not show
+       until the slip passes the value macro's 17-cycle margin.
+     - high
+     - The flush is unchanged. A project test streams 32 groups and asserts
+       that every flush starts as many cycles after its group's last beat as
+       group 0's (4 on ``rtl/``) and that ``kv_tready`` never drops under an
+       offered beat. A copy whose flush takes a cycle more a group fails it
+       from group 1 (drift) and group 18 (stall).
+     - ``make long-workload`` (the test and its bad input), in CI
+   * - SG4
+     - The flow's SLVT budget was the requirements' 32%, which at 0.025 to
+       0.028 mW a point of SLVT gives about 1.0 mW of leakage, 1.6 times the
+       0.623 mW target.
+     - high
+     - Each stage that repairs setup has a leakage cap, the target less what
+       the later stages add, and takes back the SLVT cells of its repair,
+       most slack first, until the cap holds. SLVT counts and leakage are
+       reported by stage. The caps did not bind: 5.6% SLVT, 0.333 mW.
+     - run record "Release 2.0 trials" (by stage); ``make leakage`` and the
+       ``vt_share`` own check on the release layout (sign-off run 9)
+   * - SG5
+     - The plan put ``rst_n`` across the die from its outputs. It sits on
+       the north edge 1.5 um from ``attn_req_ready`` and 142 um from
+       ``kv_tready``, whose paths keep 105 of 120 ps and 151 of 170 ps.
+     - low
+     - The frozen pins stand. Timing-driven placement had hung both gates
+       behind inverter pairs on the reset tree (+0.84 and +15.6 ps at 1.1
+       GHz); the placement stage takes each gate back onto the port buffer
+       and each output buffer onto its gate.
+     - sign-off ``slack`` at ``kvq-1100`` (port-to-port paths) in sign-off
+       run 9; the equivalence check of the placed netlist

@@ -5,8 +5,9 @@ Chinquapin-KVQ is the KV-cache quantize-and-page unit of one KV head. It takes
 each new token's key and value (128 BF16 channels each) from the projection
 engine, keeps the two most recent 32-token groups at full precision for the
 attention engine, and turns every closed group into a 4,736-byte INT4 page that
-it writes to DRAM. It is one flat ASAP7 macro clocked at 1.0 GHz at the slow
-corner (SS, 0.63 V, 100 C). The NPU places eight copies.
+it writes to DRAM. It is one flat ASAP7 macro clocked at 1.1 GHz at the slow
+corner (SS, 0.63 V, 100 C), and the same layout also serves the 1.0 GHz grade.
+The NPU places eight copies.
 
 The ports, the registers and every case where two requests meet on one
 resource are specified in the interface specification (doc/interface.rst).
@@ -358,7 +359,14 @@ new pages while the queue is full.
 Clocks and resets
 -----------------
 
-``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) come from one root, and every rising
+The block comes in two speed grades from one layout. The 1.1 GHz grade
+(``kvq-1100``) runs ``clk`` at 909 ps and ``cfg_clk`` at 1,818 ps, and the
+1.0 GHz grade (``kvq``) at 1,000 and 2,000 ps. Function, register map and
+``ID`` are the same in both. Each port budget is the same share of its
+clock's period in both grades, rounded up at 1.1 GHz (section Timing budget),
+and the layout is closed against the 1.1 GHz constraints.
+
+``clk`` and ``cfg_clk`` (half its rate) come from one root, and every rising
 edge of ``cfg_clk`` coincides with one of ``clk``. Paths between them are timed
 as ordinary synchronous paths in one ``clk`` period. All architectural state is
 in the ``clk`` domain. The ``cfg_clk`` domain holds the AXI4-Lite channel logic
@@ -561,15 +569,47 @@ and M9 to land on. Over the macros, M5 straps join their M4 supply pins. The
 requirement allows 3% static drop per rail at the typical corner. The top's M8
 and M9 drop adds to the block's own, so we size the grid for about 1.5% from
 the M7 pins. The SRAMs draw 42 mW at 1 GHz (6 mW per 256x256, 4 mW per
-256x128, 3 mW per 64x256, all estimates), a large share of the total, so the
-strap pitch over the macro row is sized from them.
+256x128, 3 mW per 64x256, all estimates) and 46.2 mW at 1.1 GHz (6.6, 4.4 and
+3.3 mW), a large share of the total, so the strap pitch over the macro row is
+sized from them.
 
 Timing budget
 -------------
 
-At the slow corner a cycle holds roughly 35 FO4 after clock-to-output, setup,
-30 ps of uncertainty and 5% OCV. Every path that crosses the die is registered
-at both ends.
+At the slow corner a 1.0 GHz cycle holds roughly 35 FO4 after
+clock-to-output, setup, 30 ps of uncertainty and 5% OCV, and a 1.1 GHz cycle
+about 31. Every path that crosses the die is registered at both ends. The
+external budgets are shares of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ingest, resets, scan ports in func mode
+     - 40%
+     - 400 ps
+     - 364 ps
+   * - ``attn_*``
+     - 45%
+     - 450 ps
+     - 410 ps
+   * - ``m_axi_*``
+     - 55%
+     - 550 ps
+     - 500 ps
+   * - ``s_axil_*`` (of ``cfg_clk``)
+     - 45%
+     - 900 ps
+     - 819 ps
+   * - ``cpl_*``, ``irq``
+     - 50%
+     - 500 ps
+     - 455 ps
+
+The plan per path:
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +619,7 @@ at both ends.
    * - window macro to the north pins (256 bits)
      - macro read (218 ps typical, derated 10% as a typical-only view) into a
        read register in the channel, 4:1 select into the output register at
-       the north edge, 450 ps output budget
+       the north edge, 450 ps output budget (410 ps at 1.1 GHz)
    * - ingest beat to the K and V channels
      - input register at the west edge, then a full cycle of wire (up to about
        170 um) into the write queue
@@ -597,8 +637,13 @@ at both ends.
      - ordinary one-cycle ``clk`` paths; the ``cfg_clk`` root is delayed to the
        ``clk`` tree's mean insertion within 20 ps at each corner
 
-SLVT cells are kept for the paths that need them; the share (at most 32% of
-cells) is measured by the project's script.
+SLVT cells are kept for the paths that need them. The requirements bound
+their share at 32% of cells, but the leakage target binds first: at 0.025 to
+0.028 mW of slow-corner leakage a point of SLVT, the 1.1 GHz grade's 0.623 mW
+leaves about 11 points above release 1.4's 5.4%. Each stage that repairs
+setup therefore has a leakage cap, the target less what the later stages
+add, and takes back the SLVT cells of its own repair, most slack first, until
+the cap holds.
 
 Hold repair
 -----------
@@ -730,3 +775,13 @@ load; and the last stage keeps a
 hold margin of 7.7 ps, because the hand-off views read some input paths
 about 6 to 8.5 ps worse for hold than the flow's timing step. Every layout has
 exactly 25 spare clusters.
+
+Release 2.0 is the 1.1 GHz grade: release 1.4's function, register map,
+outline and pins, a new layout closed at 909 ps, and signed at both grades.
+No RTL changed. Its flow adds the threshold budget above, takes the gates of
+``kv_tready`` and ``attn_req_ready`` back onto the ``rst_n`` port buffer
+where timing-driven placement had put them behind inverter pairs, and gives
+the ``scan_en`` trunk 12 leaf buffers a buffer. The hand-off views are
+written with the timer's own settings and read back with the constraints'
+derates and driving cells, which removed the input hold gap that release 1.4
+left unexplained (the run record "Release 2.0 trials").

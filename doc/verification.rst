@@ -448,8 +448,10 @@ The project's own checks
      - release 1.2
      - release 1.3
      - release 1.4
+     - release 2.0
    * - four-state run after reset, RTL and final netlist (``scripts/xcheck``)
      - no unknown control output
+     - 0 and 0
      - 0 and 0
      - 0 and 0
      - 0 and 0
@@ -464,6 +466,9 @@ The project's own checks
      - 16, against the chain table of the clock-tree stage, end flops
        compared and within 50 um of their ports on the final layout (worst
        43.9 um); fails as it should
+     - 16, against the chain table of the clock-tree stage, end flops
+       compared and within 50 um of their ports (worst 39.8 um); fails as it
+       should
    * - power over each run's window (``scripts/power``), typical corner,
        routed netlist with its parasitics
      - idle 15%, attention-only 45% of full load
@@ -473,6 +478,8 @@ The project's own checks
      - 13.5% and 24.6% (full load 19.69 mW of standard cells)
      - 13.2% and 24.5% (full load 19.56 mW of standard cells in the working
        tree's own checks of the same layout)
+     - 13.5% and 24.7% at 1.1 GHz (full load 21.58 mW of standard cells, the
+       workload run at 909 ps)
    * - flops behind clock gates (``scripts/gating_share``)
      - at least 90%
      - 94.2% (13,119 of 13,927 bits behind 210 gates)
@@ -480,24 +487,28 @@ The project's own checks
      - 94.1%, the same gates
      - 94.1% (13,126 of 13,952 bits behind 235 gates in the working tree's
        own checks of the same layout)
+     - 94.1% (the same 235 gates)
    * - SLVT cells (``scripts/vt_share``)
      - at most 32%
      - 7.8%
      - 9.5%
      - 9.5%
      - 5.4%
+     - 5.6%
    * - utilization (``scripts/utilization``)
      - 53% within 1 point
      - 53.0%
      - 52.9%
      - 52.9%
      - 52.7%
+     - 52.8%
    * - clk mean insertion less cfg_clk mean (``scripts/skew``)
      - 20 ps at each corner
      - 3.0 ps at the worse corner
      - 3.4 ps
      - 3.4 ps
      - 6.7 ps
+     - 3.4 ps
    * - the LEF and both Liberty views read back under the port budgets
        (``scripts/views_check``), and the same on a view with an arc cut and
        one shifted
@@ -506,21 +517,26 @@ The project's own checks
      - setup +20.6 ps, hold +1.4 ps
      - setup +20.6 ps, hold +1.7 ps
      - setup +34.1 ps, hold +0.05 ps (``attn_req_addr[5]``, fast view)
+     - setup +21.3 ps, hold +7.9 ps under the 1.1 GHz budgets, read back with
+       the derates and the data inputs' driving cells
 
 The release 1.2 column is from the own checks of sign-off run 6, the release
 1.3 column from those of sign-off run 7 on ECO 2's layout (``make
 eco2-own-checks``, a target of release 1.3's commit), and the release 1.4
-column from those of sign-off run 8. Apart from
+column from those of sign-off run 8, and the release 2.0 column from those of
+sign-off run 9, at 1.1 GHz. Apart from
 the cut chain, which the script runs every time, the bad inputs of the checks
 were run on earlier layouts, and those of the power script on its own small
 cases (``scripts/test_power.py``). The pin table check runs on the placed
 layout in CI, with its bad input (``make pin-table-check-bad``).
 
-Release 1.4's views pass with +0.05 ps of hold at ``attn_req_addr[5]``. The
-flow's timing step gives the same path +8.54 ps, so the fast view reads it
-8.49 ps worse; on trial j's layout the gap was 6.03 ps and the check failed.
-The last stage's 7.7 ps hold margin does not bound this gap, and the views
-check is the only guard on it (run record "Release 1.4 trials").
+Release 1.4's views passed with +0.05 ps of hold at ``attn_req_addr[5]``,
+8.49 ps below the timing step. The cause was found for release 2.0: the views
+session did not source the timer's settings, and the read-back gave the data
+inputs no driver and the model no derates. With these mended, the views read
+the inputs 0 to 4.8 ps better and the outputs 0 to 2.7 ps worse than the
+timing step (run record "Release 2.0 trials", section The views' input hold),
+and the views check's bad inputs still fail.
 
 The spare check (``require_spare_cells`` in ``flow/spare_cells.tcl``) runs at
 the end of the placement and final stages. It wants exactly 25 clusters of
@@ -720,6 +736,32 @@ three changes of ``tests/cases/window_rules_bad``:
 The build takes about 80 s on three cores and the ten runs about 2 s. The
 four bad inputs take about 6 minutes, one build each, and ``make
 window-rules`` about 9 minutes.
+
+Sustained ingest over many groups
+---------------------------------
+
+The bench's workload streams five groups, too few to show a flush that
+grows by a few cycles a group: the value macro frees about 17 cycles before
+the refill needs it, so a growth of k cycles a group slips the n-th group's
+release by (n+1)k cycles and shows only once that passes the margin (design
+review SG3). ``tests/long_workload`` streams 32 groups back to back, one beat
+offered every cycle, with light attention reads on the last closed group,
+always-ready AXI4 and completion partners, and the 32 page addresses posted
+before the stream. A checker bound into ``kvq`` asserts that ``kv_tready`` is
+high in every cycle in which a beat is offered, from the first cycle after
+reset, and that each group's flush start (``cl_take``) comes as many cycles
+after its last accepted beat as group 0's. The bench also checks burst
+addresses and lengths, the completion records and every attention answer.
+
+On ``rtl/`` every flush starts 4 cycles after its group's last beat, and 32,768
+beats take 32,768 cycles (1000 per mille). Its bad input
+(``tests/cases/long_workload_bad``) idles the flush's read port one cycle
+after each start. That copy drifts from group 1 (5, 6, ... 21 cycles) and
+stalls from group 18 (999 per mille), and ``run.sh --bad`` passes only when
+both messages appear. ``make long-workload`` runs both, in CI, in about 20 s.
+The drift check compares each group with group 0 and does not pin the value
+4, pages are not compared with the reference model, attention on the filling
+slot is not exercised, and the test runs in Verilator at 8 lanes only.
 
 Not run, or left out
 --------------------
