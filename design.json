@@ -96,7 +96,7 @@
  "flow": {
   "config": "flow/settings.tcl",
   "sdc": [
-   "constraints/kvq_func.sdc"
+   "constraints/kvq-1100_func.sdc"
   ]
  },
  "goal": {
