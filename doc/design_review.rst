@@ -563,7 +563,7 @@ same way.
      - Each stage that repairs setup has a leakage cap, the target less what
        the later stages add, and takes back the SLVT cells of its repair,
        most slack first, until the cap holds. SLVT counts and leakage are
-       reported by stage. The caps did not bind: 5.6% SLVT, 0.333 mW.
+       reported by stage. The caps did not bind: 5.6% SLVT, 0.331 mW.
      - run record "Release 2.0 trials" (by stage); ``make leakage`` and the
        ``vt_share`` own check on the release layout (sign-off run 9)
    * - SG5

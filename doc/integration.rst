@@ -3,9 +3,10 @@ Integration notes
 
 Chinquapin-KVQ is delivered as one hard macro, ``kvq``, for the NPU top, which
 places eight copies, one per KV head. These notes give what the top needs to
-place, connect, time and power it. Figures come from release 1.4's layout
-(commit 061389c) and its whole sign-off run with the own checks (run record
-"Sign-off run 8"), unless another run is named.
+place, connect, time and power it. Release 2.0 is one layout in two speed
+grades: ``kvq-1100`` with ``clk`` at 1.1 GHz and ``kvq`` at 1.0 GHz. Figures
+come from release 2.0's layout and its whole sign-off run at both grades with
+the own checks (run record "Sign-off run 9"), unless another run is named.
 
 Outline and pins
 ----------------
@@ -38,8 +39,8 @@ but its floorplan places every pin from a table written from release 1.1's
 final layout, and sign-off's ``[frozen]`` table compares ports, pins, pin order
 and outline with release 1.0's placement stage, so a top that has placed
 release 1.0 or 1.1 takes release 1.2 without moving anything. Its views and
-timing are new. Release 1.4 is another new layout in the same way (section
-Release 1.4).
+timing are new. Releases 1.4 and 2.0 are other new layouts in the same way
+(sections Release 2.0 and Release 1.4).
 
 Spare cells
 -----------
@@ -55,12 +56,12 @@ clusters. Sixteen sit among the cells of a unit, and cover clusters fill the
 parts of the core farthest from them until no free point of the core is more
 than 60 um (x plus y) from a cluster. Clusters left over to make up the 25 go,
 one at a time, to the free point of the core farthest from the others. In
-release 1.4 the nine clusters beyond the units' are all cover clusters, and no
-free point is more than 53.7 um from a cluster (release 1.2: 54.1 um). No
+release 2.0 the nine clusters beyond the units' are all cover clusters, and no
+free point is more than 52.4 um from a cluster (release 1.4: 53.7 um). No
 spare flop is included. All 625 cells are free. The table gives each
-cluster's centre on the die in release 1.4, copied from the placement stage's
-report ``place/spares.txt`` of sign-off run 8's build (the working tree's
-build gave the same report).
+cluster's centre on the die in release 2.0, copied from the placement stage's
+report ``place/spares.txt`` of the working tree's build, whose final layout
+equals sign-off run 9's.
 
 .. list-table::
    :header-rows: 1
@@ -71,68 +72,68 @@ build gave the same report).
      - y (um)
    * - 0
      - ``u_flush``
-     - 144.2
-     - 34.9
+     - 145.1
+     - 32.9
    * - 1
      - ``u_flush``
-     - 144.3
-     - 67.4
+     - 140.3
+     - 65.3
    * - 2
      - ``u_flush``
      - 175.9
-     - 30.1
+     - 30.9
    * - 3
      - ``u_flush``
-     - 184.0
-     - 53.4
+     - 183.1
+     - 53.1
    * - 4
      - ``u_flush``
-     - 184.9
-     - 74.8
+     - 184.8
+     - 75.1
    * - 5
      - ``u_ingest``
-     - 69.4
-     - 76.9
+     - 84.0
+     - 75.7
    * - 6
      - ``u_page_writer``
-     - 257.1
-     - 37.8
+     - 245.8
+     - 45.2
    * - 7
      - ``u_page_writer``
-     - 286.7
-     - 92.0
+     - 302.6
+     - 81.1
    * - 8
      - ``u_regs``
-     - 303.8
-     - 117.3
+     - 302.9
+     - 115.4
    * - 9
      - ``u_stats``
-     - 58.9
-     - 35.9
+     - 58.7
+     - 35.6
    * - 10
      - ``u_stats``
-     - 57.3
-     - 65.9
+     - 58.6
+     - 67.4
    * - 11
      - ``u_stats``
-     - 98.8
-     - 51.3
+     - 96.5
+     - 51.7
    * - 12
      - ``u_stats``
-     - 133.1
-     - 13.6
+     - 138.8
+     - 10.1
    * - 13
      - ``u_window``
-     - 60.0
-     - 126.2
+     - 60.1
+     - 125.5
    * - 14
      - ``u_window``
-     - 139.3
-     - 121.6
+     - 139.7
+     - 123.3
    * - 15
      - ``u_window``
      - 157.0
-     - 134.9
+     - 133.7
    * - 16
      - cover
      - 239.0
@@ -140,26 +141,26 @@ build gave the same report).
    * - 17
      - cover
      - 7.0
-     - 23.1
+     - 25.2
    * - 18
      - cover
      - 305.0
-     - 17.1
+     - 13.1
    * - 19
      - cover
-     - 219.0
-     - 7.1
+     - 217.0
+     - 5.2
    * - 20
      - cover
      - 41.0
-     - 169.1
+     - 169.2
    * - 21
      - cover
-     - 217.0
-     - 107.0
+     - 225.0
+     - 103.3
    * - 22
      - cover
-     - 9.0
+     - 11.0
      - 83.0
    * - 23
      - cover
@@ -168,7 +169,97 @@ build gave the same report).
    * - 24
      - cover
      - 280.6
-     - 171.0
+     - 171.1
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.4's function in a new layout closed at 1.1 GHz. The
+register map, ``ID`` (0x4B565103), outline, ports, pins and pin order are
+release 1.4's, which are release 1.0's, and the LEF abstract is release
+1.4's byte for byte. A top that has placed release 1.4 takes release 2.0
+without moving anything, but takes its new GDS, Liberty views, netlist,
+parasitics and chain table. One layout serves both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``kvq-1100``
+     - ``kvq``
+   * - ``clk`` / ``cfg_clk`` period
+     - 909 / 1,818 ps
+     - 1,000 / 2,000 ps
+   * - constraints (``func`` mode)
+     - ``constraints/kvq-1100_func.sdc``
+     - ``constraints/kvq_func.sdc``
+   * - sign-off configuration
+     - ``signoff/kvq-1100.toml``
+     - ``signoff/kvq.toml``
+   * - port budgets
+     - section Port budgets, 1.1 GHz column
+     - section Port budgets, 1.0 GHz column
+   * - setup (func, slow corner) / hold (fast corner), sign-off run 9
+     - +21.41 / +7.79 ps
+     - +36.41 / +7.79 ps
+   * - SRAM power stated for the IR check
+     - 6.6, 4.4 and 3.3 mW each
+     - 6.0, 4.0 and 3.0 mW each
+
+The ``shift`` mode is the same in both (``constraints/kvq_shift.sdc``,
+100 MHz). Against release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4 (sign-off run 8)
+     - release 2.0 (sign-off run 9)
+   * - LEF abstract, pins, register map
+     - release 1.2's
+     - unchanged
+   * - clock arrival at the registers in the Liberty headers, ``clk`` early /
+       late, slow view
+     - 267.0 / 307.8 ps
+     - 253.4 / 295.1 ps
+   * - the same, fast view
+     - 161.2 / 187.3 ps
+     - 155.0 / 181.1 ps
+   * - the views read back under the port budgets, worst setup / hold
+     - +34.1 / +0.05 ps at 1.0 GHz, read without derates or drivers
+     - +21.3 / +7.9 ps at 1.1 GHz, with the budgets' derates and drivers
+   * - port clock skew of ``clk``, slow corner
+     - 17.2 ps
+     - 20.9 ps
+   * - static IR drop, VDD
+     - 0.40% (SRAMs at 1 GHz)
+     - 0.55% (SRAMs at 1.1 GHz)
+   * - standard-cell power at full load, typical corner
+     - 19.557 mW at 1.0 GHz
+     - 21.580 mW at 1.1 GHz
+   * - standard-cell leakage, slow corner
+     - 0.3117 mW
+     - 0.3311 mW
+   * - SLVT cells
+     - 5.4%
+     - 5.6%
+   * - spare cells
+     - 25 clusters, all free
+     - 25 new clusters, all 500 gates free (section Spare cells)
+   * - scan chains
+     - 16 chains, ends within 50 um of their ports, ``cfg_clk`` segment on
+       chain 2
+     - the same rules, a new order (section Scan chains)
+
+The Liberty views are now written with the layout tool's timer settings and
+checked as a top would read them, with the constraints' derates on the
+model's arcs and the budgets' BUFx2 on each data input. Read that way, the
+views give the inputs 0 to 4.8 ps more slack than the block's own timing step
+and the outputs 0 to 2.7 ps less (run record "Release 2.0 trials"). A top
+that times the block by its views should therefore keep about 2 ps of hold
+margin on the block's inputs. Release 1.4's views check read the model
+without derates, and read that way release 2.0's views give the outputs 12
+to 30 ps more than the timing step.
 
 Release 1.4
 -----------
@@ -321,13 +412,14 @@ from M7 up should be spaced as the kit's V7 rules ask; the block's own M6 to M7
 vias use a cut pitch of 0.078 um, below which the deck's spacing rule fails.
 
 The requirement allows 3% static drop per rail, shared between the levels
-because their drops add. The block's own drop, from sign-off's IR check with
-the grid fed over all its M7 straps, is 0.40% on VDD and 0.40% on VSS at the
-typical corner (2.80 and 2.81 mV of 0.7 V). The levels above may therefore use
-about 2.6% per rail. The IR check draws the power of sign-off's power check,
-87.8 mW over the full-load window, in which each SRAM carries its Liberty power
-and its stated power together (section Power). The SRAMs are counted twice
-there, so the drop is on the safe side. The SRAM power in it is an estimate.
+because their drops add. The block's own drop, from sign-off's IR check at
+``kvq-1100`` with the grid fed over all its M7 straps, is 0.51% on VDD and
+0.55% on VSS at the typical corner (3.59 and 3.85 mV of 0.7 V). The levels
+above may therefore use about 2.4% per rail. The IR check draws the power of
+sign-off's power check at 1.1 GHz, 96.5 mW over the full-load window, in
+which each SRAM carries its Liberty power and its stated power together
+(section Power). The SRAMs are counted twice there, so the drop is on the
+safe side. The SRAM power in it is an estimate.
 
 Views
 -----
@@ -355,9 +447,12 @@ same single set for both corners.
 
 The committed LEF and Liberty files equal the ones built from the layout, which
 sign-off's ``rebuilt`` check compares. ``scripts/views_check`` reads the three
-back into the timer with a top that only instantiates the block, and checks
-that every port meets its budget below at both corners. The views are those of
-the ``func`` mode, so the ``shift`` mode's budgets are not checked on them.
+back into the timer with a top that only instantiates the block, with the
+constraints' derates and the budgets' driving cell on each data input, and
+checks that every port meets its 1.1 GHz budget at both corners. The views
+are those of the ``func`` mode, written from the 1.1 GHz constraints; the
+same views serve the 1.0 GHz grade, whose budgets are looser in time. The
+``shift`` mode's budgets are not checked on them.
 
 Caveats of the views:
 
@@ -381,7 +476,8 @@ with the same latency. In the ``shift`` mode both clocks run at 100 MHz from
 the tester clock.
 
 The mean insertion delay from each clock pin to the block's port registers,
-as sign-off's ``clocks`` check measured it on release 1.4's layout:
+as sign-off's ``clocks`` check measured it on release 2.0's layout at
+``kvq-1100``:
 
 .. list-table::
    :header-rows: 1
@@ -390,18 +486,18 @@ as sign-off's ``clocks`` check measured it on release 1.4's layout:
      - ``clk``
      - ``cfg_clk``
    * - slow (SS, 0.63 V, 100 C)
-     - 297.9 ps
-     - 293.4 ps
+     - 283.2 ps
+     - 282.0 ps
    * - typical
-     - 221.4 ps
-     - 218.4 ps
+     - 211.8 ps
+     - 209.7 ps
    * - fast
-     - 178.9 ps
-     - 177.5 ps
+     - 172.1 ps
+     - 170.0 ps
 
 The port budgets below count from these arrivals, and the Liberty views give
 the early and late arrival of the reference register in their headers. Clock
-skew at the registers of port paths is 17.2 ps at the slow corner.
+skew at the registers of port paths is 20.9 ps at the slow corner.
 
 Resets
 ------
@@ -422,11 +518,12 @@ SLVERR, without effect, and an access offered in the first cycle after
 the AXI4-Lite side and leaves the data path running with its settings.
 
 ``rst_n`` holds ``kv_tready`` and ``attn_req_ready`` low in the cycle it is low,
-through a gate with no register, so both are port-to-port paths. With
-``rst_n``'s 400 ps input delay and the readies' output delays (400 ps and
-450 ps) the block keeps 170 ps and 120 ps of the 1 ns cycle less 30 ps of
-uncertainty for them, and met them with 21.5 ps to spare at the slow corner
-(the block's worst setup path in release 1.4).
+through a gate with no register, so both are port-to-port paths. At 1.1 GHz
+``rst_n``'s 364 ps input delay and the readies' output delays (364 ps and
+410 ps) leave the block 151 ps and 105 ps of the 909 ps cycle less 30 ps of
+uncertainty, and it meets them with 34.9 and 21.4 ps to spare at the slow
+corner (``attn_req_ready`` is the block's worst setup path in release 2.0).
+At 1.0 GHz the block keeps 170 and 120 ps.
 The top must register ``rst_n`` close to the block's north edge and take the
 readies directly into their partners' registers.
 
@@ -447,33 +544,46 @@ figure, and holds until the early arrival.
 
    * - interface
      - edge
-     - delay outside the block
+     - delay outside the block, 1.1 GHz
+     - delay outside the block, 1.0 GHz
    * - KV ingest
      - west
+     - 364 ps of 909 ps
      - 400 ps of 1 ns
    * - ``rst_n``
      - north, beside ``attn_req_ready``
-     - 400 ps; it also gates ``kv_tready`` and ``attn_req_ready`` through a
+     - 364 ps; it also gates ``kv_tready`` and ``attn_req_ready`` through a
        gate with no register, so the top should register it close to the
        block
+     - 400 ps
    * - ``cfg_rst_n``
      - east
+     - 364 ps of 1,818 ps
      - 400 ps of 2 ns
    * - attention read
      - north
+     - 410 ps
      - 450 ps
    * - AXI4 master
      - south
+     - 500 ps
      - 550 ps
    * - AXI4-Lite
      - east
+     - 819 ps of 1,818 ps
      - 900 ps of 2 ns
    * - completion stream, interrupt
      - east
+     - 455 ps
      - 500 ps
    * - scan
      - east
      - 2.5 ns of 10 ns, ``shift`` mode
+     - the same
+
+Each 1.1 GHz figure is the 1.0 GHz share of the period, rounded up, which
+leaves the block the smaller share. The scan ports keep the default budget in
+the ``func`` mode too.
 
 Scan chains
 -----------
@@ -484,10 +594,11 @@ The chains are stitched after the clock trees, in the order of the trees'
 leaves, and each begins and ends at a flop within 50 um of its ports. The 89
 ``cfg_clk`` flops form one segment on chain 2, behind a lockup latch, and
 every chain holds 872 flops. The table below gives each chain's ends in
-release 1.4; the whole order is in the hand-off netlist, and the tester's
+release 2.0; the whole order is in the hand-off netlist, and the tester's
 patterns must be made again from it. It was written by ``scripts/chain_table``
-from the clock-tree stage's chain table (``cts/chains.txt``) of sign-off run
-8's build and is not edited by hand. The distances are x plus y, in um, from
+from the clock-tree stage's chain table (``cts/chains.txt``) of the working
+tree's build, whose final layout equals sign-off run 9's, and is not edited
+by hand. The distances are x plus y, in um, from
 the flop's centre to the centre of its port's pin, as placed.
 
 .. list-table::
@@ -503,119 +614,112 @@ the flop's centre to the centre of its port's pin, as placed.
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_writer.m_axi_wdata[92]$_DFF_P_`` (19.2)
-     - ``u_page_writer.u_writer.m_axi_wdata[9]$_DFF_P_`` (14.6)
+     - ``u_page_writer.u_writer.m_axi_wdata[95]$_DFF_P_`` (17.3)
+     - ``u_page_writer.u_writer.aw_page[2]$_DFF_P_`` (8.4)
    * - 1
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_writer.m_axi_wdata[93]$_DFF_P_`` (15.6)
-     - ``u_page_writer.u_writer.burst_error$_SDFF_PP0_`` (16.4)
+     - ``u_page_writer.u_writer.aw_page[1]$_DFF_P_`` (9.1)
+     - ``u_page_writer.u_writer.aw_page[4]$_DFF_P_`` (26.1)
    * - 2
      - 872
      - 89
      - 1
-     - ``u_regs.u_axil_port.answer_code[0]$_SDFFE_PP0P_`` (17.9)
-     - ``u_page_writer.u_writer.m_axi_bready$_DFF_P_`` (16.9)
+     - ``u_regs.u_axil_port.answer_code[0]$_SDFFE_PP0P_`` (17.1)
+     - ``u_page_writer.u_writer.aw_page[5]$_DFF_P_`` (39.1)
    * - 3
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_cpl_queue.record[46]$_DFF_P_`` (13.8)
-     - ``u_page_writer.u_writer.m_axi_wdata[124]$_DFF_P_`` (28.8)
+     - ``u_page_writer.u_cpl_queue.record[41]$_DFF_P_`` (15.5)
+     - ``u_page_writer.u_writer.m_axi_wdata[97]$_DFF_P_`` (28.1)
    * - 4
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_cpl_queue.record[41]$_DFF_P_`` (14.4)
-     - ``u_page_writer.u_writer.burst_response$_SDFF_PP0_`` (17.7)
+     - ``u_page_writer.u_cpl_queue.record[36]$_DFF_P_`` (15.9)
+     - ``u_page_writer.u_writer.m_axi_wdata[1]$_DFF_P_`` (32.0)
    * - 5
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_cpl_queue.record[37]$_DFF_P_`` (15.0)
-     - ``u_page_writer.u_writer.m_axi_wdata[91]$_DFF_P_`` (29.8)
+     - ``u_page_writer.u_cpl_queue.record[40]$_DFF_P_`` (16.6)
+     - ``u_page_writer.u_writer.m_axi_wdata[124]$_DFF_P_`` (29.2)
    * - 6
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_cpl_queue.g_entry[0].value[46]$_DFF_P_`` (15.4)
-     - ``u_page_writer.u_writer.aw_page[13]$_DFFE_PP_`` (43.0)
+     - ``u_page_writer.u_cpl_queue.record[46]$_DFF_P_`` (16.8)
+     - ``u_page_writer.u_writer.m_axi_wdata[119]$_DFF_P_`` (30.5)
    * - 7
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_cpl_queue.record[44]$_DFF_P_`` (15.6)
-     - ``u_page_writer.u_writer.aw_page[20]$_DFFE_PP_`` (42.3)
+     - ``u_page_writer.u_cpl_queue.g_entry[3].value[40]$_DFF_P_`` (16.9)
+     - ``u_page_writer.u_writer.m_axi_wdata[90]$_DFF_P_`` (31.1)
    * - 8
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_cpl_queue.record[36]$_DFF_P_`` (15.7)
-     - ``u_page_writer.u_writer.m_axi_wdata[90]$_DFF_P_`` (27.0)
+     - ``u_page_writer.u_cpl_queue.record[38]$_DFF_P_`` (17.3)
+     - ``u_page_writer.u_writer.m_axi_wdata[99]$_DFF_P_`` (26.5)
    * - 9
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_cpl_queue.g_entry[3].value[46]$_DFF_P_`` (16.1)
-     - ``u_page_writer.u_writer.m_axi_wdata[119]$_DFF_P_`` (27.4)
+     - ``u_page_writer.u_cpl_queue.g_entry[1].value[40]$_DFF_P_`` (17.5)
+     - ``u_page_writer.u_writer.m_axi_wdata[96]$_DFF_P_`` (27.1)
    * - 10
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_writer.m_axi_wdata[1]$_DFF_P_`` (18.8)
-     - ``u_page_writer.u_writer.m_axi_wdata[98]$_DFF_P_`` (25.9)
+     - ``u_page_writer.u_writer.m_axi_wdata[98]$_DFF_P_`` (16.9)
+     - ``u_page_writer.u_writer.aw_page[3]$_DFF_P_`` (8.0)
    * - 11
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_writer.m_axi_wdata[94]$_DFF_P_`` (18.6)
-     - ``u_page_writer.u_cpl_queue.g_entry[3].value[23]$_DFF_P_`` (43.5)
+     - ``u_page_writer.u_writer.burst_error$_SDFF_PP0_`` (16.2)
+     - ``u_page_writer.u_writer.m_axi_wdata[16]$_DFF_P_`` (29.9)
    * - 12
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_writer.m_axi_wdata[97]$_DFF_P_`` (17.9)
-     - ``u_page_writer.u_writer.aw_page[18]$_DFFE_PP_`` (41.2)
+     - ``u_page_writer.u_writer.m_axi_wdata[93]$_DFF_P_`` (15.7)
+     - ``u_page_writer.u_writer.m_axi_wdata[123]$_DFF_P_`` (31.6)
    * - 13
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_writer.m_axi_wdata[95]$_DFF_P_`` (17.8)
-     - ``u_page_writer.u_writer.m_axi_wdata[123]$_DFF_P_`` (28.0)
+     - ``u_page_writer.u_writer.burst_response$_SDFF_PP0_`` (15.2)
+     - ``u_page_writer.u_writer.m_axi_wdata[92]$_DFF_P_`` (27.8)
    * - 14
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_writer.m_axi_wdata[96]$_DFF_P_`` (17.4)
-     - ``u_page_writer.u_writer.m_axi_wdata[78]$_DFF_P_`` (29.6)
+     - ``u_page_writer.u_writer.m_axi_wdata[9]$_DFF_P_`` (14.6)
+     - ``u_page_writer.u_writer.m_axi_wdata[78]$_DFF_P_`` (28.8)
    * - 15
      - 872
      - 0
      - 0
-     - ``u_page_writer.u_writer.m_axi_wdata[99]$_DFF_P_`` (15.9)
-     - ``u_page_writer.u_writer.m_axi_wdata[16]$_DFF_P_`` (30.7)
+     - ``u_page_writer.u_writer.m_axi_wdata[94]$_DFF_P_`` (13.8)
+     - ``u_page_writer.u_writer.m_axi_wdata[91]$_DFF_P_`` (29.6)
 
 Power
 -----
 
 Power at the typical corner over the steady window of each bench run, on the
-routed netlist of release 1.4 with its parasitics (``scripts/power``, run by
-the own checks in the working tree's build, whose final layout equals sign-off
-run 8's; run 8's own checks gave the same idle and partial shares). In these
-runs the SRAM models hold their read data between
-reads, as the macros do, and the switching of the SRAMs' read-data nets is in
-the SRAM rows. The SRAM rows rest on the fakerams' typical-only Liberty views
-and are estimates. The requirements state the SRAMs' power at 1 GHz as 42 mW
-in all (6 mW per 256x256, 4 mW per 256x128 and 3 mW per 64x256 macro), also an
-estimate.
-
-These runs have no cell delays, so they leave out glitches. The glitch row is
-the extra standard-cell power of the same netlist simulated with its routed
-delays over 4,000 cycles of the full-load window (``scripts/glitch_power``,
-run by ``make trial-figures`` on the working tree's build, whose final layout
-equals sign-off run 8's). It is an estimate and comes on top of the full-load
-standard-cell row.
+routed netlist of release 2.0 with its parasitics, with the bench clocked at
+the 1.1 GHz grade's 909 ps (``scripts/power``, run by the own checks in the
+working tree's build, whose final layout equals sign-off run 9's). In these
+runs the SRAM models hold their read data between reads, as the macros do,
+and the switching of the SRAMs' read-data nets is in the SRAM rows. The SRAM
+rows rest on the fakerams' typical-only Liberty views and are estimates. The
+requirements state the SRAMs' power at 1 GHz as 42 mW in all (6 mW per
+256x256, 4 mW per 256x128 and 3 mW per 64x256 macro), and the 1.1 GHz grade's
+limits scale it to 46.2 mW (6.6, 4.4 and 3.3 mW), also estimates.
 
 .. list-table::
    :header-rows: 1
@@ -628,70 +732,69 @@ standard-cell row.
      - total (mW)
    * - full (ingest, flush, attention reads)
      - standard cells
-     - 11.198
-     - 8.318
-     - 0.040
-     - 19.557
-   * - full
-     - glitches in standard cells (estimate)
-     - 1.061
-     - 0.984
-     - 0.000
-     - 2.045
+     - 12.364
+     - 9.172
+     - 0.044
+     - 21.580
    * - full
      - SRAMs, read-data nets included (estimate)
-     - 24.264
-     - 0.595
+     - 26.694
+     - 0.706
      - 1.160
-     - 26.019
+     - 28.560
    * - partial (attention reads only)
      - standard cells
-     - 2.558
-     - 2.180
-     - 0.054
-     - 4.792
+     - 2.888
+     - 2.380
+     - 0.057
+     - 5.326
    * - partial
      - SRAMs (estimate)
-     - 24.223
-     - 0.080
+     - 26.648
+     - 0.089
      - 1.160
-     - 25.463
+     - 27.897
    * - idle (enabled, no traffic)
      - standard cells
-     - 1.534
-     - 1.016
-     - 0.038
-     - 2.588
+     - 1.756
+     - 1.114
+     - 0.042
+     - 2.911
    * - idle
      - SRAMs (estimate)
-     - 24.210
+     - 26.634
      - 0.000
      - 1.160
-     - 25.370
+     - 27.794
 
-Idle and partial load are 13.2% and 24.5% of full-load standard-cell power,
-without glitches. The idle and partial runs were not simulated with delays, so
-their glitches are not known. The SRAMs' Liberty figure is nearly all clock-pin
-power, 2.69 mW per macro at 1 GHz whatever its size.
+Idle and partial load are 13.5% and 24.7% of full-load standard-cell power.
+Full load is 21.580 mW against the grade's limit of 22.6 mW (release 1.4's
+19.557 mW at 1.0 GHz, scaled by the clock, plus 5%). These runs have no cell
+delays, so they leave out glitches. The glitch script still runs its bench at
+1.0 GHz: on release 2.0's netlist it gives 1.833 mW of glitches over 19.422 mW
+of zero-delay cell power at that clock (``make trial-figures``), an estimate
+on top of the standard-cell figures, and not a 1.1 GHz figure. The SRAMs'
+Liberty figure is nearly all clock-pin power, about 2.97 mW per macro at
+1.1 GHz whatever its size.
 
-For the top's budget we give 62.2 mW at full load and the typical corner, an
-estimate that counts the SRAMs once: 19.56 mW of standard cells, 0.60 mW on
-the SRAMs' read-data nets and the SRAMs at their stated 42 mW, without the
-2.05 mW of glitches. Sign-off's power check reports 87.8 mW for the same
-window, because it adds the stated power to each SRAM's Liberty power (run
-record "SRAM power in sign-off, release 1.0"). Its IR check runs at those
-87.8 mW.
+For the top's budget at 1.1 GHz we give 68.5 mW at full load and the typical
+corner, an estimate that counts the SRAMs once: 21.58 mW of standard cells,
+0.71 mW on the SRAMs' read-data nets and the SRAMs at their stated 46.2 mW,
+without glitches. Sign-off's power check at ``kvq-1100`` reports 96.5 mW for
+the same window, because it adds the stated power to each SRAM's Liberty
+power (run record "SRAM power in sign-off, release 1.0"). Its IR check runs
+at those 96.5 mW.
 
 Leakage
 -------
 
 Standby power in a hot phone is mostly leakage, so we give it at the slow
 corner beside the typical one. ``make leakage`` runs ``scripts/leakage`` on
-the hand-off netlist, and the figures below come from release 1.4's netlist
-in the working tree's build, whose final layout equals sign-off run 8's.
-The
-standard cells are read with the kit's TT and SS views. The SRAMs have typical
-views only, so their figure is that view's at both corners and is an estimate.
+the hand-off netlist, and the figures below come from release 2.0's netlist
+in the working tree's build, whose final layout equals sign-off run 9's.
+The standard cells are read with the kit's TT and SS views. The SRAMs have
+typical views only, so their figure is that view's at both corners and is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -700,10 +803,10 @@ views only, so their figure is that view's at both corners and is an estimate.
      - typical (TT, 0.7 V, 25 C), mW
      - slow (SS, 0.63 V, 100 C), mW
    * - standard cells
-     - 0.038
-     - 0.312
+     - 0.041
+     - 0.331
    * - of them, the spare cells
-     - 0.00006 (release 1.2's figure, the same cells at the same tie levels)
+     - 0.00006
      - 0.0006
    * - SRAMs (estimate, typical view at both corners)
      - 1.160
@@ -711,12 +814,13 @@ views only, so their figure is that view's at both corners and is an estimate.
 
 The report has no activity, so each cell's state-dependent leakage is weighted
 with the block's inputs at duty 0.5 and the states that follow from them
-through the logic. This is why the typical figure differs from the 0.040 mW of
+through the logic. This is why the typical figure differs from the 0.044 mW of
 the full-load row above, which weights the states of the bench run. The
 standard cells leak 8.1 times more at the slow corner than at the typical one.
+The 1.1 GHz grade's limit is 0.623 mW at the slow corner, twice release 1.4's.
 Release 1.1's cells leaked 0.3895 mW and release 1.2's 0.4132 mW at the slow
 corner, with 7.8% and 9.5% SLVT cells, which their setup repair chose; release
-1.4 has 5.4%.
+1.4 has 5.4% and 0.3117 mW, release 2.0 5.6% and 0.3311 mW.
 The SRAMs' views give 128.9 uW for every macro, whatever its size, and nothing
 at 100 C, so their leakage at the slow corner is likely higher than 1.16 mW.
 The kit gives no figure for how much higher.

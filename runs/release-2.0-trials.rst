@@ -109,7 +109,8 @@ Trials
        9,158)
    * - E
      - D with 12 leaf buffers a ``scan_en`` trunk buffer
-     - +21.41 (``attn_req_ready``), +7.79
+     - +21.41 (``attn_req_ready``; ``kv_tready`` +34.9, +24.8 register to
+       register), +7.79
      - 391 / 141 (+71)
      - 8,688.5
      - 5.6%, 0.331 mW

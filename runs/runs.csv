@@ -42,3 +42,4 @@ release-1.4,061389c,eco,21.49,0.00,7.97,timing step,,0,27385,
 release-2.0-trial-A,96c0708-dirty,eco,0.84,0.00,7.16,timing step,,0,27410,
 release-2.0-trial-D,cc735dc-dirty,eco,19.04,0.00,7.31,timing step,,0,27411,
 release-2.0-trial-E,57b9e84-dirty,eco,21.41,0.00,7.79,timing step,,0,27421,
+release-2.0,7bda9d9,eco,21.41,0.00,7.79,timing step,,0,27421,

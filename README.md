@@ -5,26 +5,30 @@ NPU. It takes each new token's key and value (128 BF16 channels each) over
 AXI4-Stream, keeps the two most recent 32-token groups at full precision for
 the attention engine, and turns every closed group into a 4,736-byte INT4 page
 (keys per channel, values per token) that it writes to DRAM over AXI4. It is
-one flat ASAP7 macro at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with
-nine fakeram SRAMs. The NPU places eight copies.
+one flat ASAP7 macro with nine fakeram SRAMs, closed at 1.1 GHz at the slow
+corner (SS, 0.63 V, 100 C) and signed off from the same layout at 1.1 GHz
+(`kvq-1100`) and at 1.0 GHz (`kvq`). The NPU places eight copies.
 
-![floorplan of release 1.4: macros by slot, cells coloured by unit](doc/floorplan.png)
+![floorplan of release 2.0: macros by slot, cells coloured by unit](doc/floorplan.png)
 
-The routed block of release 1.4 is in `doc/layout.png`. Both pictures were made
-in the working tree's build and equal, byte for byte, those of sign-off run
-8's build.
+The routed block of release 2.0 is in `doc/layout.png`. Both pictures were made
+in the working tree's build, whose final layout equals sign-off run 9's.
 
-**Status.** Release 1.4 is commit 061389c: a new layout of release 1.3's
-function at its outline and pins. Its sources fold ECO 2 into `rtl/` and
-`tb/`; the repair sessions read each corner's port budgets as sign-off does;
-every chain begins and ends at a flop by its ports, with the `cfg_clk`
-segment on chain 2; only the value queue's beat data is held at zero; and the
-last stage keeps a hold margin of 7.7 ps. `make release` on a clean checkout
-of it, in an environment holding only `PATH` and `HOME`, gave SIGNOFF PASS
-with every own check passing (run record "Sign-off run 8"). Of its recovery
-targets against release 1.1 all are met but glitch power (2.045 mW against
-1.956 mW), which three attempts at its cause did not bring down and
-`signoff/pending` lists. Main builds release 1.4.
+**Status.** Release 2.0 is commit 7bda9d9: the 1.1 GHz speed grade of release
+1.4's function, register map, outline and pins, in a new layout closed at 909
+ps. No RTL changed. The flow spends SLVT cells from the slow-corner leakage
+target, takes the `rst_n` gates of the two readies back onto the port buffer,
+gives the `scan_en` trunk 12 leaf buffers a buffer, and writes and reads back
+the hand-off views as a top reads them. `make release` on a clean checkout
+of it, in an environment holding only `PATH` and `HOME`, gave SIGNOFF PASS at
+`kvq-1100` and at `kvq` with every own check passing (run record "Sign-off
+run 9"). Every target of the grade is met (section Release 2.0 against
+release 1.4). Main builds release 2.0.
+
+Release 1.4 is commit 061389c, the 1.0 GHz base: a new layout of release
+1.3's function at its outline and pins, signed by `make release` in sign-off
+run 8. Its glitch power stayed above release 1.1's (2.045 mW against 1.956
+mW) after three attempts, a miss that stays with its commit.
 
 Release 1.3 is commit 00e3f34: ECO 2, which adds `STATUS` bit 4
 (the live level of `FREE_COUNT < FREE_LOW`) and makes `ID` read 0x4B565103,
@@ -53,12 +57,52 @@ power above release 1.1's.
 | 1.2 | d37576c | release 1.1's function in `rtl/` and `tb/`, a new layout at release 1.1's outline and pins: pins from a table, estimates from the extraction rules, hold margins from measured drift, scan order after the clock tree, three RTL power changes, spare cells | run record "Sign-off run 6" |
 | 1.3 | 00e3f34 | release 1.2 with ECO 2 (`STATUS` bit 4, `ID` 0x4B565103) on six spare gates, metal only, on release 1.2's final database; the RTL and bench changes are patches in `eco/` | run record "Sign-off run 7" |
 | 1.4 | 061389c | release 1.3's function with ECO 2 in `rtl/` and `tb/`, a new layout at release 1.0's outline and pins: per-corner port budgets in the repair sessions, chain ends at their ports, the `cfg_clk` segment on chain 2, `scan_in` delay cells, only the value queue's beat data held, 25 new spare clusters | run record "Sign-off run 8" |
+| 2.0 | 7bda9d9 | the 1.1 GHz grade of release 1.4's function at its outline and pins, signed at `kvq-1100` and `kvq` from one layout: threshold budget from the leakage target, the `rst_n` paths' gates on the port buffer, a finer `scan_en` trunk, views written with the timer's settings and read back with derates and drivers, the 32-group ingest test | run record "Sign-off run 9" |
 
-Main's `rtl/`, `tb/` and flow build release 1.4; `make signoff` signs it off
-with `signoff/kvq.toml`. An earlier release is rebuilt from its own commit:
-`git checkout COMMIT` in a clean clone and `make release` there. `make
-signoff` also builds release 1.0's commit through placement in
-`build/release-1.0`, because its pins are the start of the `[frozen]` table.
+Main's `rtl/`, `tb/` and flow build release 2.0; `make signoff` signs it
+with `signoff/kvq-1100.toml` and then `signoff/kvq.toml`. An earlier release
+is rebuilt from its own commit: `git checkout COMMIT` in a clean clone and
+`make release` there (release 1.4 for the 1.0 GHz base). `make signoff` also
+builds release 1.0's commit through placement in `build/release-1.0`,
+because its pins are the start of the `[frozen]` table.
+
+### Release 2.0 against release 1.4
+
+Release 2.0's figures come from sign-off run 9 (`make release` on a clean
+checkout of commit 7bda9d9) and its own checks, or from `make trial-figures`
+and `make leakage` on the working tree's build, whose final layout equals run
+9's ("working tree"). Release 1.4's come from sign-off run 8 and its working
+tree, as in the next section. Power is at the typical corner over the workload
+window with zero-delay activity, at each grade's clock; figures that rest on
+the SRAMs' typical-only views are estimates. The trials that led there are
+in the run record "Release 2.0 trials".
+
+| figure | target of release 2.0 | release 1.4 at 1.0 GHz | release 2.0 at 1.1 GHz (`kvq-1100`) | release 2.0 at 1.0 GHz (`kvq`) | run of release 2.0 |
+|---|---|---|---|---|---|
+| setup, func, slow corner | >= 0 | +21.49 ps | +21.41 ps, `rst_n` to `attn_req_ready`; +24.8 ps register to register (estimate: SRAM views) | +36.41 ps | sign-off run 9; register paths from the working tree's timing step |
+| hold, fast corner | >= 0 | +7.97 ps | +7.79 ps | +7.79 ps | sign-off run 9 |
+| standard-cell area without spare cells | at most 9,084 um2 (5% above 8,651.7) | 8,651.7 um2 | 8,688.5 um2 (0.4% above), met | the same layout | working tree, `make trial-figures` |
+| sign-off's `cell_area_um2`, spares in | at most 9,144 um2 (goal at both levels) | 8,711.5 um2 | 8,748.3 um2, met | 8,748.3 um2, met | sign-off run 9 (goals) |
+| full-load standard-cell power | at most 22.6 mW at 1.1 GHz | 19.557 mW | 21.580 mW, met | not taken | own checks, run 9 |
+| idle / attention-only share of full load | at most 15% / 45% | 13.2% / 24.5% | 13.5% / 24.7%, met | not taken | own checks, run 9 |
+| flops behind clock gates | at least 90% | 94.1% | 94.1%, met | the same netlist | own checks, run 9 |
+| standard-cell leakage, slow corner | at most 0.623 mW | 0.3117 mW | 0.3311 mW, met | the same netlist | working tree, `make leakage` |
+| SLVT cells | at most 32% | 5.4% | 5.6%, met | the same | own checks, run 9 |
+| hold-repair cells | at most 1,000 | 636 | 603 (391 tree stage, 141 last stage, 71 `scan_in` delay cells), met | the same | working tree, `make trial-figures` |
+| spare cells | 500 gates and 125 ties, all free | the same | 500 gates and 125 ties in 25 clusters, all free, met | the same | working tree, `place/spares.txt` |
+| scan | 16 chains, end flops within 50 um of their ports | worst 43.9 um | 16 chains shift, worst end flop 39.8 um, `cfg_clk` segment on chain 2, met | the same | own checks, run 9 |
+| views read back under the port budgets | every port within budget | +34.1 / +0.05 ps (read without derates or drivers) | +21.3 / +7.9 ps under the 1.1 GHz budgets, met | not taken; the 1.0 GHz budgets are looser | own checks, run 9 |
+| static IR drop, VDD / VSS | at most 3% | 0.40% / 0.40% | 0.51% / 0.55% (SRAMs at 1.1 GHz, estimate) | 0.50% on the worse rail | sign-off run 9 |
+| port clock skew, clk | at most 50 ps | 17.2 ps | 20.9 ps | 20.9 ps | sign-off run 9 |
+| clock power (clock group) at full load | (reported) | 3.497 mW | 3.875 mW (235 clock gates, 666 buffers) | not taken | own checks (working tree) |
+| glitch power at full load | (reported; the script runs at 1.0 GHz) | 2.045 mW | not taken at 1.1 GHz | 1.833 mW | working tree, `make trial-figures` |
+
+The input hold of `attn_req_addr[5]`, which release 1.4's views read 8.49 ps
+below the timing step, had three causes: the views session left out the
+timer's settings, and the read-back gave the inputs no driver and the model
+no derates. With all three mended the views read each input 0 to 4.8 ps
+better and each output 0 to 2.7 ps worse than the timing step (run record
+"Release 2.0 trials", section The views' input hold).
 
 ### Release 1.4 against release 1.3 and release 1.1
 
@@ -155,103 +199,98 @@ changes for release 1.2".
 
 ## Targets and results
 
-Targets are the requirements'; figures are release 1.4's and come from the
-run named in the third column. Sign-off run 8 is `make release` on a clean
-checkout of commit 061389c in an environment holding only `PATH` and `HOME`;
-"own checks, run 8" are the project's checks that the same `make release`
-ran after sign-off. Figures that rest on the SRAMs' typical-only timing views
-or on their stated power are estimates. The last column is release 1.3's,
-from sign-off run 7.
+Targets are the requirements'; the 1.1 GHz grade's clock and port budgets are
+those of its locked limits. Figures are release 2.0's and come from the run
+named in the last but one column. Sign-off run 9 is `make release` on a clean
+checkout of commit 7bda9d9 in an environment holding only `PATH` and `HOME`;
+"own checks, run 9" are the project's checks that the same `make release`
+ran after sign-off, at 1.1 GHz. Figures that rest on the SRAMs' typical-only
+timing views or on their stated power are estimates. The last column is
+release 1.4's, from sign-off run 8 at 1.0 GHz.
 
-| target | limit | release 1.4 | run | release 1.3 (run 7) |
+| target | limit | release 2.0 | run | release 1.4 (run 8) |
 |---|---|---|---|---|
-| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup slack >= 0 | +21.5 ps, `rst_n` to `kv_tready`; +27.5 ps register to register (estimate: SRAM views) | sign-off run 8 | +13.0 ps (estimate: SRAM views) |
-| hold, every mode and corner | >= 0 | +8.0 ps (fast corner) | sign-off run 8 | +3.8 ps (fast corner) |
-| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 8 (goals, frozen) | the same |
-| outline, ports, pins, pin order | release 1.1's | equal to release 1.0's placement stage | sign-off run 8 (frozen) | equal to release 1.2's final layout, as were the clock tree, the base layers and M6 to M9 |
-| utilization (cells + macros) / (core - keep-out) | 53% | 52.7% | own checks, run 8 | 52.9% |
-| placed cells | about 47,000 | 48,701 in the final netlist without taps and fill, spare cells and the nine SRAMs included; 42,351 in the synthesis netlist | `scripts/count_cells.py` on the working tree's hand-off netlist, whose final DEF equals run 8's; sign-off run 8 (size) | 49,275 in the final layout; 42,877 in the synthesis netlist |
-| quantizer lanes | 4 to 8 | 8 | sign-off run 8, workload | 8 |
-| ingest rate | at least 125 x lanes per mille of cycles | 1000 | sign-off run 8, workload | 1000 |
-| attention latency, no contention | at most 5 cycles | 4 | sign-off run 8, workload | 4 |
-| idle standard-cell power | at most 15% of full load | 13.2% (2.588 mW) | own checks, run 8; the mW from the working tree's own checks | 13.5% (2.660 mW) |
-| attention-only standard-cell power | at most 45% of full load | 24.5% (4.792 mW) | own checks, run 8; the mW from the working tree's own checks | 24.6% (4.849 mW) |
-| flops behind clock gates | at least 90% | 94.1% (13,126 of 13,952 bits behind 235 gates) | own checks, run 8; the counts from the working tree's own checks | 94.1% |
-| SLVT cells | at most 32% | 5.4% | own checks, run 8 | 9.5% |
-| clk less cfg_clk mean insertion | at most 20 ps at each corner | 6.7 ps at the worse corner | own checks, run 8 | 3.4 ps |
-| static IR drop per rail | at most 3% | 0.40% VDD, 0.40% VSS (estimate: SRAM power) | sign-off run 8 | 0.69% VDD (estimate: SRAM power) |
-| power of the IR check, full-load window | (reported) | 87.8 mW, SRAMs at Liberty plus stated power (estimate) | sign-off run 8 | 88.0 mW (estimate) |
-| port clock skew, clk | at most 50 ps | 17.2 ps | sign-off run 8 | 14.9 ps |
-| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 8 | pass |
-| line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 8 | 99.5% and 98.0% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 8 | 29 of 30, 18 of 20 |
-| scan | 16 balanced chains | 16 chains of 872 flops shift, each from and to a flop within 50 um of its ports on the final layout (worst 43.9 um; integration notes, section Scan chains) | own checks, run 8 | 16 chains shift, release 1.2's chain table |
-| hand-off views read back under the port budgets | every port within budget | setup +34.1 ps, hold +0.05 ps | own checks, run 8 | setup +20.6 ps, hold +1.7 ps |
+| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.1 GHz (`kvq-1100`) and 1.0 GHz (`kvq`), setup slack >= 0 | +21.4 ps at 1.1 GHz, `rst_n` to `attn_req_ready`; +36.4 ps at 1.0 GHz (estimate: SRAM views) | sign-off run 9 | 1.0 GHz only, +21.5 ps |
+| hold, every mode and corner | >= 0 | +7.8 ps (fast corner) at both grades | sign-off run 9 | +8.0 ps |
+| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 9 (goals, frozen) | the same |
+| outline, ports, pins, pin order | release 1.4's | equal to release 1.0's placement stage, at both grades | sign-off run 9 (frozen) | the same |
+| utilization (cells + macros) / (core - keep-out) | 53% | 52.8% | own checks, run 9 | 52.7% |
+| placed cells | about 47,000 | 48,833 placed, spare cells and the nine SRAMs included; 42,884 in the synthesis netlist | sign-off run 9 (size) | 48,701; 42,351 |
+| quantizer lanes | 4 to 8 | 8 | sign-off run 9, workload | 8 |
+| ingest rate | at least 125 x lanes per mille of cycles | 1000; 1000 over 32 groups in the long-workload test | sign-off run 9, workload; `make long-workload` | 1000 |
+| attention latency, no contention | at most 5 cycles | 4 | sign-off run 9, workload | 4 |
+| idle standard-cell power | at most 15% of full load | 13.5% (2.911 mW at 1.1 GHz) | own checks, run 9 | 13.2% |
+| attention-only standard-cell power | at most 45% of full load | 24.7% (5.326 mW) | own checks, run 9 | 24.5% |
+| flops behind clock gates | at least 90% | 94.1% | own checks, run 9 | 94.1% |
+| SLVT cells | at most 32% | 5.6% | own checks, run 9 | 5.4% |
+| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.4 ps at the worse corner | own checks, run 9 | 6.7 ps |
+| static IR drop per rail | at most 3% | 0.51% VDD, 0.55% VSS at 1.1 GHz (estimate: SRAM power) | sign-off run 9 | 0.40% |
+| power of the IR check, full-load window | (reported) | 96.5 mW at 1.1 GHz, 87.9 mW at 1.0 GHz, SRAMs at Liberty plus stated power (estimate) | sign-off run 9 | 87.8 mW |
+| port clock skew, clk | at most 50 ps | 20.9 ps | sign-off run 9 | 17.2 ps |
+| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 9 | pass |
+| line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 9 | 99.5% and 98.0% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 9 | 29 of 30, 18 of 20 |
+| scan | 16 balanced chains | 16 chains of 872 flops shift, each from and to a flop within 50 um of its ports (worst 39.8 um; integration notes, section Scan chains) | own checks, run 9 | worst 43.9 um |
+| hand-off views read back under the port budgets | every port within budget | setup +21.3 ps, hold +7.9 ps under the 1.1 GHz budgets | own checks, run 9 | +34.1 / +0.05 ps, read without derates or drivers |
 
 The flow's own timing step, which reads the routed layout one corner at a time
 as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
-"Timer", "Layout 6" and "Release 1.2 trials"; sign-off run 8 against the
+"Timer", "Layout 6" and "Release 1.2 trials"; sign-off run 9 against the
 build's timing step).
 
 ### Closed
 
-The items below are releases 1.4, 1.3 and 1.2 as signed at their commits
-(061389c, 00e3f34, d37576c); the files and targets they name are in those
-commits.
+The items below are releases 2.0, 1.4, 1.3 and 1.2 as signed at their
+commits (7bda9d9, 061389c, 00e3f34, d37576c); the files and targets they name
+are in those commits.
 
-- Release 1.4: every sign-off check in both modes at the slow, typical and
-  fast corners, the `[frozen]` table against release 1.0's placement stage
-  (ports, pins, pin order, outline), the cell area goal, the record of
-  figures (`runs/signoff.csv`), the twelve planted faults among them the
-  `STATUS` fault, and the committed views (sign-off run 8); every own check;
-  the recovery targets of full-load power, slow-corner leakage, area without
-  spares, hold-repair cells, idle and attention-only shares and spare cells
-  (table above); the design review's BR1 to BR5, each with the run or test
-  that the review table names; the spare check's five faults (`make
-  spare-check-bad`, in CI), the scan reorder's guards (`make
-  scan-reorder-check-bad`, 15 faults), the scan shift check's end-flop
-  compare and its 50 um bound on the final layout (`make
-  scan-ends-check-bad`) and the port budget wrapper's refusals (`make
-  port-budget-check-bad`), each seen to fail on its bad input in the working
-  tree's build of the same layout (run record "Sign-off run 8").
-- Release 1.3: every sign-off check of its own configuration (the same
-  locked limits and design settings) on the ECO's layout, with `equiv`
-  against the patched RTL's netlist, the `[frozen]` table against release
-  1.2's final layout (ports, pins, pin order, outline, clock tree, base
-  layers, M6 to M9 and V5 to V8), the `nets_rerouted` goal, the record of
-  figures, the planted `STATUS` fault and its committed views; every own
-  check with release 1.2's chain table; the design review's MC1 to MC7.
-- Release 1.2: every sign-off check in both modes at the slow, typical and
-  fast corners, the `[frozen]` table against release 1.0's placement stage,
-  the cell area goal, the record of figures, the ten planted faults and the
-  committed views, and every own check; hold repair at most 1,000 cells; the
-  design review's PR1 to PR4.
+- Release 2.0: every sign-off check in both modes at the slow, typical and
+  fast corners at `kvq-1100` and at `kvq` on one layout, the `[frozen]` table
+  against release 1.0's placement stage at both, the grade's cell area goal
+  at both, the record of figures (`runs/signoff.csv`, one set a level), the
+  twelve planted faults (at `kvq-1100`) and the committed views (sign-off
+  run 9); every own check at 1.1 GHz; every target of the grade (section
+  Release 2.0 against release 1.4); the design review's SG1 to SG5, each with
+  the run or test that the review table names; the 32-group ingest test and
+  its bad input (`make long-workload`, in CI); the cause of release 1.4's
+  views reading input hold below the timing step.
+- Release 1.4: every sign-off check at 1.0 GHz, its recovery targets but
+  glitch power, and the design review's BR1 to BR5 (sign-off run 8).
+- Release 1.3: every sign-off check of its own configuration on the ECO's
+  layout, with `equiv` against the patched RTL's netlist, the `[frozen]`
+  table against release 1.2's final layout, the `nets_rerouted` goal, the
+  record of figures, the planted `STATUS` fault and its committed views;
+  every own check with release 1.2's chain table; the design review's MC1 to
+  MC7.
+- Release 1.2: every sign-off check, the `[frozen]` table against release
+  1.0's placement stage, the cell area goal, the record of figures, the ten
+  planted faults and the committed views, and every own check; hold repair
+  at most 1,000 cells; the design review's PR1 to PR4.
 - Releases 1.0, 1.0.1 and 1.1 as signed in their runs.
 
 ### Open
 
-- Release 1.4's glitch power at full load stays above release 1.1's 1.956 mW
-  (2.045 mW), after three attempts at its cause (trials c and f, and the
-  glitch record's layout D); `signoff/pending` (`recovery:glitch_power`).
-  The lane parameter gates' clock skew, which the glitch record names as a
-  cause, was not changed.
-- The hand-off views read the input hold of `attn_req_addr[5]` 8.49 ps worse
-  than the flow's timing step (+0.05 ps against +8.54 ps); on trial j the gap
-  was 6.03 ps. The last stage's 7.7 ps margin does not bound it, and a later
-  layout may fail the own `views` check again (run records "Release 1.4
-  trials" and "Hold margin of the last stage for release 1.4").
-- The tree stage's setup repair still resizes about 9,500 cells on its way
-  from -42 ps, and synthesis moves the area by about 1% between source
-  changes, so area and power figures between two netlists carry that spread
-  (run record "Release 1.4 trials").
-- Release 1.3: M5 and V4 changed, since the inverted `ID` select and one tie
-  net of cluster 8 had wires there. The bench cannot place a `STATUS` read on
-  the edge of a pop, so two cases of the interface document's table are not
-  checked as such, and bit 4's timing is bounded only to about 10 cycles
-  (the verification document, section Testbench). Its new gates had no
-  activity in any bench run.
-  Releases 1.2 and 1.3 keep their four recovery misses of release 1.2 (run
-  record "Release 1.2 trials").
+- The placement and tree stages' setup repairs size every cell together,
+  also on paths that meet (9,355 and 11,151 cells, most of them moved to
+  another threshold). Held to the failing paths' cells the tree stage's
+  repair changed nothing and left -43.9 ps (trial B), and no other bound was
+  tried. Synthesis moves the area by about 1% between source changes.
+- The own power, idle and attention-only figures are taken at 1.1 GHz only;
+  at 1.0 GHz sign-off's power check alone runs. The glitch script still runs
+  its bench at 1.0 GHz, so glitch power at 1.1 GHz is not known.
+- The views check reads the 1.1 GHz budgets only. A top that times the block
+  by its views should keep about 2 ps of hold margin on the block's inputs,
+  since the views read them up to 1.8 ps better than the timing step at the
+  fast corner. Paths from an SRAM to an output get the cells' 5% derate in
+  the read-back instead of the SRAMs' 10%.
+- The long-workload test compares each group's flush start with group 0's
+  and does not pin the 4 cycles; it runs at 8 lanes in Verilator only and
+  does not compare pages with the model.
+- Release 1.4's glitch power miss (2.045 mW against 1.956 mW) stays with its
+  commit; the lane parameter gates' clock skew, which its glitch record names
+  as a cause, was not changed. Release 1.3's open items (M5 and V4 changed,
+  `STATUS` read on the edge of a pop) and releases 1.2 and 1.3's four
+  recovery misses stay with their commits.
 - `LANES` = 4 is allowed; the bench runs pass with it, but it has not been
   built or signed off. Sign-off's DRC deck checks a fifth of the die's
   windows a run. Glitch power is not in sign-off's power figure and is given
@@ -284,12 +323,15 @@ commits.
 | `make hold-check-bad` | the hold scripts on their small cases and bad inputs |
 | `make agreement` | every endpoint's setup and hold slack on the final layout in the last stage's session set-up against the timing step, by scene and kind (`AGREEMENT_SOURCE` names another stage folder, `AGREEMENT_FLOW` another flow folder; run record "Hold margin of the last stage for release 1.4") |
 | `make port-budget-check-bad` | the repair sessions' port budget wrapper on each form of a reference pin that it must refuse (needs a final layout) |
-| `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off and the own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
+| `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off at `kvq-1100` and at `kvq` and the own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
 | `make scan-reorder-check-bad` | the scan reorder's guards on 15 planted faults (needs a build through the clock-tree stage) |
 | `make scan-ends-check-bad` | the scan shift check on a chain table with two end flops swapped, and on a copy of the final layout with chain 0's first flop 60 um off; both must fail |
 | `make spare-check-bad` | the spare check on the placed layout and on five planted faults |
 | `make trial-figures` | a trial's figures on its whole layout: timing, hold cells, area by cause, the tree stage's repair, power, glitch, leakage, SLVT share |
+| `make long-workload` | the 32-group sustained-ingest test (flush starts do not drift, ingest stays at one beat a cycle) and its bad input |
+| `make endpoints-by-unit` | setup endpoints under 0, 30, 60 and 100 ps by unit on the final layout (`ENDPOINT_LAYOUT`, `ENDPOINT_SPEF` name another) |
+| `make port-slacks` | setup and hold through each port as the timing step reads it, at `PORT_CORNER` (slow or fast) |
 | `scripts/chain_table build/kvq/cts/chains.txt` | the integration notes' chain table from the clock-tree stage's chain table |
 
 The sign-off command `signoff` is a required tool; it is not part of this
@@ -309,11 +351,11 @@ every generated file and is never committed.
 | `tb/` | the self-checking top-level testbench |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` mode at each grade and of the `shift` mode |
 | `flow/` | the layout scripts, one a stage |
 | `scripts/` | the project's own checks and report scripts |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both grades, their locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off LEF abstract and Liberty views of release 1.4's layout, generated by `make views views-commit`; earlier releases' views are in their commits |
+| `views/` | the hand-off LEF abstract and Liberty views of release 2.0's layout, generated by `make views views-commit`; earlier releases' views are in their commits |
 | `tests/cases/` | test inputs the project writes |
