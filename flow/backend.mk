@@ -234,3 +234,13 @@ port-slacks:
 .PHONY: timer-script
 timer-script:
 	openroad -no_init -no_splash -threads $(THREADS) -exit $(SCRIPT)
+
+# The threshold budget on the clock-tree stage's layout, seen to take SLVT
+# cells back under a lower cap and to stop under one that cannot be reached
+VT_BUDGET_BAD := $(BUILD)/vt_budget_bad
+.PHONY: vt-budget-check-bad
+vt-budget-check-bad: $(CTS)/cts.odb
+	mkdir -p $(VT_BUDGET_BAD)
+	DATABASE=$(CTS)/cts.odb $(call run_layout,tests/cases/vt_budget_bad/faults.tcl,$(VT_BUDGET_BAD)/log.txt)
+	grep -E '^(clean|caught|MISSED|order|every)' $(VT_BUDGET_BAD)/log.txt
+	grep -qx 'every planted fault was caught' $(VT_BUDGET_BAD)/log.txt

@@ -72,7 +72,7 @@ proc cell_slack {inst} {
   set worst 1e9
   foreach term [$inst getITerms] {
     if {![$term isOutputSignal]} continue
-    set pin [get_pins -quiet "[get_full_name_of_inst $inst]/[[$term getMTerm] getName]"]
+    set pin [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
     if {$pin eq ""} continue
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6 && $slack < $worst} {
@@ -80,10 +80,6 @@ proc cell_slack {inst} {
     }
   }
   return $worst
-}
-
-proc get_full_name_of_inst {inst} {
-  return [string map {\\ {}} [$inst getName]]
 }
 
 # Holds the stage's cap after a repair session: cells that the session moved to
@@ -95,6 +91,10 @@ proc hold_leakage_cap {stage before} {
   set leakage [cell_leakage_mw]
   set reverted 0
   if {$leakage > $cap} {
+    # slack in the func mode's slow scene, where setup binds
+    if {[info exists ::modes_defined]} {
+      set_mode func_slow
+    }
     set moved {}
     foreach inst [[block] getInsts] {
       if {![is_standard_cell $inst] || ![is_slvt [[$inst getMaster] getName]]} continue
@@ -107,9 +107,11 @@ proc hold_leakage_cap {stage before} {
     }
     set moved [lsort -real -decreasing -index 2 $moved]
     set batch 50
+    set slacks {}
     for {set start 0} {$leakage > $cap && $start < [llength $moved]} {incr start $batch} {
       foreach entry [lrange $moved $start [expr {$start + $batch - 1}]] {
-        lassign $entry inst back
+        lassign $entry inst back slack
+        lappend slacks $slack
         set master [[ord::get_db] findMaster $back]
         if {$master eq "NULL"} {
           error "threshold budget: no cell $back"
@@ -123,6 +125,10 @@ proc hold_leakage_cap {stage before} {
       error "threshold budget: $stage leakage [format %.4f $leakage] mW over its cap [format %.4f $cap] mW\
         with every new SLVT cell taken back"
     }
+  }
+  if {$reverted} {
+    puts [format "threshold budget, %s: %d cells taken back, worst slack at their outputs %.1f to %.1f ps" \
+      $stage $reverted [tcl::mathfunc::max {*}$slacks] [tcl::mathfunc::min {*}$slacks]]
   }
   return [list $leakage $cap $reverted]
 }
