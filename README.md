@@ -275,6 +275,10 @@ are in those commits.
   another threshold). Held to the failing paths' cells the tree stage's
   repair changed nothing and left -43.9 ps (trial B), and no other bound was
   tried. Synthesis moves the area by about 1% between source changes.
+- Release 2.0's commit read a cell's slack in the threshold budget without
+  the escapes of its name, so under a binding cap it would have taken cells
+  back in the wrong order; its caps never bound, and main mends it with a bad
+  input (`make vt-budget-check-bad`, on a built layout, not in CI).
 - The own power, idle and attention-only figures are taken at 1.1 GHz only;
   at 1.0 GHz sign-off's power check alone runs. The glitch script still runs
   its bench at 1.0 GHz, so glitch power at 1.1 GHz is not known.
@@ -329,6 +333,7 @@ are in those commits.
 | `make scan-ends-check-bad` | the scan shift check on a chain table with two end flops swapped, and on a copy of the final layout with chain 0's first flop 60 um off; both must fail |
 | `make spare-check-bad` | the spare check on the placed layout and on five planted faults |
 | `make trial-figures` | a trial's figures on its whole layout: timing, hold cells, area by cause, the tree stage's repair, power, glitch, leakage, SLVT share |
+| `make vt-budget-check-bad` | the threshold budget on the clock-tree stage's layout under a lower cap, where it must take SLVT cells back, and under one it cannot reach, where it must stop |
 | `make long-workload` | the 32-group sustained-ingest test (flush starts do not drift, ingest stays at one beat a cycle) and its bad input |
 | `make endpoints-by-unit` | setup endpoints under 0, 30, 60 and 100 ps by unit on the final layout (`ENDPOINT_LAYOUT`, `ENDPOINT_SPEF` name another) |
 | `make port-slacks` | setup and hold through each port as the timing step reads it, at `PORT_CORNER` (slow or fast) |
