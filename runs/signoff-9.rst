@@ -145,4 +145,8 @@ scan-reorder-check-bad``, ``make scan-ends-check-bad``, ``make
 port-budget-check-bad`` and ``make views-check-bad`` passed.
 
 Not run here: CI's steps, and the figures and bad-input targets above, which
-ran on the working tree's identical build. CI ran apart (below).
+ran on the working tree's identical build. CI ran apart: ``bash .ci/run`` on
+a clean clone of commit f40d4d2 (release 2.0's sources with two later
+document commits), in an environment holding only ``PATH`` and an empty
+``HOME``, gave "22 passed, 0 failed" in 28 minutes, with a layout study of
+the working tree beside it for most of that time.
