@@ -41,8 +41,8 @@ set back_least 1e9
 set kept_most -1e9
 foreach {name master} $before {
   set inst [[block] findInst $name]
-  set slack [cell_slack $inst]
   if {[$inst isDoNotTouch]} continue
+  set slack [cell_slack $inst]
   if {[is_slvt [[$inst getMaster] getName]]} {
     set kept_most [expr {max($kept_most, $slack)}]
   } else {
