@@ -1,8 +1,12 @@
 // Chinquapin-KVQ shared parameters and helpers
 package kvq_pkg;
 
-  // quantizer lanes, 4 or 8
+  // quantizer lanes, 4 or 8; the four-lane part sets KVQ_LANES
+`ifdef KVQ_LANES
+  localparam int LANES = `KVQ_LANES;
+`else
   localparam int LANES = 8;
+`endif
 
   // window geometry
   localparam int TOKENS = 32;
