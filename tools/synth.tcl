@@ -25,7 +25,12 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # sources
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# the part's defines, such as the lane count of the four-lane part
+set defines {}
+foreach define $::env(DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $::env(TOP) {*}$defines {*}$::env(RTL_FILES)
 link_design $::env(TOP)
 
 # constraints

@@ -18,7 +18,7 @@ export TIMER_SETTINGS ESTIMATE_SETTINGS
 
 # equivalence: reference of the RTL without the scan outputs, and the job file
 write_reference = $(SYNTHESIS_TOOL) ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o $(1) --findings $(2) $(RTL_FILES)
+  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) -o $(1) --findings $(2) $(DEFINES:%=-D %) $(RTL_FILES)
 run_equivalence = $(EQUIVALENCE_TOOL) --config $(1)
 EQUIVALENCE_JOB := tools/eqcheck.yaml.in
 
