@@ -285,13 +285,16 @@ window-rules:
 	tests/rules/check_window_rules.sh --lanes 4
 	tests/rules/check_window_rules.sh --bad
 
-# sustained ingest over 32 groups (SG3): flush starts keep their distance from
-# each group's last beat and ingest stays at one beat a cycle; seen to fail on a
-# copy whose flush takes a cycle more a group
+# sustained ingest over 32 groups (SG3), at 8 and 4 lanes: at 8 flush starts
+# keep their distance from each group's last beat and ingest stays at one beat
+# a cycle, at 4 flushes run back to back and groups close 2,048 cycles apart;
+# each seen to fail on a copy whose flush takes a cycle more a group
 .PHONY: long-workload
 long-workload:
 	sh tests/long_workload/run.sh
 	sh tests/long_workload/run.sh --bad
+	sh tests/long_workload/run.sh --lanes 4
+	sh tests/long_workload/run.sh --lanes 4 --bad
 
 clean:
 	rm -rf $(BUILD)

@@ -14,9 +14,13 @@ module long_workload_tb;
   // more past that, and their pages fill the 32-entry free list once.
   localparam int GROUPS = 32;
   localparam int STREAM_BEATS = GROUPS * GROUP_BEATS;
-  localparam longint WATCHDOG_CYCLES = 2 * STREAM_BEATS + 20000;
+
+  // Fewer lanes flush more slowly, and the stream waits for the flush.
+  localparam int PACE = 8 / LANES;
+  localparam int STREAM_TIMEOUT = 2 * PACE * STREAM_BEATS;
+  localparam longint WATCHDOG_CYCLES = STREAM_TIMEOUT + 20000 * PACE;
   localparam int AXIL_TIMEOUT = 2000;
-  localparam int DRAIN_TIMEOUT = 8 * GROUP_BEATS;
+  localparam int DRAIN_TIMEOUT = 8 * PACE * GROUP_BEATS;
   localparam int OKAY = 0;
   localparam int LAST_BURST = BURSTS_PER_PAGE - 1;
 
@@ -174,45 +178,74 @@ module long_workload_tb;
     return errors + dut.u_flush_timing.errors;
   endfunction
 
+  // equal neighbours shown once with their count, as in 2048*29
+  function automatic string runs(input int values[$]);
+    string text;
+    int    count;
+    text = "";
+    for (int i = 0; i < values.size(); i += count) begin
+      count = 1;
+      while (i + count < values.size() && values[i + count] == values[i]) begin
+        count++;
+      end
+      text = {text, count > 1 ? $sformatf(" %0d*%0d", values[i], count) : $sformatf(" %0d", values[i])};
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
   task automatic finish_bench();
     int     starts;
     longint cycles;
+    int     stream_permille;
     int     permille;
-    string  delays;
-    string  margins;
-    string  spans;
+    int     delays[$];
+    int     gaps[$];
+    int     spacings[$];
+    int     read_gaps[$];
+    int     spans[$];
+    int     margins[$];
 
     starts = dut.u_flush_timing.starts;
-    delays = "";
     for (int g = 0; g < starts && g < GROUPS; g++) begin
-      delays = {delays, $sformatf(" %0d", dut.u_flush_timing.start_delay[g])};
+      delays.push_back(dut.u_flush_timing.start_delay[g]);
     end
-    spans = "";
+    for (int g = 1; g < starts && g < GROUPS; g++) begin
+      gaps.push_back(dut.u_flush_timing.start_gap[g]);
+    end
+    for (int g = 1; g < GROUPS && dut.u_flush_timing.close_cycle[g] >= 0; g++) begin
+      spacings.push_back(int'(dut.u_flush_timing.close_cycle[g] - dut.u_flush_timing.close_cycle[g - 1]));
+    end
     for (int g = 0; g < GROUPS && dut.u_flush_timing.last_read_cycle[g] >= 0; g++) begin
-      spans = {spans, $sformatf(" %0d", dut.u_flush_timing.last_read_cycle[g] - dut.u_flush_timing.start_cycle[g])};
+      spans.push_back(int'(dut.u_flush_timing.last_read_cycle[g] - dut.u_flush_timing.start_cycle[g]));
+      if (g > 0) begin
+        read_gaps.push_back(int'(dut.u_flush_timing.first_read_cycle[g] - dut.u_flush_timing.last_read_cycle[g - 1]));
+      end
     end
 
     // The value macro of group g is refilled by group g+2, whose first value
-    // beat is beat 16 of its first token. Ingest stalls once this falls below
-    // -8, when the value queue is full.
-    margins = "";
+    // beat is beat 16 of its first token. At 8 lanes ingest stalls once this
+    // falls below -8, when the value queue is full.
     for (int g = 0; g + 2 < GROUPS && dut.u_flush_timing.value_release_cycle[g] >= 0; g++) begin
-      margins = {margins, $sformatf(" %0d", dut.u_flush_timing.value_start_cycle[g + 2]
-                                            - dut.u_flush_timing.value_release_cycle[g])};
+      margins.push_back(int'(dut.u_flush_timing.value_start_cycle[g + 2] - dut.u_flush_timing.value_release_cycle[g]));
     end
 
     cycles = dut.u_flush_timing.last_accept_cycle - dut.u_flush_timing.first_accept_cycle + 1;
-    permille = cycles > 0 ? int'(longint'(dut.u_flush_timing.accepted) * 1000 / cycles) : 0;
+    stream_permille = cycles > 0 ? int'(longint'(dut.u_flush_timing.accepted) * 1000 / cycles) : 0;
+    permille = dut.u_flush_timing.ingest_permille(GROUPS);
+    dut.u_flush_timing.check_ingest(GROUPS);
 
-    $display("INFO kv_tready checked from cycle %0d, after rst_n rose; beats accepted in cycles %0d to %0d",
-             dut.u_flush_timing.checked_from, dut.u_flush_timing.first_accept_cycle,
+    $display("INFO kv_tready checked from cycle %0d, after rst_n rose; %0d beats accepted in cycles %0d to %0d",
+             dut.u_flush_timing.checked_from, dut.u_flush_timing.accepted, dut.u_flush_timing.first_accept_cycle,
              dut.u_flush_timing.last_accept_cycle);
-    $display("INFO flush start to last read, cycles:%s", spans);
-    $display("INFO value macro release to the first value beat of its refill, cycles:%s", margins);
+    $display("INFO whole stream %0d per mille, %0d cycles with a beat refused", stream_permille,
+             dut.u_flush_timing.refused_cycles);
+    $display("INFO flush start to last read, cycles:%s", runs(spans));
+    $display("INFO first read after the previous flush's last read, cycles:%s", runs(read_gaps));
+    $display("INFO value macro release to the first value beat of its refill, cycles:%s", runs(margins));
     $display("INFO %0d attention reads accepted, %0d answered, %0d checked", attn_accepted, attn_answered,
              attn_checked);
-    $display("SUMMARY groups %0d flush_start_delay%s ingest_permille %0d beats %0d cycles %0d refused_cycles %0d",
-             starts, delays, permille, dut.u_flush_timing.accepted, cycles, dut.u_flush_timing.refused_cycles);
+    $display("SUMMARY lanes %0d groups %0d ingest_permille_from_group_2 %0d flush_gap%s group_spacing%s flush_start_delay%s",
+             LANES, starts, permille, runs(gaps), runs(spacings), runs(delays));
     if (total_errors() == 0) begin
       $display("LONG WORKLOAD PASS");
     end else begin
@@ -546,7 +579,7 @@ module long_workload_tb;
     @(negedge clk);
     stream_on = 1'b1;
     attn_on = 1'b1;
-    wait_until("beats accepted", stream_beats, STREAM_BEATS, 2 * STREAM_BEATS);
+    wait_until("beats accepted", stream_beats, STREAM_BEATS, STREAM_TIMEOUT);
     attn_on = 1'b0;
 
     // drain

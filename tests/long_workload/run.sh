@@ -1,22 +1,56 @@
 #!/bin/sh
-# Long workload: 32 groups streamed back to back, ingest and flush pace. We
-# stream 32 groups because a flush one cycle longer slips each value release
-# one cycle more per group against a margin of 17 cycles, so the stall shows
-# from about group 18 and the drift from group 1.
-#   run.sh        on rtl/, passes only with the bench's verdict
-#   run.sh --bad  on a copy of rtl/ whose flush takes a cycle more a group,
-#                 passes only when that copy fails with the drift and the
-#                 stall messages
+# Long workload: 32 groups streamed back to back, ingest and flush pace
+#   run.sh [--lanes N]        on rtl/, passes only with the bench's verdict
+#   run.sh [--lanes N] --bad  on a copy of rtl/ whose flush takes a cycle more
+#                             a group, passes only when that copy fails with
+#                             every message of the checks at N lanes
 cd "$(dirname "$0")/../.." || exit 1
 
 bench=tests/long_workload
-patch_file=tests/cases/long_workload_bad/flush_one_cycle_longer.patch
-work=build/long_workload
 run_seconds=120
 
+lanes=8
+bad=0
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --lanes)
+      lanes=${2:-}
+      shift 2 || exit 2
+      ;;
+    --bad)
+      bad=1
+      shift
+      ;;
+    *)
+      echo "usage: tests/long_workload/run.sh [--lanes 4|8] [--bad]"
+      exit 2
+      ;;
+  esac
+done
+
+# Eight lanes keep the package's default, so that build is the one the other
+# benches and sign-off use. Four lanes set KVQ_LANES as the derivative does.
+case "$lanes" in
+  8)
+    define=
+    patch_file=tests/cases/long_workload_bad/flush_one_cycle_longer.patch
+    messages="flush drift|ingest stall"
+    ;;
+  4)
+    define=-DKVQ_LANES=4
+    patch_file=tests/cases/long_workload_bad/flush_one_cycle_longer_lanes4.patch
+    messages="flush gap|group spacing|ingest rate"
+    ;;
+  *)
+    echo "lanes must be 4 or 8, not \"$lanes\""
+    exit 2
+    ;;
+esac
+work=build/long_workload/lanes$lanes
+
 # Build the bench on RTL in OUT and run it once into OUT/run.log. Returns 0
-# on a run that ended with a verdict and a summary line, 1 when it could not
-# be built or ended without them.
+# on a run that ended with a verdict and a summary line at the lane count
+# asked for, 1 when it could not be built or ended without them.
 build_and_run() {
   rtl=$1
   out=$2
@@ -33,7 +67,7 @@ build_and_run() {
   fi
 
   start=$(date +%s)
-  if ! verilator --binary --timing -Wno-fatal -j 4 --top-module long_workload_tb -f "$out/files.f" \
+  if ! verilator --binary --timing -Wno-fatal -j 4 $define --top-module long_workload_tb -f "$out/files.f" \
       --Mdir "$out/obj" >"$out/build.log" 2>&1; then
     echo "build failed, see $out/build.log"
     return 1
@@ -44,7 +78,7 @@ build_and_run() {
   timeout "$run_seconds" "$out/obj/Vlong_workload_tb" >"$out/run.log" 2>&1
   status=$?
   ran=$(date +%s)
-  echo "build $((built - start)) s, run $((ran - built)) s, exit status $status"
+  echo "lanes $lanes: build $((built - start)) s, run $((ran - built)) s, exit status $status"
   if [ "$status" -eq 124 ]; then
     echo "run timed out after $run_seconds s, see $out/run.log"
     return 1
@@ -53,8 +87,8 @@ build_and_run() {
   grep -m 12 -e 'FAIL cycle' -e '%Error' "$out/run.log"
   verdict=$(grep -v '^- ' "$out/run.log" | tail -n 1)
   echo "$verdict"
-  if ! grep -q '^SUMMARY ' "$out/run.log"; then
-    echo "no summary line, see $out/run.log"
+  if ! grep -q "^SUMMARY lanes $lanes " "$out/run.log"; then
+    echo "no summary line at $lanes lanes, see $out/run.log"
     return 1
   fi
   case "$verdict" in
@@ -66,31 +100,22 @@ build_and_run() {
   esac
 }
 
-case "${1:-}" in
-  "")
-    if ! build_and_run rtl "$work/rtl"; then
-      echo "long workload FAIL: no verdict"
-      exit 1
-    fi
-    if [ "$status" -eq 0 ] && [ "$verdict" = "LONG WORKLOAD PASS" ] \
-        && ! grep -q -e 'FAIL' -e '%Error' "$work/rtl/run.log"; then
-      echo "long workload pass"
-      exit 0
-    fi
-    echo "long workload FAIL"
+if [ "$bad" -eq 0 ]; then
+  if ! build_and_run rtl "$work/rtl"; then
+    echo "long workload at $lanes lanes FAIL: no verdict"
     exit 1
-    ;;
-  --bad)
-    ;;
-  *)
-    echo "usage: tests/long_workload/run.sh [--bad]"
-    exit 2
-    ;;
-esac
+  fi
+  if [ "$status" -eq 0 ] && [ "$verdict" = "LONG WORKLOAD PASS" ] \
+      && ! grep -q -e 'FAIL' -e '%Error' "$work/rtl/run.log"; then
+    echo "long workload at $lanes lanes pass"
+    exit 0
+  fi
+  echo "long workload at $lanes lanes FAIL"
+  exit 1
+fi
 
-# The bad copy must run to its verdict and fail it with both messages: the
-# drift from the second group on, and the stall once the slip passes the
-# value macro's margin.
+# The bad copy must run to its verdict and fail it with every message of the
+# checks that apply at this lane count.
 out=$work/bad
 rm -rf "$out/src"
 mkdir -p "$out/src"
@@ -100,7 +125,7 @@ if ! patch -s -d "$out/src" -p1 < "$patch_file"; then
   exit 1
 fi
 if ! build_and_run "$out/src/rtl" "$out"; then
-  echo "long workload --bad FAIL: the bad copy gave no verdict"
+  echo "long workload at $lanes lanes --bad FAIL: the bad copy gave no verdict"
   exit 1
 fi
 missed=0
@@ -108,7 +133,9 @@ if [ "$verdict" = "LONG WORKLOAD PASS" ]; then
   echo "the bad copy PASSED"
   missed=1
 fi
-for message in "flush drift" "ingest stall"; do
+old_ifs=$IFS
+IFS='|'
+for message in $messages; do
   count=$(grep -c "CHECK FAIL cycle [0-9]*: $message" "$out/run.log")
   if [ "$count" -gt 0 ]; then
     echo "the bad copy fails with \"$message\" ($count messages shown)"
@@ -117,9 +144,10 @@ for message in "flush drift" "ingest stall"; do
     missed=1
   fi
 done
+IFS=$old_ifs
 if [ "$missed" -eq 0 ]; then
-  echo "long workload --bad pass: the bad copy fails as it should"
+  echo "long workload at $lanes lanes --bad pass: the bad copy fails as it should"
   exit 0
 fi
-echo "long workload --bad FAIL"
+echo "long workload at $lanes lanes --bad FAIL"
 exit 1
