@@ -142,6 +142,12 @@ module kvq_flush_timing (
     end
   endtask
 
+  function automatic string cycles_word(input int count);
+    string word;
+    word = count == 1 ? "cycle" : "cycles";
+    return word;
+  endfunction
+
   // flush starts
   // cl_take is registered, so a flush taken in the cycle of the previous
   // flush's last read shows it one cycle later, at a gap of 0.
@@ -170,8 +176,8 @@ module kvq_flush_timing (
             fail($sformatf("flush gap: group %0d started its flush before group %0d's last read", starts, starts - 1),
                  gap_count);
           end else begin
-            fail($sformatf("flush gap: group %0d started its flush %0d cycle%s after group %0d's last read, 0 expected",
-                           starts, start_gap[starts], start_gap[starts] == 1 ? "" : "s", starts - 1), gap_count);
+            fail($sformatf("flush gap: group %0d started its flush %0d %s after group %0d's last read, 0 expected",
+                           starts, start_gap[starts], cycles_word(start_gap[starts]), starts - 1), gap_count);
           end
         end
       end
