@@ -741,27 +741,120 @@ Sustained ingest over many groups
 ---------------------------------
 
 The bench's workload streams five groups, too few to show a flush that
-grows by a few cycles a group: the value macro frees about 17 cycles before
-the refill needs it, so a growth of k cycles a group slips the n-th group's
-release by (n+1)k cycles and shows only once that passes the margin (design
-review SG3). ``tests/long_workload`` streams 32 groups back to back, one beat
-offered every cycle, with light attention reads on the last closed group,
-always-ready AXI4 and completion partners, and the 32 page addresses posted
-before the stream. A checker bound into ``kvq`` asserts that ``kv_tready`` is
-high in every cycle in which a beat is offered, from the first cycle after
-reset, and that each group's flush start (``cl_take``) comes as many cycles
-after its last accepted beat as group 0's. The bench also checks burst
-addresses and lengths, the completion records and every attention answer.
+grows by a few cycles a group. At 8 lanes the value macro frees about 17
+cycles before the refill needs it, so a growth of k cycles a group slips the
+n-th group's release by (n+1)k cycles and shows only once that passes the
+margin (design review SG3). ``tests/long_workload`` streams 32 groups back to
+back, one beat offered every cycle, with light attention reads on the last
+closed group, always-ready AXI4 and completion partners, and the 32 page
+addresses posted before the stream. The bench checks burst addresses and
+lengths, the completion records and every attention answer. A checker bound
+into ``kvq`` checks the pace. It takes a flush's start from ``cl_take`` and
+its last read from the flush controller's ``last_issue``, and it counts a
+group as closed when its last beat is accepted. The test is built twice in
+Verilator, with the package's default of 8 lanes and with ``KVQ_LANES`` = 4,
+and the checks depend on the lane count.
 
-On ``rtl/`` every flush starts 4 cycles after its group's last beat, and 32,768
-beats take 32,768 cycles (1000 per mille). Its bad input
-(``tests/cases/long_workload_bad``) idles the flush's read port one cycle
-after each start. That copy drifts from group 1 (5, 6, ... 21 cycles) and
-stalls from group 18 (999 per mille), and ``run.sh --bad`` passes only when
-both messages appear. ``make long-workload`` runs both, in CI, in about 20 s.
-The drift check compares each group with group 0 and does not pin the value
-4, pages are not compared with the reference model, attention on the filling
-slot is not exercised, and the test runs in Verilator at 8 lanes only.
+At 8 lanes a flush takes 1,024 cycles, as long as the next group takes to
+fill, so ingest must never wait. The checker asserts that ``kv_tready`` is high
+in every cycle in which a beat is offered, from the first cycle after reset,
+and that each group's flush starts as many cycles after its last accepted
+beat as group 0's.
+
+At 4 lanes a flush reads one window word every four cycles, 2,048 cycles a
+group, and the flush sets the pace. Group 1 fills while group 0 is flushed,
+and in a trace by hand every later group stalled twice in its first token.
+At beat 10 the key queue is full while ``K[s]`` is still closed, and at beat
+26 the value queue waits for ``V[s]``. ``kv_tready`` therefore drops in
+normal operation, and the flush start moves from 4 cycles after the close
+(group 0) to 1,026 (group 1) and 1,044 (groups 2 on). The checker asserts
+instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (message)
+     - rule
+     - groups
+   * - ``flush gap``
+     - a flush is taken in the cycle of the previous flush's last read, so
+       ``cl_take`` rises in the cycle after ``last_issue``
+     - 1 to 31
+   * - ``group spacing``
+     - a group closes exactly 512 x 16/``LANES`` = 2,048 cycles after the
+       previous one
+     - 3 to 31
+   * - ``ingest rate``
+     - beats accepted from the close of group 1 to the close of the last
+       group, at least 500 per mille
+     - 2 to 31
+
+Groups 1 and 2 are left out of the spacing because group 1 does not wait
+and group 2 waits on group 0's flush, which started from rest. They close
+1,024 and 2,030 cycles after their predecessors.
+
+Each case prints a summary line, with equal neighbours written once with
+their count (``2048*29``). The runs below are ``make long-workload`` on commit
+bcf50c9, 47 s in all. Each case took 10 to 13 s, of which the simulation is
+under half a second and the rest is the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - flush gap
+     - group spacing
+     - ingest from group 2
+     - verdict
+   * - 8 lanes, ``rtl/``
+     - 0*31
+     - 1024*31
+     - 1000
+     - pass, flush start delay 4*32, no refused beat
+   * - 8 lanes, bad input
+     - 0*31
+     - 1024*17 1025*14
+     - 999
+     - fails with ``flush drift`` from group 1 and ``ingest stall`` from
+       group 18
+   * - 4 lanes, ``rtl/``
+     - 0*31
+     - 1024 2030 2048*29
+     - 500
+     - pass
+   * - 4 lanes, bad input
+     - 1*31
+     - 1024 2032 2049*29
+     - 499
+     - fails with ``flush gap``, ``group spacing`` and ``ingest rate``
+
+The 8-lane bad input (``tests/cases/long_workload_bad``, the read port idles
+one cycle after each flush start) does not work at 4 lanes. There the read
+port idles for three cycles after every read anyway, so only group 0's flush
+grows, and in a run by hand the copy passed with spacings of 1024 2031
+2048*29. The 4-lane bad input in the same folder therefore takes each flush
+one cycle after the previous flush's last read and restarts the read spacing
+at the take. The first read and every later one then come a cycle late.
+``run.sh --bad`` passes only when the copy fails with every message of the
+checks at its lane count.
+
+Two probes were run by hand at 4 lanes, with the test of commit bcf50c9 on
+copies of ``rtl/``, and were not kept as bad inputs. With the flush taken in
+time but its first read held one cycle, the flush gap stays 0*31 while the
+spacing (2049) and the rate (499) fail. With only the take one cycle late,
+the flush gap (1*31) fails while the spacing and the rate stay at 2048 and
+500, because the read spacing hides the late take. So the flush gap asserts
+the specification's rule that the next flush may start in the cycle that
+ends the previous one, and the spacing and the rate catch a longer flush
+whatever its cause.
+
+The test does not compare pages with the reference model and does not
+exercise attention on the filling slot. At 8 lanes the drift check compares
+each group with group 0 and does not pin the value 4. At 4 lanes the
+positions of the stalls and the flush start delays are printed but not
+checked, and groups 0 to 2 are not held to the spacing. Both lane counts run
+only in Verilator, with one data pattern and partners that never push back.
+The four-state simulator and sign-off do not run the test.
 
 Not run, or left out
 --------------------
@@ -797,8 +890,9 @@ Not run, or left out
 
 - ``LANES`` = 4 is allowed by the specification and the package. The ten
   runs pass with it in Verilator (``sh tb/run.sh 4``, in CI; the workload
-  run measures 572 per mille, at least 500 required), but it has not been
-  synthesized or laid out, and sign-off's checks ran with 8 only.
+  run measures 572 per mille, at least 500 required), and so does the
+  long-workload test (section Sustained ingest over many groups), but it has
+  not been synthesized or laid out, and sign-off's checks ran with 8 only.
 - The equivalence job in CI holds the netlist to agree whatever value an
   unknown of the reference takes. Since the array reads were made total
   (run record "Equivalence without unknown values") the only unknowns left are

@@ -288,8 +288,9 @@ are in those commits.
   fast corner. Paths from an SRAM to an output get the cells' 5% derate in
   the read-back instead of the SRAMs' 10%.
 - The long-workload test compares each group's flush start with group 0's
-  and does not pin the 4 cycles; it runs at 8 lanes in Verilator only and
-  does not compare pages with the model.
+  at 8 lanes and does not pin the 4 cycles. At 4 lanes it holds groups 0 to
+  2 to no spacing and does not check where ingest stalls. It runs in
+  Verilator only and does not compare pages with the model.
 - Release 1.4's glitch power miss (2.045 mW against 1.956 mW) stays with its
   commit; the lane parameter gates' clock skew, which its glitch record names
   as a cause, was not changed. Release 1.3's open items (M5 and V4 changed,
@@ -334,7 +335,7 @@ are in those commits.
 | `make spare-check-bad` | the spare check on the placed layout and on five planted faults |
 | `make trial-figures` | a trial's figures on its whole layout: timing, hold cells, area by cause, the tree stage's repair, power, glitch, leakage, SLVT share |
 | `make vt-budget-check-bad` | the threshold budget on the clock-tree stage's layout under a lower cap, where it must take SLVT cells back, and under one it cannot reach, where it must stop |
-| `make long-workload` | the 32-group sustained-ingest test (flush starts do not drift, ingest stays at one beat a cycle) and its bad input |
+| `make long-workload` | the 32-group sustained-ingest test and its bad inputs, at 8 lanes (flush starts do not drift, ingest stays at one beat a cycle) and at 4 (flushes back to back, groups 2,048 cycles apart, at least 500 per mille) |
 | `make endpoints-by-unit` | setup endpoints under 0, 30, 60 and 100 ps by unit on the final layout (`ENDPOINT_LAYOUT`, `ENDPOINT_SPEF` name another) |
 | `make port-slacks` | setup and hold through each port as the timing step reads it, at `PORT_CORNER` (slow or fast) |
 | `scripts/chain_table build/kvq/cts/chains.txt` | the integration notes' chain table from the clock-tree stage's chain table |
