@@ -7,14 +7,29 @@ SHELL := bash
 
 TOP := kvq
 THREADS := 4
-BUILD := build/$(TOP)
 RTL_FILES := rtl/kvq_pkg.sv $(sort $(filter-out rtl/kvq_pkg.sv,$(wildcard rtl/*.sv)))
-FUNC_SDC := constraints/kvq-1100_func.sdc
 SHIFT_SDC := constraints/kvq_shift.sdc
-PIN_TABLE := flow/pins.tsv
-# The layout is closed at the 1.1 GHz grade and signed at both grades.
+
+# parts
+# kvq is the eight-lane part, closed at the 1.1 GHz grade and signed at both
+# grades; kvq4 is the four-lane part, closed and signed at 1.0 GHz. Each part
+# has a build folder and a layout settings file of its own.
+DESIGN := kvq
+ifeq ($(DESIGN),kvq)
+DEFINES :=
+FUNC_SDC := constraints/kvq-1100_func.sdc
 SIGNOFF_LEVELS := kvq-1100 kvq
-SIGNOFF_CONFIG := signoff/kvq-1100.toml
+else ifeq ($(DESIGN),kvq4)
+DEFINES := KVQ_LANES=4
+FUNC_SDC := constraints/kvq_func.sdc
+SIGNOFF_LEVELS := kvq4
+else
+$(error DESIGN is kvq or kvq4, not $(DESIGN))
+endif
+BUILD := build/$(DESIGN)
+SIGNOFF_CONFIG := signoff/$(firstword $(SIGNOFF_LEVELS)).toml
+DESIGN_SETTINGS := flow/designs/$(DESIGN).tcl
+PIN_TABLE := flow/designs/$(DESIGN)_pins.tsv
 SIGNOFF_DIR := /opt/signoff
 PYTHON := python3
 
@@ -46,7 +61,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* 
   ICGx1_* ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
 SCAN_OUTPUTS := scan_out
 
-export TOP THREADS BUILD RTL_FILES FUNC_SDC SHIFT_SDC SIGNOFF_DIR FLOW_HOME FLOW_HOME_ORIGIN PLATFORM CELL_LIBS MACRO_LIBS \
+export TOP THREADS BUILD DESIGN DEFINES DESIGN_SETTINGS PIN_TABLE RTL_FILES FUNC_SDC SHIFT_SDC SIGNOFF_DIR FLOW_HOME FLOW_HOME_ORIGIN PLATFORM CELL_LIBS MACRO_LIBS \
   TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 
 include tools/tools.mk
@@ -79,7 +94,7 @@ SYNTH := $(BUILD)/synth
 synth: $(SYNTH)/$(TOP).v
 
 $(SYNTH)/inputs.sha: FORCE
-	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS),$(TOP) $(THREADS) $(RTL_FILES) $(DONT_USE))
+	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS),$(TOP) $(THREADS) $(RTL_FILES) $(DEFINES) $(DONT_USE))
 
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	rm -rf $(SYNTH)/stages
@@ -91,7 +106,7 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 FLOORPLAN := $(BUILD)/floorplan
 PDN := $(BUILD)/pdn
 PLACE := $(BUILD)/place
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/vt_budget.tcl flow/endpoint_units.tcl tools/tools.mk $(ESTIMATE_SETTINGS) $(CELL_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(DESIGN_SETTINGS) flow/vt_budget.tcl flow/endpoint_units.tcl tools/tools.mk $(ESTIMATE_SETTINGS) $(CELL_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 floorplan: $(FLOORPLAN)/floorplan.odb
 pdn: $(PDN)/pdn.odb
@@ -151,7 +166,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_
 BAD_FLOORPLAN := tests/cases/floorplan_bad
 
 floorplan-check: $(PLACE)/place.odb
-	$(FLOORPLAN_CHECK) --def $(PLACE)/place.def --settings flow/settings.tcl | tee $(PLACE)/floorplan_check.txt
+	$(FLOORPLAN_CHECK) --def $(PLACE)/place.def --settings flow/settings.tcl $(DESIGN_SETTINGS) | tee $(PLACE)/floorplan_check.txt
 
 floorplan-check-bad:
 	mkdir -p $(BUILD)
@@ -175,6 +190,20 @@ pin-table-check-bad: $(PLACE)/place.odb
 	grep '^error: kv_tvalid: ' $(BUILD)/pin_table_bad.txt
 	rm $(BUILD)/pin_table_bad.def
 	@echo "the pin table check failed on the moved pin, as expected"
+
+# The four-lane part's pin table, written from the eight-lane part's for its
+# die, and the committed copy held to what the script writes
+SCALE_PINS = $(PYTHON) scripts/pin_table.py scale --table flow/designs/kvq_pins.tsv --die 314.442 174.69 \
+  --to-die 308.124 171.18 --top kvq4 \
+  --source "flow/designs/kvq_pins.tsv (die 314.442 x 174.69 um) for a die of 308.124 x 171.18 um"
+.PHONY: pin-table-kvq4 pin-table-generated
+pin-table-kvq4:
+	$(SCALE_PINS) --out flow/designs/kvq4_pins.tsv
+
+pin-table-generated:
+	mkdir -p $(BUILD)
+	$(SCALE_PINS) --out $(BUILD)/kvq4_pins.tsv
+	diff $(BUILD)/kvq4_pins.tsv flow/designs/kvq4_pins.tsv
 
 # the placement stage's own checks, each seen to stop on a planted fault
 BAD_PLACE := tests/cases/place_bad
@@ -206,23 +235,35 @@ $(PLACE)/place.png: $(PLACE)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PLACE)/place.def PICTURE=$@ openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit flow/picture.tcl > $(PLACE)/picture.log
 
-# Every result from a clean build: the layout to GDS, its views and pictures,
-# and the start layout of [frozen], then the whole sign-off run and the
-# project's own checks. Every verdict is printed; the target fails if any fails.
-# The sign-off runs go one after the other, a level at a time, each into
-# build/signoff/LEVEL with its log beside it.
+# Every result from a clean build: both parts' layouts to GDS, side by side,
+# their views and pictures, and the start layout of [frozen], then the whole
+# sign-off run at every level and the project's own checks of each part.
+# Every verdict is printed; the target fails if any fails. The sign-off runs
+# go one after the other, a level at a time, each into build/signoff/LEVEL
+# with its log beside it.
+PARTS := kvq kvq4
+LEVELS := kvq-1100 kvq kvq4
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS :=
-.PHONY: signoff release own-checks requirements
+.PHONY: signoff release own-checks requirements layouts
 signoff: requirements
-	rm -rf $(BUILD) $(FROZEN_SOURCE) build/signoff build/checks
-	$(MAKE) eco gds views picture-routed picture-floorplan frozen-start
+	rm -rf $(PARTS:%=build/%) $(FROZEN_SOURCE) build/signoff $(PARTS:%=build/checks-%)
+	$(MAKE) layouts frozen-start
 	export PATH=$(PYTHON_ENV_PATH); status=0; \
-	  for level in $(SIGNOFF_LEVELS); do \
+	  for level in $(LEVELS); do \
 	    $(call run_signoff,$(SIGNOFF_JOBS),build/signoff/$$level,signoff/$$level.toml) || status=1; done; \
-	  $(MAKE) own-checks || status=1; \
-	  for log in $(SIGNOFF_LEVELS:%=build/signoff/%.log) build/checks/summary.txt; do \
+	  for part in $(PARTS); do $(MAKE) DESIGN=$$part own-checks || status=1; done; \
+	  for log in $(LEVELS:%=build/signoff/%.log) $(PARTS:%=build/checks-%/summary.txt); do \
 	    echo "$$log: $$(tail -n 1 $$log 2>/dev/null || echo missing)"; done; exit $$status
+
+# both parts to GDS, views and pictures, side by side, each with its log
+LAYOUT_TARGETS := eco gds views picture-routed picture-floorplan
+layouts:
+	mkdir -p build
+	status=0; for part in $(PARTS); do \
+	  $(MAKE) DESIGN=$$part $(LAYOUT_TARGETS) > build/layout-$$part.log 2>&1 & done; \
+	  for part in $(PARTS); do wait -n || status=1; done; \
+	  for part in $(PARTS); do echo "build/layout-$$part.log: $$(tail -n 1 build/layout-$$part.log)"; done; exit $$status
 
 # Release 1.0's layout through the placement stage, which placed the pins that
 # every later release keeps: the start that sign-off's [frozen] compares with.
@@ -260,8 +301,10 @@ requirements:
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# the own checks of the part, at the grade its flow closes
 own-checks:
-	scripts/own_checks.sh
+	BUILD=$(BUILD) CHECKS=build/checks-$(DESIGN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) FUNC_SDC=$(FUNC_SDC) \
+	  DESIGN_JSON=$(if $(filter kvq,$(DESIGN)),design.json,designs/$(DESIGN).json) scripts/own_checks.sh
 
 # leakage of the hand-off netlist at the typical and the slow corner
 .PHONY: leakage

@@ -163,9 +163,11 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP)_slow.lib ;
 
 # the copies that chip integration receives, committed under views/
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+# the eight-lane part's under views/, the four-lane part's under views/kvq4/
+COMMITTED_VIEWS_DIR := views$(if $(filter kvq,$(DESIGN)),,/$(DESIGN))
 views-commit: $(COMMITTED_VIEWS:%=$(VIEWS)/%)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $^ $(COMMITTED_VIEWS_DIR)/
 
 # The abstract's keep-out check, seen to stop once on an abstract whose M1
 # obstruction is taken out. Then the views' budget check, seen to fail on a slow
@@ -200,9 +202,9 @@ $(FINAL)/layout.png: $(FINAL)/final.odb flow/picture_routed.tcl
 # standard cells coloured by unit
 .PHONY: picture-floorplan
 picture-floorplan: $(FINAL)/floorplan.png
-$(FINAL)/floorplan.png: $(FINAL)/final.odb flow/picture_floorplan.py scripts/check_floorplan.py flow/settings.tcl
+$(FINAL)/floorplan.png: $(FINAL)/final.odb flow/picture_floorplan.py scripts/check_floorplan.py flow/settings.tcl $(DESIGN_SETTINGS)
 	$(PYTHON) flow/picture_floorplan.py --def $(FINAL)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --settings flow/settings.tcl --width 800 --out $@ > $(FINAL)/picture_floorplan.log
+	  --settings flow/settings.tcl $(DESIGN_SETTINGS) --width 800 --out $@ > $(FINAL)/picture_floorplan.log
 
 # Setup endpoints by unit on a routed layout at the slow corner, this build's
 # final layout unless ENDPOINT_LAYOUT and ENDPOINT_SPEF name another, against

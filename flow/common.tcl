@@ -1,6 +1,7 @@
 # Shared steps of the layout scripts
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(DESIGN_SETTINGS)
 
 proc read_technology {} {
   read_lef $::env(TECH_LEF)

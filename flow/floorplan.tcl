@@ -103,6 +103,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-place_pins_from_table [file join [file dirname [info script]] pins.tsv]
+place_pins_from_table [file join [file dirname $::env(DESIGN_SETTINGS)] $pin_table]
 
 write_stage floorplan

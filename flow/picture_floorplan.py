@@ -12,7 +12,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-from check_floorplan import Fault, read_settings, setting, tcl_words  # noqa: E402
+from check_floorplan import Fault, read_settings_files, setting, tcl_words  # noqa: E402
 
 # units by the first level of the instance name, each with its colour
 UNITS = {
@@ -267,13 +267,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
-    parser.add_argument("--settings", required=True, help="layout settings, for the macro slots and pin sides")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="layout settings, for the macro slots and pin sides: the shared file, then the part's")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800, help="in pixels")
     arguments = parser.parse_args()
 
     try:
-        settings = read_settings(arguments.settings)
+        settings = read_settings_files(arguments.settings)
         slots = read_slots(settings)
         sides = read_pin_sides(settings)
     except (Fault, OSError) as problem:

@@ -1,4 +1,5 @@
-# Layout settings of kvq, by stage; lengths in um
+# Layout settings shared by both parts, by stage; lengths in um. Each part's
+# outline, pin table, macro places and budgets stand in flow/designs.
 
 # kit
 set site asap7sc7p5t
@@ -12,16 +13,6 @@ set lowest_layer M1
 set highest_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-
-# floorplan: the outline fixed at RTL freeze, die 314.44 x 174.69 um (1.8:1),
-# core 5743 sites by 631 rows, 310.12 x 170.37 um
-set core_sites 5743
-set core_rows 631
-set core_margin 2.16
-set die_area_range {54800 55060}
-set die_aspect_range {1.795 1.805}
-set utilization_target 53
-set utilization_tolerance 1
 
 # keep-out at the northeast corner, a placement and an M1-M4 routing blockage
 set keepout_width 30
@@ -43,17 +34,6 @@ set pin_sides {
 set macro_halo 2
 set macro_grid_halo 1
 set macro_y_grid 2.16
-set macros {
-  K0 fakeram7_256x256 {u_window.u_k0.*} MY 0 84.24
-  K1 fakeram7_256x256 {u_window.u_k1.*} R0 61.56 84.24
-  V0 fakeram7_256x256 {u_window.u_v0.*} MY 96.822 84.24
-  V1 fakeram7_256x256 {u_window.u_v1.*} R0 158.436 84.24
-  S0 fakeram7_64x256 {u_stats.u_s0.*} MY 16.2 0
-  S1 fakeram7_64x256 {u_stats.u_s1.*} R0 69.498 0
-  P0 fakeram_256x128 {u_page_writer.u_staging.g_macro?0?.*} MY 223.56 0
-  P1 fakeram_256x128 {u_page_writer.u_staging.g_macro?1?.*} R0 258.336 0
-  P2 fakeram_256x128 {u_page_writer.u_staging.g_macro?2?.*} MY 275.184 0
-}
 set macro_orientations {R0 MY}
 
 # scan
@@ -99,16 +79,6 @@ set macro_power {fakeram7_256x256 0.006 fakeram_256x128 0.004 fakeram7_64x256 0.
 set place_density 0.62
 set place_seed 1
 
-# threshold budget (SG4 of the design review)
-# The 1.1 GHz grade's slow-corner standard-cell leakage target is 0.623 mW,
-# twice release 1.4's; the requirements' 32% of SLVT cells stays their bound,
-# but at 0.025 to 0.028 mW a point of SLVT the leakage binds first. Each stage
-# that repairs setup may spend up to the target less the reserve named here,
-# which the stages after it still add: the clock tree's buffers and its repair
-# after placement, the routed stage's repair and hold cells after the tree.
-set leakage_target_mw 0.623
-set leakage_reserve_mw {place 0.15 cts 0.03 final 0.01}
-
 # hold margins, on top of the constraints' 8 ps hold uncertainty
 # At the clock-tree stage, on estimates that foretell extraction, the slack of
 # the endpoints under 15 ps at the fast corner fell by up to 4.0 ps for 99% of
@@ -132,8 +102,6 @@ set hold_margin_routed 7.7
 # Chip integration's spare table counts 25 clusters (500 gates, 125 ties):
 # clusters beyond the units' and those the reach needs go to the free core
 # farthest from the others.
-set spare_unit_clusters 16
-set spare_clusters 25
 set spare_mix {
   INVx2_ASAP7_75t_R   3 low
   BUFx2_ASAP7_75t_R   1 high

@@ -71,6 +71,17 @@ def read_settings(path):
     return settings
 
 
+def read_settings_files(paths):
+    """Settings of several files; a name set twice is a fault."""
+    settings = {}
+    for path in paths:
+        for name, value in read_settings(path).items():
+            if name in settings:
+                raise Fault(f"{path}: setting {name} is set in an earlier file too")
+            settings[name] = value
+    return settings
+
+
 def setting(settings, name, kind=str):
     if name not in settings:
         raise Fault(f"setting {name} is missing")
@@ -305,13 +316,14 @@ class Checks:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed layout")
-    parser.add_argument("--settings", required=True, help="layout settings (Tcl)")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="layout settings (Tcl): the shared file, then the part's")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--before-stitch", action="store_true", help="the chains are not stitched yet")
     args = parser.parse_args()
 
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings_files(args.settings)
         masters, lef_vias = read_lefs(args.lef)
         layout = read_def(args.layout)
     except (Fault, OSError) as fault:

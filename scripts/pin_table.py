@@ -8,7 +8,7 @@ import argparse
 import re
 import sys
 
-HEADER = ("# pin table of {top}, written by scripts/pin_table.py write from {source};\n"
+HEADER = ("# pin table of {top}, written by scripts/pin_table.py {command} from {source};\n"
           "# the floorplan places every pin from it; not edited by hand\n"
           "# port layer x0 y0 x1 y1 (um)\n")
 
@@ -77,7 +77,7 @@ def read_table(path):
 def write(arguments):
     pins = read_def_pins(arguments.def_file)
     with open(arguments.table, "w") as handle:
-        handle.write(HEADER.format(top=arguments.top, source=arguments.source))
+        handle.write(HEADER.format(top=arguments.top, command=arguments.command, source=arguments.source))
         for name, layer, box in pins:
             handle.write(f"{name} {layer} {' '.join(f'{value:.3f}' for value in box)}\n")
     print(f"{len(pins)} pins written to {arguments.table}")
@@ -102,6 +102,61 @@ def check(arguments):
     return 1 if errors else 0
 
 
+def edge_of(box, die):
+    x0, y0, x1, y1 = box
+    edges = [side for side, hit in (("west", abs(x0) < 5e-4), ("east", abs(x1 - die[0]) < 5e-4),
+                                    ("south", abs(y0) < 5e-4), ("north", abs(y1 - die[1]) < 5e-4)) if hit]
+    if len(edges) != 1:
+        fail(f"pin box {box} touches {len(edges)} edges of a {die[0]} x {die[1]} die")
+    return edges[0]
+
+
+# Another part's table from this one: every pin keeps its side and its order
+# along the side, its centre moves in proportion to the edge's length, and it
+# is then put on the nearest pin track at least one pin pitch past the pin
+# before it, as the pin placer spaced them.
+def scale(arguments):
+    pins = read_table(arguments.table)
+    old = arguments.die
+    new = arguments.to_die
+    pitch, offset, grid = arguments.pitch, arguments.offset, arguments.grid
+    sides = {}
+    for name, layer, box in pins:
+        sides.setdefault(edge_of(box, old), []).append((name, layer, box))
+    placed = {}
+    for side, members in sides.items():
+        along = 0 if side in ("north", "south") else 1
+        ratio = new[along] / old[along]
+        members.sort(key=lambda pin: pin[2][along] + pin[2][along + 2])
+        last = None
+        for name, layer, box in members:
+            centre = (box[along] + box[along + 2]) / 2 * ratio
+            track = offset + round((centre - offset) / grid) * grid
+            if last is not None and track < last + pitch - 1e-9:
+                track = offset + round((last + pitch - offset) / grid + 0.4999) * grid
+            last = track
+            width = box[along + 2] - box[along]
+            depth = box[3 - along] - box[1 - along]
+            if side == "north":
+                shape = [track - width / 2, new[1] - depth, track + width / 2, new[1]]
+            elif side == "south":
+                shape = [track - width / 2, 0.0, track + width / 2, depth]
+            elif side == "west":
+                shape = [0.0, track - width / 2, depth, track + width / 2]
+            else:
+                shape = [new[0] - depth, track - width / 2, new[0], track + width / 2]
+            placed[name] = (layer, shape)
+        end = new[along] - arguments.clearance.get(side, 0.0)
+        if last + width / 2 > end + 1e-9:
+            fail(f"{side} side: the last pin ends at {last + width / 2:.3f}, past {end:.3f}")
+    with open(arguments.out, "w") as handle:
+        handle.write(HEADER.format(top=arguments.top, command=arguments.command, source=arguments.source))
+        for name, _, _ in pins:
+            layer, box = placed[name]
+            handle.write(f"{name} {layer} {' '.join(f'{value:.3f}' for value in box)}\n")
+    print(f"{len(pins)} pins written to {arguments.out}")
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 commands = parser.add_subparsers(dest="command", required=True)
 writer = commands.add_parser("write", help="write the table from a layout's DEF")
@@ -112,8 +167,23 @@ writer.add_argument("--source", required=True, help="the layout and run the tabl
 checker = commands.add_parser("check", help="compare a layout's DEF with the table")
 checker.add_argument("--def", dest="def_file", required=True)
 checker.add_argument("--table", required=True)
+scaler = commands.add_parser("scale", help="write another die's table from this one, pins in the same order")
+scaler.add_argument("--table", required=True, help="the table to start from")
+scaler.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+scaler.add_argument("--to-die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+scaler.add_argument("--pitch", type=float, default=0.096, help="least distance between pin centres")
+scaler.add_argument("--grid", type=float, default=0.048, help="pin track pitch")
+scaler.add_argument("--offset", type=float, default=0.012, help="first pin track")
+scaler.add_argument("--north-clearance", type=float, default=30.0, help="free length at the north edge's east end")
+scaler.add_argument("--east-clearance", type=float, default=30.0, help="free length at the east edge's north end")
+scaler.add_argument("--out", required=True)
+scaler.add_argument("--top", default="kvq")
+scaler.add_argument("--source", required=True, help="the table and die it comes from, for its header")
 arguments = parser.parse_args()
 if arguments.command == "write":
     write(arguments)
+elif arguments.command == "scale":
+    arguments.clearance = {"north": arguments.north_clearance, "east": arguments.east_clearance}
+    scale(arguments)
 else:
     sys.exit(check(arguments))
