@@ -449,10 +449,47 @@ The committed LEF and Liberty files equal the ones built from the layout, which
 sign-off's ``rebuilt`` check compares. ``scripts/views_check`` reads the three
 back into the timer with a top that only instantiates the block, with the
 constraints' derates and the budgets' driving cell on each data input, and
-checks that every port meets its 1.1 GHz budget at both corners. The views
-are those of the ``func`` mode, written from the 1.1 GHz constraints; the
-same views serve the 1.0 GHz grade, whose budgets are looser in time. The
-``shift`` mode's budgets are not checked on them.
+checks that every port meets its budget at both corners. The budgets are those
+of the grade whose sign-off configuration the check is given (``--config``),
+read from that configuration's ``func`` constraints, and any other constraint
+file stops the check. The views are those of the ``func`` mode, written from
+the 1.1 GHz constraints, and the same views serve the 1.0 GHz grade, whose
+budgets are looser in time. The ``shift`` mode's budgets are not checked on
+them.
+
+The model's arcs hold the SRAMs' delay too. Read back as they stand, that delay
+would get the cells' 5% derate instead of the 10% that sign-off gives a macro
+with a typical view only. The check therefore follows the routed netlist from
+every SRAM output through logic to the first register, and each output port it
+reaches has its clock-to-output arcs read at the SRAMs' derate, which it takes
+from the constraints. The whole arc gets that derate, clock tree and logic
+included, because the views hold one delay for each arc and do not say how much
+of it is the SRAM. Such a port is judged up to 5% of its arc more harshly than
+flat timing would judge it. Splitting the arc would mean timing the block again
+when the views are written and carrying the SRAM's share in them, which would
+change the views that chip integration holds. Inputs need nothing of the kind,
+since an SRAM's setup and hold are timing checks, which a cell delay derate
+does not touch.
+
+In release 2.0 every SRAM output passes a register before it reaches a port,
+so the check finds no such port and reads every arc at 5%. Its worst figures
+in the views check of release 2.0's build are unchanged by the SRAM derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - worst setup
+     - worst hold
+   * - ``kvq-1100`` (1.1 GHz)
+     - +21.28 ps at ``attn_req_ready``, slow view
+     - +7.90 ps at ``kv_tdata[71]``, fast view
+   * - ``kvq`` (1.0 GHz)
+     - +36.28 ps at ``attn_req_ready``, slow view
+     - +7.90 ps at ``kv_tdata[71]``, fast view
+
+A port that an SRAM drives would be listed in the check's output, and its
+figures would rest on the SRAMs' typical views, so they would be estimates.
 
 Caveats of the views:
 

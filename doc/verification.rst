@@ -538,6 +538,16 @@ the inputs 0 to 4.8 ps better and the outputs 0 to 2.7 ps worse than the
 timing step (run record "Release 2.0 trials", section The views' input hold),
 and the views check's bad inputs still fail.
 
+The views check now reads an output that an SRAM drives at the SRAMs' derate
+(Integration notes, section Views). Its bad input for that, in ``make
+views-check-bad``, moves the delays of ``attn_rsp_valid`` until the port meets
+its setup budget by 5 ps at the cells' derate, and then feeds the port's
+output buffer from an SRAM's read data in a copy of the routed netlist. On
+release 2.0's build the check passes the moved model with the netlist as
+built and fails it with the copy, where ``attn_rsp_valid`` misses by 31.15 ps.
+The check before this change passed both. Release 2.0 itself has no output
+that an SRAM drives.
+
 The spare check (``require_spare_cells`` in ``flow/spare_cells.tcl``) runs at
 the end of the placement and final stages. It wants exactly 25 clusters of
 the same cells, and every free gate held from repair, with each input on a

@@ -172,9 +172,13 @@ views-commit: $(COMMITTED_VIEWS:%=$(VIEWS)/%)
 # The abstract's keep-out check, seen to stop once on an abstract whose M1
 # obstruction is taken out. Then the views' budget check, seen to fail on a slow
 # model with the arcs of kv_tvalid cut and the delays of kv_tready 500 ps longer,
-# and on a model cut off halfway.
+# on a model cut off halfway, and on constraints other than the func mode's of
+# the configuration. Last, attn_rsp_valid's delays are moved until it meets its
+# setup budget by 5 ps at the cells' derate, which the check must pass, and then
+# fail once the netlist feeds the port's buffer from an SRAM, so that the port
+# is read at the SRAMs' derate.
 VIEWS_BAD := $(VIEWS)/bad
-views-check-bad: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+views-check-bad: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).v
 	sed '/^    LAYER M1 ;$$/,/^    LAYER M2 ;$$/{/^    LAYER M2 ;$$/!d}' $(VIEWS)/$(TOP).lef > $(VIEWS)/keepout_bad.lef
 	if DATABASE=$(FINAL)/final.odb VIEW_CHECK_LEF=$(VIEWS)/keepout_bad.lef \
 	  $(call run_layout,flow/views.tcl,$(VIEWS)/check_bad.log); then \
@@ -183,15 +187,30 @@ views-check-bad: $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 	@echo "the keep-out check failed on the bad abstract, as expected"
 	rm -rf $(VIEWS_BAD)
 	$(PYTHON) tests/cases/views_bad/make_bad.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD) --cut kv_tvalid --shift kv_tready 500
-	if scripts/views_check --views $(VIEWS) --slow $(VIEWS_BAD)/arcs.lib --work $(VIEWS_BAD)/arcs \
-	  > $(VIEWS_BAD)/arcs.txt; then echo "the views check passed a model with a bad arc"; exit 1; fi
+	if scripts/views_check --views $(VIEWS) --config $(SIGNOFF_CONFIG) --slow $(VIEWS_BAD)/arcs.lib \
+	  --work $(VIEWS_BAD)/arcs > $(VIEWS_BAD)/arcs.txt; then echo "the views check passed a model with a bad arc"; exit 1; fi
 	grep -x 'error: slow: kv_tvalid has no arc in the model' $(VIEWS_BAD)/arcs.txt
 	grep '^error: slow: kv_tready misses its setup budget by ' $(VIEWS_BAD)/arcs.txt
 	grep '^CHECK views FAIL ' $(VIEWS_BAD)/arcs.txt
-	if scripts/views_check --views $(VIEWS) --slow $(VIEWS_BAD)/cut_off.lib --work $(VIEWS_BAD)/cut_off \
-	  > $(VIEWS_BAD)/cut_off.txt; then echo "the views check passed a cut-off model"; exit 1; fi
+	if scripts/views_check --views $(VIEWS) --config $(SIGNOFF_CONFIG) --slow $(VIEWS_BAD)/cut_off.lib \
+	  --work $(VIEWS_BAD)/cut_off > $(VIEWS_BAD)/cut_off.txt; then echo "the views check passed a cut-off model"; exit 1; fi
 	grep -x 'CHECK views FAIL unreadable >=0ps' $(VIEWS_BAD)/cut_off.txt
-	@echo "the views check failed on both bad models, as expected"
+	if scripts/views_check --views $(VIEWS) --config $(SIGNOFF_CONFIG) --sdc $(SHIFT_SDC) \
+	  --work $(VIEWS_BAD)/grade > $(VIEWS_BAD)/grade.txt; then echo "the views check took another mode's budgets"; exit 1; fi
+	grep "^error: $(SHIFT_SDC) is not the func mode's constraints of $(SIGNOFF_CONFIG)" $(VIEWS_BAD)/grade.txt
+	scripts/views_check --views $(VIEWS) --config $(SIGNOFF_CONFIG) --work $(VIEWS_BAD)/built > $(VIEWS_BAD)/built.txt || true
+	$(PYTHON) tests/cases/views_bad/make_sram_bad.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP).v \
+	  $(VIEWS_BAD)/built/ports_slow.txt $(VIEWS_BAD) --port attn_rsp_valid --slack 5 --sdc $(VIEWS_BAD)/built/budgets.sdc
+	scripts/views_check --views $(VIEWS) --config $(SIGNOFF_CONFIG) --slow $(VIEWS_BAD)/sram.lib \
+	  --work $(VIEWS_BAD)/cells > $(VIEWS_BAD)/cells.txt || true
+	grep -E '^attn_rsp_valid output arcs=[1-9][0-9]* setup=[0-9.]+ hold=[0-9.]+$$' $(VIEWS_BAD)/cells/ports_slow.txt
+	if scripts/views_check --views $(VIEWS) --config $(SIGNOFF_CONFIG) --slow $(VIEWS_BAD)/sram.lib \
+	  --netlist $(VIEWS_BAD)/sram.v --work $(VIEWS_BAD)/sram > $(VIEWS_BAD)/sram.txt; then \
+	  echo "the views check passed an SRAM-driven output that misses its budget at the SRAMs' derate"; exit 1; fi
+	grep '^  attn_rsp_valid from 1 SRAMs ' $(VIEWS_BAD)/sram.txt
+	grep '^error: slow: attn_rsp_valid misses its setup budget by ' $(VIEWS_BAD)/sram.txt
+	grep '^CHECK views FAIL ' $(VIEWS_BAD)/sram.txt
+	@echo "the views check failed on the bad models and constraints, as expected"
 
 # picture of the routed block
 $(FINAL)/layout.png: $(FINAL)/final.odb flow/picture_routed.tcl
