@@ -194,8 +194,8 @@ pin-table-check-bad: $(PLACE)/place.odb
 # The four-lane part's pin table, written from the eight-lane part's for its
 # die, and the committed copy held to what the script writes
 SCALE_PINS = $(PYTHON) scripts/pin_table.py scale --table flow/designs/kvq_pins.tsv --die 314.442 174.69 \
-  --to-die 308.124 171.18 --top kvq4 \
-  --source "flow/designs/kvq_pins.tsv (die 314.442 x 174.69 um) for a die of 308.124 x 171.18 um"
+  --to-die 308.61 171.45 --top kvq4 \
+  --source "flow/designs/kvq_pins.tsv (die 314.442 x 174.69 um) for a die of 308.61 x 171.45 um"
 .PHONY: pin-table-kvq4 pin-table-generated
 pin-table-kvq4:
 	$(SCALE_PINS) --out flow/designs/kvq4_pins.tsv
