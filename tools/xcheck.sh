@@ -2,15 +2,17 @@
 # The simulator's command line for the check scripts (unknown values, scan shift, activity traces)
 set -euo pipefail
 
-usage="usage: tools/xcheck.sh [--gate] [--trace FILE] [--seed N] FILELIST TOP [+PLUSARG ...]"
+usage="usage: tools/xcheck.sh [--gate] [--trace FILE] [--seed N] [--define NAME=VALUE ...] FILELIST TOP [+PLUSARG ...]"
 gate=0
 trace=""
 seed=1
+defines=()
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
     --gate) gate=1; shift ;;
     --trace) trace=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --define) defines+=(-D "$2"); shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
@@ -22,7 +24,7 @@ filelist=$1
 top=$2
 shift 2
 
-options=(-f "$filelist" --top "$top" --seed "$seed" --threads 4 --build-threads 4)
+options=("${defines[@]}" -f "$filelist" --top "$top" --seed "$seed" --threads 4 --build-threads 4)
 
 # Netlists run on the kit's cell models without their timing blocks.
 if [[ $gate == 1 ]]; then
