@@ -35,6 +35,10 @@ step signoff-function-kvq signoff run signoff/kvq.toml --only lock,design,bench 
 
 # unknown outputs after reset, on the RTL
 step xcheck-rtl scripts/xcheck
+step xcheck-rtl-lanes4 scripts/xcheck --define KVQ_LANES=4 --lanes 4 --run-cycles 6000 --work build/checks/xcheck_lanes4
+step xcheck-rtl-lanes4-bad sh -c 'mkdir -p build/checks && if scripts/xcheck --define KVQ_LANE=4 --lanes 4 \
+  --work build/checks/xcheck_lanes4_bad > build/checks/xcheck_lanes4_bad.txt; then exit 1; fi; \
+  grep -x "error: the RTL was compiled with 8 lanes, 4 asked for" build/checks/xcheck_lanes4_bad.txt'
 step bench-four-state tools/bench_four_state.sh
 step bench-lanes4 sh tb/run.sh 4
 step window-rules sh tests/rules/check_window_rules.sh

@@ -29,6 +29,34 @@ summary=$OUT/summary.txt
 passed=0
 failed=0
 
+# A derivative's design file (DESIGN_JSON) gives its defines to the checks that
+# compile the RTL or the bench, with the lane count that the compile must print.
+# A define that no source reads stops the run, because it would change nothing.
+RTL_DEFINES=()
+BENCH_DEFINES=()
+XCHECK_LENGTH=()
+if [ -n "${DESIGN_JSON:-}" ]; then
+  if ! settings=$(python3 scripts/design_defines.py "$DESIGN_JSON" --sources "$SOURCES" 2>&1); then
+    echo "CHECK design_defines FAIL $settings" | tee -a "$summary"
+    echo "0 passed, 1 failed" | tee -a "$summary"
+    exit 1
+  fi
+  while read -r kind value; do
+    case $kind in
+      rtl) RTL_DEFINES+=(--define "$value") ;;
+      bench) BENCH_DEFINES+=(--define "$value") ;;
+      lanes)
+        RTL_DEFINES+=(--lanes "$value")
+        BENCH_DEFINES+=(--lanes "$value")
+        # Fewer lanes flush more slowly: at 4 lanes 3,000 cycles end before the
+        # first page beat, so the run is lengthened to reach as many pages.
+        XCHECK_LENGTH=(--run-cycles $((3000 * 8 / value)))
+        ;;
+    esac
+  done <<< "$settings"
+  echo "defines from $DESIGN_JSON: RTL ${RTL_DEFINES[*]}, bench ${BENCH_DEFINES[*]}"
+fi
+
 check() {
   local name=$1
   shift
@@ -43,8 +71,8 @@ check() {
   fi
 }
 
-check xcheck-rtl scripts/xcheck --rtl "${RTL[@]}" --work "$OUT/xcheck_rtl"
-check xcheck-netlist scripts/xcheck --netlist "$NETLIST" --work "$OUT/xcheck_netlist"
+check xcheck-rtl scripts/xcheck --rtl "${RTL[@]}" "${RTL_DEFINES[@]}" "${XCHECK_LENGTH[@]}" --work "$OUT/xcheck_rtl"
+check xcheck-netlist scripts/xcheck --netlist "$NETLIST" "${XCHECK_LENGTH[@]}" --work "$OUT/xcheck_netlist"
 check scan-shift scripts/scan_shift "$NETLIST" --top kvq --chain-report "$CHAIN_REPORT" --def "$DEF" --work "$OUT/scan_shift"
 
 # the scan shift on a copy with one chain cut must fail
@@ -59,7 +87,7 @@ else
   failed=$((failed + 1))
   echo "CHECK scan_shift_cut FAIL no verdict (see $OUT/scan-shift-cut.log)" | tee -a "$summary"
 fi
-check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --sdc "$SDC" --config "$CONFIG" --simulate --bench-files "${BENCH[@]}" --work "$OUT/power"
+check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --sdc "$SDC" --config "$CONFIG" --simulate --bench-files "${BENCH[@]}" "${BENCH_DEFINES[@]}" --work "$OUT/power"
 check gating-share scripts/gating_share "$NETLIST" --top kvq
 check vt-share scripts/vt_share "$DEF"
 check utilization scripts/utilization "$DEF"

@@ -1,4 +1,5 @@
-"""scripts/power on one SRAM and four flops: its read data takes the trace's activity, and a trace without it fails."""
+"""scripts/power on one SRAM and four flops: its read data takes the trace's activity, a trace without it fails,
+and a define reaches the bench's compile."""
 
 import json
 import os
@@ -86,3 +87,30 @@ def test_trace_of_another_scope_fails(simulated, tmp_path):
     assert run.returncode == 1, run.stdout
     assert re.search(r"^error: full: 0\.0% of pins annotated, fewer than 95%$", run.stdout, re.M)
     assert run.stdout.rstrip().split("\n")[-1].startswith("CHECK power FAIL ")
+
+
+def bench_with(work, *extra):
+    return power(work, "--simulate", "--bench-files", os.path.join(CASE, "bench.sv"), "--bench-top", "power_sram_tb",
+                 *extra)
+
+
+def test_define_reaches_the_bench(tmp_path):
+    run = bench_with(tmp_path, "--define", "KVQ_LANES=4", "--lanes", "4")
+    assert run.returncode == 0, run.stdout
+    assert "the workload bench run has 4 lanes" in run.stdout
+    assert re.search(r"^CHECK power PASS ", run.stdout, re.M)
+
+
+def test_misspelt_define_fails(tmp_path):
+    run = bench_with(tmp_path, "--define", "KVQ_LANE=4", "--lanes", "4")
+    assert run.returncode == 1, run.stdout
+    assert "the workload bench run has 8 lanes" in run.stdout
+    assert "error: the bench was compiled with 8 lanes, 4 asked for" in run.stdout
+    assert run.stdout.rstrip().split("\n")[-1].startswith("CHECK power FAIL ")
+
+
+def test_define_without_lanes_fails(tmp_path):
+    run = bench_with(tmp_path, "--define", "KVQ_LANES=4")
+    assert run.returncode == 2, run.stdout
+    assert "error: --define without --lanes" in run.stdout
+    assert run.stdout.rstrip().split("\n")[-1] == "CHECK power FAIL unreadable idle<=100%,partial<=100%"

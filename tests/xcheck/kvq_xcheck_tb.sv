@@ -134,6 +134,9 @@ module kvq_xcheck_tb;
       registers();
     join_none
     repeat (run_cycles) @(posedge clk);
+`ifdef KVQ_XCHECK_RTL
+    $display("XCHECK lanes %0d", kvq_pkg::LANES);
+`endif
     $display("XCHECK traffic: %0d ingest beats, %0d attention answers, %0d page beats, %0d records", beats, answers,
              page_beats, records);
     $display("XCHECK cycles %0d, reset %0d, findings %0d", cycle, reset_cycles, findings);

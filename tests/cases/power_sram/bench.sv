@@ -47,6 +47,12 @@ module power_sram_tb;
       we <= 1'b0;
       addr <= 6'($urandom % (percent == 100 ? 20 : 16));
     end
+    // lanes as the block's package sets them, with no variable of its own in the trace
+`ifdef KVQ_LANES
+    $display("FIGURE lanes %0d", `KVQ_LANES);
+`else
+    $display("FIGURE lanes 8");
+`endif
     $display("FIGURE power_from_ns 100");
     $display("FIGURE power_to_ns 900");
     $display("BENCH PASS");

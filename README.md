@@ -297,7 +297,9 @@ are in those commits.
   `STATUS` read on the edge of a pop) and releases 1.2 and 1.3's four
   recovery misses stay with their commits.
 - `LANES` = 4 is allowed; the bench runs pass with it, but it has not been
-  built or signed off. Sign-off's DRC deck checks a fifth of the die's
+  built or signed off. The own checks read its defines from its design file,
+  and of them only the RTL's unknown-value check has run on it, for want of
+  a four-lane layout. Sign-off's DRC deck checks a fifth of the die's
   windows a run. Glitch power is not in sign-off's power figure and is given
   apart. SRAM leakage at the slow corner is not known (typical views only).
 - The `free_low` run leaves some orders untested, listed in the verification
@@ -321,7 +323,7 @@ are in those commits.
 | `make picture-floorplan` | the floorplan picture of the routed layout (`doc/floorplan.png` is a copy) |
 | `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 7 minutes) |
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
-| `make own-checks` | the project's own checks on the routed block |
+| `make own-checks` | the project's own checks on the routed block; `BUILD=build/kvq4 CHECKS=build/checks-kvq4 SIGNOFF_CONFIG=signoff/kvq4.toml FUNC_SDC=constraints/kvq_func.sdc DESIGN_JSON=designs/kvq4.json scripts/own_checks.sh` runs them on the four-lane part, whose defines then reach every RTL and bench compile and whose lane count each compile must print |
 | `make leakage` | leakage of the hand-off netlist at the typical and the slow corner |
 | `make hold-report` | each endpoint's hold slack at the fast corner after the clock-tree stage, after routing, around the ECO's hold repair and on the final layout, with the drift between them, and the hold-repair cells by stage and cause (`HOLD_SOURCE`, `HOLD_FINAL` and `HOLD_SIGNOFF` name another build; run record "Baseline 1.1: hold repair by stage and cause, and the drift of hold slack") |
 | `make hold-variants` | the ECO stage with other hold repair arguments, each to its final layout and timing step (about 8 minutes a variant) |
