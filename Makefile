@@ -311,6 +311,22 @@ own-checks:
 leakage:
 	scripts/leakage --netlist $(BUILD)/views/kvq.v --work build/checks/leakage
 
+# Where the standard-cell power goes at idle, attention only and full load: by
+# group, by unit and along the clock trees, on the routed build BUDGET_BUILD at
+# the 1.0 GHz grade, from the power check's own activity windows
+BUDGET_BUILD ?= $(BUILD)
+BUDGET_SDC ?= constraints/kvq_func.sdc
+BUDGET_CONFIG ?= signoff/kvq.toml
+BUDGET_WORK ?= build/idle_budget
+.PHONY: idle-budget
+idle-budget:
+	mkdir -p $(BUDGET_WORK)
+	scripts/power --netlist $(BUDGET_BUILD)/views/$(TOP).v --spef $(BUDGET_BUILD)/views/$(TOP).spef --simulate \
+	  --sdc $(BUDGET_SDC) --config $(BUDGET_CONFIG) --jobs $(THREADS) --work $(BUDGET_WORK)/power \
+	  > $(BUDGET_WORK)/power.log || { tail -n 5 $(BUDGET_WORK)/power.log; exit 1; }
+	scripts/idle_budget --netlist $(BUDGET_BUILD)/views/$(TOP).v --spef $(BUDGET_BUILD)/views/$(TOP).spef \
+	  --sdc $(BUDGET_SDC) --power-work $(BUDGET_WORK)/power --jobs $(THREADS) --work $(BUDGET_WORK)/budget
+
 # proofs behind the surviving mutants, their bad inputs, and their
 # assumptions asserted in the bench's runs
 .PHONY: mutant-proofs

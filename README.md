@@ -325,6 +325,7 @@ are in those commits.
 | `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
 | `make own-checks` | the project's own checks on the routed block; `BUILD=build/kvq4 CHECKS=build/checks-kvq4 SIGNOFF_CONFIG=signoff/kvq4.toml FUNC_SDC=constraints/kvq_func.sdc DESIGN_JSON=designs/kvq4.json scripts/own_checks.sh` runs them on the four-lane part, whose defines then reach every RTL and bench compile and whose lane count each compile must print |
 | `make leakage` | leakage of the hand-off netlist at the typical and the slow corner |
+| `make idle-budget` | standard-cell power at idle, attention only and full load at 1.0 GHz by group, by unit and along the clock trees, with the always-clocked registers (`BUDGET_BUILD` names another build; run record "Release 2.1 trials") |
 | `make hold-report` | each endpoint's hold slack at the fast corner after the clock-tree stage, after routing, around the ECO's hold repair and on the final layout, with the drift between them, and the hold-repair cells by stage and cause (`HOLD_SOURCE`, `HOLD_FINAL` and `HOLD_SIGNOFF` name another build; run record "Baseline 1.1: hold repair by stage and cause, and the drift of hold slack") |
 | `make hold-variants` | the ECO stage with other hold repair arguments, each to its final layout and timing step (about 8 minutes a variant) |
 | `make hold-check-bad` | the hold scripts on their small cases and bad inputs |
