@@ -80,12 +80,13 @@ echo "== scan-shift-cut"
 if scripts/scan_shift "$NETLIST" --top kvq --test-mode --work "$OUT/scan_shift_cut" > "$OUT/scan-shift-cut.log" 2>&1; then
   failed=$((failed + 1))
   echo "CHECK scan_shift_cut FAIL the shift passed a netlist with a cut chain" | tee -a "$summary"
-elif grep -q '^CHECK scan_shift FAIL' "$OUT/scan-shift-cut.log"; then
+elif grep -q '^CHECK scan_shift FAIL' "$OUT/scan-shift-cut.log" \
+    && grep -q '^test mode: scan input of .* tied low' "$OUT/scan-shift-cut.log"; then
   passed=$((passed + 1))
   echo "CHECK scan_shift_cut PASS the shift failed on a cut chain, as it should" | tee -a "$summary"
 else
   failed=$((failed + 1))
-  echo "CHECK scan_shift_cut FAIL no verdict (see $OUT/scan-shift-cut.log)" | tee -a "$summary"
+  echo "CHECK scan_shift_cut FAIL no chain was cut, or no verdict (see $OUT/scan-shift-cut.log)" | tee -a "$summary"
 fi
 check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --sdc "$SDC" --config "$CONFIG" --simulate --bench-files "${BENCH[@]}" "${BENCH_DEFINES[@]}" --work "$OUT/power"
 check gating-share scripts/gating_share "$NETLIST" --top kvq
