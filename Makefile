@@ -192,9 +192,10 @@ pin-table-check-bad: $(PLACE)/place.odb
 	@echo "the pin table check failed on the moved pin, as expected"
 
 # The four-lane part's pin table, written from the eight-lane part's for its
-# die, and the committed copy held to what the script writes
+# die, and the committed copy held to what the script writes. The pins stop
+# short of the keep-out's routing blockage, as pin_corner_clearance says.
 SCALE_PINS = $(PYTHON) scripts/pin_table.py scale --table flow/designs/kvq_pins.tsv --die 314.442 174.69 \
-  --to-die 308.61 171.45 --top kvq4 \
+  --to-die 308.61 171.45 --north-clearance 32.26 --east-clearance 32.26 --top kvq4 \
   --source "flow/designs/kvq_pins.tsv (die 314.442 x 174.69 um) for a die of 308.61 x 171.45 um"
 .PHONY: pin-table-kvq4 pin-table-generated
 pin-table-kvq4:

@@ -18,7 +18,9 @@ set pin_layer_vertical M5
 set keepout_width 30
 set keepout_height 30
 set keepout_layers {M1 M2 M3 M4}
-set pin_corner_clearance 30
+# The keep-out's M1-M4 blockage reaches the die edge, 32.16 um from the
+# corner, so a pin must end at least 0.1 um short of that.
+set pin_corner_clearance 32.26
 
 # pins by side, to which the floorplan check holds the pin table
 set pin_sides {

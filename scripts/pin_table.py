@@ -128,13 +128,27 @@ def scale(arguments):
         along = 0 if side in ("north", "south") else 1
         ratio = new[along] / old[along]
         members.sort(key=lambda pin: pin[2][along] + pin[2][along + 2])
-        last = None
+        tracks = []
         for name, layer, box in members:
             centre = (box[along] + box[along + 2]) / 2 * ratio
             track = offset + round((centre - offset) / grid) * grid
-            if last is not None and track < last + pitch - 1e-9:
-                track = offset + round((last + pitch - offset) / grid + 0.4999) * grid
-            last = track
+            if tracks and track < tracks[-1] + pitch - 1e-9:
+                track = offset + round((tracks[-1] + pitch - offset) / grid + 0.4999) * grid
+            tracks.append(track)
+
+        # pins past the clear end of the edge are packed back from it
+        width = max(box[along + 2] - box[along] for _, _, box in members)
+        end = new[along] - arguments.clearance.get(side, 0.0) - width / 2
+        limit = end
+        for index in range(len(tracks) - 1, -1, -1):
+            if tracks[index] <= limit + 1e-9:
+                break
+            tracks[index] = offset + int((limit - offset) / grid + 1e-9) * grid
+            limit = tracks[index] - pitch
+        if tracks[0] < 0:
+            fail(f"{side} side: {len(tracks)} pins do not fit before {end:.3f}")
+
+        for (name, layer, box), track in zip(members, tracks):
             width = box[along + 2] - box[along]
             depth = box[3 - along] - box[1 - along]
             if side == "north":
@@ -146,9 +160,6 @@ def scale(arguments):
             else:
                 shape = [new[0] - depth, track - width / 2, new[0], track + width / 2]
             placed[name] = (layer, shape)
-        end = new[along] - arguments.clearance.get(side, 0.0)
-        if last + width / 2 > end + 1e-9:
-            fail(f"{side} side: the last pin ends at {last + width / 2:.3f}, past {end:.3f}")
     with open(arguments.out, "w") as handle:
         handle.write(HEADER.format(top=arguments.top, command=arguments.command, source=arguments.source))
         for name, _, _ in pins:
@@ -174,8 +185,8 @@ scaler.add_argument("--to-die", nargs=2, type=float, required=True, metavar=("WI
 scaler.add_argument("--pitch", type=float, default=0.096, help="least distance between pin centres")
 scaler.add_argument("--grid", type=float, default=0.048, help="pin track pitch")
 scaler.add_argument("--offset", type=float, default=0.012, help="first pin track")
-scaler.add_argument("--north-clearance", type=float, default=30.0, help="free length at the north edge's east end")
-scaler.add_argument("--east-clearance", type=float, default=30.0, help="free length at the east edge's north end")
+scaler.add_argument("--north-clearance", type=float, required=True, help="free length at the north edge's east end")
+scaler.add_argument("--east-clearance", type=float, required=True, help="free length at the east edge's north end")
 scaler.add_argument("--out", required=True)
 scaler.add_argument("--top", default="kvq")
 scaler.add_argument("--source", required=True, help="the table and die it comes from, for its header")
