@@ -720,6 +720,42 @@ them. The integration notes list the clusters. No spare flops are included:
 behind a clock gate held off they are unclocked for the timer, which the
 placement stage's own constraint check refuses.
 
+The four-lane part
+------------------
+
+``kvq4`` is the same RTL, register map, memories and ports with four lanes,
+for NPUs that need less ingest bandwidth. The package takes ``LANES`` from the
+define ``KVQ_LANES`` (8 when it is not set), and the part's design file sets it
+to 4 for the RTL and the testbench. ``ID`` stays 0x4B565103, since the function
+and the registers do not change; the NPU tells the parts apart by part number.
+The clocks, modes, constraints and port budgets are those of ``kvq`` at
+1.0 GHz.
+
+At four lanes a word is coded in four cycles, so a group's flush takes
+512 x 4 = 2,048 cycles against a fill of 1,024. The flush sets the rate. A
+group fills at one beat a cycle, then ``kv_tready`` holds the next group back
+until the slot's group has been read, and each flush starts in the cycle that
+ends the previous one. From the fourth group on, groups close exactly 2,048
+cycles apart and ingest runs at 500 per mille. The workload run reads 572 per
+mille over its window, because the window's first group still fills at full
+rate. The flush remainder register that holds the word's upper lanes widens
+from 128 to 192 bits.
+
+The part has an outline of its own, set from its first routed layout's
+26,481 um2 of cells and macros at 53% of the core less the keep-out: a die of
+308.61 x 171.45 um (1.8:1) around a core of 5,635 sites by 619 rows
+(304.29 x 167.13 um). The arrangement is the eight-lane part's. The window
+macros sit 2.16 um lower with the north edge, at y = 82.08 um in the core, and
+the staging macros keep their distance from the east edge, 5.83 um further
+west. The pin table keeps every pin's side and its order along the side, with
+each centre moved in proportion to its edge's length and set on the nearest
+pin track at least 0.096 um past the pin before it
+(``scripts/pin_table.py scale``). The keep-out's M1 to M4 blockage reaches the
+die edge, 32.16 um from the northeast corner, so on both parts every pin ends
+at least 0.1 um short of it. On the four-lane die the pins that scaling put
+past that point are packed back from it at the same pitch. The layout settings of each part stand in a
+file of their own, and every stage script serves both.
+
 Releases
 --------
 
