@@ -397,6 +397,47 @@ feed and on the first feed of a value token. Values of one token share their
 parameters, so these registers stay closed on 15 of every 16 value feeds
 with eight lanes.
 
+Units that are idle most of the time have one more gate ahead of their own
+gates, so that an idle unit's subtree stops at that one gate and its leaf
+gates no longer see the clock. Each unit gate's enable is a register loaded in
+the cycle before the unit needs the clock. It is never the unit's leaf enables
+combined in the same cycle, because gate enables already compete with the
+window arbitration for the period. Flops that take a port or a request in the
+cycle it arrives stay ahead of the unit gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit gate
+     - clocks
+     - enable register loads
+   * - lanes (``u_flush.u_gate_lanes``)
+     - every lane, the rest of the window word, the release tag
+     - the flush port's select stage (read data in the next cycle), the feed
+       of this cycle and a five-cycle trail of the feed, which spans the
+       lanes' stages
+   * - flush parameters (``u_flush.u_gate_param``)
+     - the two banks, the parameter beat and the read stage behind the
+       statistics macros
+     - the parameter request valid and the wish to load or emit a unit
+   * - divider (``u_stats.u_gate_divider``)
+     - the divider and its four result buffers
+     - a finished value token, a pending value operand, a fetched or held key
+       word and any divider stage that holds an operation
+   * - free list (``u_page_writer.u_free_list.u_post_gate``)
+     - the 32 entry gates
+     - ``free_post_valid`` itself, which is a register of the register unit
+
+The lane, parameter and divider enables reset to on. The valid flops behind
+the lane and divider gates are all at zero whenever their gate is closed, so
+a reset of one cycle acts as before, and a reset of two cycles or more clears
+them from any start state.
+
+The write queues' entry gates stay on the ungated tree. With a gate ahead of
+each queue, the window channels kept no ungated tree net near the window
+macros' clock pins, and the clock-tree stage could not hang those pins on the
+register tree (section Clock tree).
+
 Wide operands that reach many flops are held at zero while no register reads
 them. The parameter bus from the statistics macros to the flush's banks is zero
 outside ``param_data_valid``, and each write queue of the window gets zero data

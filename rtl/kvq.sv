@@ -99,6 +99,7 @@ module kvq (
   logic         fr_ready;
   logic         fr_data_valid;
   logic [255:0] fr_data;
+  logic         fr_data_next;
   logic         rel_valid;
   logic         rel_kv;
   logic         rel_slot;
@@ -215,6 +216,7 @@ module kvq (
     .fr_ready(fr_ready),
     .fr_data_valid(fr_data_valid),
     .fr_data(fr_data),
+    .fr_data_next(fr_data_next),
     .rel_valid(rel_valid),
     .rel_kv(rel_kv),
     .rel_slot(rel_slot)
@@ -262,6 +264,7 @@ module kvq (
     .fr_ready(fr_ready),
     .fr_data_valid(fr_data_valid),
     .fr_data(fr_data),
+    .fr_data_next(fr_data_next),
     .rel_valid(rel_valid),
     .rel_kv(rel_kv),
     .rel_slot(rel_slot),

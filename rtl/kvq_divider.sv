@@ -19,7 +19,8 @@ module kvq_divider #(
   output logic                 out_scale,
   output logic [15:0]          out_result,
   output logic [15:0]          out_minimum,
-  output logic [TAG_WIDTH-1:0] out_tag
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic                 busy
 );
 
   localparam int STEPS = 10;
@@ -276,5 +277,14 @@ module kvq_divider #(
     out_minimum <= last_minimum;
     out_tag <= last_tag;
   end
+
+  // any stage holding an operation
+  logic [STEPS:1] steps_valid;
+
+  for (genvar k = 1; k <= STEPS; k++) begin : g_busy
+    assign steps_valid[k] = step_valid[k];
+  end
+
+  assign busy = operand_valid | align_valid | range_valid | (|steps_valid) | out_valid;
 
 endmodule

@@ -26,6 +26,7 @@ module kvq_flush (
   input  logic                     fr_ready,
   input  logic                     fr_data_valid,
   input  logic [255:0]             fr_data,
+  input  logic                     fr_data_next,
   output logic                     rel_valid,
   output logic                     rel_kv,
   output logic                     rel_slot,
@@ -355,7 +356,30 @@ module kvq_flush (
     end
   end
 
+  // parameter clock
+  // The banks, the parameter beat and the read stage run on a clock of their
+  // own. A request is valid at the earliest in the cycle after the wish that
+  // starts it, and its data comes in the cycle after it is taken, so the wish
+  // and the request valid, registered, cover both.
+  logic param_clock_on;
+  logic param_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      param_clock_on <= 1'b1;
+    end else begin
+      param_clock_on <= param_read_valid | load_want | emit_want;
+    end
+  end
+
+  kvq_clock_gate u_gate_param (
+    .clk(clk),
+    .enable(param_clock_on),
+    .scan_en(scan_en),
+    .gated_clk(param_clk)
+  );
+
+  always_ff @(posedge param_clk) begin
     if (param_read_valid && param_read_taken) begin
       read_emit <= request_emit;
       read_bank <= request_bank;
@@ -380,7 +404,7 @@ module kvq_flush (
     kvq_gated_register #(
       .WIDTH(248)
     ) u_half (
-      .clk(clk),
+      .clk(param_clk),
       .scan_en(scan_en),
       .enable(param_data_valid & ~read_emit & ({read_bank, read_half} == h)),
       .d(bank_half_data),
@@ -408,7 +432,7 @@ module kvq_flush (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge param_clk) begin
     if (param_data_valid && read_emit) begin
       pk_param_beat <= read_beat;
     end
@@ -417,7 +441,7 @@ module kvq_flush (
   kvq_gated_register #(
     .WIDTH(128)
   ) u_param_beat (
-    .clk(clk),
+    .clk(param_clk),
     .scan_en(scan_en),
     .enable(param_data_valid & read_emit),
     .d(beat_data),
@@ -478,10 +502,38 @@ module kvq_flush (
     end
   end
 
+  // lane clock
+  // The lanes and the rest register run on a clock of their own that is on
+  // from the cycle a word arrives until its codes have left the last stage.
+  // Its enable is loaded a cycle ahead from the window's read pipeline and a
+  // trail of the feed that spans the lanes' five stages. The enable resets
+  // on, so that a reset of two cycles or more clears the lanes' valid chains
+  // from any start state.
+  logic [4:0] feed_trail;
+  logic       lane_clock_on;
+  logic       lane_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feed_trail <= '0;
+      lane_clock_on <= 1'b1;
+    end else begin
+      feed_trail <= {feed_trail[3:0], feed_now};
+      lane_clock_on <= fr_data_next | feed_now | (|feed_trail);
+    end
+  end
+
+  kvq_clock_gate u_gate_lanes (
+    .clk(clk),
+    .enable(lane_clock_on),
+    .scan_en(scan_en),
+    .gated_clk(lane_clk)
+  );
+
   kvq_gated_register #(
     .WIDTH(REST_WIDTH)
   ) u_rest (
-    .clk(clk),
+    .clk(lane_clk),
     .scan_en(scan_en),
     .enable(fr_data_valid),
     .d(fr_data[255:16*LANES]),
@@ -517,7 +569,7 @@ module kvq_flush (
     end
 
     kvq_lane u_lane (
-      .clk(clk),
+      .clk(lane_clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .in_valid(feed_now),
@@ -576,7 +628,7 @@ module kvq_flush (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (fr_data_valid) begin
       rel_kv <= feed_word == 9'd511;
       rel_slot <= feed_slot;

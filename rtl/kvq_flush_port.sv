@@ -14,6 +14,7 @@ module kvq_flush_port (
   output logic         fr_ready,
   output logic         fr_data_valid,
   output logic [255:0] fr_data,
+  output logic         fr_data_next,
 
   output logic         head_valid,
   output logic [3:0]   head_macro,
@@ -86,6 +87,8 @@ module kvq_flush_port (
       fr_data_valid <= select_pending;
     end
   end
+
+  assign fr_data_next = select_pending;
 
   always_ff @(posedge clk) begin
     read_macro <= grant;

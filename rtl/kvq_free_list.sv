@@ -42,14 +42,24 @@ module kvq_free_list
     end
   end
 
-  // entries, one gate each
+  // entries, one gate each, behind a gate for all
+  // A posting comes from a register of the register unit, so that register
+  // alone can open the entries' clock in time.
   logic [31:0] entry [FREE_DEPTH];
+  logic        post_clk;
+
+  kvq_clock_gate u_post_gate (
+    .clk(clk),
+    .enable(post_valid),
+    .scan_en(scan_en),
+    .gated_clk(post_clk)
+  );
 
   for (genvar i = 0; i < FREE_DEPTH; i++) begin : g_entry
     logic entry_clk;
 
     kvq_clock_gate u_entry_gate (
-      .clk(clk),
+      .clk(post_clk),
       .enable(accept && (write_pointer == POINTER_BITS'(i))),
       .scan_en(scan_en),
       .gated_clk(entry_clk)

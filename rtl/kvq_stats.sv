@@ -278,6 +278,7 @@ module kvq_stats (
   logic [8:0]   result_tag;
 
   logic         key_operand_valid;
+  logic         key_fetch_valid;
   logic [3:0]   key_count;
   logic [3:0]   key_word;
   logic         key_set;
@@ -301,10 +302,35 @@ module kvq_stats (
     end
   end
 
+  // divider clock
+  // The divider and its result buffers run on a clock of their own. An
+  // operation can enter only while a value operand is pending or a key word
+  // is held, and both are known a cycle ahead, as is every stage that still
+  // holds one. The enable resets on, so that a reset of two cycles or more
+  // clears the stage valids from any start state.
+  logic divider_busy;
+  logic divider_clock_on;
+  logic divider_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divider_clock_on <= 1'b1;
+    end else begin
+      divider_clock_on <= token_done | operand_pending | key_fetch_valid | key_operand_valid | divider_busy;
+    end
+  end
+
+  kvq_clock_gate u_gate_divider (
+    .clk(clk),
+    .enable(divider_clock_on),
+    .scan_en(scan_en),
+    .gated_clk(divider_clk)
+  );
+
   kvq_divider #(
     .TAG_WIDTH(9)
   ) u_divider (
-    .clk(clk),
+    .clk(divider_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .hold(hold),
@@ -317,7 +343,8 @@ module kvq_stats (
     .out_scale(result_scale),
     .out_result(result),
     .out_minimum(result_minimum),
-    .out_tag(result_tag)
+    .out_tag(result_tag),
+    .busy(divider_busy)
   );
 
   always_ff @(posedge clk) begin
@@ -340,7 +367,6 @@ module kvq_stats (
   logic key_fetch_request;
   logic key_fetch_pending;
   logic key_fetch_grant;
-  logic key_fetch_valid;
 
   assign key_fetch_request = key_active & ~key_operand_valid & ~key_fetch_pending;
 
@@ -440,7 +466,7 @@ module kvq_stats (
     kvq_gated_register #(
       .WIDTH(32)
     ) u_key (
-      .clk(clk),
+      .clk(divider_clk),
       .scan_en(scan_en),
       .enable(accept & to_key_pair & (result_tag[2:0] == i)),
       .d({result_minimum, result}),
@@ -450,7 +476,7 @@ module kvq_stats (
     kvq_gated_register #(
       .WIDTH(32)
     ) u_value (
-      .clk(clk),
+      .clk(divider_clk),
       .scan_en(scan_en),
       .enable(accept & to_value_pair & (result_tag[2:0] == i)),
       .d({result_minimum, result}),
@@ -462,7 +488,7 @@ module kvq_stats (
     kvq_gated_register #(
       .WIDTH(16)
     ) u_key (
-      .clk(clk),
+      .clk(divider_clk),
       .scan_en(scan_en),
       .enable(accept & to_key_scale & (result_tag[3:0] == i)),
       .d(result),
@@ -472,7 +498,7 @@ module kvq_stats (
     kvq_gated_register #(
       .WIDTH(16)
     ) u_value (
-      .clk(clk),
+      .clk(divider_clk),
       .scan_en(scan_en),
       .enable(accept & to_value_scale & (result_tag[3:0] == i)),
       .d(result),
@@ -510,7 +536,7 @@ module kvq_stats (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divider_clk) begin
     if (accept && to_key_pair && result_tag[2:0] == 3'd7) begin
       key_pair_set <= result_tag[7];
       key_pair_address <= {2'b10, result_tag[6:3]};

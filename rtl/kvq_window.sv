@@ -48,6 +48,7 @@ module kvq_window (
   output logic         fr_ready,
   output logic         fr_data_valid,
   output logic [255:0] fr_data,
+  output logic         fr_data_next,
   input  logic         rel_valid,
   input  logic         rel_kv,
   input  logic         rel_slot
@@ -193,6 +194,7 @@ module kvq_window (
     .fr_ready(fr_ready),
     .fr_data_valid(fr_data_valid),
     .fr_data(fr_data),
+    .fr_data_next(fr_data_next),
     .head_valid(flush_head_valid),
     .head_macro(flush_head_macro),
     .head_address(flush_head_address),

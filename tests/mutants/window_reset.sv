@@ -68,6 +68,7 @@ module window_reset (
     .fr_ready(),
     .fr_data_valid(),
     .fr_data(),
+    .fr_data_next(),
     .rel_valid(rel_valid),
     .rel_kv(rel_kv),
     .rel_slot(rel_slot)
