@@ -146,14 +146,16 @@ module kvq_flush (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      take_seq <= cl_seq;
-      take_frame_err <= cl_frame_err;
-      take_special <= cl_special;
-      take_slot <= cl_seq[0];
-    end
-  end
+  // taken group's sequence number and flags
+  kvq_gated_register #(
+    .WIDTH(19)
+  ) u_take (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(take),
+    .d({cl_seq, cl_frame_err, cl_special, cl_seq[0]}),
+    .q({take_seq, take_frame_err, take_special, take_slot})
+  );
 
   // window read issue
   logic [1:0] bank_loaded;
@@ -680,13 +682,18 @@ module kvq_flush (
     end
   end
 
+  // page's sequence number and flags
+  kvq_gated_register #(
+    .WIDTH(19)
+  ) u_page (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(page_start),
+    .d({take_seq, take_slot, take_frame_err, take_special}),
+    .q({pk_seq, page_parity, page_frame_err, page_special})
+  );
+
   always_ff @(posedge clk) begin
-    if (page_start) begin
-      pk_seq <= take_seq;
-      page_parity <= take_slot;
-      page_frame_err <= take_frame_err;
-      page_special <= take_special;
-    end
     if (page_end) begin
       pk_frame_err <= page_frame_err;
       pk_special <= page_special;
