@@ -32,3 +32,15 @@ def test_window_past_the_end_fails():
 def test_empty_window_fails():
     with pytest.raises(vcd_window.WindowError):
         window(2.0, 2.0)
+
+
+def test_real_variables_left_out():
+    # The timer's reader takes "#'" after a real value for a time.
+    out = io.StringIO()
+    with open(os.path.join(CASES, "real.vcd")) as source:
+        vcd_window.cut(source, out, 0.4, 1.8)
+    text = out.getvalue()
+    assert "realtime" not in text
+    assert "#'" not in text
+    assert "b01 \"" in text
+    assert "$var wire 2 \" state [1:0] $end" in text

@@ -46,6 +46,15 @@ def cut(source, target, from_ns, to_ns):
             break
     else:
         raise WindowError("no $enddefinitions")
+    # Real variables are left out. The timer does not read them, and its
+    # reader takes an identifier that starts with '#' after a real value for a
+    # time, and stops.
+    real_codes = set(re.findall(r"\$var\s+(?:real|realtime)\s+\d+\s+(\S+)\s", "".join(header)))
+    other_codes = set(re.findall(r"\$var\s+(?!real\s|realtime\s)\S+\s+\d+\s+(\S+)\s", "".join(header)))
+    real_codes -= other_codes
+    header = [line for line in header
+              if not re.match(r"\s*\$var\s+(?:real|realtime)\s+\d+\s+(\S+)\s", line)
+              or re.match(r"\s*\$var\s+\S+\s+\d+\s+(\S+)\s", line).group(1) not in real_codes]
     text = "".join(header)
     tick = femtoseconds_per_tick(text)
     start = round(from_ns * 1e6 / tick)
@@ -93,6 +102,8 @@ def cut(source, target, from_ns, to_ns):
             raise WindowError(f"unparsed line: {line!r}")
         if time is None:
             raise WindowError("a value change before the first time")
+        if code in real_codes:
+            continue
         values[code] = line
         if inside:
             target.write(line + "\n")
