@@ -52,8 +52,16 @@ four_lane_part() {
   step utilization-kvq4 scripts/utilization build/kvq4/place/place.def
 }
 
+# the project's own benches, each built by the simulator on its own
+own_benches() {
+  step bench-lanes4 sh tb/run.sh 4
+  step window-rules sh tests/rules/check_window_rules.sh
+  step long-workload make long-workload
+}
+
 eight_lane_part &
 four_lane_part &
+own_benches &
 
 # model and vectors
 step model-tests python3 -m pytest -q model
@@ -74,9 +82,6 @@ step xcheck-rtl-lanes4-bad sh -c 'mkdir -p build/checks && if scripts/xcheck --d
   --work build/checks/xcheck_lanes4_bad > build/checks/xcheck_lanes4_bad.txt; then exit 1; fi; \
   grep -x "error: the RTL was compiled with 8 lanes, 4 asked for" build/checks/xcheck_lanes4_bad.txt'
 step bench-four-state tools/bench_four_state.sh
-step bench-lanes4 sh tb/run.sh 4
-step window-rules sh tests/rules/check_window_rules.sh
-step long-workload make long-workload
 
 wait
 passed=$(grep -lx pass build/ci/*.result | wc -l)
