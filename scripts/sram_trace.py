@@ -62,6 +62,11 @@ def rewrite(source, target, scope, outputs):
     header = []
     net_codes = {}
     buses = {}
+    # Real variables are left out: the timer does not read them, and its
+    # reader takes an identifier that starts with '#' after a real value for a
+    # time, and stops.
+    real_lines = []
+    real_codes = set()
     with open(source) as handle:
         for line in handle:
             header.append(line)
@@ -81,7 +86,11 @@ def rewrite(source, target, scope, outputs):
                 if line.strip().startswith("$var"):
                     raise TraceError(f"{source}: unparsed line {line.strip()!r}")
                 continue
-            _, width, code, name, bits = found.groups()
+            kind, width, code, name, bits = found.groups()
+            if kind in ("real", "realtime"):
+                real_lines.append(len(header) - 1)
+                real_codes.add(code)
+                continue
             name = unescaped(name)
             if stack == scope_path and width == "1":
                 net_codes[name + (bits or "")] = code
@@ -111,10 +120,17 @@ def rewrite(source, target, scope, outputs):
                     given += 1
                 if lines or any(pin.split("[")[0] == bus for pin in pins):
                     replaced[index] = "".join(lines)
+        for index in real_lines:
+            replaced[index] = ""
         with open(target, "w") as output:
             for index, line in enumerate(header):
                 output.write(replaced.get(index, line))
-            shutil.copyfileobj(handle, output, 1 << 22)
+            if not real_codes:
+                shutil.copyfileobj(handle, output, 1 << 22)
+            for line in handle:
+                if line[:1] in "rR" and line.split()[-1] in real_codes:
+                    continue
+                output.write(line)
     return given, missing
 
 

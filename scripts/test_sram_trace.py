@@ -99,3 +99,16 @@ def test_view_loses_only_the_output_clock_arc():
     assert "combinational" in text and "setup_rising" in text and "direction : output;" in text
     with pytest.raises(design_data.CheckError, match="no clock-to-output arc"):
         design_data.without_output_clock_arcs(text, "ram.lib")
+
+
+def test_real_variables_left_out(tmp_path):
+    # The timer's reader takes "#'" after a real value for a time.
+    header = HEADER.replace("$var reg 1 ! clk $end\n", "$var reg 1 ! clk $end\n$var realtime 64 #' window_from $end\n")
+    source = tmp_path / "in.vcd"
+    target = tmp_path / "out.vcd"
+    source.write_text(header + BODY.replace("0!\nb0000 %", "0!\nr0 #'\nb0000 %").replace("1!\nb0101 %", "1!\nr1088.815 #'\nb0101 %"))
+    sram_trace.rewrite(str(source), str(target), "tb/dut", OUTPUTS)
+    text = target.read_text()
+    assert "realtime" not in text
+    assert "#'" not in text
+    assert text.endswith("$enddefinitions $end\n" + BODY)
