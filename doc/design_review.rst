@@ -577,3 +577,71 @@ same way.
        and each output buffer onto its gate.
      - sign-off ``slack`` at ``kvq-1100`` (port-to-port paths) in sign-off
        run 9; the equivalence check of the placed netlist
+
+
+Release 2.1
+-----------
+
+The plan of release 2.1 (a four-lane part, ``kvq4``, in an outline of its own
+at 1.0 GHz, and a cut of idle power shared with a new layout of the
+eight-lane part) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - KD1
+     - At four lanes the full load falls to about 12.2 to 13.2 mW, since
+       ingest and flush work at 0.50 to 0.57 of their rate, while idle stays
+       near 2.5 mW: 19 to 21% against the requirements' 15%.
+     - high
+     - An idle budget by cause on release 2.0's layout, then unit clock gates
+       ahead of the lanes, the flush's parameter side, the divider and the
+       free list, each enabled from a register a cycle ahead, and two event
+       registers of the flush behind gates of their own. Full load stays
+       under 75% of release 1.4's. Measured: the four-lane part's first
+       routed layout read 19.4%, release 2.1's 15.0%; the eight-lane part
+       13.5% to 9.5% at 1.1 GHz.
+     - the idle budget and trials in the run record "Release 2.1 trials";
+       the own power check at ``kvq4`` and at ``kvq-1100`` in sign-off run 10
+   * - KD2
+     - The goal ``ingest_above_lane_rate >= 0`` reads the workload window,
+       whose first group fills at full rate, so it passes up to a flush of
+       2,394 cycles a group, a sustained 428 per mille.
+     - high
+     - The locked goal is at least 70 at ``kvq4`` (572 per mille measured on
+       back-to-back flushes), and the long-workload test holds the exact
+       rate.
+     - sign-off ``goals`` at ``kvq4`` (72 measured); the four-lane
+       long-workload test
+   * - KD3
+     - The long-workload checker asserts ``kv_tready`` high under every beat
+       and equal flush delays, both of which fail in normal operation at four
+       lanes.
+     - medium
+     - At four lanes the test checks flushes back to back from group 1,
+       groups closing 2,048 cycles apart from group 3, and at least 500 per
+       mille after the first two groups; the eight-lane checks stay. A
+       four-lane copy whose flush takes a cycle more fails all three.
+     - ``make long-workload`` (both lane counts and both bad inputs), in CI
+   * - KD4
+     - The locked ``cells = 84000`` cannot fail the size check, which lets
+       synthesis reach 1.5 times the planned size.
+     - low
+     - The value stays twice the planned 42,000 placed cells. Synthesis gives
+       36,583 cells and placement 41,473 without taps, against the plan's
+       36,100 and 42,000.
+     - sign-off ``size`` at ``kvq4``; the run record "Release 2.1 trials"
+   * - KD5
+     - The plan's die of 306.3 x 171.9 um is 1.78:1, outside the locked
+       ``die_aspect``, because 1.8:1 was applied to the core.
+     - low
+     - The die is 1.8:1, 308.61 x 171.45 um, set from the first routed
+       layout's cells and macros at 53%.
+     - sign-off ``goals`` (``die_area_um2`` 52,911, ``die_aspect`` 1.800) and
+       the floorplan check at ``kvq4``

@@ -433,6 +433,13 @@ the lane and divider gates are all at zero whenever their gate is closed, so
 a reset of one cycle acts as before, and a reset of two cycles or more clears
 them from any start state.
 
+Registers that load only on a flush event have gates of their own too: the
+taken group's sequence number and flags (loaded at a take) and the page's
+(loaded at a page start), whose enables come from registered state. Registers
+whose load starts at an input port, such as the published window's sequence
+numbers, stay on the ungated tree, since their enables would lengthen the
+input paths.
+
 The write queues' entry gates stay on the ungated tree. With a gate ahead of
 each queue, the window channels kept no ungated tree net near the window
 macros' clock pins, and the clock-tree stage could not hang those pins on the
@@ -547,7 +554,7 @@ lies within 30 um of that corner on either edge.
        ``scan_*``
 
 Since release 1.2 the floorplan places every pin from a pin table
-(``flow/pins.tsv``), written once from release 1.1's final layout, and the pin
+(``flow/designs/kvq_pins.tsv``), written once from release 1.1's final layout, and the pin
 placer no longer runs. A new synthesis then leaves the pins, their order and
 the abstract where chip integration has them. The floorplan check still holds
 each pin to the side above.
@@ -862,3 +869,10 @@ the ``scan_en`` trunk 12 leaf buffers a buffer. The hand-off views are
 written with the timer's own settings and read back with the constraints'
 derates and driving cells, which removed the input hold gap that release 1.4
 left unexplained (the run record "Release 2.0 trials").
+
+Release 2.1 adds the four-lane part (section The four-lane part) and cuts
+idle power in the shared RTL with the unit gates of section Clock gating and
+two gated sequence registers of the flush, so the eight-lane part is a new
+layout at release 2.0's outline and pins, closed at 1.1 GHz as before. The
+flow reads one settings file per part, and the pins of both parts end short
+of the keep-out's routing blockage (run record "Release 2.1 trials").

@@ -9,7 +9,7 @@ do, and made the own checks able to run on the four-lane part.
 Idle budget of release 2.0 at 1.0 GHz
 -------------------------------------
 
-``make idle-budget BUDGET_BUILD=/var/cache/kvq20-build/kvq`` (commit 7041f11)
+``make idle-budget BUDGET_BUILD=...`` on release 2.0's build (commit aee61f5)
 ran the power check (``scripts/power``) on the routed netlist and SPEF of
 release 2.0's layout (sign-off run 9). The check runs the locked testbench on
 the netlist (``+test=idle``, ``+test=attn_only``, ``+test=workload``) and
@@ -375,8 +375,9 @@ before the first page beat there.
   check's small SRAM case (``scripts/test_power.py``), as there is no four-lane
   netlist to run the locked bench on.
 - The whole own-check run with ``BUILD=build/kvq4`` and the four-lane
-  settings: the RTL's unknown-value check passed at 4 lanes, and the other
-  nine failed because ``build/kvq4`` holds no layout yet. With a misspelt
+  settings, before the part had a layout: the RTL's unknown-value check
+  passed at 4 lanes, and the other nine failed on the missing files, as they
+  must. The runs on the part's layouts are below. With a misspelt
   define in a copy of the design file it stopped at once (``no source reads
   the define KVQ_LANE``).
 - The first such run showed a false pass. The scan shift's cut-chain case
@@ -388,13 +389,243 @@ before the first page beat there.
   ``broken`` rather than ``unreadable``, which is still a failure and was
   left as it is.
 
+The four-lane part's first layouts
+---------------------------------
+
+``make DESIGN=kvq4`` builds the part from ``flow/designs/kvq4.tcl`` with the
+same stage scripts as the eight-lane part. Synthesis gives 37,115 cells
+(42,893 at eight lanes; the plan estimated 36,100), and placement 41,363
+without taps. Placement first stopped twice on the part's own settings:
+
+- The threshold budget stopped at 0.2351 mW against a placement cap of
+  0.2317 mW with a reserve of 0.08 mW, because synthesis's own SLVT cells are
+  already there and the repair found nothing to fix. The reserve is 0.06 mW
+  now (the tree stage added 0.05 mW ahead of its repair on release 2.0).
+- Eighteen spare clusters left free core 87 um from the nearest cluster,
+  twenty 66 um and twenty-two 60.1 um after legalisation, over the 60 um
+  reach. The part has 23 clusters (460 gates and 115 ties, 575 cells, about
+  1.2% of the placed cells).
+
+The first layout (trial 4-1) used the plan's outline, 618 rows by 5,626
+sites, a die of 308.124 x 171.18 um. It met timing at 1.0 GHz (setup +39.84
+ps, hold +7.21 ps, tree stage from -71.4 ps on 11 endpoints) and routed at
+53.2%, with 26,481 um2 of cells and macros. At 53% that asks for a core of
+50,864 um2, so the outline became 619 rows by 5,635 sites (die 308.61 x
+171.45 um, 1.8:1), and the staging macros moved with the east edge.
+
+Its power, before any change for idle (routed netlist and parasitics, typical
+corner, over the workload window at 1.0 GHz, own power check) was 12.460 mW at
+full load, 4.569 mW with attention reads only and 2.412 mW at idle: 19.4% and
+36.7%. The clock group drew 1.439 mW of the idle power, over 826 cells (203
+gates, 623 buffers). That measured the cut that the part needs, about
+0.54 mW at an unchanged full load.
+
+The second layout (trial 4-2) at the new outline met timing (+42.45 ps,
++8.11 ps) and routed at 53.0%, but sign-off failed ``routing`` and ``lvs``:
+``scan_in[5]`` was shorted to ``scan_in[6]`` on M5, with cut-spacing and
+end-of-line errors along ``scan_in[5]`` to ``[9]``. The scaled pin table had
+put those pins at y = 139.25 to 139.73 um, and the keep-out's M1 to M4
+blockage runs out to the die edge from y = 139.29 um, so the router reached
+them from M5 in a crowd of vias. The corner clearance of the pin check was 30
+um from the die corner and did not see it. It is now 32.26 um, 0.1 um short of
+the blockage, and the floorplan check fails trial 4-2's placement on eight
+pins (``scan_in[4]`` to ``[9]``, two ``attn_win_seq``). The scaled table packs
+pins back from that point. Trial 4-3, with the pins moved, met timing
+(+26.98 ps, +7.26 ps) with no routing violation; its own checks passed 9 of
+10, idle at 19.1% of full load (2.367 of 12.375 mW) failing, as expected
+before the cut.
+
+Unit clock gates
+----------------
+
+The idle budget above puts idle power in the ``clk`` tree that no gate stops
+and in the flops behind no gate. One more gate ahead of the existing gates of
+each unit that is idle most of the time stops that unit's subtree at the
+gate. Commit bfde4b9 adds four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit gate
+     - behind it
+     - enable register loads
+   * - ``u_flush.u_gate_lanes``
+     - every lane, the rest register, ``rel_kv`` and ``rel_slot``
+     - the flush port's select stage (``fr_data_next``, a new output of the
+       window), the feed and a five-cycle trail of the feed
+   * - ``u_flush.u_gate_param``
+     - the four bank halves, the parameter beat and the read stage
+     - ``param_read_valid``, ``load_want`` and ``emit_want``
+   * - ``u_stats.u_gate_divider``
+     - the divider and its four result buffers
+     - ``token_done``, ``operand_pending``, ``key_fetch_valid``,
+       ``key_operand_valid`` and the divider's new ``busy`` output
+   * - ``u_page_writer.u_free_list.u_post_gate``
+     - the 32 entry gates
+     - ``free_post_valid``, a register of the register unit
+
+Every enable is a ``clk`` flop loaded in the cycle before the unit needs the
+clock, and every flop that takes a port or a request in its first cycle stays
+ahead of the unit gates, so no port, latency or arbitration changed. A gate
+ahead of each write queue of the window was tried too: with it the tree stage
+stopped (``SRAM u_window.u_k0: no clk tree net within 80 um arrives before
+298.4 ps``), because behind the new gate no ungated leaf net was left near K0's
+clock pin for the SRAM's clock buffer. That change was dropped.
+
+Measured first on the tree stage's netlist without parasitics, at 1.0 GHz
+(standard-cell power, mW; for comparison between the builds only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - idle
+     - attention only
+     - full load
+     - idle share
+   * - eight lanes, before (9b03cb6)
+     - 2.301
+     - 3.822
+     - 16.387
+     - 14.0%
+   * - eight lanes, the flush's two gates only
+     - 1.958
+     - 3.476
+     - 16.394
+     - 11.9%
+   * - eight lanes, bfde4b9
+     - 1.648
+     - 3.159
+     - 16.382
+     - 10.1%
+   * - four lanes, before
+     - 2.115
+     - 3.619
+     - 10.322
+     - 20.5%
+   * - four lanes, bfde4b9
+     - 1.731
+     - 3.204
+     - 10.208
+     - 17.0%
+
+The four-lane builds of this table used the eight-lane floorplan with the
+package edited, so only the eight-lane rows come from the part's own flow.
+Flops behind gates rose from 94.1% to 94.9% (826 always clocked to 712), and
+clock gates from 235 to 239. Each unit gate's enable keeps 466 ps or more of
+setup slack at the slow corner. The extra gate level makes the clock arrive
+later, so the tree stage adds tree buffers and hold cells (at four lanes 101
+and 213 more). The bench at both lane counts, ``tb/run.sh`` at 8 and 4 lanes,
+the window rules, the long workload, the model and script tests, the mutant
+proofs, the equivalence of the placed netlist, coverage and mutants passed;
+the three surviving mutants (12, 90, 92) are the earlier ones, and the one
+mutant drawn in the new logic (99, a redundant term of ``busy``) was proved
+equivalent.
+
+On the routed layouts (trial L1, below) the four-lane part still read 15.2%
+at idle, 1.877 of 12.366 mW. Its idle budget (``scripts/idle_budget`` on the
+routed netlist with the own check's windows) put 0.912 mW in the 81 ``clk``
+tree buffers ahead of the gates and 0.842 mW in the 704 flops behind no gate,
+the largest of which are sequence numbers that load only on events. Commit
+e39ba63 puts two of them, the taken group's and the page's sequence numbers
+and flags in the flush (38 bits), behind gates of their own, whose enables are
+the flush's ``take`` and ``page_start`` from registered state. That took the
+four-lane part to 15.0% (1.826 of 12.179 mW), 0.005 points inside the limit.
+The registers with a port-driven load enable, such as ``attn_win_seq`` and
+``group_seq``, stay ungated, since their enables would start at an input port
+whose paths keep only 6 to 9 ps at 1.1 GHz.
+
+Both parts on whole layouts
+---------------------------
+
+Each trial is a whole layout of both parts from synthesis, ``make DESIGN=kvq``
+at 1.1 GHz (909 ps) and ``make DESIGN=kvq4`` at 1.0 GHz, four threads each and
+eight for routing, side by side. Timing is the flow's timing step at the slow
+(setup) and fast (hold) corner; power is the own check's, on the routed
+netlist and parasitics at the typical corner, at the part's own clock;
+leakage is the last stage's slow-corner report. Figures that rest on the
+SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - part
+     - setup / hold (ps)
+     - hold cells
+     - cell area, spares in (um2), utilization
+     - full / attention / idle (mW)
+     - idle / attention share
+     - leakage (mW), SLVT
+   * - release 2.0 (run 9)
+     - kvq
+     - +21.41 / +7.79
+     - 603
+     - 8,748.3, 52.8%
+     - 21.580 at full load
+     - 13.5% / 24.7%
+     - 0.3311, 5.6%
+   * - 4-3 (ecbda99)
+     - kvq4
+     - +26.98 / +7.26
+     -
+     - 53.0%
+     - 12.375 / 4.515 / 2.367
+     - 19.1% / 36.5%
+     -
+   * - L1 (bfde4b9)
+     - kvq
+     - +5.90 / +7.81
+     -
+     - 52.9%
+     - 21.554 / 4.497 / 2.080
+     - 9.7% / 20.9%
+     -
+   * - L1 (bfde4b9)
+     - kvq4
+     - +29.68 / +7.08
+     -
+     - 53.1%
+     - 12.366 / 4.055 / 1.877
+     - 15.2% / 32.8%
+     -
+   * - L2 (e39ba63)
+     - kvq
+     - +9.05 / +7.89
+     - 729 (544 tree stage, 122 last stage, 63 ``scan_in``)
+     - 8,712.3 (8,652.6 without spares), 52.7%
+     - 21.443 / 4.411 / 2.045
+     - 9.5% / 20.6%
+     - 0.3747, 7.0%
+   * - L2 (e39ba63)
+     - kvq4
+     - +25.46 / +7.55
+     - 471 (400 tree stage, 8 last stage, 63 ``scan_in``)
+     - 7,760.0 (7,705.0 without spares), 52.9%
+     - 12.179 / 4.021 / 1.826
+     - 15.0% / 33.0%
+     - 0.2529, 4.1%
+
+The eight-lane part's setup fell from +21.41 ps to +5.90 ps in L1. Its worst
+path is now ``m_axi_wready`` to ``u_writer.buffer_count[2]``: the port
+budgets count from the mean clock arrival of the registers, and the unit
+gates put many registers one gate later, so the mean moved later and the
+input paths into early-clocked registers lost the difference. L2 reads +9.05
+ps. The threshold budget's caps did not bind in either part (at the eight-lane
+tree stage the cap was 0.593 mW against 0.3746 mW).
+
+L2 is the layout of release 2.1. Sign-off with ``--record`` gave SIGNOFF PASS
+at ``kvq4`` (29 passed; IR drop 0.58%, port skew 24.1 ps).
+
 Not done
 --------
 
-- No four-lane layout exists, so the four-lane part's own checks on a layout
-  (netlist unknown values, scan shift, power, gating share, threshold share,
-  utilization, skew, views) have not run.
-- The three changes are estimated only. None was built, and glitch power
-  was not taken in any window.
-- The attention-only and full-load figures are given for comparison only. No
-  target was read from them at 1.0 GHz.
+- The unit gates were measured one by one only on the tree stage's netlist
+  without parasitics; the divider's and the free list's gates were measured
+  together.
+- No gate was put on registers whose load enable starts at an input port, and
+  the write queues keep their gates at the leaves (the tree stage stopped with
+  a unit gate there).
+- The four-lane part meets its idle share by 0.005 points. A layout that moves
+  full load or idle power by 0.1% can cross it.
+- Glitch power was not taken on either part.

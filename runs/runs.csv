@@ -43,3 +43,10 @@ release-2.0-trial-A,96c0708-dirty,eco,0.84,0.00,7.16,timing step,,0,27410,
 release-2.0-trial-D,cc735dc-dirty,eco,19.04,0.00,7.31,timing step,,0,27411,
 release-2.0-trial-E,57b9e84-dirty,eco,21.41,0.00,7.79,timing step,,0,27421,
 release-2.0,7bda9d9,eco,21.41,0.00,7.79,timing step,,0,27421,
+release-2.1-kvq4-1,133bcb5-dirty,eco,39.84,0.00,7.21,timing step,,0,26481,
+release-2.1-kvq4-2,361aff7,eco,42.45,0.00,8.11,timing step,,,,
+release-2.1-kvq4-3,ecbda99,eco,26.98,0.00,7.26,timing step,,0,,
+release-2.1-L1-kvq,bfde4b9,eco,5.90,0.00,7.81,timing step,,0,,
+release-2.1-L1-kvq4,bfde4b9,eco,29.68,0.00,7.08,timing step,,0,,
+release-2.1-L2-kvq,e39ba63,eco,9.05,0.00,7.89,timing step,,0,27385,
+release-2.1-L2-kvq4,e39ba63,eco,25.46,0.00,7.55,timing step,,0,26430,
