@@ -1,12 +1,16 @@
 Integration notes
 =================
 
-Chinquapin-KVQ is delivered as one hard macro, ``kvq``, for the NPU top, which
+Chinquapin-KVQ is delivered as a hard macro, ``kvq``, for the NPU top, which
 places eight copies, one per KV head. These notes give what the top needs to
-place, connect, time and power it. Release 2.0 is one layout in two speed
-grades: ``kvq-1100`` with ``clk`` at 1.1 GHz and ``kvq`` at 1.0 GHz. Figures
-come from release 2.0's layout and its whole sign-off run at both grades with
-the own checks (run record "Sign-off run 9"), unless another run is named.
+place, connect, time and power it. Release 2.1 comes in two parts. The
+eight-lane part is one layout in two speed grades, ``kvq-1100`` with ``clk``
+at 1.1 GHz and ``kvq`` at 1.0 GHz, at the outline and pins of every earlier
+release. The four-lane part, ``kvq4``, has half the ingest bandwidth, runs at
+1.0 GHz and has an outline of its own (section Release 2.1). The sections
+after Release 2.1 describe the eight-lane part; figures there come from
+release 2.0's layout and its whole sign-off run at both grades with the own
+checks (run record "Sign-off run 9"), unless another run is named.
 
 Outline and pins
 ----------------
@@ -32,7 +36,9 @@ west edges) and M5 (north and south edges).
      - ``clk``, ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*``, ``cpl_*``, ``irq``,
        ``scan_*``
 
-No pin lies within 30 um of the northeast corner on either edge.
+No pin lies within 32.26 um of the northeast corner on either edge, so every
+pin stays clear of the keep-out's M1 to M4 blockage, which reaches the die
+edge.
 
 Every release keeps this outline and these pins. Release 1.2 is a new layout,
 but its floorplan places every pin from a table written from release 1.1's
@@ -170,6 +176,108 @@ equals sign-off run 9's.
      - cover
      - 280.6
      - 171.1
+
+Release 2.1
+-----------
+
+Release 2.1 adds unit-level clock gates ahead of the existing gates of the
+lanes, the flush's parameter side, the divider and the free list, and gates
+two sequence registers of the flush, to cut idle power. The register map,
+``ID`` (0x4B565103), ports and function do not change. The eight-lane part is
+a new layout at release 2.0's outline, pins and pin order, so a top takes its
+new GDS, views, netlist, parasitics and chain table without moving anything.
+The four-lane part is new in this release. Figures are from the layouts that
+``make signoff`` builds, signed in the run record "Sign-off run 10" (setup
+and hold from the sign-off runs with ``--record``, power from the own
+checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``kvq-1100`` and ``kvq`` (eight lanes)
+     - ``kvq4`` (four lanes)
+   * - lanes, sustained ingest
+     - 8, one beat a cycle
+     - 4, half a beat a cycle (the flush sets the pace)
+   * - ``clk`` / ``cfg_clk``
+     - 909 / 1,818 ps and 1,000 / 2,000 ps
+     - 1,000 / 2,000 ps
+   * - constraints, configuration
+     - ``constraints/kvq-1100_func.sdc``, ``signoff/kvq-1100.toml``;
+       ``constraints/kvq_func.sdc``, ``signoff/kvq.toml``
+     - ``constraints/kvq_func.sdc``, ``signoff/kvq4.toml``
+   * - die
+     - 314.44 x 174.69 um
+     - 308.61 x 171.45 um (1.8:1), core 304.29 x 167.13 um
+   * - views
+     - ``views/kvq.lef``, ``views/kvq_slow.lib``, ``views/kvq_fast.lib``
+     - ``views/kvq4/``: the same three files
+   * - setup (func, slow) / hold (fast)
+     - +9.05 / +7.89 ps at 1.1 GHz, +24.05 / +7.89 ps at 1.0 GHz
+     - +25.46 / +7.55 ps
+   * - clock arrival at the registers, ``clk`` early / late, slow view
+     - 288.2 / 335.0 ps (release 2.0: 253.4 / 295.1)
+     - 257.0 / 300.4 ps
+   * - the same, fast view
+     - 171.7 / 197.4 ps (release 2.0: 155.0 / 181.1)
+     - 159.1 / 185.3 ps
+   * - views read back under the port budgets, worst setup / hold
+     - +8.9 / +10.5 ps at 1.1 GHz
+     - +25.3 / +8.2 ps at 1.0 GHz
+   * - standard-cell power, full load / attention only / idle (typical
+       corner, workload window)
+     - 21.443 / 4.411 / 2.045 mW at 1.1 GHz (idle 9.5%, attention only
+       20.6%; release 2.0: 21.580 mW, 13.5% and 24.7%)
+     - 12.179 / 4.021 / 1.826 mW at 1.0 GHz (idle 15.0%, attention only
+       33.0%)
+   * - standard-cell leakage, slow corner; SLVT
+     - 0.3747 mW; 7.0%
+     - 0.2529 mW; 4.1%
+   * - static IR drop, worse rail; port clock skew
+     - 0.60% at 1.1 GHz; 26.9 ps
+     - 0.58%; 24.1 ps
+   * - spare cells
+     - 25 clusters, 500 gates and 125 ties
+     - 23 clusters, 460 gates and 115 ties
+   * - scan
+     - 16 chains, ``cfg_clk`` segment on chain 2
+     - 16 chains of 811 or 812 flops, ``cfg_clk`` segment on chain 2
+
+The unit gates put the registers behind them one gate later, so the
+eight-lane part's clock arrives about 35 ps later at the registers than in
+release 2.0, and every port budget counts from that later arrival. A top that
+balanced its clock to release 2.0's arrival must move it by that much.
+
+Four-lane outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-lane part keeps the eight-lane part's arrangement: ingest on the west
+edge, attention on the north edge, the AXI4 master on the south edge, and the
+register port, completions, interrupt, clocks and scan on the east edge, with
+the 30 x 30 um keep-out at the northeast corner (no cells, M1 to M4
+blocked). Every pin keeps its side and its order along the side. Pin
+positions stand in ``flow/designs/kvq4_pins.tsv``, which
+``scripts/pin_table.py scale`` writes from the eight-lane table, and in
+``views/kvq4/kvq.lef``. Macros, in core coordinates of the lower left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (um)
+   * - window K0, K1, V0, V1 (256x256)
+     - y = 82.08, x = 0, 61.56, 96.822, 158.436
+   * - statistics S0, S1 (64x256)
+     - y = 0, x = 16.2, 69.498
+   * - staging P0, P1, P2 (256x128)
+     - y = 0, x = 217.728, 252.504, 269.352
+
+Its 23 spare clusters (in ``build/kvq4/place/spares.txt``) hold the same
+cells as the eight-lane part's, 16 among the units' cells and 7 that cover the
+rest, with no free point of the core more than 58.2 um from a cluster.
+Chain ends, from the four-lane part's chain table (``scripts/chain_table
+build/kvq4/cts/chains.txt``), lie within 50 um of their ports.
 
 Release 2.0
 -----------

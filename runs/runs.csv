@@ -50,3 +50,5 @@ release-2.1-L1-kvq,bfde4b9,eco,5.90,0.00,7.81,timing step,,0,,
 release-2.1-L1-kvq4,bfde4b9,eco,29.68,0.00,7.08,timing step,,0,,
 release-2.1-L2-kvq,e39ba63,eco,9.05,0.00,7.89,timing step,,0,27385,
 release-2.1-L2-kvq4,e39ba63,eco,25.46,0.00,7.55,timing step,,0,26430,
+release-2.1-kvq,8461ad9,eco,9.05,0.00,7.89,timing step,,0,27385,
+release-2.1-kvq4,8461ad9,eco,25.46,0.00,7.55,timing step,,0,26430,

@@ -5,49 +5,43 @@ NPU. It takes each new token's key and value (128 BF16 channels each) over
 AXI4-Stream, keeps the two most recent 32-token groups at full precision for
 the attention engine, and turns every closed group into a 4,736-byte INT4 page
 (keys per channel, values per token) that it writes to DRAM over AXI4. It is
-one flat ASAP7 macro with nine fakeram SRAMs, closed at 1.1 GHz at the slow
-corner (SS, 0.63 V, 100 C) and signed off from the same layout at 1.1 GHz
-(`kvq-1100`) and at 1.0 GHz (`kvq`). The NPU places eight copies.
+a flat ASAP7 macro with nine fakeram SRAMs, closed at the slow corner (SS,
+0.63 V, 100 C), and comes in two parts built from the same RTL:
 
-![floorplan of release 2.0: macros by slot, cells coloured by unit](doc/floorplan.png)
+| part | lanes | sustained ingest | clock | die | sign-off levels |
+|---|---|---|---|---|---|
+| eight-lane | 8 | one beat a cycle | 1.1 GHz, also signed at 1.0 GHz | 314.44 x 174.69 um | `kvq-1100`, `kvq` |
+| four-lane (`kvq4`) | 4 | half a beat a cycle | 1.0 GHz | 308.61 x 171.45 um | `kvq4` |
 
-The routed block of release 2.0 is in `doc/layout.png`. Both pictures were made
-in the working tree's build, whose final layout equals sign-off run 9's.
+The four-lane part takes `KVQ_LANES=4` from its design file
+(`designs/kvq4.json`); register map, `ID`, ports and pin order are the same.
+The NPU places eight copies of the part it uses.
 
-**Status.** Release 2.0 is commit 7bda9d9: the 1.1 GHz speed grade of release
-1.4's function, register map, outline and pins, in a new layout closed at 909
-ps. No RTL changed. The flow spends SLVT cells from the slow-corner leakage
-target, takes the `rst_n` gates of the two readies back onto the port buffer,
-gives the `scan_en` trunk 12 leaf buffers a buffer, and writes and reads back
-the hand-off views as a top reads them. `make release` on a clean checkout
-of it, in an environment holding only `PATH` and `HOME`, gave SIGNOFF PASS at
-`kvq-1100` and at `kvq` with every own check passing (run record "Sign-off
-run 9"). Every target of the grade is met (section Release 2.0 against
-release 1.4). Main builds release 2.0.
+![floorplan of release 2.1's eight-lane part: macros by slot, cells coloured by unit](doc/floorplan.png)
 
-Release 1.4 is commit 061389c, the 1.0 GHz base: a new layout of release
-1.3's function at its outline and pins, signed by `make release` in sign-off
-run 8. Its glitch power stayed above release 1.1's (2.045 mW against 1.956
-mW) after three attempts, a miss that stays with its commit.
+The routed eight-lane block is in `doc/layout.png`, and the four-lane part's
+floorplan and routed block in `doc/floorplan_kvq4.png` and
+`doc/layout_kvq4.png`. The pictures were made in the working tree's build of
+commit 8461ad9, whose final layouts are the ones signed in sign-off run 10.
 
-Release 1.3 is commit 00e3f34: ECO 2, which adds `STATUS` bit 4
-(the live level of `FREE_COUNT < FREE_LOW`) and makes `ID` read 0x4B565103,
-as a metal-only change on release 1.2's final database with six of its spare
-gates. `make release` on a clean checkout of it gave SIGNOFF PASS for release
-1.2 and for release 1.3 (run record "Sign-off run 7"). Its ECO stage,
-configuration and bad inputs stay with that commit.
+**Status.** Release 2.1 is commit 8461ad9. It adds the four-lane part and cuts
+idle power in the shared RTL with unit clock gates, so the eight-lane part is
+a new layout at release 2.0's outline and pins. `make release` on a clean
+checkout of it, in an environment holding only `PATH` and `HOME`, gave SIGNOFF PASS at `kvq-1100` (32 passed), `kvq` (31) and `kvq4` (30) with every own check of both parts passing, in 100 minutes
+(run record "Sign-off run 10"). Every target of both parts is met (sections
+Release 2.1 against release 2.0 and The four-lane part against its targets);
+the four-lane part's idle share is met by 0.005 points. Main builds release
+2.1.
 
-Release 1.2 is commit d37576c: a new layout of release 1.1's
-function at release 1.1's outline, ports and pins, which removes most of
-release 1.1's hold repair at its causes (571 hold-repair cells in place of
-3,019), gates the lanes' parameter registers, holds two wide operand buses
-at zero while they are unread, and carries 500 spare gates. `make release` on
-a clean checkout of it, in an environment holding only `PATH` and `HOME`,
-gave SIGNOFF PASS with every own check passing (run record "Sign-off run
-6"). Four of the release's own recovery targets are missed and listed in
-`signoff/pending`: full-load power 4.9% below release 1.1 (5% asked),
-standard-cell area 1.4% below (2% asked), and slow-corner leakage and glitch
-power above release 1.1's.
+Release 2.0 is commit 7bda9d9, the 1.1 GHz grade of release 1.4's function
+in a new layout, signed at `kvq-1100` and `kvq` by `make release` in sign-off
+run 9. Release 1.4 is commit 061389c, the 1.0 GHz base, signed in sign-off
+run 8; its glitch power stayed above release 1.1's (2.045 mW against 1.956
+mW) after three attempts, a miss that stays with its commit. Release 1.3 is
+commit 00e3f34, ECO 2 as a metal-only change on release 1.2's final database
+(sign-off run 7). Release 1.2 is commit d37576c, a new layout of release 1.1's
+function that removed most of its hold repair (sign-off run 6); four of its
+recovery targets were missed and stay with that commit.
 
 | release | commit | contents | signed by |
 |---|---|---|---|
@@ -58,13 +52,71 @@ power above release 1.1's.
 | 1.3 | 00e3f34 | release 1.2 with ECO 2 (`STATUS` bit 4, `ID` 0x4B565103) on six spare gates, metal only, on release 1.2's final database; the RTL and bench changes are patches in `eco/` | run record "Sign-off run 7" |
 | 1.4 | 061389c | release 1.3's function with ECO 2 in `rtl/` and `tb/`, a new layout at release 1.0's outline and pins: per-corner port budgets in the repair sessions, chain ends at their ports, the `cfg_clk` segment on chain 2, `scan_in` delay cells, only the value queue's beat data held, 25 new spare clusters | run record "Sign-off run 8" |
 | 2.0 | 7bda9d9 | the 1.1 GHz grade of release 1.4's function at its outline and pins, signed at `kvq-1100` and `kvq` from one layout: threshold budget from the leakage target, the `rst_n` paths' gates on the port buffer, a finer `scan_en` trunk, views written with the timer's settings and read back with derates and drivers, the 32-group ingest test | run record "Sign-off run 9" |
+| 2.1 | 8461ad9 | two parts from one RTL: the eight-lane part in a new layout at release 2.0's outline and pins, signed at `kvq-1100` and `kvq`, and the four-lane part `kvq4` in an outline of its own at 1.0 GHz; unit clock gates and two gated flush registers for idle power, one layout settings file per part, pins short of the keep-out's blockage, views read back with the SRAMs' derate, the long-workload test at both lane counts | run record "Sign-off run 10" |
 
-Main's `rtl/`, `tb/` and flow build release 2.0; `make signoff` signs it
-with `signoff/kvq-1100.toml` and then `signoff/kvq.toml`. An earlier release
-is rebuilt from its own commit: `git checkout COMMIT` in a clean clone and
-`make release` there (release 1.4 for the 1.0 GHz base). `make signoff` also
-builds release 1.0's commit through placement in `build/release-1.0`,
-because its pins are the start of the `[frozen]` table.
+Main's `rtl/`, `tb/` and flow build release 2.1. `make signoff` builds both
+parts side by side (`make DESIGN=kvq` and `make DESIGN=kvq4`, in
+`build/kvq` and `build/kvq4`) and signs `signoff/kvq-1100.toml`,
+`signoff/kvq.toml` and `signoff/kvq4.toml` in turn, then runs each part's own
+checks. An earlier release is rebuilt from its own commit: `git checkout
+COMMIT` in a clean clone and `make release` there. `make signoff` also builds
+release 1.0's commit through placement in `build/release-1.0`, because its
+pins are the start of the eight-lane part's `[frozen]` table.
+
+### Release 2.1 against release 2.0
+
+The eight-lane part's figures come from sign-off run 10 and its own checks
+at 1.1 GHz, or from the working tree's build of the same commit (trial L2 of
+the run record "Release 2.1 trials"). Release 2.0's come from sign-off run 9.
+Power is at the typical corner over the workload window with zero-delay
+activity at 1.1 GHz; figures that rest on the SRAMs' typical-only views are
+estimates.
+
+| figure | target | release 2.0 | release 2.1 | run of release 2.1 |
+|---|---|---|---|---|
+| setup, func, slow corner, 1.1 GHz / 1.0 GHz | >= 0 | +21.41 / +36.41 ps | +9.05 ps (`m_axi_wready` to `u_writer.buffer_count[2]`) / +24.05 ps | sign-off run 10 |
+| hold, fast corner | >= 0 | +7.79 ps | +7.89 ps | sign-off run 10 |
+| standard-cell area without spares / with spares (`cell_area_um2`) | at most 9,084 / 9,144 um2 | 8,688.5 / 8,748.3 um2 | 8,652.6 / 8,712.3 um2 | working tree; sign-off run 10 (goals) |
+| full-load standard-cell power | at most 22.6 mW | 21.580 mW | 21.443 mW | own checks |
+| idle / attention-only share of full load | at most 15% / 45%, idle below 13.5% | 13.5% / 24.7% | 9.5% / 20.6% (2.045 / 4.411 mW) | own checks |
+| flops behind clock gates | at least 90% | 94.1% | 95.2% | own checks |
+| standard-cell leakage, slow corner; SLVT | at most 0.623 mW; 32% | 0.3311 mW; 5.6% | 0.3747 mW; 7.0% | working tree (last stage's report); own checks |
+| hold-repair cells | at most 1,000 | 603 | 729 (544 tree stage, 122 last stage, 63 `scan_in` delay cells) | working tree |
+| spare cells | 500 gates and 125 ties, all free | met | 500 gates and 125 ties in 25 clusters, all free | working tree |
+| scan | 16 chains, end flops within 50 um of their ports | worst 39.8 um | 16 chains shift, worst end flop 44.8 um | own checks |
+| views read back under the 1.1 GHz budgets, SRAM paths at their own derate | every port within budget | +21.3 / +7.9 ps | +8.9 / +10.5 ps | own checks |
+| static IR drop, worse rail; port clock skew | at most 3%; 50 ps | 0.55%; 20.9 ps | 0.60%; 26.9 ps | sign-off run 10 |
+| clock arrival at the registers, slow view, early / late | (reported) | 253.4 / 295.1 ps | 288.2 / 335.0 ps | views |
+
+Setup at 1.1 GHz fell by 12 ps because the unit gates put many registers one
+gate later: port budgets count from the registers' mean clock arrival, so
+inputs into early-clocked registers lost the difference.
+
+### The four-lane part against its targets
+
+Figures come from sign-off run 10 at `kvq4` and the part's own checks at 1.0
+GHz, or from the working tree's build of the same commit.
+
+| target | limit | `kvq4` | run |
+|---|---|---|---|
+| setup, func, slow corner, 1.0 GHz; hold | >= 0 | +25.46 ps; +7.55 ps | sign-off run 10 |
+| lanes; ingest over the workload window | 4; at least 570 per mille | 4; 572 | sign-off run 10 (goals) |
+| sustained ingest | at least 500 per mille | 500 after the first two groups, groups 2,048 cycles apart, flushes back to back | `make long-workload` |
+| attention latency | 4 cycles (at most 5) | 4 | sign-off run 10 |
+| die; utilization | 52,000 to 53,400 um2, 1.795 to 1.805; 53% | 308.61 x 171.45 um, 52,911 um2, 1.800; 52.9% | sign-off run 10 (goals); own checks |
+| full-load standard-cell power | at most 14.67 mW | 12.179 mW | own checks |
+| idle / attention-only share | at most 15% / 45% | 15.0% / 33.0% (1.826 / 4.021 mW) | own checks |
+| flops behind clock gates | at least 90% | 94.7% | own checks |
+| standard-cell leakage, slow corner; SLVT | at most 0.3117 mW; 32% | 0.2529 mW; 4.1% | working tree (last stage's report); own checks |
+| standard-cell area without spares / with spares | (reported) | 7,705.0 / 7,760.0 um2 | working tree; sign-off run 10 |
+| hold-repair cells | at most 1,000 | 471 (400 tree stage, 8 last stage, 63 `scan_in` delay cells) | working tree |
+| spare cells | about 1% of placed cells, all free | 460 gates and 115 ties in 23 clusters (1.2%), all free | working tree |
+| scan | 16 chains, end flops within 50 um | 16 chains of 811 or 812 flops shift, worst end flop 42.3 um, `cfg_clk` segment on chain 2 | own checks |
+| clk less cfg_clk insertion | at most 20 ps | 6.8 ps | own checks |
+| static IR drop (SRAMs at 6, 4 and 3 mW); port clock skew | at most 3%; 50 ps | 0.58%; 24.1 ps | sign-off run 10 |
+| views read back under the 1.0 GHz budgets | every port within budget | +25.3 / +8.2 ps | own checks |
+| DRC, LVS, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.0% lines, 98.5% branches; 29 of 30, 18 of 20 | sign-off run 10 |
+| synthesized cells | (plan: 36,100) | 36,583 | sign-off run 10 (size) |
 
 ### Release 2.0 against release 1.4
 
@@ -199,46 +251,25 @@ changes for release 1.2".
 
 ## Targets and results
 
-Targets are the requirements'; the 1.1 GHz grade's clock and port budgets are
-those of its locked limits. Figures are release 2.0's and come from the run
-named in the last but one column. Sign-off run 9 is `make release` on a clean
-checkout of commit 7bda9d9 in an environment holding only `PATH` and `HOME`;
-"own checks, run 9" are the project's checks that the same `make release`
-ran after sign-off, at 1.1 GHz. Figures that rest on the SRAMs' typical-only
-timing views or on their stated power are estimates. The last column is
-release 1.4's, from sign-off run 8 at 1.0 GHz.
-
-| target | limit | release 2.0 | run | release 1.4 (run 8) |
-|---|---|---|---|---|
-| clock, func mode, slow corner (SS, 0.63 V, 100 C) | 1.1 GHz (`kvq-1100`) and 1.0 GHz (`kvq`), setup slack >= 0 | +21.4 ps at 1.1 GHz, `rst_n` to `attn_req_ready`; +36.4 ps at 1.0 GHz (estimate: SRAM views) | sign-off run 9 | 1.0 GHz only, +21.5 ps |
-| hold, every mode and corner | >= 0 | +7.8 ps (fast corner) at both grades | sign-off run 9 | +8.0 ps |
-| die | 1.8:1, area and aspect as fixed at RTL freeze | 314.44 x 174.69 um, 54,930 um2, 1.800 | sign-off run 9 (goals, frozen) | the same |
-| outline, ports, pins, pin order | release 1.4's | equal to release 1.0's placement stage, at both grades | sign-off run 9 (frozen) | the same |
-| utilization (cells + macros) / (core - keep-out) | 53% | 52.8% | own checks, run 9 | 52.7% |
-| placed cells | about 47,000 | 48,833 placed, spare cells and the nine SRAMs included; 42,884 in the synthesis netlist | sign-off run 9 (size) | 48,701; 42,351 |
-| quantizer lanes | 4 to 8 | 8 | sign-off run 9, workload | 8 |
-| ingest rate | at least 125 x lanes per mille of cycles | 1000; 1000 over 32 groups in the long-workload test | sign-off run 9, workload; `make long-workload` | 1000 |
-| attention latency, no contention | at most 5 cycles | 4 | sign-off run 9, workload | 4 |
-| idle standard-cell power | at most 15% of full load | 13.5% (2.911 mW at 1.1 GHz) | own checks, run 9 | 13.2% |
-| attention-only standard-cell power | at most 45% of full load | 24.7% (5.326 mW) | own checks, run 9 | 24.5% |
-| flops behind clock gates | at least 90% | 94.1% | own checks, run 9 | 94.1% |
-| SLVT cells | at most 32% | 5.6% | own checks, run 9 | 5.4% |
-| clk less cfg_clk mean insertion | at most 20 ps at each corner | 3.4 ps at the worse corner | own checks, run 9 | 6.7 ps |
-| static IR drop per rail | at most 3% | 0.51% VDD, 0.55% VSS at 1.1 GHz (estimate: SRAM power) | sign-off run 9 | 0.40% |
-| power of the IR check, full-load window | (reported) | 96.5 mW at 1.1 GHz, 87.9 mW at 1.0 GHz, SRAMs at Liberty plus stated power (estimate) | sign-off run 9 | 87.8 mW |
-| port clock skew, clk | at most 50 ps | 20.9 ps | sign-off run 9 | 17.2 ps |
-| DRC, LVS, routing, antennas | none beyond a stock block's | pass; ASAP7 has no antenna rules | sign-off run 9 | pass |
-| line and branch coverage | at least 90% | 99.5% and 98.0% | sign-off run 9 | 99.5% and 98.0% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off run 9 | 29 of 30, 18 of 20 |
-| scan | 16 balanced chains | 16 chains of 872 flops shift, each from and to a flop within 50 um of its ports (worst 39.8 um; integration notes, section Scan chains) | own checks, run 9 | worst 43.9 um |
-| hand-off views read back under the port budgets | every port within budget | setup +21.3 ps, hold +7.9 ps under the 1.1 GHz budgets | own checks, run 9 | +34.1 / +0.05 ps, read without derates or drivers |
-
-The flow's own timing step, which reads the routed layout one corner at a time
-as sign-off does, gives the same slacks as sign-off to 0.01 ps (run records
-"Timer", "Layout 6" and "Release 1.2 trials"; sign-off run 9 against the
-build's timing step).
+Targets are the requirements', with each grade's clock and port budgets from
+its locked limits and the release's own targets from its plan. Release 2.1's
+figures stand in the two tables above, the eight-lane part's against release
+2.0 and the four-lane part's against its targets; release 2.0's full table of
+targets is in its commit. Both parts reach 100% of the specified ingest for
+their lane count, keep the attention latency at 4 cycles, and pass DRC, LVS,
+routing, coverage and mutants at every level (sign-off run 10). The flow's
+own timing step reads the routed layout one corner at a time as sign-off
+does, and gives the same slacks as sign-off to 0.01 ps (setup +9.05 ps at
+`kvq-1100` and +25.46 ps at `kvq4` in both).
 
 ### Closed
+
+Release 2.1 (commit 8461ad9): every sign-off check at `kvq-1100`, `kvq` and
+`kvq4`, with the `[frozen]` table of the eight-lane part, the goals of both
+parts, the record of figures (`runs/signoff.csv`, one set a level), the
+twelve planted faults (at `kvq-1100`) and the committed views of both parts;
+every own check of both parts; every target of both tables above; the design
+review's KD1 to KD5, each with the run or test that its table names.
 
 The items below are releases 2.0, 1.4, 1.3 and 1.2 as signed at their
 commits (7bda9d9, 061389c, 00e3f34, d37576c); the files and targets they name
@@ -270,38 +301,34 @@ are in those commits.
 
 ### Open
 
+- The four-lane part meets its idle share by 0.005 points (15.0%, 1.826 of
+  12.179 mW). Registers whose load starts at an input port (the published
+  window's sequence numbers, `group_seq`) and the write queues' entries stay
+  on the ungated tree: gating the first would lengthen input paths that keep
+  6 to 9 ps at 1.1 GHz, and a unit gate ahead of the write queues stopped the
+  clock-tree stage (run record "Release 2.1 trials").
+- The unit gates moved the eight-lane part's clock arrival at the registers
+  about 35 ps later, and its setup at 1.1 GHz from +21.41 to +9.05 ps on input
+  paths. A top balanced to release 2.0's arrival must move its clock.
+- The unit gates' enables reset to on; a reset of one cycle from an unknown
+  state is not driven by any test.
 - The placement and tree stages' setup repairs size every cell together,
-  also on paths that meet (9,355 and 11,151 cells, most of them moved to
-  another threshold). Held to the failing paths' cells the tree stage's
-  repair changed nothing and left -43.9 ps (trial B), and no other bound was
-  tried. Synthesis moves the area by about 1% between source changes.
-- Release 2.0's commit read a cell's slack in the threshold budget without
-  the escapes of its name, so under a binding cap it would have taken cells
-  back in the wrong order; its caps never bound, and main mends it with a bad
-  input (`make vt-budget-check-bad`, on a built layout, not in CI).
-- The own power, idle and attention-only figures are taken at 1.1 GHz only;
-  at 1.0 GHz sign-off's power check alone runs. The glitch script still runs
-  its bench at 1.0 GHz, so glitch power at 1.1 GHz is not known.
-- The views check reads the 1.1 GHz budgets only. A top that times the block
-  by its views should keep about 2 ps of hold margin on the block's inputs,
-  since the views read them up to 1.8 ps better than the timing step at the
-  fast corner. Paths from an SRAM to an output get the cells' 5% derate in
-  the read-back instead of the SRAMs' 10%.
-- The long-workload test compares each group's flush start with group 0's
-  at 8 lanes and does not pin the 4 cycles. At 4 lanes it holds groups 0 to
-  2 to no spacing and does not check where ingest stalls. It runs in
-  Verilator only and does not compare pages with the model.
+  also on paths that meet; held to the failing paths' cells (release 2.0,
+  trial B) the repair changed nothing, and no other bound was tried.
+  Synthesis moves the area by about 1% between source changes.
+- Glitch power was not taken on either part of release 2.1; the glitch
+  script still runs its bench at 1.0 GHz and at eight lanes.
+- A top that times the block by its views should keep about 2 ps of hold
+  margin on the block's inputs. No output of either part is reached from an
+  SRAM without a register, so the SRAM derate of the views check changed no
+  figure.
+- The long-workload test does not pin the eight-lane flush delay of 4 cycles,
+  does not check where four-lane ingest stalls, runs in Verilator only and
+  does not compare pages with the model.
 - Release 1.4's glitch power miss (2.045 mW against 1.956 mW) stays with its
-  commit; the lane parameter gates' clock skew, which its glitch record names
-  as a cause, was not changed. Release 1.3's open items (M5 and V4 changed,
-  `STATUS` read on the edge of a pop) and releases 1.2 and 1.3's four
-  recovery misses stay with their commits.
-- `LANES` = 4 is allowed; the bench runs pass with it, but it has not been
-  built or signed off. The own checks read its defines from its design file,
-  and of them only the RTL's unknown-value check has run on it, for want of
-  a four-lane layout. Sign-off's DRC deck checks a fifth of the die's
-  windows a run. Glitch power is not in sign-off's power figure and is given
-  apart. SRAM leakage at the slow corner is not known (typical views only).
+  commit, as do release 1.3's open items and releases 1.2 and 1.3's four
+  recovery misses. Sign-off's DRC deck checks a fifth of the die's windows a
+  run. SRAM leakage at the slow corner is not known (typical views only).
 - The `free_low` run leaves some orders untested, listed in the verification
   document, section Testbench. Surviving mutants and their proofs are listed
   in its section Coverage and mutants.
@@ -316,14 +343,15 @@ are in those commits.
 | `tools/bench_four_state.sh` | the same eleven runs in the four-state simulator |
 | `python3 -m pytest -q model` | the reference model's unit tests |
 | `python3 model/gen_vectors.py` | writes the testbench vectors in `tests/cases/` |
-| `make place` | synthesis, scan, floorplan with the pins from `flow/pins.tsv`, power grid, placement and spare cells |
+| `make place` | synthesis, scan, floorplan with the pins from the part's table, power grid, placement and spare cells; every build target takes `DESIGN=kvq` (the default, the eight-lane part, in `build/kvq`) or `DESIGN=kvq4` (the four-lane part, in `build/kvq4`), whose layout settings are `flow/designs/DESIGN.tcl` |
+| `make pin-table-kvq4`, `make DESIGN=kvq4 pin-table-generated` | write the four-lane part's pin table from the eight-lane part's, and hold the committed table to what the script writes |
 | `make pin-table-check pin-table-check-bad` | every placed pin against the pin table, and the check seen to fail on a moved pin |
 | `make gds views` | clock trees, scan order, routing, the last repair stage, GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make frozen-start` | release 1.0's layout through placement, built from its commit in `build/release-1.0`: the start of sign-off's `[frozen]` table |
 | `make picture-floorplan` | the floorplan picture of the routed layout (`doc/floorplan.png` is a copy) |
 | `make mutant-proofs` | the proofs of the surviving mutants and their bad inputs (about 7 minutes) |
-| `make views-commit` | copies the built LEF abstract and both Liberty views into `views/`, the copies that chip integration receives |
-| `make own-checks` | the project's own checks on the routed block; `BUILD=build/kvq4 CHECKS=build/checks-kvq4 SIGNOFF_CONFIG=signoff/kvq4.toml FUNC_SDC=constraints/kvq_func.sdc DESIGN_JSON=designs/kvq4.json scripts/own_checks.sh` runs them on the four-lane part, whose defines then reach every RTL and bench compile and whose lane count each compile must print |
+| `make views-commit` | copies the built LEF abstract and both Liberty views into `views/` (`views/kvq4/` with `DESIGN=kvq4`), the copies that chip integration receives |
+| `make own-checks` | the project's own checks on the part's routed block at the grade its flow closes, into `build/checks-DESIGN`; for the four-lane part the design file's defines reach every RTL and bench compile, and each compile must print the lane count |
 | `make leakage` | leakage of the hand-off netlist at the typical and the slow corner |
 | `make idle-budget` | standard-cell power at idle, attention only and full load at 1.0 GHz by group, by unit and along the clock trees, with the always-clocked registers (`BUDGET_BUILD` names another build; run record "Release 2.1 trials") |
 | `make hold-report` | each endpoint's hold slack at the fast corner after the clock-tree stage, after routing, around the ECO's hold repair and on the final layout, with the drift between them, and the hold-repair cells by stage and cause (`HOLD_SOURCE`, `HOLD_FINAL` and `HOLD_SIGNOFF` name another build; run record "Baseline 1.1: hold repair by stage and cause, and the drift of hold slack") |
@@ -331,7 +359,7 @@ are in those commits.
 | `make hold-check-bad` | the hold scripts on their small cases and bad inputs |
 | `make agreement` | every endpoint's setup and hold slack on the final layout in the last stage's session set-up against the timing step, by scene and kind (`AGREEMENT_SOURCE` names another stage folder, `AGREEMENT_FLOW` another flow folder; run record "Hold margin of the last stage for release 1.4") |
 | `make port-budget-check-bad` | the repair sessions' port budget wrapper on each form of a reference pin that it must refuse (needs a final layout) |
-| `make signoff` | the flow from a clean build to GDS, the views, the pictures and the start layout of `[frozen]`, then sign-off at `kvq-1100` and at `kvq` and the own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
+| `make signoff` | both parts' flows from a clean build to GDS, side by side (`make layouts`, logs in `build/layout-PART.log`), the views, the pictures and the start layout of `[frozen]`, then sign-off at `kvq-1100`, `kvq` and `kvq4` and each part's own checks; it first checks that the tools are on the path, reports what it takes from the environment (`PATH`, `FLOW_HOME`) and installs missing Python packages of `model/requirements.txt` into `build/python`, and stops with a message if it cannot |
 | `make release` | the same with sign-off's release bars, under which nothing may stay open |
 | `make scan-reorder-check-bad` | the scan reorder's guards on 15 planted faults (needs a build through the clock-tree stage) |
 | `make scan-ends-check-bad` | the scan shift check on a chain table with two end flops swapped, and on a copy of the final layout with chain 0's first flop 60 um off; both must fail |
@@ -361,10 +389,11 @@ every generated file and is never committed.
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
 | `constraints/` | SDC of the `func` mode at each grade and of the `shift` mode |
-| `flow/` | the layout scripts, one a stage |
+| `flow/` | the layout scripts, one a stage, the shared settings, and each part's settings and pin table in `flow/designs/` |
 | `scripts/` | the project's own checks and report scripts |
-| `signoff/` | the sign-off configurations of both grades, their locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both grades of the eight-lane part and of the four-lane part, their locked limits and the pending list |
+| `designs/` | the four-lane part's design file for sign-off (the eight-lane part's is `design.json`) |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off LEF abstract and Liberty views of release 2.0's layout, generated by `make views views-commit`; earlier releases' views are in their commits |
+| `views/` | the hand-off LEF abstract and Liberty views of release 2.1's eight-lane part, and in `views/kvq4/` the four-lane part's, generated by `make views views-commit`; earlier releases' views are in their commits |
 | `tests/cases/` | test inputs the project writes |
