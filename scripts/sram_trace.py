@@ -127,10 +127,10 @@ def rewrite(source, target, scope, outputs):
                 output.write(replaced.get(index, line))
             if not real_codes:
                 shutil.copyfileobj(handle, output, 1 << 22)
-            for line in handle:
-                if line[:1] in "rR" and line.split()[-1] in real_codes:
-                    continue
-                output.write(line)
+            else:
+                for line in handle:
+                    if line[:1] not in "rR" or line.split()[-1] not in real_codes:
+                        output.write(line)
     return given, missing
 
 

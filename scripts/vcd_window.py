@@ -6,6 +6,7 @@ import argparse
 import re
 import sys
 
+REAL_TYPES = ("real", "realtime")
 UNITS = {"s": 1e15, "ms": 1e12, "us": 1e9, "ns": 1e6, "ps": 1e3, "fs": 1.0}
 
 
@@ -49,12 +50,10 @@ def cut(source, target, from_ns, to_ns):
     # Real variables are left out. The timer does not read them, and its
     # reader takes an identifier that starts with '#' after a real value for a
     # time, and stops.
-    real_codes = set(re.findall(r"\$var\s+(?:real|realtime)\s+\d+\s+(\S+)\s", "".join(header)))
-    other_codes = set(re.findall(r"\$var\s+(?!real\s|realtime\s)\S+\s+\d+\s+(\S+)\s", "".join(header)))
-    real_codes -= other_codes
-    header = [line for line in header
-              if not re.match(r"\s*\$var\s+(?:real|realtime)\s+\d+\s+(\S+)\s", line)
-              or re.match(r"\s*\$var\s+\S+\s+\d+\s+(\S+)\s", line).group(1) not in real_codes]
+    declared = [re.match(r"\s*\$var\s+(\S+)\s+\d+\s+(\S+)\s", line) for line in header]
+    real_codes = {found.group(2) for found in declared if found and found.group(1) in REAL_TYPES}
+    real_codes -= {found.group(2) for found in declared if found and found.group(1) not in REAL_TYPES}
+    header = [line for line, found in zip(header, declared) if not (found and found.group(2) in real_codes)]
     text = "".join(header)
     tick = femtoseconds_per_tick(text)
     start = round(from_ns * 1e6 / tick)
