@@ -4,7 +4,7 @@ Power baseline of release 1.1
 Release 1.2 is a new layout of the same function, and it should recover power
 and area mostly from hold repair. This record gives the power figures of release
 1.1 that it will be compared with, on release 1.1's final layout (layout 6 with
-ECO 1, built from commit b791fce in ``/var/cache/rel11-build``). Before taking
+ECO 1, built from commit b791fce in a build folder of its own, ``B`` below). Before taking
 them we corrected the power script, which gave the SRAMs' read-data pins and
 the cell inputs on their nets no activity. The figures of the script before
 the correction are given beside the new ones.
@@ -97,11 +97,11 @@ The runs
 All runs were made on commit f837d91 (the scripts of commit cc5f196), one after
 another, each with four threads at most, writing to ``build/baseline``. The old
 script is that of commit 2bfe81b, the same as at b791fce, run from an export of
-that commit. ``N`` stands for ``/var/cache/rel11-build/eco1/views``::
+that commit. ``N`` stands for ``B/eco1/views``::
 
    scripts/power --netlist N/kvq.v --spef N/kvq.spef --simulate --work build/baseline/power
    scripts/leakage --netlist N/kvq.v --corners TT SS --work build/baseline/leakage
-   scripts/glitch_power --build /var/cache/rel11-build/eco1 --threads 2 --work build/baseline/glitch
+   scripts/glitch_power --build B/eco1 --threads 2 --work build/baseline/glitch
 
 The power run took 5 minutes 50 seconds, the leakage run 86 seconds and the
 glitch run 9 minutes. For the table of the correction the corrected script
@@ -384,7 +384,7 @@ standard cells, well taps included, and 18,497.6 um2 for the nine SRAMs, at
 53.0% utilization. Without the 6,015 well taps (175.4 um2, summed from the DEF
 and the kit's LEF) the 50,862 cells take 8,848.06 um2, which is sign-off's
 ``cell_area_um2`` of release 1.1 (8,848.1 um2, in
-``/var/cache/rel11-build/signoff/kvq-eco1/report.json``).
+``B/signoff/kvq-eco1/report.json``).
 ``scripts/count_cells.py`` counts 50,871 cells and macros in the netlist, of
 them 6,539 buffers, 10,373 inverters, 13,936 scan flops and 211 clock gates.
 

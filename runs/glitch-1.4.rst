@@ -69,15 +69,15 @@ Layouts
      - built from
      - bench
    * - A, release 1.1
-     - ``/var/cache/h-glitch-build/rel11-build/eco1``
+     - a build of its own, ``eco1``
      - an export of b791fce, ``make eco gds views`` then ``make eco1 eco1-sources``
      - release 1.1's, the ECO's patched copy in ``eco1/src``
    * - B, release 1.3
-     - ``/var/cache/rel13-build/eco2``
+     - a build of its own, ``eco2``
      - 00e3f34, release 1.2's layout with ECO 2
      - release 1.3's, in ``eco2/src``
    * - C, main
-     - ``/var/cache/t0-build/kvq``
+     - a build of its own, ``kvq``
      - cfc3179 with release 1.2's flow
      - cfc3179's
    * - D, main's flow with release 1.1's RTL

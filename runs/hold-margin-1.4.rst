@@ -40,13 +40,13 @@ The disagreement below is the timing step's slack less the stage view's, in ps,
 so a negative figure is a stage view that reads the endpoint better than
 sign-off. Each cell gives min / 1% / 5% / median / max.
 
-* Before: the start commit's final layout (``/var/cache/t0-build/kvq``, commit
+* Before: the start commit's final layout (a build of its own, commit
   cfc3179), stage view with the start commit's flow. Tables in
   ``build/kvq/agreement_before`` of branch h-br3.
 * After: the same layout, stage view with this branch's flow
   (``build/kvq/agreement_after``).
 * New layout: ``make eco gds views`` on this branch (commit 9c5a136), in
-  ``build/kvq`` (``/var/cache/h-br3-build/kvq``), 4 threads and 8 for
+  ``build/kvq`` of a clone, 4 threads and 8 for
   routing, and ``make agreement`` on it (``build/kvq/agreement``). Synthesis
   came from the copy of the start commit's build. The placement was run again
   and gave the same DEF.

@@ -14,10 +14,10 @@ The run
 -------
 
 On commit 98cae81, on release 1.0's hand-off netlist (``make release`` on
-commit 4416e79, build folder ``/var/cache/release-build``), two corners side
+commit 4416e79, build folder ``R``), two corners side
 by side, 66 s::
 
-   scripts/leakage --netlist /var/cache/release-build/kvq/views/kvq.v --work build/checks/leakage
+   scripts/leakage --netlist R/kvq/views/kvq.v --work build/checks/leakage
 
 Lines from its report::
 

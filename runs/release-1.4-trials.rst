@@ -11,7 +11,7 @@ by stage, standard-cell area without taps and spare cells
 power script (typical corner, workload window), glitch power at full load,
 slow-corner standard-cell leakage and the SLVT share. Power, glitch and
 leakage rest partly on the SRAMs' typical-only views and are estimates. The
-build folders named are under ``/var/cache`` of the machine that ran them.
+build folders named lay outside the repository on the machine that ran them.
 
 Trials
 ------

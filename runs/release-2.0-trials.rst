@@ -10,7 +10,7 @@ closed against the 1.1 GHz constraints and measured with the same scripts as
 release 1.4: the timing step (func, one corner a session), ``make
 trial-figures``, ``make endpoints-by-unit`` and the stages' own reports. Power
 and leakage rest partly on the SRAMs' typical-only views and are estimates.
-The build folders named are under ``/var/cache/trials`` of the machine that
+The build folders named lay outside the repository on the machine that
 ran them.
 
 Where the time goes

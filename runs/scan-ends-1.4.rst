@@ -52,9 +52,9 @@ well as the counts.
 Results
 -------
 
-Before is the start commit cfc3179, built whole (build folder
-``/var/cache/t0-build/kvq``). After is commit 4f20696, built by ``make eco gds
-views`` with the default threads in ``/var/cache/h-scan-build/kvq``, over a copy
+Before is the start commit cfc3179, built whole (in a build folder of
+its own). After is commit 4f20696, built by ``make eco gds
+views`` with the default threads in a second build folder, over a copy
 of the before build. The floorplan and placement were redone there and gave
 the same placement metrics. The clock trees came out the same (clk latency 283
 to 305 ps, skew 22.0 ps, largest register slew 50.5 ps). The timing figures

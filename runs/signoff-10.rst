@@ -2,7 +2,7 @@ Sign-off run 10: make release of release 2.1
 ============================================
 
 ``make release`` on a clean clone of commit 8461ad9, beside the lock, with
-``build/`` linked to an empty folder under ``/var/cache``, in a shell whose
+``build/`` linked to an empty folder outside the clone, in a shell whose
 environment held only ``PATH`` and ``HOME`` (an empty folder)::
 
    env -i PATH=$PATH HOME=$(mktemp -d) make release
@@ -56,9 +56,10 @@ eight-lane part's ``[frozen]`` table. It then ran the whole sign-off at
   budgets; 16 chains shift, worst end flop 42.3 um. The four-lane part's
   unknown-value runs were compiled with ``KVQ_LANES=4`` and printed 4 lanes.
 
-The verdict lines of the runs' logs, without their notes::
+The verdict lines of the runs' logs, without their notes, with the log
+folder given as the clone's ``build/signoff``::
 
-   signoff 1.6d: kvq-1100 (block, asap7); logs in /var/cache/rel21-build/signoff/kvq-1100
+   signoff 1.6d: kvq-1100 (block, asap7); logs in build/signoff/kvq-1100
    PASS  lock         3 of 3 items passed, 2 s
    PASS  rebuilt      3 of 3 items passed, 2 s
    PASS  size         2 of 2 items passed, 64 s
@@ -94,7 +95,7 @@ The verdict lines of the runs' logs, without their notes::
    PASS  faults       12 of 12 items passed, 810 s
    PASS  record       21 of 21 items passed, 0 s
 
-   signoff 1.6d: kvq (block, asap7); logs in /var/cache/rel21-build/signoff/kvq
+   signoff 1.6d: kvq (block, asap7); logs in build/signoff/kvq
    PASS  rebuilt      3 of 3 items passed, 2 s
    PASS  lock         3 of 3 items passed, 2 s
    PASS  size         2 of 2 items passed, 65 s
@@ -130,7 +131,7 @@ The verdict lines of the runs' logs, without their notes::
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       21 of 21 items passed, 0 s
 
-   signoff 1.6d: kvq4 (block, asap7); logs in /var/cache/rel21-build/signoff/kvq4
+   signoff 1.6d: kvq4 (block, asap7); logs in build/signoff/kvq4
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 2 s
    PASS  rebuilt      3 of 3 items passed, 3 s

@@ -2,7 +2,7 @@ Sign-off run 8: make release of release 1.4
 ===========================================
 
 ``make release`` on a clean clone of commit 061389c, beside the lock, with
-``build/`` linked to an empty folder under ``/var/cache``, in a shell whose
+``build/`` linked to an empty folder outside the clone, in a shell whose
 environment held only ``PATH`` and ``HOME`` (an empty folder)::
 
    env -i PATH=$PATH HOME=$(mktemp -d) make release
@@ -92,7 +92,7 @@ working tree at commit 02ee2b7 (sign-off refuses ``--record`` with
 levels, record" and wrote ``runs/signoff.csv``, which commit 384a0cf holds.
 
 Two ``make release`` runs of commit 384a0cf came first, with the same layout.
-The first ran from a clone under ``/var/cache``, away from the lock, and gave
+The first ran from a clone that did not sit beside the lock, and gave
 "SIGNOFF PASS kvq: 31 passed; not applicable: lock, antenna, levels" with 10
 own checks passed; ``lock`` had nothing to compare there. The second, beside
 the lock, gave "SIGNOFF PASS kvq: 32 passed; not applicable: antenna, levels"

@@ -2,7 +2,7 @@ Sign-off run 9: make release of release 2.0
 ===========================================
 
 ``make release`` on a clean clone of commit 7bda9d9, beside the lock, with
-``build/`` linked to an empty folder under ``/var/cache``, in a shell whose
+``build/`` linked to an empty folder outside the clone, in a shell whose
 environment held only ``PATH`` and ``HOME`` (an empty folder)::
 
    env -i PATH=$PATH HOME=$(mktemp -d) make release

@@ -113,12 +113,12 @@ The run
 
 Both builds ran with three threads (router three), ``make timing gds views
 THREADS=3 ROUTE_THREADS=3``. The build without spares is commit 2bfe81b from a
-clean build folder (``/var/cache/h2-spare-build/base-src/build/kvq``). The
-build with spares is commit d7cb840 (``/var/cache/h2-spare-build/kvq``). It
+clean build folder of its own. The
+build with spares is commit d7cb840, in a second folder. It
 took the first build's synthesis netlist, whose inputs are the same, and ran
 every stage from the floorplan on. Its placement stage ran a copy of
 ``flow/spare_cells.tcl`` that differed only in one procedure name and a
-comment. A second build of d7cb840 (``/var/cache/h2-spare-build/rerun/kvq``)
+comment. A second build of d7cb840, in a third folder,
 gave the same placed and final DEF and the same timing files.
 
 The spares stage lines, placement and ECO::
@@ -260,7 +260,7 @@ The timer carries the tied-low enable through the clock gate as a constant,
 so the gated clock is constant and the flops are not timed. To see what else
 would object, a copy of the flow with that check taken out of the placement
 and clock-tree stages was built to the end
-(``/var/cache/h2-spare-build/flops-src``). Sign-off's ``structure`` and
+in a folder of its own. Sign-off's ``structure`` and
 ``constrained`` checks passed on it, and so did the chain check (``CHECK
 scan_shift PASS 16 ==16``). Sign-off's check counted 75,469 timed endpoints,
 as many as without the flops, so the flops were not timed there either. Kept,

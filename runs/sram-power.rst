@@ -10,7 +10,7 @@ What was read
 -------------
 
 Both figures come from the release 1.0 build (``make release`` on commit
-4416e79, build folder ``/var/cache/release-build``), over the same window of
+4416e79, in a build folder of its own), over the same window of
 the ``workload`` bench run, 1197 to 5292 ns (4,095 cycles at 1 GHz), at the
 typical corner. The standard cells are read with their TT views, and the
 fakerams with their only views, at 0.7 V and 25 C.

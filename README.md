@@ -76,17 +76,17 @@ estimates.
 |---|---|---|---|---|
 | setup, func, slow corner, 1.1 GHz / 1.0 GHz | >= 0 | +21.41 / +36.41 ps | +9.05 ps (`m_axi_wready` to `u_writer.buffer_count[2]`) / +24.05 ps | sign-off run 10 |
 | hold, fast corner | >= 0 | +7.79 ps | +7.89 ps | sign-off run 10 |
-| standard-cell area without spares / with spares (`cell_area_um2`) | at most 9,084 / 9,144 um2 | 8,688.5 / 8,748.3 um2 | 8,652.6 / 8,712.3 um2 | working tree; sign-off run 10 (goals) |
-| full-load standard-cell power | at most 22.6 mW | 21.580 mW | 21.443 mW | own checks |
-| idle / attention-only share of full load | at most 15% / 45%, idle below 13.5% | 13.5% / 24.7% | 9.5% / 20.6% (2.045 / 4.411 mW) | own checks |
-| flops behind clock gates | at least 90% | 94.1% | 95.2% | own checks |
-| standard-cell leakage, slow corner; SLVT | at most 0.623 mW; 32% | 0.3311 mW; 5.6% | 0.3747 mW; 7.0% | working tree (last stage's report); own checks |
-| hold-repair cells | at most 1,000 | 603 | 729 (544 tree stage, 122 last stage, 63 `scan_in` delay cells) | working tree |
-| spare cells | 500 gates and 125 ties, all free | met | 500 gates and 125 ties in 25 clusters, all free | working tree |
-| scan | 16 chains, end flops within 50 um of their ports | worst 39.8 um | 16 chains shift, worst end flop 44.8 um | own checks |
-| views read back under the 1.1 GHz budgets, SRAM paths at their own derate | every port within budget | +21.3 / +7.9 ps | +8.9 / +10.5 ps | own checks |
+| standard-cell area without spares / with spares (`cell_area_um2`) | at most 9,084 / 9,144 um2 | 8,688.5 / 8,748.3 um2 | 8,652.6 / 8,712.3 um2 | working tree, trial L2 (8461ad9); sign-off run 10 (goals) |
+| full-load standard-cell power | at most 22.6 mW | 21.580 mW | 21.443 mW | own checks, run 10 |
+| idle / attention-only share of full load | at most 15% / 45%, idle below 13.5% | 13.5% / 24.7% | 9.5% / 20.6% (2.045 / 4.411 mW) | own checks, run 10 |
+| flops behind clock gates | at least 90% | 94.1% | 95.2% | own checks, run 10 |
+| standard-cell leakage, slow corner; SLVT | at most 0.623 mW; 32% | 0.3311 mW; 5.6% | 0.3747 mW; 7.0% | working tree (last stage's report); own checks, run 10 |
+| hold-repair cells | at most 1,000 | 603 | 729 (544 tree stage, 122 last stage, 63 `scan_in` delay cells) | working tree, trial L2 (8461ad9) |
+| spare cells | 500 gates and 125 ties, all free | met | 500 gates and 125 ties in 25 clusters, all free | working tree, trial L2 (8461ad9) |
+| scan | 16 chains, end flops within 50 um of their ports | worst 39.8 um | 16 chains shift, worst end flop 44.8 um | own checks, run 10 |
+| views read back under the 1.1 GHz budgets, SRAM paths at their own derate | every port within budget | +21.3 / +7.9 ps | +8.9 / +10.5 ps | own checks, run 10 |
 | static IR drop, worse rail; port clock skew | at most 3%; 50 ps | 0.55%; 20.9 ps | 0.60%; 26.9 ps | sign-off run 10 |
-| clock arrival at the registers, slow view, early / late | (reported) | 253.4 / 295.1 ps | 288.2 / 335.0 ps | views |
+| clock arrival at the registers, slow view, early / late | (reported) | 253.4 / 295.1 ps | 288.2 / 335.0 ps | `views/kvq_slow.lib`, run 10 |
 
 Setup at 1.1 GHz fell by 12 ps because the unit gates put many registers one
 gate later: port budgets count from the registers' mean clock arrival, so
@@ -95,26 +95,27 @@ inputs into early-clocked registers lost the difference.
 ### The four-lane part against its targets
 
 Figures come from sign-off run 10 at `kvq4` and the part's own checks at 1.0
-GHz, or from the working tree's build of the same commit.
+GHz (`make release` on commit 8461ad9), or from the working tree's build of
+the same commit (trial L2 of the run record "Release 2.1 trials").
 
 | target | limit | `kvq4` | run |
 |---|---|---|---|
 | setup, func, slow corner, 1.0 GHz; hold | >= 0 | +25.46 ps; +7.55 ps | sign-off run 10 |
 | lanes; ingest over the workload window | 4; at least 570 per mille | 4; 572 | sign-off run 10 (goals) |
-| sustained ingest | at least 500 per mille | 500 after the first two groups, groups 2,048 cycles apart, flushes back to back | `make long-workload` |
+| sustained ingest | at least 500 per mille | 500 after the first two groups, groups 2,048 cycles apart, flushes back to back | `make long-workload`, CI on e220117 |
 | attention latency | 4 cycles (at most 5) | 4 | sign-off run 10 |
-| die; utilization | 52,000 to 53,400 um2, 1.795 to 1.805; 53% | 308.61 x 171.45 um, 52,911 um2, 1.800; 52.9% | sign-off run 10 (goals); own checks |
-| full-load standard-cell power | at most 14.67 mW | 12.179 mW | own checks |
-| idle / attention-only share | at most 15% / 45% | 15.0% / 33.0% (1.826 / 4.021 mW) | own checks |
-| flops behind clock gates | at least 90% | 94.7% | own checks |
-| standard-cell leakage, slow corner; SLVT | at most 0.3117 mW; 32% | 0.2529 mW; 4.1% | working tree (last stage's report); own checks |
-| standard-cell area without spares / with spares | (reported) | 7,705.0 / 7,760.0 um2 | working tree; sign-off run 10 |
-| hold-repair cells | at most 1,000 | 471 (400 tree stage, 8 last stage, 63 `scan_in` delay cells) | working tree |
-| spare cells | about 1% of placed cells, all free | 460 gates and 115 ties in 23 clusters (1.2%), all free | working tree |
-| scan | 16 chains, end flops within 50 um | 16 chains of 811 or 812 flops shift, worst end flop 42.3 um, `cfg_clk` segment on chain 2 | own checks |
-| clk less cfg_clk insertion | at most 20 ps | 6.8 ps | own checks |
+| die; utilization | 52,000 to 53,400 um2, 1.795 to 1.805; 53% | 308.61 x 171.45 um, 52,911 um2, 1.800; 52.9% | sign-off run 10 (goals); own checks, run 10 |
+| full-load standard-cell power | at most 14.67 mW | 12.179 mW | own checks, run 10 |
+| idle / attention-only share | at most 15% / 45% | 15.0% / 33.0% (1.826 / 4.021 mW) | own checks, run 10 |
+| flops behind clock gates | at least 90% | 94.7% | own checks, run 10 |
+| standard-cell leakage, slow corner; SLVT | at most 0.3117 mW; 32% | 0.2529 mW; 4.1% | working tree (last stage's report); own checks, run 10 |
+| standard-cell area without spares / with spares | (reported) | 7,705.0 / 7,760.0 um2 | working tree, trial L2 (8461ad9); sign-off run 10 |
+| hold-repair cells | at most 1,000 | 471 (400 tree stage, 8 last stage, 63 `scan_in` delay cells) | working tree, trial L2 (8461ad9) |
+| spare cells | about 1% of placed cells, all free | 460 gates and 115 ties in 23 clusters (1.2%), all free | working tree, trial L2 (8461ad9) |
+| scan | 16 chains, end flops within 50 um | 16 chains of 811 or 812 flops shift, worst end flop 42.3 um, `cfg_clk` segment on chain 2 | own checks, run 10 |
+| clk less cfg_clk insertion | at most 20 ps | 6.8 ps | own checks, run 10 |
 | static IR drop (SRAMs at 6, 4 and 3 mW); port clock skew | at most 3%; 50 ps | 0.58%; 24.1 ps | sign-off run 10 |
-| views read back under the 1.0 GHz budgets | every port within budget | +25.3 / +8.2 ps | own checks |
+| views read back under the 1.0 GHz budgets | every port within budget | +25.3 / +8.2 ps | own checks, run 10 |
 | DRC, LVS, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.0% lines, 98.5% branches; 29 of 30, 18 of 20 | sign-off run 10 |
 | synthesized cells | (plan: 36,100) | 36,583 | sign-off run 10 (size) |
 
@@ -269,7 +270,8 @@ Release 2.1 (commit 8461ad9): every sign-off check at `kvq-1100`, `kvq` and
 parts, the record of figures (`runs/signoff.csv`, one set a level), the
 twelve planted faults (at `kvq-1100`) and the committed views of both parts;
 every own check of both parts; every target of both tables above; the design
-review's KD1 to KD5, each with the run or test that its table names.
+review's KD1 to KD5, each with the run or test that its table names
+(sign-off run 10 and its own checks).
 
 The items below are releases 2.0, 1.4, 1.3 and 1.2 as signed at their
 commits (7bda9d9, 061389c, 00e3f34, d37576c); the files and targets they name
@@ -302,14 +304,14 @@ are in those commits.
 ### Open
 
 - The four-lane part meets its idle share by 0.005 points (15.0%, 1.826 of
-  12.179 mW). Registers whose load starts at an input port (the published
+  12.179 mW, own checks of sign-off run 10). Registers whose load starts at an input port (the published
   window's sequence numbers, `group_seq`) and the write queues' entries stay
   on the ungated tree: gating the first would lengthen input paths that keep
   6 to 9 ps at 1.1 GHz, and a unit gate ahead of the write queues stopped the
   clock-tree stage (run record "Release 2.1 trials").
 - The unit gates moved the eight-lane part's clock arrival at the registers
-  about 35 ps later, and its setup at 1.1 GHz from +21.41 to +9.05 ps on input
-  paths. A top balanced to release 2.0's arrival must move its clock.
+  about 35 ps later, and its setup at 1.1 GHz from +21.41 ps (sign-off run 9)
+  to +9.05 ps (sign-off run 10) on input paths. A top balanced to release 2.0's arrival must move its clock.
 - The unit gates' enables reset to on; a reset of one cycle from an unknown
   state is not driven by any test.
 - The placement and tree stages' setup repairs size every cell together,
