@@ -3,7 +3,8 @@
 // clk side by flipping request_toggle; the answer comes back when the clk side
 // flips response_toggle. We sample the clk side's reset flag at every edge:
 // while it is set the toggles return to zero, the readies stay low, and an
-// access in flight or taken at that edge is answered SLVERR without crossing.
+// access in flight, held in part or taken at that edge is answered SLVERR
+// without crossing.
 module kvq_axil_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -147,10 +148,12 @@ module kvq_axil_port (
       s_axil_wready <= offer && !read_turn_next && !have_data_next;
       s_axil_arready <= offer && read_turn_next;
 
-      // a write part taken at a flag edge dooms the whole write
+      // A write part held or taken while the flag is seen dooms the whole
+      // write. A part taken at the edge where the flag rose is held here
+      // when the flag is first seen.
       if (accepted) begin
         doomed <= 1'b0;
-      end else if (reset_flag && (aw_fire || w_fire)) begin
+      end else if (reset_flag && (aw_fire || w_fire || have_address || have_data)) begin
         doomed <= 1'b1;
       end
 

@@ -362,7 +362,9 @@ module kvq_flush (
   // The banks, the parameter beat and the read stage run on a clock of their
   // own. A request is valid at the earliest in the cycle after the wish that
   // starts it, and its data comes in the cycle after it is taken, so the wish
-  // and the request valid, registered, cover both.
+  // and the request valid, registered, cover both. The gate is also open while
+  // rst_n is low, as every unit gate is, because its latch holds the enable of
+  // the cycle before the reset edge.
   logic param_clock_on;
   logic param_clk;
 
@@ -376,7 +378,7 @@ module kvq_flush (
 
   kvq_clock_gate u_gate_param (
     .clk(clk),
-    .enable(param_clock_on),
+    .enable(param_clock_on | !rst_n),
     .scan_en(scan_en),
     .gated_clk(param_clk)
   );
@@ -508,9 +510,9 @@ module kvq_flush (
   // The lanes and the rest register run on a clock of their own that is on
   // from the cycle a word arrives until its codes have left the last stage.
   // Its enable is loaded a cycle ahead from the window's read pipeline and a
-  // trail of the feed that spans the lanes' five stages. The enable resets
-  // on, so that a reset of two cycles or more clears the lanes' valid chains
-  // from any start state.
+  // trail of the feed that spans the lanes' five stages. The gate is open
+  // while rst_n is low: with a one-cycle reset, an enable that was off before
+  // the reset edge would leave stale valids in the lane chains.
   logic [4:0] feed_trail;
   logic       lane_clock_on;
   logic       lane_clk;
@@ -527,7 +529,7 @@ module kvq_flush (
 
   kvq_clock_gate u_gate_lanes (
     .clk(clk),
-    .enable(lane_clock_on),
+    .enable(lane_clock_on | !rst_n),
     .scan_en(scan_en),
     .gated_clk(lane_clk)
   );

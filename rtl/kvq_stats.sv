@@ -306,8 +306,9 @@ module kvq_stats (
   // The divider and its result buffers run on a clock of their own. An
   // operation can enter only while a value operand is pending or a key word
   // is held, and both are known a cycle ahead, as is every stage that still
-  // holds one. The enable resets on, so that a reset of two cycles or more
-  // clears the stage valids from any start state.
+  // holds one. The gate is open while rst_n is low: with a one-cycle reset,
+  // an enable that was off before the reset edge would leave stale stage
+  // valids in the divider.
   logic divider_busy;
   logic divider_clock_on;
   logic divider_clk;
@@ -322,7 +323,7 @@ module kvq_stats (
 
   kvq_clock_gate u_gate_divider (
     .clk(clk),
-    .enable(divider_clock_on),
+    .enable(divider_clock_on | !rst_n),
     .scan_en(scan_en),
     .gated_clk(divider_clk)
   );
