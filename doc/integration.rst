@@ -657,7 +657,8 @@ Either reset may be as short as one cycle of its clock. While ``rst_n`` is low
 every ``clk`` port accepts nothing and drives no valid, and from the first
 cycle after it rises every ``clk`` port accepts again. The block stretches
 ``rst_n`` into a flag that lasts at least two ``clk`` cycles and until the
-register side has seen it; a register access in flight then is answered with
+register side has seen it. A register access in flight then, a write of which
+only the address or the data has been taken among them, is answered with
 SLVERR, without effect, and an access offered in the first cycle after
 ``rst_n`` rises is taken by the sixth ``clk`` edge. ``cfg_rst_n`` alone resets
 the AXI4-Lite side and leaves the data path running with its settings.

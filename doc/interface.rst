@@ -347,8 +347,11 @@ Where requests meet
      - ingest stops at the next beat boundary and resumes where it left off;
        the flush and the page writer go on
    * - register access while ``rst_n`` is low, or accepted at the edge at which
-       the ``clk`` side's reset flag rose
-     - answered SLVERR, without effect; ``s_axil_awready``, ``wready`` and
+       the ``clk`` side's reset flag rose; a write of which only the address or
+       only the data has been taken by the first ``cfg_clk`` edge that sees the
+       flag
+     - answered SLVERR, without effect, also when the write's other half is
+       taken after the flag has cleared; ``s_axil_awready``, ``wready`` and
        ``arready`` are low while the flag is set
    * - ``rst_n`` low for one cycle between two ``cfg_clk`` edges
      - as above; the flag lasts until the ``cfg_clk`` side has seen it, so no

@@ -378,11 +378,12 @@ same way. Both resets are synchronous. ``rst_n`` resets every ``clk`` interface
 and the data path. The ``clk`` side stretches ``rst_n`` into a flag that stays
 set for at least two ``clk`` cycles and until the ``cfg_clk`` side has seen it
 and cleared its toggles; while the flag is set the ``clk`` side holds its
-toggles and copies at zero and executes nothing. A register write whose address
-or data alone is taken at the first ``cfg_clk`` edge that sees the flag is
-refused whole, with SLVERR and without effect, even when its other half comes
-after the flag has cleared. ``cfg_rst_n`` alone resets the AXI4-Lite side; the
-data path keeps running with its settings.
+toggles and copies at zero and executes nothing. A register write of which
+only the address or only the data has been taken when the ``cfg_clk`` side
+first sees the flag, or is taken at that edge, is refused whole, with SLVERR
+and without effect, even when its other half comes after the flag has
+cleared. ``cfg_rst_n`` alone resets the AXI4-Lite side; the data path keeps
+running with its settings.
 
 Clock gating
 ------------
@@ -428,10 +429,11 @@ cycle it arrives stay ahead of the unit gates.
      - the 32 entry gates
      - ``free_post_valid`` itself, which is a register of the register unit
 
-The lane, parameter and divider enables reset to on. The valid flops behind
-the lane and divider gates are all at zero whenever their gate is closed, so
-a reset of one cycle acts as before, and a reset of two cycles or more clears
-them from any start state.
+The lane, parameter and divider gates are also open while ``rst_n`` is low,
+because a gate's latch holds the enable of the cycle before the reset edge,
+and their enables reset to on. A reset of one cycle therefore clears the valid
+flops behind the lane and divider gates from any start state. Outside reset
+those valid flops are all at zero whenever their gate is closed.
 
 Registers that load only on a flush event have gates of their own too: the
 taken group's sequence number and flags (loaded at a take) and the page's
