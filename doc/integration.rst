@@ -604,8 +604,10 @@ Caveats of the views:
 - The SRAMs (fakeram) have typical timing and power views only. Sign-off
   derates them by 10% at both corners, and every path through them, in the
   Liberty views too, is an estimate.
-- ``LANES`` = 8 is the only configuration that has been synthesized, laid out
-  and signed off. ``LANES`` = 4 passes the testbench only.
+- Each lane count has views of its own: ``views/`` holds those of the
+  eight-lane part (``kvq-1100`` and ``kvq``) and ``views/kvq4/`` those of the
+  four-lane part. Both parts are synthesized, laid out and signed off in
+  release 2.1 (run record "Sign-off run 10").
 - The views describe the layout of the commit they were made from. They are
   made again, and sign-off compares them, whenever the layout changes.
 

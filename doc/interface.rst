@@ -51,7 +51,8 @@ Ports
      - in
      - 1
      - ``clk``
-     - high on beat 31 of every token
+     - high on beat 31 of every token. Beats are placed by count from reset.
+       A wrong ``kv_tlast`` is only flagged and does not realign the stream.
    * - ``attn_req_valid``, ``attn_req_ready``
      - in, out
      - 1
@@ -81,7 +82,8 @@ Ports
      - out
      - 2
      - ``clk``
-     - bit ``s``: the group in slot ``s`` has closed (all 32 tokens)
+     - bit ``s``: all 32 tokens of slot ``s`` are published, set in the cycle
+       in which ``attn_win_tokens[s]`` reaches 32
    * - ``attn_win_tokens``
      - out
      - 12
@@ -180,15 +182,18 @@ Completion record
    * - 63:51
      - zero
 
-Records leave in group order. A page's record is posted after the last B
-response of the page.
+Records leave in group order. A page's record is posted two edges after the
+page's last B handshake, whether or not ``cpl_ready`` is high, and then waits
+in the queue until ``cpl_ready`` takes it. ``cpl_valid`` rises at that edge
+when no older record is waiting.
 
 Registers
 ---------
 
 All registers are 32 bits at 4-byte offsets. ``wstrb`` is ignored: every write
-writes the whole register. An access to an offset not listed here gets SLVERR,
-and a read of it returns 0. Release 1.1 (ECO 1) adds ``FREE_LOW`` and
+writes the whole register. Bits outside the listed fields read 0, and writes
+to them are ignored. ``FREE_LO`` keeps all 32 bits. An access to an offset not
+listed here gets SLVERR, and a read of it returns 0. Release 1.1 (ECO 1) adds ``FREE_LOW`` and
 ``IRQ_STATUS`` bit 5 and changes ``ID``; in release 1.0 offset 0x2C is not
 listed, bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
 Release 1.3 (ECO 2) adds ``STATUS`` bit 4 and changes ``ID`` again; before it,
@@ -211,9 +216,14 @@ Release 1.3 (ECO 2) adds ``STATUS`` bit 4 and changes ``ID`` again; before it,
      - ``STATUS``
      - RO
      - 
-     - [0] flush busy, [1] free list empty, [2] completion queue full,
-       [3] ingest stalled by the window, [4] free list low, the level of
-       ``FREE_COUNT < FREE_LOW`` (from release 1.3)
+     - [0] flush busy: 1 while the flush controller reads a closed group or
+       packs its page. It is 0 while a finished page waits for an address or
+       is written, and a closed group that waits to start does not set it, so
+       the bit does not tell software that pages have reached memory.
+       [1] free list empty. [2] completion queue full. [3] ingest stalled:
+       1 while ``CTRL.enable`` is set and the window has no room for the next
+       beat. [4] free list low, the level of ``FREE_COUNT < FREE_LOW`` (from
+       release 1.3)
    * - 0x08
      - ``IRQ_STATUS``
      - RW1C
@@ -235,7 +245,9 @@ Release 1.3 (ECO 2) adds ``STATUS`` bit 4 and changes ``ID`` again; before it,
      - ``FREE_HI``
      - WO
      - 
-     - [7:0] page address bits 39:32; the write posts ``{FREE_HI, FREE_LO}``
+     - [7:0] page address bits 39:32; the write posts ``{FREE_HI, FREE_LO}``.
+       Addresses are used first in, first out. The page at a posted address
+       must end below 2^40.
    * - 0x18
      - ``FREE_COUNT``
      - RO
@@ -245,12 +257,14 @@ Release 1.3 (ECO 2) adds ``STATUS`` bit 4 and changes ``ID`` again; before it,
      - ``GROUP_SEQ``
      - RO
      - 0
-     - [15:0] sequence number of the group being filled
+     - [15:0] groups closed since ``rst_n``, counted as each group's last
+       beat is accepted, wraps. This is the number of the group being filled,
+       and between groups that of the next group.
    * - 0x20
      - ``PAGES``
      - RO
      - 0
-     - pages completed, wraps
+     - records posted, wraps
    * - 0x24
      - ``ERRORS``
      - RO
@@ -270,7 +284,10 @@ Release 1.3 (ECO 2) adds ``STATUS`` bit 4 and changes ``ID`` again; before it,
 
 A write to ``FREE_HI`` is refused with SLVERR, and counted, when ``FREE_LO``
 bits 7:0 are not zero or when the free list already holds 32 addresses. A
-refused posting changes nothing else. ``FREE_HI`` reads as 0 with OKAY. A write
+refused posting changes nothing else. The highest address allowed is
+0xFF_FFFF_ED00, whose page ends at 0xFF_FFFF_FF7F. The block does not refuse
+a posting above it, but would wrap that page's burst addresses to 0, which no
+AXI4 INCR burst may do. ``FREE_HI`` reads as 0 with OKAY. A write
 to a read-only register answers OKAY and changes nothing. An offset that is
 not listed, or not a multiple of 4, answers SLVERR and reads 0.
 
@@ -279,7 +296,10 @@ order. When both a read and a write wait, the write goes first. An access is
 decoded, executed and answered on three ``clk`` edges, and a posting counts at
 its execute edge.
 
-``IRQ_STATUS`` bit 0 is set when a completion record is posted. Bit 1 and
+``IRQ_STATUS`` bit 0 is set, and ``PAGES`` counts, at the edge at which a
+completion record is posted (section Completion record), before ``cpl_ready``
+takes it. Bit 2 is set two edges after the acceptance of a beat whose
+``kv_tlast`` is wrong, not with the group's record. Bit 1 and
 ``ERRORS[31:16]`` count once per page that had any error response, at the
 page's last B response. Bit 4 is set in every cycle in which a full page waits
 on an empty free list. Bit 5 is set in every cycle in which the free list holds
@@ -361,8 +381,14 @@ Where requests meet
        more until a ``cfg_clk`` edge samples its fall, and one ``cfg_clk`` cycle
        for the handshake)
    * - ``cfg_rst_n`` alone low
-     - the AXI4-Lite side is reset and answers nothing; the data path and all
-       ``clk`` registers keep running with their settings
+     - the AXI4-Lite side is reset and answers nothing. A write of which only
+       the address or the data was taken is dropped. An access already handed
+       to the ``clk`` side takes effect only if the ``clk`` side saw its
+       request before ``cfg_rst_n`` went low, which it does unless
+       ``cfg_rst_n`` is low in the ``cfg_clk`` cycle after the edge that took
+       the access. Its answer is lost unless it was given before the reset.
+       No access in flight is answered or executed twice. The data path and
+       all ``clk`` registers keep running with their settings
 
 Reset
 -----

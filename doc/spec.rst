@@ -132,18 +132,34 @@ ninth cycle in the queue. Up to two closed groups can wait for the flush.
 
 The published window (``attn_win_*``) counts a token only once both its key
 word 7 and its value word 7 are in the macros, one cycle after the later of the
-two writes. ``attn_win_valid[s]`` falls when the first beat of the group two
-later is accepted, so a slot stays readable through a pause between groups. At
-that edge ``attn_win_seq[s]`` takes the new group's number and the token count
-and ``attn_win_closed[s]`` clear; valid rises again with the first published
-token, and closed means 32 tokens. With no attention read or flush on the
-filling macros, a token is counted at most 4 cycles after its last beat is
-accepted: the words are written as they arrive, and the token's last word
-waits for nothing. The refill's first write waits at least 4
-cycles after the fall and until every read that was accepted while the slot
-was valid, or less than 4 cycles after the fall, has been served. Those reads
-return the old group's word. Later reads do not hold the refill back, so a
-steady stream of them cannot starve it.
+two writes. ``attn_win_valid[s]`` falls at the edge after the one that accepts
+the first beat of the group two later, because the window's registers load
+from the registered beat. A slot therefore stays readable through a pause
+between groups. At that same edge ``attn_win_seq[s]`` takes the new group's
+number, the token count and ``attn_win_closed[s]`` clear, and the removal wait
+starts. Valid rises again with the first published token, and closed means 32
+tokens. After ``rst_n`` both halves of ``attn_win_seq`` read 0, and a slot's
+first group shows its number the same way, at the edge after its first beat is
+accepted. With no attention read or flush on the filling macros, a token is
+counted at most 4 cycles after its last beat is accepted: the words are written
+as they arrive, and the token's last word waits for nothing. The refill's first
+write waits at least 4 cycles after the fall and until every read that was
+accepted while the slot was valid, or less than 4 cycles after the fall, has
+been served. Those reads return the old group's word. Later reads do not hold
+the refill back, so a steady stream of them cannot starve it.
+
+The attention rates of the requirements, reads in three of every four cycles
+from the filling group and in every other cycle from the group under flush,
+are the most that attention asks of each group, not of both at once. They hold
+when the reads are spread over the group's ``K[s]`` and ``V[s]``. In a
+simulation of the RTL of commit f40ca10 at eight lanes, with ingest at one
+beat a cycle over groups 1 to 4 and reads of random published words of both
+macros, the block answered 99% of the reads asked of the filling group within
+8 cycles of the request, and took every read asked of the group under flush.
+When every read targets the one macro being written, that single-port macro
+would be busy in every cycle (writes in one of four, reads in three of four).
+Attention then gets about 7 of every 8 reads that it asks for, 0.66 words a
+cycle in the same simulation.
 
 Attention reads
 ---------------
