@@ -152,14 +152,15 @@ The attention rates of the requirements, reads in three of every four cycles
 from the filling group and in every other cycle from the group under flush,
 are the most that attention asks of each group, not of both at once. They hold
 when the reads are spread over the group's ``K[s]`` and ``V[s]``. In a
-simulation of the RTL of commit f40ca10 at eight lanes, with ingest at one
-beat a cycle over groups 1 to 4 and reads of random published words of both
-macros, the block answered 99% of the reads asked of the filling group within
-8 cycles of the request, and took every read asked of the group under flush.
-When every read targets the one macro being written, that single-port macro
-would be busy in every cycle (writes in one of four, reads in three of four).
-Attention then gets about 7 of every 8 reads that it asks for, 0.66 words a
-cycle in the same simulation.
+simulation of the RTL at eight lanes that is not among the project's tests,
+with ingest at one beat a cycle over groups 1 to 4 and reads of random
+published words of both macros, the block answered 99% of the reads asked of
+the filling group within 8 cycles of the request, and took every read asked of
+the group under flush. When every read targets the one macro being written,
+that single-port macro would be busy in every cycle (writes in one of four,
+reads in three of four). Attention then gets about 7 of every 8 reads that it
+asks for, 0.66 words a cycle in the same simulation, whose attention engine
+holds a refused request and asks nothing new meanwhile.
 
 Attention reads
 ---------------
