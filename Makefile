@@ -356,6 +356,24 @@ long-workload:
 	sh tests/long_workload/run.sh --lanes 4
 	sh tests/long_workload/run.sh --lanes 4 --bad
 
+# a one-cycle rst_n from 256 random power-up states, pages and records
+# against the model, at 8 and 4 lanes; each seen to fail on copies whose unit
+# gates, or the divider's gate alone, are closed at the reset edge
+.PHONY: reset-start
+reset-start:
+	status=0; for lanes in 8 4; do \
+	  sh tests/reset_start/run.sh --lanes $$lanes || status=1; \
+	  sh tests/reset_start/run.sh --lanes $$lanes --bad || status=1; done; exit $$status
+
+# register writes split across an rst_n pulse and accesses in the first cycle
+# after it, at 8 and 4 lanes; each seen to fail on a copy that executes a
+# write half held through the reset
+.PHONY: reset-split
+reset-split:
+	status=0; for lanes in 8 4; do \
+	  sh tests/reset_split/run.sh --lanes $$lanes || status=1; \
+	  sh tests/reset_split/run.sh --lanes $$lanes --bad || status=1; done; exit $$status
+
 clean:
 	rm -rf $(BUILD)
 

@@ -57,6 +57,8 @@ own_benches() {
   step bench-lanes4 sh tb/run.sh 4
   step window-rules sh tests/rules/check_window_rules.sh
   step long-workload make long-workload
+  step reset-start make reset-start
+  step reset-split make reset-split
 }
 
 eight_lane_part &
