@@ -886,6 +886,90 @@ checked, and groups 0 to 2 are not held to the spacing. Both lane counts run
 only in Verilator, with one data pattern and partners that never push back.
 The four-state simulator and sign-off do not run the test.
 
+Short resets
+------------
+
+The bench starts each run with an eight-cycle reset, and its one-cycle pulses
+come later, from states that the run has reached. Two tests beside it apply
+``rst_n`` pulses of one and two cycles from other states, each built in
+Verilator on its own at 8 lanes and with ``KVQ_LANES`` = 4. Each has a
+``--bad`` mode that passes only when copies of ``rtl/`` with a planted fault
+(``tests/cases/reset_start_bad``, ``tests/cases/reset_split_bad``) fail with
+the expected messages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it runs
+     - what it checks
+   * - ``make reset-start`` (``tests/reset_start``)
+     - 256 power-up states, one a seed, with every flop, macro word and
+       clock-gate latch at random (``--x-initial unique``). ``rst_n`` is low
+       at the first ``clk`` edge only and ``cfg_rst_n`` at the first two
+       ``cfg_clk`` edges, with both clocks running from the start. Four
+       ``FREE_HI`` postings follow, then three groups of the workload case at
+       one beat a cycle with attention reads and every partner ready.
+     - every page byte for byte and every completion record against the
+       model, the bursts, the attention answers, and ``PAGES``,
+       ``GROUP_SEQ``, ``FREE_COUNT`` and ``ERRORS`` at the end, with the RTL's
+       assertions on
+   * - ``make reset-split`` (``tests/reset_split``)
+     - a ``FREE_LOW`` write of 9 whose first half (AW or W) is taken at each
+       ``cfg_clk`` edge from six cycles before the first edge with ``rst_n``
+       low up to the first edge that sees the reset flag, for pulses of one
+       and two cycles at both ``cfg_clk`` phases. The other half comes 20
+       ``cfg_clk`` cycles later, or in the first cycle after ``rst_n`` rises.
+       Also a whole write at the flag's edge, four ``FREE_HI`` postings cut
+       in the same way with ``FREE_LO`` at 0x00ABCD00, and a write and a read
+       offered in the first cycle after each form of pulse. A driver of its
+       own sets the port's inputs edge by edge.
+     - SLVERR for every cut write, then ``FREE_LOW``, ``FREE_COUNT``,
+       ``FREE_LO`` and ``ERRORS`` at 0 and an ordinary write and read. An
+       access offered in the first cycle after ``rst_n`` rises must be taken
+       by the sixth ``clk`` edge and answered OKAY.
+
+The runs below are ``make reset-start`` (72 s) and ``make reset-split``
+(23 s) on commit b4c5982. Both lane counts gave the same counts, and the
+divider's copy failed on the same 8 seeds at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result at 8 and at 4 lanes
+   * - ``rtl/``, reset-start
+     - 256 of 256 seeds pass
+   * - ``rtl/``, reset-split
+     - 81 of 84 cases pass, 3 fail (below)
+   * - lane, flush parameter and divider gates without ``| !rst_n``
+     - 128 of 256 seeds fail, most on the lanes' ``held_reciprocal`` or
+       ``held_align_reciprocal`` in the cycle after the reset; with the
+       assertions off (``+verilator+noassert``) the same 128 fail, 124 of them
+       on a wrong page byte
+   * - divider gate alone without ``| !rst_n``
+     - 8 of 256 seeds stop with 0 or 1 of the 3 records out
+   * - a write half held through the reset not doomed
+     - 41 of 84 cases fail, exactly those listed in ``expected_cases.txt``,
+       with OKAY and ``FREE_LOW`` at 9, or ``FREE_COUNT`` at 1 after a
+       ``FREE_HI`` case
+
+On ``rtl/`` three cases of ``make reset-split`` fail, so the target fails. A
+write offered in the first cycle after a one-cycle ``rst_n``, at either
+phase, or after a two-cycle one that starts at a ``cfg_clk`` edge, is taken at
+the first ``cfg_clk`` edge that sees the reset flag, because the port's
+readies at that edge were registered before it. It is answered SLVERR
+without effect. The interface wants such an access taken once the flag has
+cleared (Chinquapin-KVQ interface, section Where requests meet). Reads are
+not affected, since ``arready`` rises only for a read that is already
+waiting. The check stays in as a miss.
+
+In runs by hand with the same bench and 256 seeds, the lane gate alone
+without ``| !rst_n`` failed 126 seeds at both lane counts, and the flush
+parameter gate alone failed none. That gate clocks only data registers,
+whose valids run on the ungated clock and reset with ``rst_n``, so we do not
+expect a stale value behind it to reach a port.
+
 Not run, or left out
 --------------------
 
@@ -927,10 +1011,16 @@ Not run, or left out
   unknown of the reference takes. Since the array reads were made total
   (run record "Equivalence without unknown values") the only unknowns left are
   multiplexer defaults in front of registers that do not load then.
-- No run offers an AXI4-Lite write exactly at the ``clk`` edge at which
-  ``rst_n`` is first sampled low. A mutant of an earlier draw, under which
-  such a write still took effect, was not caught; the interface's rule for
-  that edge (answered SLVERR, without effect) is therefore not checked there.
+- None of the ten runs offers an AXI4-Lite write exactly at the ``clk`` edge
+  at which ``rst_n`` is first sampled low. ``make reset-split`` does, and
+  checks the interface's rule for that edge (answered SLVERR, without
+  effect). The mutant of an earlier draw under which such a write still took
+  effect has not been run against it.
+- ``make reset-start`` and ``make reset-split`` run in Verilator only, with
+  two-state random start values and one data case. The four-state simulator
+  and sign-off do not run them. Reset-start does not vary the inputs of the
+  power-up cycle or the length of ``cfg_rst_n``, and reset-split leaves
+  ``cfg_rst_n`` high and the data path idle.
 - Glitch power is not counted by sign-off or the power script, whose activity
   comes from runs without cell delays. A delay-annotated simulation of layout 6
   estimated it at full load and the typical corner only (run record "Glitch
