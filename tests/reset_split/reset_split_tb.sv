@@ -319,10 +319,10 @@ module reset_split_tb;
     end
   endtask
 
-  // the next edge of the wanted kind at least lead edges ahead
-  function automatic longint edge_ahead(input int lead, input logic on_cfg_edge);
+  // the first edge of the wanted kind at least distance edges ahead
+  function automatic longint edge_ahead(input int distance, input logic on_cfg_edge);
     longint edge_number;
-    edge_number = cycle + longint'(lead);
+    edge_number = cycle + longint'(distance);
     if (cfg_edge(edge_number) != on_cfg_edge) begin
       edge_number++;
     end
