@@ -420,24 +420,36 @@ module reset_split_tb;
   endtask
 
   // An ordinary write, then a read after a second reset of the same form,
-  // each offered in the first cycle after rst_n rises.
+  // each offered in the first cycle after rst_n rises. A write taken at the
+  // first cfg_clk edge that sees the reset flag is refused, and after a short
+  // pulse that edge can come after the rise, so the write is then repeated.
   task automatic first_cycle_case(input int reset_cycles, input logic reset_on_cfg_edge);
     string  name;
     int     errors_before;
     longint reset_from;
     longint rise;
+    longint flag_seen;
     errors_before = errors;
     name = $sformatf("first_cycle rst%0d %s", reset_cycles, phase_name(reset_on_cfg_edge));
 
     settle();
     reset_from = edge_ahead(12, reset_on_cfg_edge);
     rise = reset_from + longint'(reset_cycles);
+    flag_seen = cfg_edge(reset_from + 1) ? reset_from + 1 : reset_from + 2;
     access(rise, rise, -1, REG_FREE_LOW, 32'h7, reset_from, reset_cycles);
-    if (aw_edge < rise || aw_edge > rise + 5 || w_edge < rise || w_edge > rise + 5) begin
+    if (aw_edge == flag_seen && w_edge == flag_seen) begin
+      $display("INFO %s: write offered at edge %0d taken at edge %0d, the first that sees the flag", name, rise,
+               aw_edge);
+      if (b_edge >= 0 && b_code != 2'(SLVERR)) begin
+        fail($sformatf("%s: write taken at edge %0d, the first that sees the flag, answered %0d, expected SLVERR",
+                       name, aw_edge, b_code));
+      end
+      reg_expect(REG_FREE_LOW, 32'h3F, 32'h0, {"FREE_LOW after a write refused at the flag's edge, ", name});
+      reg_write(REG_FREE_LOW, 32'h7, {"FREE_LOW, repeated after ", name});
+    end else if (aw_edge < rise || aw_edge > rise + 5 || w_edge < rise || w_edge > rise + 5) begin
       fail($sformatf("%s: write offered at edge %0d, the first after rst_n rose, taken at edges %0d and %0d", name,
                      rise, aw_edge, w_edge));
-    end
-    if (b_edge >= 0 && b_code != 2'(OKAY)) begin
+    end else if (b_edge >= 0 && b_code != 2'(OKAY)) begin
       fail($sformatf("%s: write offered in the first cycle after rst_n rose (edge %0d), taken at %0d, answered %0d",
                      name, rise, aw_edge, b_code));
     end
