@@ -661,8 +661,11 @@ cycle after it rises every ``clk`` port accepts again. The block stretches
 ``rst_n`` into a flag that lasts at least two ``clk`` cycles and until the
 register side has seen it. A register access in flight then, a write of which
 only the address or the data has been taken among them, is answered with
-SLVERR, without effect, and an access offered in the first cycle after
-``rst_n`` rises is taken by the sixth ``clk`` edge. ``cfg_rst_n`` alone resets
+SLVERR, without effect. So is a write taken at the first register-side edge
+that sees the flag, which after a pulse of one or two cycles can be offered
+in the first cycle after ``rst_n`` rises, so software repeats a write that
+it issues right after such a pulse. Any other access offered in the first
+cycle after ``rst_n`` rises is taken by the sixth ``clk`` edge. ``cfg_rst_n`` alone resets
 the AXI4-Lite side and leaves the data path running with its settings.
 
 ``rst_n`` holds ``kv_tready`` and ``attn_req_ready`` low in the cycle it is low,

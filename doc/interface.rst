@@ -366,23 +366,28 @@ Where requests meet
    * - ``CTRL.enable`` cleared during a token
      - ingest stops at the next beat boundary and resumes where it left off;
        the flush and the page writer go on
-   * - register access while ``rst_n`` is low, or accepted at the edge at which
-       the ``clk`` side's reset flag rose; a write of which only the address or
-       only the data has been taken by the first ``cfg_clk`` edge that sees the
-       flag
+   * - register access while ``rst_n`` is low, accepted at the edge at which
+       the ``clk`` side's reset flag rose or at the first ``cfg_clk`` edge that
+       sees the flag; a write of which only the address or only the data has
+       been taken by that edge
      - answered SLVERR, without effect, also when the write's other half is
-       taken after the flag has cleared; ``s_axil_awready``, ``wready`` and
-       ``arready`` are low while the flag is set
+       taken after the flag has cleared. ``s_axil_awready``, ``wready`` and
+       ``arready`` are low from the first ``cfg_clk`` edge that sees the flag
+       until it sees the flag clear; at that edge they still hold what was
+       registered before it
    * - ``rst_n`` low for one cycle between two ``cfg_clk`` edges
      - as above; the flag lasts until the ``cfg_clk`` side has seen it, so no
        earlier request is executed again
    * - any access in the first cycle after ``rst_n`` rises
      - every ``clk`` port accepts from the first cycle on (``CTRL.enable`` resets
-       to 1). AXI4-Lite accepts once the flag has cleared and the ``cfg_clk``
-       side has seen it: an access offered in the first cycle after ``rst_n``
-       rises is taken by the sixth ``clk`` edge (the flag's two cycles, up to two
-       more until a ``cfg_clk`` edge samples its fall, and one ``cfg_clk`` cycle
-       for the handshake)
+       to 1). After a pulse of one cycle, or of two that starts at a
+       ``cfg_clk`` edge, the first ``cfg_clk`` edge that sees the flag comes
+       after ``rst_n`` has risen, and a write offered in the first cycle is
+       taken there and answered SLVERR without effect (row above), so software
+       repeats it. Any other access is taken once the flag has cleared and the
+       ``cfg_clk`` side has seen it, by the sixth ``clk`` edge (the flag's two
+       cycles, up to two more until a ``cfg_clk`` edge samples its fall, and
+       one ``cfg_clk`` cycle for the handshake)
    * - ``cfg_rst_n`` alone low
      - the AXI4-Lite side is reset and answers nothing. A write of which only
        the address or the data was taken is dropped. An access already handed

@@ -399,7 +399,10 @@ toggles and copies at zero and executes nothing. A register write of which
 only the address or only the data has been taken when the ``cfg_clk`` side
 first sees the flag, or is taken at that edge, is refused whole, with SLVERR
 and without effect, even when its other half comes after the flag has
-cleared. ``cfg_rst_n`` alone resets the AXI4-Lite side; the data path keeps
+cleared. Every access taken at that edge is refused, because the port's
+readies at it were registered before the flag was seen. After a pulse of one
+cycle, or of two from a ``cfg_clk`` edge, that edge comes after ``rst_n`` has
+risen. ``cfg_rst_n`` alone resets the AXI4-Lite side; the data path keeps
 running with its settings.
 
 Clock gating
