@@ -35,6 +35,7 @@ failed=0
 RTL_DEFINES=()
 BENCH_DEFINES=()
 XCHECK_LENGTH=()
+POWER_WINDOW=()
 if [ -n "${DESIGN_JSON:-}" ]; then
   if ! settings=$(python3 scripts/design_defines.py "$DESIGN_JSON" --sources "$SOURCES" 2>&1); then
     echo "CHECK design_defines FAIL $settings" | tee -a "$summary"
@@ -51,10 +52,15 @@ if [ -n "${DESIGN_JSON:-}" ]; then
         # Fewer lanes flush more slowly: at 4 lanes 3,000 cycles end before the
         # first page beat, so the run is lengthened to reach as many pages.
         XCHECK_LENGTH=(--run-cycles $((3000 * 8 / value)))
+        # Below 8 lanes the workload's first groups fill faster than the
+        # flush, so full load is taken over the groups at the sustained rate.
+        if [ "$value" -lt 8 ]; then
+          POWER_WINDOW=(--full-window sustained)
+        fi
         ;;
     esac
   done <<< "$settings"
-  echo "defines from $DESIGN_JSON: RTL ${RTL_DEFINES[*]}, bench ${BENCH_DEFINES[*]}"
+  echo "defines from $DESIGN_JSON: RTL ${RTL_DEFINES[*]}, bench ${BENCH_DEFINES[*]}${POWER_WINDOW[*]:+, power ${POWER_WINDOW[*]}}"
 fi
 
 check() {
@@ -88,7 +94,7 @@ else
   failed=$((failed + 1))
   echo "CHECK scan_shift_cut FAIL no chain was cut, or no verdict (see $OUT/scan-shift-cut.log)" | tee -a "$summary"
 fi
-check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --sdc "$SDC" --config "$CONFIG" --simulate --bench-files "${BENCH[@]}" "${BENCH_DEFINES[@]}" --work "$OUT/power"
+check power scripts/power --netlist "$NETLIST" --spef "$SPEF" --sdc "$SDC" --config "$CONFIG" --simulate --bench-files "${BENCH[@]}" "${BENCH_DEFINES[@]}" "${POWER_WINDOW[@]}" --work "$OUT/power"
 check gating-share scripts/gating_share "$NETLIST" --top kvq
 check vt-share scripts/vt_share "$DEF"
 check utilization scripts/utilization "$DEF"

@@ -1,5 +1,5 @@
 """scripts/power on one SRAM and four flops: its read data takes the trace's activity, a trace without it fails,
-and a define reaches the bench's compile."""
+and a define reaches the bench's compile. On a stream of five groups: the full load's sustained window."""
 
 import json
 import os
@@ -114,3 +114,74 @@ def test_define_without_lanes_fails(tmp_path):
     assert run.returncode == 2, run.stdout
     assert "error: --define without --lanes" in run.stdout
     assert run.stdout.rstrip().split("\n")[-1] == "CHECK power FAIL unreadable idle<=100%,partial<=100%"
+
+
+# the full load's sustained window, on a stream whose groups 2 to 4 fill at half rate
+STREAM = os.path.join(ROOT, "tests", "cases", "power_stream")
+
+
+def stream(work, *extra):
+    command = [os.path.join(ROOT, "scripts", "power"), "--netlist", os.path.join(STREAM, "netlist.v"),
+               "--top", "power_stream", "--sdc", os.path.join(STREAM, "clock.sdc"), "--scope", "power_stream_tb/dut",
+               "--no-spef-ok", "--idle-limit", "100", "--partial-limit", "100", "--work", str(work), "--simulate",
+               "--bench-files", os.path.join(STREAM, "bench.sv"), "--bench-top", "power_stream_tb",
+               "--define", "KVQ_LANES=4", "--lanes", "4", *extra]
+    return subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+
+
+def test_sustained_window_found(tmp_path):
+    run = stream(tmp_path, "--full-window", "sustained")
+    assert run.returncode == 0, run.stdout
+    assert "full-load window: groups 2 to 4 filling, from the close of group 1 to the close of group 4" in run.stdout
+    assert re.search(r"^ +5120 beats in the trace, groups close at [\d. ]+ ns, 1024 2048 2048 2048 cycles after "
+                     r"the last$", run.stdout, re.M)
+    assert "3072 beats in 6144 cycles, 500.0 per mille against a sustained 500 at 4 lanes" in run.stdout
+    assert re.search(r"^CHECK power PASS ", run.stdout, re.M)
+    bench = dict(re.findall(r"^FIGURE (power_\w+_ns) (\d+)$", open(tmp_path / "full" / "bench.log").read(), re.M))
+    figures = json.load(open(tmp_path / "figures.json"))["loads"]
+    start, end = figures["full"]["window_ns"]
+    assert end - start == 6144
+    assert abs(end - float(bench["power_to_ns"])) <= 0.5
+    assert figures["full"]["window_source"].startswith("groups 2 to 4 filling")
+    assert figures["idle"]["window_source"] == "the bench run's FIGURE power_from_ns and power_to_ns"
+    assert "# full window " in open(tmp_path / "figures.txt").read()
+
+
+def test_bench_window_by_default(tmp_path):
+    run = stream(tmp_path)
+    assert run.returncode == 0, run.stdout
+    assert "full-load window" not in run.stdout
+    bench = dict(re.findall(r"^FIGURE (power_\w+_ns) (\d+)$", open(tmp_path / "full" / "bench.log").read(), re.M))
+    figures = json.load(open(tmp_path / "figures.json"))["loads"]
+    assert figures["full"]["window_ns"] == [float(bench["power_from_ns"]), float(bench["power_to_ns"])]
+
+
+def test_group_faster_than_sustained_fails(tmp_path):
+    run = stream(tmp_path, "--full-window", "sustained", "--define", "FAST_GROUP=3")
+    assert run.returncode == 1, run.stdout
+    assert "3072 beats in 5120 cycles, 600.0 per mille against a sustained 500 at 4 lanes" in run.stdout
+    assert "error: full: the window ingests 600.0 per mille, above the sustained 500" in run.stdout
+    assert "error: full: group 3 fills in 1024 cycles, faster than the sustained rate" in run.stdout
+    assert run.stdout.rstrip().split("\n")[-1].startswith("CHECK power FAIL idle=")
+
+
+def test_trace_count_off_the_bench_window_fails(tmp_path):
+    run = stream(tmp_path, "--full-window", "sustained", "--define", "LATE_WINDOW")
+    assert run.returncode == 2, run.stdout
+    assert re.search(r"^error: full: the trace closes group 4 at [\d.]+ ns, but the bench's window ends at", run.stdout,
+                     re.M)
+    assert run.stdout.rstrip().split("\n")[-1] == "CHECK power FAIL unreadable idle<=100%,partial<=100%"
+
+
+def test_trace_without_stream_ports_fails(tmp_path):
+    run = bench_with(tmp_path, "--define", "KVQ_LANES=4", "--lanes", "4", "--full-window", "sustained")
+    assert run.returncode == 2, run.stdout
+    assert re.search(r"^error: full: no sustained window in \S+: no rst_n kv_tvalid kv_tready in scope "
+                     r"power_sram_tb/dut$", run.stdout, re.M)
+    assert run.stdout.rstrip().split("\n")[-1] == "CHECK power FAIL unreadable idle<=100%,partial<=100%"
+
+
+def test_sustained_window_without_lanes_fails(tmp_path):
+    run = bench_with(tmp_path, "--full-window", "sustained")
+    assert run.returncode == 2, run.stdout
+    assert "error: --full-window sustained without --lanes" in run.stdout
