@@ -550,6 +550,15 @@ were run on earlier layouts, and those of the power script on its own small
 cases (``scripts/test_power.py``). The pin table check runs on the placed
 layout in CI, with its bad input (``make pin-table-check-bad``).
 
+The power check takes each load over the window that its bench run prints,
+except the full load of ``kvq4``, whose first groups fill faster than the
+flush. There it counts the beats that ``kv_tvalid`` and ``kv_tready`` take at
+rising ``clk`` edges in the full-load trace, takes the window from the close
+of the group before the first one to fill in 2,048 cycles or more to the
+close of group 4, and fails if any group in it fills faster. In the
+four-state runs of the workload on the RTL of commit f40ca10 and on its
+synthesized netlist, these are groups 3 and 4, 2,048 beats in 4,096 cycles.
+
 Release 1.4's views passed with +0.05 ps of hold at ``attn_req_addr[5]``,
 8.49 ps below the timing step. The cause was found for release 2.0: the views
 session did not source the timer's settings, and the read-back gave the data

@@ -15,9 +15,12 @@ sdc = ["constraints/kvq_func.sdc"]
 name = "shift"
 sdc = ["constraints/kvq_shift.sdc"]
 
-# Power over the sustained full load of four lanes: the workload run's window,
-# which the bench prints, with ingest held to the flush's pace after the first
-# groups.
+# Sign-off's power figure is taken over the workload run's window as the bench
+# prints it, from the first beat of group 1 to the last of group 4. At four
+# lanes group 1 still fills at a beat a cycle while group 0 is flushed, so the
+# window ingests 572 per mille, above the sustained 500. The own power check
+# takes its idle and attention-only shares over the groups that fill at the
+# flush's pace instead (scripts/power --full-window sustained).
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
