@@ -3,12 +3,12 @@ Integration notes
 
 Chinquapin-KVQ is delivered as a hard macro, ``kvq``, for the NPU top, which
 places eight copies, one per KV head. These notes give what the top needs to
-place, connect, time and power it. Release 2.1 comes in two parts. The
+place, connect, time and power it. Release 2.2 comes in two parts. The
 eight-lane part is one layout in two speed grades, ``kvq-1100`` with ``clk``
 at 1.1 GHz and ``kvq`` at 1.0 GHz, at the outline and pins of every earlier
 release. The four-lane part, ``kvq4``, has half the ingest bandwidth, runs at
-1.0 GHz and has an outline of its own (section Release 2.1). The sections
-after Release 2.1 describe the eight-lane part; figures there come from
+1.0 GHz and has an outline of its own (section Release 2.2). The sections
+after Release 2.2 describe the eight-lane part; figures there come from
 release 2.0's layout and its whole sign-off run at both grades with the own
 checks (run record "Sign-off run 9"), unless another run is named.
 
@@ -177,19 +177,22 @@ equals sign-off run 9's.
      - 280.6
      - 171.1
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 adds unit-level clock gates ahead of the existing gates of the
-lanes, the flush's parameter side, the divider and the free list, and gates
-two sequence registers of the flush, to cut idle power. The register map,
-``ID`` (0x4B565103), ports and function do not change. The eight-lane part is
-a new layout at release 2.0's outline, pins and pin order, so a top takes its
-new GDS, views, netlist, parasitics and chain table without moving anything.
-The four-lane part is new in this release. Figures are from the layouts that
-``make signoff`` builds, signed in the run record "Sign-off run 10" (setup
-and hold from the sign-off runs with ``--record``, power from the own
-checks).
+Release 2.1 added unit-level clock gates ahead of the existing gates of the
+lanes, the flush's parameter side, the divider and the free list, and gated
+two sequence registers of the flush, to cut idle power, and added the
+four-lane part. Release 2.2 opens three of those unit gates while ``rst_n``
+is low, so that a reset of one cycle clears the valids behind them, and
+refuses a register write of which one half is held when the reset flag is
+seen. ``rst_n`` into the three gates' enables is a new path from the port.
+The register map, ``ID`` (0x4B565103), ports and pins do not change. Both
+parts are new layouts at release 2.1's outlines, pins and pin order, so a top
+takes their new GDS, views, netlists, parasitics and chain tables without
+moving anything. Figures are from the layouts that ``make signoff`` builds,
+signed in the run record "Sign-off run 11" (setup and hold from the sign-off
+runs with ``--record``, power from the own checks).
 
 .. list-table::
    :header-rows: 1
@@ -214,29 +217,30 @@ checks).
      - ``views/kvq.lef``, ``views/kvq_slow.lib``, ``views/kvq_fast.lib``
      - ``views/kvq4/``: the same three files
    * - setup (func, slow) / hold (fast)
-     - +9.05 / +7.89 ps at 1.1 GHz, +24.05 / +7.89 ps at 1.0 GHz
-     - +25.46 / +7.55 ps
+     - +18.00 / +6.64 ps at 1.1 GHz
+     - +7.85 / +4.32 ps
    * - clock arrival at the registers, ``clk`` early / late, slow view
-     - 288.2 / 335.0 ps (release 2.0: 253.4 / 295.1)
-     - 257.0 / 300.4 ps
+     - 269.3 / 314.1 ps (release 2.1: 288.2 / 335.0)
+     - 255.2 / 297.3 ps (release 2.1: 257.0 / 300.4)
    * - the same, fast view
-     - 171.7 / 197.4 ps (release 2.0: 155.0 / 181.1)
-     - 159.1 / 185.3 ps
+     - 163.8 / 190.5 ps (release 2.1: 171.7 / 197.4)
+     - 156.9 / 181.9 ps (release 2.1: 159.1 / 185.3)
    * - views read back under the port budgets, worst setup / hold
-     - +8.9 / +10.5 ps at 1.1 GHz
-     - +25.3 / +8.2 ps at 1.0 GHz
+     - +17.9 / +7.3 ps at 1.1 GHz
+     - +10.8 / +9.5 ps at 1.0 GHz
    * - standard-cell power, full load / attention only / idle (typical
-       corner, workload window)
-     - 21.443 / 4.411 / 2.045 mW at 1.1 GHz (idle 9.5%, attention only
-       20.6%; release 2.0: 21.580 mW, 13.5% and 24.7%)
-     - 12.179 / 4.021 / 1.826 mW at 1.0 GHz (idle 15.0%, attention only
-       33.0%)
+       corner)
+     - 21.535 / 4.472 / 2.072 mW at 1.1 GHz over the workload window (idle
+       9.6%, attention only 20.8%)
+     - 11.638 / 3.901 / 1.756 mW at 1.0 GHz, full load over the groups
+       that fill at the flush's pace (idle 15.1%, above the requirements'
+       15%; attention only 33.5%)
    * - standard-cell leakage, slow corner; SLVT
-     - 0.3747 mW; 7.0%
-     - 0.2529 mW; 4.1%
+     - 0.3683 mW; 6.4%
+     - 0.2195 mW; 3.1%
    * - static IR drop, worse rail; port clock skew
-     - 0.60% at 1.1 GHz; 26.9 ps
-     - 0.58%; 24.1 ps
+     - 0.87% at 1.1 GHz; 15.3 ps
+     - 0.45%; 27.0 ps
    * - spare cells
      - 25 clusters, 500 gates and 125 ties
      - 23 clusters, 460 gates and 115 ties
@@ -244,10 +248,11 @@ checks).
      - 16 chains, ``cfg_clk`` segment on chain 2
      - 16 chains of 811 or 812 flops, ``cfg_clk`` segment on chain 2
 
-The unit gates put the registers behind them one gate later, so the
-eight-lane part's clock arrives about 35 ps later at the registers than in
-release 2.0, and every port budget counts from that later arrival. A top that
-balanced its clock to release 2.0's arrival must move it by that much.
+The unit gates put the registers behind them one gate later, so in release
+2.1 the eight-lane part's clock arrived about 35 ps later at the registers
+than in release 2.0. Release 2.2's layout has it about 20 ps earlier again
+(slow view), and every port budget counts from that arrival, so a top that
+balanced its clock to release 2.1's arrival must move it by that much.
 
 Four-lane outline and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,7 +612,8 @@ Caveats of the views:
 - Each lane count has views of its own: ``views/`` holds those of the
   eight-lane part (``kvq-1100`` and ``kvq``) and ``views/kvq4/`` those of the
   four-lane part. Both parts are synthesized, laid out and signed off in
-  release 2.1 (run record "Sign-off run 10").
+  each release from release 2.1 on (release 2.2: run record "Sign-off run
+  11").
 - The views describe the layout of the commit they were made from. They are
   made again, and sign-off compares them, whenever the layout changes.
 
@@ -676,7 +682,11 @@ uncertainty, and it meets them with 34.9 and 21.4 ps to spare at the slow
 corner (``attn_req_ready`` is the block's worst setup path in release 2.0).
 At 1.0 GHz the block keeps 170 and 120 ps.
 The top must register ``rst_n`` close to the block's north edge and take the
-readies directly into their partners' registers.
+readies directly into their partners' registers. From release 2.2 ``rst_n``
+also opens the unit clock gates of the lanes, the flush's parameter side and
+the divider while it is low. These paths from the port to the gates' enables
+keep 55.6 to 65.2 ps at 1.1 GHz and 88.0 to 134.9 ps in the four-lane part at
+1.0 GHz (slow corner, run record "Release 2.2").
 
 Port budgets
 ------------

@@ -808,7 +808,9 @@ until the slot's group has been read, and each flush starts in the cycle that
 ends the previous one. From the fourth group on, groups close exactly 2,048
 cycles apart and ingest runs at 500 per mille. The workload run reads 572 per
 mille over its window, because the window's first group still fills at full
-rate. The flush remainder register that holds the word's upper lanes widens
+rate, so the part's full-load power is taken from the close of group 2 to the
+close of group 4 of that run, where groups 3 and 4 fill at the flush's pace
+(500 per mille). The flush remainder register that holds the word's upper lanes widens
 from 128 to 192 bits.
 
 The part has an outline of its own, set from its first routed layout's
@@ -898,3 +900,8 @@ two gated sequence registers of the flush, so the eight-lane part is a new
 layout at release 2.0's outline and pins, closed at 1.1 GHz as before. The
 flow reads one settings file per part, and the pins of both parts end short
 of the keep-out's routing blockage (run record "Release 2.1 trials").
+
+Release 2.2 opens the lane, parameter and divider gates while ``rst_n`` is
+low and refuses a register write whose half is held when the reset flag is
+seen (sections Clocks and resets and Clock gating), so both parts are new
+layouts at release 2.1's outlines and pins (run record "Release 2.2").
