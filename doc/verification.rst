@@ -451,6 +451,8 @@ The project's own checks
      - release 2.0
      - release 2.1, eight lanes
      - release 2.1, ``kvq4``
+     - release 2.2, eight lanes
+     - release 2.2, ``kvq4``
    * - four-state run after reset, RTL and final netlist (``scripts/xcheck``)
      - no unknown control output
      - 0 and 0
@@ -458,6 +460,8 @@ The project's own checks
      - 0 and 0
      - 0 and 0
      - 0 and 0
+     - 0 and 0
+     - 0 and 0 (6,000 cycles at 4 lanes)
      - 0 and 0
      - 0 and 0 (6,000 cycles at 4 lanes)
    * - scan shift through the 16 chains of the final netlist
@@ -475,6 +479,8 @@ The project's own checks
        should
      - 16, end flops within 50 um (worst 44.8 um); fails as it should
      - 16, end flops within 50 um (worst 42.3 um); fails as it should
+     - 16, end flops within 50 um (worst 43.8 um); fails as it should
+     - 16, end flops within 50 um (worst 41.4 um); fails as it should
    * - power over each run's window (``scripts/power``), typical corner,
        routed netlist with its parasitics
      - idle 15%, attention-only 45% of full load
@@ -488,6 +494,9 @@ The project's own checks
        workload run at 909 ps)
      - 9.5% and 20.6% at 1.1 GHz (full load 21.44 mW of standard cells)
      - 15.0% and 33.0% at 1.0 GHz (full load 12.18 mW of standard cells)
+     - 9.6% and 20.8% at 1.1 GHz (full load 21.54 mW of standard cells)
+     - 15.1%, missed, and 33.5% at 1.0 GHz (full load 11.64 mW of standard
+       cells over the sustained window; 14.6% and 32.4% over the bench's)
    * - flops behind clock gates (``scripts/gating_share``)
      - at least 90%
      - 94.2% (13,119 of 13,927 bits behind 210 gates)
@@ -496,6 +505,8 @@ The project's own checks
      - 94.1% (13,126 of 13,952 bits behind 235 gates in the working tree's
        own checks of the same layout)
      - 94.1% (the same 235 gates)
+     - 95.2%
+     - 94.7%
      - 95.2%
      - 94.7%
    * - SLVT cells (``scripts/vt_share``)
@@ -507,6 +518,8 @@ The project's own checks
      - 5.6%
      - 7.0%
      - 4.1%
+     - 6.4%
+     - 3.1%
    * - utilization (``scripts/utilization``)
      - 53% within 1 point
      - 53.0%
@@ -515,6 +528,8 @@ The project's own checks
      - 52.7%
      - 52.8%
      - 52.7%
+     - 52.9%
+     - 52.8%
      - 52.9%
    * - clk mean insertion less cfg_clk mean (``scripts/skew``)
      - 20 ps at each corner
@@ -525,6 +540,8 @@ The project's own checks
      - 3.4 ps
      - 4.7 ps
      - 6.8 ps
+     - 1.9 ps
+     - 7.4 ps
    * - the LEF and both Liberty views read back under the port budgets
        (``scripts/views_check``), and the same on a view with an arc cut and
        one shifted
@@ -537,6 +554,8 @@ The project's own checks
        the derates and the data inputs' driving cells
      - setup +8.9 ps, hold +10.5 ps under the 1.1 GHz budgets, SRAM-driven outputs at the SRAMs' derate
      - setup +25.3 ps, hold +8.2 ps under the 1.0 GHz budgets
+     - setup +17.9 ps, hold +7.3 ps under the 1.1 GHz budgets
+     - setup +10.8 ps, hold +9.5 ps under the 1.0 GHz budgets
 
 The release 1.2 column is from the own checks of sign-off run 6, the release
 1.3 column from those of sign-off run 7 on ECO 2's layout (``make
@@ -544,7 +563,9 @@ eco2-own-checks``, a target of release 1.3's commit), and the release 1.4
 column from those of sign-off run 8, and the release 2.0 column from those of
 sign-off run 9, at 1.1 GHz. The release 2.1 columns are from each part's own
 checks on the working tree's build of the release commit (eight lanes at
-1.1 GHz, ``kvq4`` at 1.0 GHz), whose layouts sign-off run 10 signed. Apart from
+1.1 GHz, ``kvq4`` at 1.0 GHz), whose layouts sign-off run 10 signed, and the
+release 2.2 columns from the own checks on the working tree's build of
+release 2.2, whose layouts sign-off run 11 rebuilt. Apart from
 the cut chain, which the script runs every time, the bad inputs of the checks
 were run on earlier layouts, and those of the power script on its own small
 cases (``scripts/test_power.py``). The pin table check runs on the placed

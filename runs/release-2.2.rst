@@ -74,7 +74,9 @@ later commits of the release leave unchanged) built both parts in 17
 minutes. Whole sign-off runs with ``--record`` on those layouts then gave
 SIGNOFF PASS at ``kvq4`` (29 passed), ``kvq-1100`` (31, with ``frozen`` 4 of
 4 and ``faults`` 12 of 12) and ``kvq`` (30; setup +33.01 ps at 1.0 GHz), and
-wrote ``runs/signoff.csv``. Each part's own checks ran: 10 of 10 for the
+wrote ``runs/signoff.csv``. ``make release`` on a clean clone of commit
+437047b rebuilt both layouts byte for byte (run record "Sign-off run 11").
+Each part's own checks ran: 10 of 10 for the
 eight-lane part, 9 of 10 for the four-lane part (its power check, below).
 
 .. list-table::

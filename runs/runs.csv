@@ -52,3 +52,5 @@ release-2.1-L2-kvq,e39ba63,eco,9.05,0.00,7.89,timing step,,0,27385,
 release-2.1-L2-kvq4,e39ba63,eco,25.46,0.00,7.55,timing step,,0,26430,
 release-2.1-kvq,8461ad9,eco,9.05,0.00,7.89,timing step,,0,27385,
 release-2.1-kvq4,8461ad9,eco,25.46,0.00,7.55,timing step,,0,26430,
+release-2.2-kvq,437047b,eco,18.00,0.00,6.64,timing step,,0,27421,
+release-2.2-kvq4,437047b,eco,7.85,0.00,4.32,timing step,,0,26429,

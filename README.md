@@ -17,23 +17,33 @@ The four-lane part takes `KVQ_LANES=4` from its design file
 (`designs/kvq4.json`); register map, `ID`, ports and pin order are the same.
 The NPU places eight copies of the part it uses.
 
-![floorplan of release 2.1's eight-lane part: macros by slot, cells coloured by unit](doc/floorplan.png)
+![floorplan of release 2.2's eight-lane part: macros by slot, cells coloured by unit](doc/floorplan.png)
 
 The routed eight-lane block is in `doc/layout.png`, and the four-lane part's
 floorplan and routed block in `doc/floorplan_kvq4.png` and
 `doc/layout_kvq4.png`. The pictures were made in the working tree's build of
-commit 8461ad9, whose final layouts are the ones signed in sign-off run 10.
+release 2.2's RTL and flow (run record "Release 2.2"), whose final layouts
+are the ones judged in sign-off run 11.
 
-**Status.** Release 2.1 is commit 8461ad9. It adds the four-lane part and cuts
-idle power in the shared RTL with unit clock gates, so the eight-lane part is
-a new layout at release 2.0's outline and pins. `make release` on a clean
-checkout of it, in an environment holding only `PATH` and `HOME`, gave SIGNOFF PASS at `kvq-1100` (32 passed), `kvq` (31) and `kvq4` (30) with every own check of both parts passing, in 100 minutes
-(run record "Sign-off run 10"). Every target of both parts is met (sections
-Release 2.1 against release 2.0 and The four-lane part against its targets);
-the four-lane part's idle share is met by 0.005 points. Main builds release
-2.1.
+**Status.** Release 2.2 is commit 437047b. It mends two reset faults
+in the RTL that both parts share: a one-cycle `rst_n` from power-up left stale
+valids behind three unit clock gates, and a register write with one half
+taken before the reset flag was seen was executed after it. Both parts are
+new layouts at release 2.1's outlines and pins. The four-lane part's
+full-load power is now taken over the groups that fill at its sustained
+rate. `make release` on a clean checkout of it, in an environment holding only
+`PATH` and `HOME`, gave SIGNOFF PASS at `kvq-1100` (32 passed), `kvq` (31)
+and `kvq4` (30), every own check of the eight-lane part, and every own check
+of the four-lane part but its power check, in 83 minutes (run record
+"Sign-off run 11"). Release 2.2 is not signed off: the four-lane part's idle
+power is 15.1% of full load, above the requirements' 15% (`signoff/pending`,
+section Open). Every other target of both parts is met. Main builds release
+2.2.
 
-Release 2.0 is commit 7bda9d9, the 1.1 GHz grade of release 1.4's function
+Release 2.1 is commit 8461ad9, which added the four-lane part and cut idle
+power with unit clock gates, signed at all three levels with every own check
+in sign-off run 10; its four-lane idle share of 15.0% was taken over a window
+that ingests faster than the part can sustain. Release 2.0 is commit 7bda9d9, the 1.1 GHz grade of release 1.4's function
 in a new layout, signed at `kvq-1100` and `kvq` by `make release` in sign-off
 run 9. Release 1.4 is commit 061389c, the 1.0 GHz base, signed in sign-off
 run 8; its glitch power stayed above release 1.1's (2.045 mW against 1.956
@@ -53,8 +63,9 @@ recovery targets were missed and stay with that commit.
 | 1.4 | 061389c | release 1.3's function with ECO 2 in `rtl/` and `tb/`, a new layout at release 1.0's outline and pins: per-corner port budgets in the repair sessions, chain ends at their ports, the `cfg_clk` segment on chain 2, `scan_in` delay cells, only the value queue's beat data held, 25 new spare clusters | run record "Sign-off run 8" |
 | 2.0 | 7bda9d9 | the 1.1 GHz grade of release 1.4's function at its outline and pins, signed at `kvq-1100` and `kvq` from one layout: threshold budget from the leakage target, the `rst_n` paths' gates on the port buffer, a finer `scan_en` trunk, views written with the timer's settings and read back with derates and drivers, the 32-group ingest test | run record "Sign-off run 9" |
 | 2.1 | 8461ad9 | two parts from one RTL: the eight-lane part in a new layout at release 2.0's outline and pins, signed at `kvq-1100` and `kvq`, and the four-lane part `kvq4` in an outline of its own at 1.0 GHz; unit clock gates and two gated flush registers for idle power, one layout settings file per part, pins short of the keep-out's blockage, views read back with the SRAMs' derate, the long-workload test at both lane counts | run record "Sign-off run 10" |
+| 2.2 | 437047b | release 2.1 with the unit gates open while `rst_n` is low and a half-taken register write refused across the reset flag, new layouts of both parts at their outlines and pins, the one-cycle reset and split-write tests, the four-lane part's full load over its sustained window, document corrections | run record "Sign-off run 11" (not signed off: the four-lane idle share) |
 
-Main's `rtl/`, `tb/` and flow build release 2.1. `make signoff` builds both
+Main's `rtl/`, `tb/` and flow build release 2.2. `make signoff` builds both
 parts side by side (`make DESIGN=kvq` and `make DESIGN=kvq4`, in
 `build/kvq` and `build/kvq4`) and signs `signoff/kvq-1100.toml`,
 `signoff/kvq.toml` and `signoff/kvq4.toml` in turn, then runs each part's own
@@ -62,6 +73,65 @@ checks. An earlier release is rebuilt from its own commit: `git checkout
 COMMIT` in a clean clone and `make release` there. `make signoff` also builds
 release 1.0's commit through placement in `build/release-1.0`, because its
 pins are the start of the eight-lane part's `[frozen]` table.
+
+### Release 2.2 against release 2.1
+
+Release 2.2's figures come from sign-off run 11 and its own checks, or from
+the working tree's build of the same RTL and flow, whose final layouts, chain
+tables and views run 11 rebuilt byte for byte ("working tree", run record
+"Release 2.2"). Release 2.1's come from sign-off
+run 10. Power is at the typical corner with zero-delay activity, the
+eight-lane part at 1.1 GHz over the workload window, the four-lane part at
+1.0 GHz; figures that rest on the SRAMs' typical-only views are estimates.
+
+| figure | target | eight-lane 2.1 | eight-lane 2.2 | four-lane 2.1 | four-lane 2.2 | run of release 2.2 |
+|---|---|---|---|---|---|---|
+| setup, func, slow corner (1.1 / 1.0 GHz) | >= 0 | +9.05 ps | +18.00 ps (`rst_n` to `attn_req_ready`) | +25.46 ps | +7.85 ps (`cpl_ready` into the completion queue's output gate) | sign-off run 11 |
+| hold, fast corner | >= 0 | +7.89 ps | +6.64 ps | +7.55 ps | +4.32 ps | sign-off run 11 |
+| `rst_n` into the unit gates' enables, slow corner | >= 0 | (no path) | +55.6 to +65.2 ps | (no path) | +88.0 to +134.9 ps | working tree (run record "Release 2.2") |
+| standard-cell area without spares / `cell_area_um2` | at most 9,084 / 9,144 um2 (eight lanes) | 8,652.6 / 8,712.3 um2 | 8,688.3 / 8,748.1 um2 | 7,705.0 / 7,760.0 um2 | 7,703.6 / 7,758.6 um2 | working tree; sign-off run 11 (goals) |
+| full-load standard-cell power | at most 22.6 mW / 14.67 mW | 21.443 mW | 21.535 mW | 12.179 mW (bench's window) | 11.638 mW (sustained window) | own checks, run 11 |
+| idle / attention-only share of full load | at most 15% / 45% | 9.5% / 20.6% | 9.6% / 20.8% | 15.0% / 33.0% (bench's window) | 15.1%, missed / 33.5% (1.756 / 3.901 mW) | own checks, run 11 |
+| flops behind clock gates | at least 90% | 95.2% | 95.2% | 94.7% | 94.7% | own checks, run 11 |
+| standard-cell leakage, slow corner; SLVT | at most 0.623 / 0.3117 mW; 32% | 0.3747 mW; 7.0% | 0.3683 mW; 6.4% | 0.2529 mW; 4.1% | 0.2195 mW; 3.1% | working tree (last stage's report); own checks, run 11 |
+| hold-repair cells (tree stage, last stage, `scan_in` delays) | at most 1,000 | 729 (544, 122, 63) | 566 (415, 89, 62) | 471 (400, 8, 63) | 705 (473, 169, 63) | working tree |
+| scan: 16 chains, worst end flop | within 50 um | 44.8 um | 43.8 um | 42.3 um | 41.4 um | own checks, run 11 |
+| views read back, setup / hold | every port within budget | +8.9 / +10.5 ps | +17.9 / +7.3 ps | +25.3 / +8.2 ps | +10.8 / +9.5 ps | own checks, run 11 |
+| static IR drop, worse rail; port clock skew | at most 3%; 50 ps | 0.60%; 26.9 ps | 0.87%; 15.3 ps | 0.58%; 24.1 ps | 0.45%; 27.0 ps | sign-off run 11 |
+| clock arrival at the registers, slow view, early / late | (reported) | 288.2 / 335.0 ps | 269.3 / 314.1 ps | 257.0 / 300.4 ps | 255.2 / 297.3 ps | `views/kvq_slow.lib`, `views/kvq4/kvq_slow.lib` |
+
+Over the bench's window, which ingests 572 per mille at four lanes, the same
+traces of release 2.2's four-lane layout give 12.028 mW of full load and an
+idle share of 14.6%. That window counts about 1,000 cycles in which group 1
+fills faster than the part can sustain, so it over-states full load by 3.4%
+and hid the miss (run record "Release 2.2").
+
+### The four-lane part against its targets
+
+Figures come from sign-off run 11 at `kvq4` and the part's own checks at 1.0
+GHz, or from the working tree's build of release 2.2, which run 11 rebuilt
+byte for byte (run record "Release 2.2").
+
+| target | limit | `kvq4` | run |
+|---|---|---|---|
+| setup, func, slow corner, 1.0 GHz; hold | >= 0 | +7.85 ps; +4.32 ps | sign-off run 11 |
+| lanes; ingest over the workload window | 4; at least 570 per mille | 4; 572 | sign-off run 11 (goals) |
+| sustained ingest | at least 500 per mille | 500 after the first two groups, groups 2,048 cycles apart, flushes back to back | `make long-workload`, CI |
+| attention latency | 4 cycles (at most 5) | 4 | sign-off run 11 |
+| die; utilization | 52,000 to 53,400 um2, 1.795 to 1.805; 53% | 308.61 x 171.45 um, 52,911 um2, 1.800; 52.9% | sign-off run 11 (goals); own checks, run 11 |
+| full-load standard-cell power, over the sustained window | at most 14.67 mW | 11.638 mW | own checks, run 11 |
+| idle / attention-only share | at most 15% / 45% | 15.1%, missed / 33.5% (1.756 / 3.901 mW) | own checks, run 11; `signoff/pending` |
+| flops behind clock gates | at least 90% | 94.7% | own checks, run 11 |
+| standard-cell leakage, slow corner; SLVT | at most 0.3117 mW; 32% | 0.2195 mW; 3.1% | working tree (last stage's report); own checks, run 11 |
+| standard-cell area without spares / with spares | (reported) | 7,703.6 / 7,758.6 um2 | working tree; sign-off run 11 |
+| hold-repair cells | at most 1,000 | 705 (473 tree stage, 169 last stage, 63 `scan_in` delay cells) | working tree |
+| spare cells | about 1% of placed cells, all free | 460 gates and 115 ties in 23 clusters (1.2%), all free | working tree |
+| scan | 16 chains, end flops within 50 um | 16 chains of 811 or 812 flops shift, worst end flop 41.4 um, `cfg_clk` segment on chain 2 | own checks, run 11 |
+| clk less cfg_clk insertion | at most 20 ps | 7.4 ps | own checks, run 11 |
+| static IR drop (SRAMs at 6, 4 and 3 mW); port clock skew | at most 3%; 50 ps | 0.45%; 27.0 ps | sign-off run 11 |
+| views read back under the 1.0 GHz budgets | every port within budget | +10.8 / +9.5 ps | own checks, run 11 |
+| DRC, LVS, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.0% lines, 98.5% branches; 29 of 30, 18 of 20 | sign-off run 11 |
+| synthesized cells | (plan: 36,100) | 36,394 | sign-off run 11 (size) |
 
 ### Release 2.1 against release 2.0
 
@@ -91,33 +161,6 @@ estimates.
 Setup at 1.1 GHz fell by 12 ps because the unit gates put many registers one
 gate later: port budgets count from the registers' mean clock arrival, so
 inputs into early-clocked registers lost the difference.
-
-### The four-lane part against its targets
-
-Figures come from sign-off run 10 at `kvq4` and the part's own checks at 1.0
-GHz (`make release` on commit 8461ad9), or from the working tree's build of
-the same commit (trial L2 of the run record "Release 2.1 trials").
-
-| target | limit | `kvq4` | run |
-|---|---|---|---|
-| setup, func, slow corner, 1.0 GHz; hold | >= 0 | +25.46 ps; +7.55 ps | sign-off run 10 |
-| lanes; ingest over the workload window | 4; at least 570 per mille | 4; 572 | sign-off run 10 (goals) |
-| sustained ingest | at least 500 per mille | 500 after the first two groups, groups 2,048 cycles apart, flushes back to back | `make long-workload`, CI on e220117 |
-| attention latency | 4 cycles (at most 5) | 4 | sign-off run 10 |
-| die; utilization | 52,000 to 53,400 um2, 1.795 to 1.805; 53% | 308.61 x 171.45 um, 52,911 um2, 1.800; 52.9% | sign-off run 10 (goals); own checks, run 10 |
-| full-load standard-cell power | at most 14.67 mW | 12.179 mW | own checks, run 10 |
-| idle / attention-only share | at most 15% / 45% | 15.0% / 33.0% (1.826 / 4.021 mW) | own checks, run 10 |
-| flops behind clock gates | at least 90% | 94.7% | own checks, run 10 |
-| standard-cell leakage, slow corner; SLVT | at most 0.3117 mW; 32% | 0.2529 mW; 4.1% | working tree (last stage's report); own checks, run 10 |
-| standard-cell area without spares / with spares | (reported) | 7,705.0 / 7,760.0 um2 | working tree, trial L2 (8461ad9); sign-off run 10 |
-| hold-repair cells | at most 1,000 | 471 (400 tree stage, 8 last stage, 63 `scan_in` delay cells) | working tree, trial L2 (8461ad9) |
-| spare cells | about 1% of placed cells, all free | 460 gates and 115 ties in 23 clusters (1.2%), all free | working tree, trial L2 (8461ad9) |
-| scan | 16 chains, end flops within 50 um | 16 chains of 811 or 812 flops shift, worst end flop 42.3 um, `cfg_clk` segment on chain 2 | own checks, run 10 |
-| clk less cfg_clk insertion | at most 20 ps | 6.8 ps | own checks, run 10 |
-| static IR drop (SRAMs at 6, 4 and 3 mW); port clock skew | at most 3%; 50 ps | 0.58%; 24.1 ps | sign-off run 10 |
-| views read back under the 1.0 GHz budgets | every port within budget | +25.3 / +8.2 ps | own checks, run 10 |
-| DRC, LVS, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | pass; 99.0% lines, 98.5% branches; 29 of 30, 18 of 20 | sign-off run 10 |
-| synthesized cells | (plan: 36,100) | 36,583 | sign-off run 10 (size) |
 
 ### Release 2.0 against release 1.4
 
@@ -253,29 +296,37 @@ changes for release 1.2".
 ## Targets and results
 
 Targets are the requirements', with each grade's clock and port budgets from
-its locked limits and the release's own targets from its plan. Release 2.1's
-figures stand in the two tables above, the eight-lane part's against release
-2.0 and the four-lane part's against its targets; release 2.0's full table of
+its locked limits and the release's own targets from its plan. Release 2.2's
+figures stand in the first two tables above, both parts against release 2.1
+and the four-lane part against its targets; release 2.0's full table of
 targets is in its commit. Both parts reach 100% of the specified ingest for
 their lane count, keep the attention latency at 4 cycles, and pass DRC, LVS,
-routing, coverage and mutants at every level (sign-off run 10). The flow's
-own timing step reads the routed layout one corner at a time as sign-off
-does, and gives the same slacks as sign-off to 0.01 ps (setup +9.05 ps at
-`kvq-1100` and +25.46 ps at `kvq4` in both).
+routing, coverage and mutants at every level (sign-off run 11). Every target
+is met but the four-lane part's idle share. The flow's own timing step reads
+the routed layout one corner at a time as sign-off does, and gives the same
+slacks as sign-off to 0.01 ps (setup +18.00 ps at `kvq-1100` and +7.85 ps at
+`kvq4` in both).
 
 ### Closed
 
-Release 2.1 (commit 8461ad9): every sign-off check at `kvq-1100`, `kvq` and
-`kvq4`, with the `[frozen]` table of the eight-lane part, the goals of both
-parts, the record of figures (`runs/signoff.csv`, one set a level), the
-twelve planted faults (at `kvq-1100`) and the committed views of both parts;
-every own check of both parts; every target of both tables above; the design
-review's KD1 to KD5, each with the run or test that its table names
-(sign-off run 10 and its own checks).
+Release 2.2 (commit 437047b): every sign-off check at `kvq-1100`,
+`kvq` and `kvq4`, with the `[frozen]` table of the eight-lane part, the goals
+of both parts, the record of figures (`runs/signoff.csv`, one set a level),
+the twelve planted faults (at `kvq-1100`) and the committed views of both
+parts; every own check of the eight-lane part, and of the four-lane part but
+its power check; the one-cycle reset from random power-up states and the
+register write split across `rst_n`, each with its test and bad inputs
+(`make reset-start`, `make reset-split`, in CI); `rst_n` into the unit
+gates' enables within the clock at both grades.
 
-The items below are releases 2.0, 1.4, 1.3 and 1.2 as signed at their
-commits (7bda9d9, 061389c, 00e3f34, d37576c); the files and targets they name
-are in those commits.
+The items below are releases 2.1, 2.0, 1.4, 1.3 and 1.2 as signed at their
+commits (8461ad9, 7bda9d9, 061389c, 00e3f34, d37576c); the files and targets
+they name are in those commits.
+
+- Release 2.1: every sign-off check at `kvq-1100`, `kvq` and `kvq4`, every
+  own check of both parts and every target of its tables, with the four-lane
+  idle share taken over the bench's window; the design review's KD1 to KD5
+  (sign-off run 10).
 
 - Release 2.0: every sign-off check in both modes at the slow, typical and
   fast corners at `kvq-1100` and at `kvq` on one layout, the `[frozen]` table
@@ -303,23 +354,36 @@ are in those commits.
 
 ### Open
 
-- The four-lane part meets its idle share by 0.005 points (15.0%, 1.826 of
-  12.179 mW, own checks of sign-off run 10). Registers whose load starts at an input port (the published
-  window's sequence numbers, `group_seq`) and the write queues' entries stay
-  on the ungated tree: gating the first would lengthen input paths that keep
-  6 to 9 ps at 1.1 GHz, and a unit gate ahead of the write queues stopped the
-  clock-tree stage (run record "Release 2.1 trials").
-- The unit gates moved the eight-lane part's clock arrival at the registers
-  about 35 ps later, and its setup at 1.1 GHz from +21.41 ps (sign-off run 9)
-  to +9.05 ps (sign-off run 10) on input paths. A top balanced to release 2.0's arrival must move its clock.
-- The unit gates' enables reset to on; a reset of one cycle from an unknown
-  state is not driven by any test.
+- The four-lane part misses its idle share: 15.1% of full load (1.756 of
+  11.638 mW, own checks of sign-off run 11), against at most 15%, with full load over the groups
+  that fill at the sustained rate. It stands in `signoff/pending`, so
+  release 2.2 is not signed off. Registers whose load starts at an input
+  port (the published window's sequence numbers, `group_seq`) and the write
+  queues' entries stay on the ungated tree: gating the first would lengthen
+  input paths, and a unit gate ahead of the write queues stopped the
+  clock-tree stage (run record "Release 2.1 trials"). No idle cut was tried
+  in release 2.2.
+- The eight-lane part's clock arrival at the registers moved about 20 ps
+  earlier than in release 2.1 (slow view 269.3 / 314.1 ps against 288.2 /
+  335.0). A top balanced to release 2.1's arrival must move its clock.
+- A write offered in the first cycle after a one-cycle `rst_n`, or a
+  two-cycle one from a `cfg_clk` edge, is refused with SLVERR and must be
+  repeated (interface, section Where requests meet).
+- The flush parameter gate's `| !rst_n` is not told apart from its absence
+  by any test, since only data registers sit behind that gate. The reset
+  flag's age register has no reset, so after a one-cycle power-up reset with
+  `cfg_rst_n` also low the flag can last one cycle; no test drives it.
+- The reset tests run in Verilator only, with two-state random start values
+  and one data case. Sign-off's own power figure at `kvq4` still uses the
+  bench's window, which the locked bench prints. The specification's shares
+  for the attention read mix come from a simulation outside the project's
+  tests.
 - The placement and tree stages' setup repairs size every cell together,
   also on paths that meet; held to the failing paths' cells (release 2.0,
   trial B) the repair changed nothing, and no other bound was tried.
   Synthesis moves the area by about 1% between source changes.
-- Glitch power was not taken on either part of release 2.1; the glitch
-  script still runs its bench at 1.0 GHz and at eight lanes.
+- Glitch power was not taken on either part of release 2.1 or 2.2; the
+  glitch script still runs its bench at 1.0 GHz and at eight lanes.
 - A top that times the block by its views should keep about 2 ps of hold
   margin on the block's inputs. No output of either part is reached from an
   SRAM without a register, so the SRAM derate of the views check changed no
@@ -368,6 +432,8 @@ are in those commits.
 | `make spare-check-bad` | the spare check on the placed layout and on five planted faults |
 | `make trial-figures` | a trial's figures on its whole layout: timing, hold cells, area by cause, the tree stage's repair, power, glitch, leakage, SLVT share |
 | `make vt-budget-check-bad` | the threshold budget on the clock-tree stage's layout under a lower cap, where it must take SLVT cells back, and under one it cannot reach, where it must stop |
+| `make reset-start` | a one-cycle `rst_n` at the first edge from 256 random power-up states, then pages and records against the model, at 8 and 4 lanes, with two bad copies of the RTL that must fail |
+| `make reset-split` | register writes cut across `rst_n` pulses of one and two cycles, and accesses in the first cycle after them, at 8 and 4 lanes, with a bad copy of the RTL that must fail the listed cases |
 | `make long-workload` | the 32-group sustained-ingest test and its bad inputs, at 8 lanes (flush starts do not drift, ingest stays at one beat a cycle) and at 4 (flushes back to back, groups 2,048 cycles apart, at least 500 per mille) |
 | `make endpoints-by-unit` | setup endpoints under 0, 30, 60 and 100 ps by unit on the final layout (`ENDPOINT_LAYOUT`, `ENDPOINT_SPEF` name another) |
 | `make port-slacks` | setup and hold through each port as the timing step reads it, at `PORT_CORNER` (slow or fast) |
@@ -397,5 +463,5 @@ every generated file and is never committed.
 | `designs/` | the four-lane part's design file for sign-off (the eight-lane part's is `design.json`) |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off LEF abstract and Liberty views of release 2.1's eight-lane part, and in `views/kvq4/` the four-lane part's, generated by `make views views-commit`; earlier releases' views are in their commits |
+| `views/` | the hand-off LEF abstract and Liberty views of release 2.2's eight-lane part, and in `views/kvq4/` the four-lane part's, generated by `make views views-commit`; earlier releases' views are in their commits |
 | `tests/cases/` | test inputs the project writes |
