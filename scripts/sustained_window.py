@@ -3,16 +3,15 @@
 stream port accepts."""
 
 import argparse
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from vcd_window import WindowError, change_code, femtoseconds_per_tick  # noqa: E402
 
 GROUP_BEATS = 1024
 LAST_GROUP = 4
 PORTS = ("clk", "rst_n", "kv_tvalid", "kv_tready")
-UNITS = {"s": 1e15, "ms": 1e12, "us": 1e9, "ns": 1e6, "ps": 1e3, "fs": 1.0}
-
-
-class WindowError(Exception):
-    pass
 
 
 class Close:
@@ -26,15 +25,16 @@ class Close:
 
 def read_header(source, scope):
     path = [part for part in scope.split("/") if part]
-    tokens = []
+    lines = []
     for line in source:
-        tokens += line.split()
+        lines.append(line)
         if "$enddefinitions" in line:
             break
     else:
         raise WindowError("no $enddefinitions")
+    tick = femtoseconds_per_tick("".join(lines))
+    tokens = " ".join(lines).split()
 
-    tick = None
     codes = {}
     stack = []
     position = 0
@@ -45,13 +45,7 @@ def read_header(source, scope):
         except ValueError:
             raise WindowError(f"{keyword} without $end") from None
         fields = tokens[position + 1:end]
-        if keyword == "$timescale":
-            text = "".join(fields)
-            number = text.rstrip("fpnums")
-            if not number.isdigit() or text[len(number):] not in UNITS:
-                raise WindowError(f"unparsed $timescale {text!r}")
-            tick = int(number) * UNITS[text[len(number):]]
-        elif keyword == "$scope" and len(fields) >= 2:
+        if keyword == "$scope" and len(fields) >= 2:
             stack.append(fields[1])
         elif keyword == "$upscope":
             if not stack:
@@ -61,8 +55,6 @@ def read_header(source, scope):
             codes.setdefault(fields[3], fields[2])
         position = end + 1
     codes = {name: code for name, code in codes.items() if name in PORTS}
-    if tick is None:
-        raise WindowError("no $timescale in the header")
     missing = [name for name in PORTS if name not in codes]
     if missing:
         raise WindowError(f"no {' '.join(missing)} in scope {scope}")
@@ -98,24 +90,18 @@ def read_closes(source, scope, group_beats=GROUP_BEATS):
             waiting = None
 
     for raw in source:
-        if not raw.strip():
-            continue
-        first = raw[0]
-        if first == "#":
+        line = raw.strip()
+        if line.startswith("#"):
             step()
             try:
-                time = int(raw[1:])
+                time = int(line[1:])
             except ValueError:
-                raise WindowError(f"unparsed time: {raw.strip()!r}") from None
+                raise WindowError(f"unparsed time: {line!r}") from None
             before.update(value)
-        elif first in "01xXzZ":
-            code = raw[1:].strip()
-            if code in value:
-                value[code] = first.lower()
-        elif first in "bB":
-            parts = raw.split()
-            if len(parts) == 2 and parts[1] in value:
-                value[parts[1]] = parts[0][-1].lower()
+            continue
+        code = change_code(line)
+        if code in value:
+            value[code] = line.split()[0][-1].lower() if line[0] in "bBrR" else line[0].lower()
     step()
     return tick, closes, beats
 
