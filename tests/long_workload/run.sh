@@ -9,41 +9,16 @@ cd "$(dirname "$0")/../.." || exit 1
 bench=tests/long_workload
 run_seconds=120
 
-lanes=8
-bad=0
-while [ $# -gt 0 ]; do
-  case "$1" in
-    --lanes)
-      lanes=${2:-}
-      shift 2 || exit 2
-      ;;
-    --bad)
-      bad=1
-      shift
-      ;;
-    *)
-      echo "usage: tests/long_workload/run.sh [--lanes 4|8] [--bad]"
-      exit 2
-      ;;
-  esac
-done
-
-# Eight lanes keep the package's default, so that build is the one the other
-# benches and sign-off use. Four lanes set KVQ_LANES as the derivative does.
+. tests/bench_common.sh
+bench_options "$@"
 case "$lanes" in
   8)
-    define=
     patch_file=tests/cases/long_workload_bad/flush_one_cycle_longer.patch
     messages="flush drift|ingest stall"
     ;;
   4)
-    define=-DKVQ_LANES=4
     patch_file=tests/cases/long_workload_bad/flush_one_cycle_longer_lanes4.patch
     messages="flush gap|group spacing|ingest rate"
-    ;;
-  *)
-    echo "lanes must be 4 or 8, not \"$lanes\""
-    exit 2
     ;;
 esac
 work=build/long_workload/lanes$lanes
@@ -52,26 +27,10 @@ work=build/long_workload/lanes$lanes
 # on a run that ended with a verdict and a summary line at the lane count
 # asked for, 1 when it could not be built or ended without them.
 build_and_run() {
-  rtl=$1
   out=$2
-  mkdir -p "$out"
-  {
-    grep -e '^rtl/' -e '^sim/' tb/files.f | sed "s#^rtl/#$rtl/#"
-    echo tb/kvq_tb_pkg.sv
-    echo "$bench/flush_timing.sv"
-    echo "$bench/long_workload_tb.sv"
-  } > "$out/files.f"
-  if ! grep -q "^$rtl/kvq_flush.sv\$" "$out/files.f"; then
-    echo "no RTL file list from tb/files.f"
-    return 1
-  fi
-
+  bench_file_list "$1" "$out" kvq_flush.sv "$bench/flush_timing.sv" "$bench/long_workload_tb.sv" || return 1
   start=$(date +%s)
-  if ! verilator --binary --timing -Wno-fatal -j 4 $define --top-module long_workload_tb -f "$out/files.f" \
-      --Mdir "$out/obj" >"$out/build.log" 2>&1; then
-    echo "build failed, see $out/build.log"
-    return 1
-  fi
+  bench_verilate "$out" long_workload_tb || return 1
   built=$(date +%s)
 
   # Verilator prints its own lines, each starting with "- ", after $finish.

@@ -10,58 +10,18 @@ bench=tests/reset_split
 cases=tests/cases/reset_split_bad
 run_seconds=60
 
-lanes=8
-bad=0
-while [ $# -gt 0 ]; do
-  case "$1" in
-    --lanes)
-      lanes=${2:-}
-      shift 2 || exit 2
-      ;;
-    --bad)
-      bad=1
-      shift
-      ;;
-    *)
-      echo "usage: tests/reset_split/run.sh [--lanes 4|8] [--bad]"
-      exit 2
-      ;;
-  esac
-done
-
-case "$lanes" in
-  8) define= ;;
-  4) define=-DKVQ_LANES=4 ;;
-  *)
-    echo "lanes must be 4 or 8, not \"$lanes\""
-    exit 2
-    ;;
-esac
+. tests/bench_common.sh
+bench_options "$@"
 work=build/reset_split/lanes$lanes
 
 # Build the bench on the RTL in $1 and run it once into $2/run.log. Returns 0
 # on a run that ended with a verdict, 1 when it could not be built or ended
 # without one.
 build_and_run() {
-  rtl=$1
   out=$2
-  mkdir -p "$out"
-  {
-    grep -e '^rtl/' -e '^sim/' tb/files.f | sed "s#^rtl/#$rtl/#"
-    echo tb/kvq_tb_pkg.sv
-    echo "$bench/reset_split_tb.sv"
-  } > "$out/files.f"
-  if ! grep -q "^$rtl/kvq_axil_port.sv\$" "$out/files.f"; then
-    echo "no RTL file list from tb/files.f"
-    return 1
-  fi
-
+  bench_file_list "$1" "$out" kvq_axil_port.sv "$bench/reset_split_tb.sv" || return 1
   start=$(date +%s)
-  if ! verilator --binary --timing -Wno-fatal -j 4 $define --top-module reset_split_tb -f "$out/files.f" \
-      --Mdir "$out/obj" >"$out/build.log" 2>&1; then
-    echo "build failed, see $out/build.log"
-    return 1
-  fi
+  bench_verilate "$out" reset_split_tb || return 1
   built=$(date +%s)
 
   timeout "$run_seconds" "$out/obj/Vreset_split_tb" >"$out/run.log" 2>&1

@@ -12,56 +12,17 @@ seeds=256
 jobs=4
 run_seconds=60
 
-lanes=8
-bad=0
-while [ $# -gt 0 ]; do
-  case "$1" in
-    --lanes)
-      lanes=${2:-}
-      shift 2 || exit 2
-      ;;
-    --bad)
-      bad=1
-      shift
-      ;;
-    *)
-      echo "usage: tests/reset_start/run.sh [--lanes 4|8] [--bad]"
-      exit 2
-      ;;
-  esac
-done
-
-case "$lanes" in
-  8) define= ;;
-  4) define=-DKVQ_LANES=4 ;;
-  *)
-    echo "lanes must be 4 or 8, not \"$lanes\""
-    exit 2
-    ;;
-esac
+. tests/bench_common.sh
+bench_options "$@"
 work=build/reset_start/lanes$lanes
 
 # Build the bench on the RTL in $1 into $2. Every flop, macro word and gate
 # latch without an initial value starts at random, from the seed of the run.
 build() {
-  rtl=$1
   out=$2
-  mkdir -p "$out"
-  {
-    grep -e '^rtl/' -e '^sim/' tb/files.f | sed "s#^rtl/#$rtl/#"
-    echo tb/kvq_tb_pkg.sv
-    echo "$bench/reset_start_tb.sv"
-  } > "$out/files.f"
-  if ! grep -q "^$rtl/kvq_flush.sv\$" "$out/files.f"; then
-    echo "no RTL file list from tb/files.f"
-    return 1
-  fi
+  bench_file_list "$1" "$out" kvq_flush.sv "$bench/reset_start_tb.sv" || return 1
   start=$(date +%s)
-  if ! verilator --binary --timing -Wno-fatal -j 4 --x-initial unique $define --top-module reset_start_tb \
-      -f "$out/files.f" --Mdir "$out/obj" >"$out/build.log" 2>&1; then
-    echo "build failed, see $out/build.log"
-    return 1
-  fi
+  bench_verilate "$out" reset_start_tb --x-initial unique || return 1
   echo "lanes $lanes: $out built in $(($(date +%s) - start)) s"
 }
 
