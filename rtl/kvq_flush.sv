@@ -363,8 +363,8 @@ module kvq_flush (
   // own. A request is valid at the earliest in the cycle after the wish that
   // starts it, and its data comes in the cycle after it is taken, so the wish
   // and the request valid, registered, cover both. The gate is also open while
-  // rst_n is low, as every unit gate is, because its latch holds the enable of
-  // the cycle before the reset edge.
+  // rst_n is low, as the lane and divider gates are, because its latch holds
+  // the enable of the cycle before the reset edge.
   logic param_clock_on;
   logic param_clk;
 
