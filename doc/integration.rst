@@ -191,8 +191,8 @@ The register map, ``ID`` (0x4B565103), ports and pins do not change. Both
 parts are new layouts at release 2.1's outlines, pins and pin order, so a top
 takes their new GDS, views, netlists, parasitics and chain tables without
 moving anything. Figures are from the layouts that ``make signoff`` builds,
-signed in the run record "Sign-off run 11" (setup and hold from the sign-off
-runs with ``--record``, power from the own checks).
+run through sign-off in the run record "Sign-off run 11" (setup and hold from
+the sign-off runs with ``--record``, power from the own checks).
 
 .. list-table::
    :header-rows: 1
@@ -611,9 +611,11 @@ Caveats of the views:
   Liberty views too, is an estimate.
 - Each lane count has views of its own: ``views/`` holds those of the
   eight-lane part (``kvq-1100`` and ``kvq``) and ``views/kvq4/`` those of the
-  four-lane part. Both parts are synthesized, laid out and signed off in
-  each release from release 2.1 on (release 2.2: run record "Sign-off run
-  11").
+  four-lane part. Both parts are synthesized, laid out and run through
+  whole sign-off in each release from release 2.1 on (release 2.2: run
+  record "Sign-off run 11"). Release 2.2's four-lane part misses its idle
+  power share (15.1% of full load against at most 15%) and is not signed
+  off (the README, section Open).
 - The views describe the layout of the commit they were made from. They are
   made again, and sign-off compares them, whenever the layout changes.
 
