@@ -15,30 +15,7 @@ module reset_split_tb;
   localparam int LATE_GAP = 40;
   localparam int FREE_HI_GAP = 60;
 
-  // Both clocks change in one step of one process, so cfg_clk rises with the
-  // odd clk edges (1, 3, 5 and so on). cycle counts the clk edges so far: on
-  // a falling edge the next rising edge is cycle + 1.
-  logic   clk;
-  logic   cfg_clk;
-  longint cycle;
-
-  initial begin
-    clk = 1'b0;
-    cfg_clk = 1'b0;
-    forever begin
-      #0.5;
-      clk = 1'b1;
-      cfg_clk = !cfg_clk;
-      #0.5;
-      clk = 1'b0;
-    end
-  end
-
-  initial cycle = 0;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
+  `include "tests/bench_harness.svh"
 
   function automatic logic cfg_edge(input longint edge_number);
     return edge_number % 2 == 1;
@@ -54,107 +31,19 @@ module reset_split_tb;
     return name;
   endfunction
 
-  // ports of the block
-  logic         rst_n;
-  logic         cfg_rst_n;
-  logic         kv_tready;
-  logic         attn_req_ready;
-  logic         attn_rsp_valid;
-  logic [255:0] attn_rsp_data;
-  logic [1:0]   attn_win_valid;
-  logic [1:0]   attn_win_closed;
-  logic [11:0]  attn_win_tokens;
-  logic [31:0]  attn_win_seq;
-  logic         m_axi_awvalid;
-  logic [39:0]  m_axi_awaddr;
-  logic [7:0]   m_axi_awlen;
-  logic [2:0]   m_axi_awsize;
-  logic [1:0]   m_axi_awburst;
-  logic         m_axi_wvalid;
-  logic [127:0] m_axi_wdata;
-  logic [15:0]  m_axi_wstrb;
-  logic         m_axi_wlast;
-  logic         m_axi_bready;
-  logic         s_axil_awvalid;
-  logic         s_axil_awready;
-  logic [7:0]   s_axil_awaddr;
-  logic         s_axil_wvalid;
-  logic         s_axil_wready;
-  logic [31:0]  s_axil_wdata;
-  logic [3:0]   s_axil_wstrb;
-  logic         s_axil_bvalid;
-  logic         s_axil_bready;
-  logic [1:0]   s_axil_bresp;
-  logic         s_axil_arvalid;
-  logic         s_axil_arready;
-  logic [7:0]   s_axil_araddr;
-  logic         s_axil_rvalid;
-  logic         s_axil_rready;
-  logic [31:0]  s_axil_rdata;
-  logic [1:0]   s_axil_rresp;
-  logic         cpl_valid;
-  logic [63:0]  cpl_data;
-  logic         irq;
-  logic [15:0]  scan_out;
-
   // No stream, reads or pages: the data path stays idle with its partners ready.
-  kvq dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .cfg_clk(cfg_clk),
-    .cfg_rst_n(cfg_rst_n),
-    .kv_tvalid(1'b0),
-    .kv_tready(kv_tready),
-    .kv_tdata(128'h0),
-    .kv_tlast(1'b0),
-    .attn_req_valid(1'b0),
-    .attn_req_ready(attn_req_ready),
-    .attn_req_addr(10'h0),
-    .attn_rsp_valid(attn_rsp_valid),
-    .attn_rsp_data(attn_rsp_data),
-    .attn_win_valid(attn_win_valid),
-    .attn_win_closed(attn_win_closed),
-    .attn_win_tokens(attn_win_tokens),
-    .attn_win_seq(attn_win_seq),
-    .m_axi_awvalid(m_axi_awvalid),
-    .m_axi_awready(1'b1),
-    .m_axi_awaddr(m_axi_awaddr),
-    .m_axi_awlen(m_axi_awlen),
-    .m_axi_awsize(m_axi_awsize),
-    .m_axi_awburst(m_axi_awburst),
-    .m_axi_wvalid(m_axi_wvalid),
-    .m_axi_wready(1'b1),
-    .m_axi_wdata(m_axi_wdata),
-    .m_axi_wstrb(m_axi_wstrb),
-    .m_axi_wlast(m_axi_wlast),
-    .m_axi_bvalid(1'b0),
-    .m_axi_bready(m_axi_bready),
-    .m_axi_bresp(2'b00),
-    .s_axil_awvalid(s_axil_awvalid),
-    .s_axil_awready(s_axil_awready),
-    .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_wvalid(s_axil_wvalid),
-    .s_axil_wready(s_axil_wready),
-    .s_axil_wdata(s_axil_wdata),
-    .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_bvalid(s_axil_bvalid),
-    .s_axil_bready(s_axil_bready),
-    .s_axil_bresp(s_axil_bresp),
-    .s_axil_arvalid(s_axil_arvalid),
-    .s_axil_arready(s_axil_arready),
-    .s_axil_araddr(s_axil_araddr),
-    .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(s_axil_rready),
-    .s_axil_rdata(s_axil_rdata),
-    .s_axil_rresp(s_axil_rresp),
-    .cpl_valid(cpl_valid),
-    .cpl_ready(1'b1),
-    .cpl_data(cpl_data),
-    .irq(irq),
-    .scan_en(1'b0),
-    .scan_in(16'h0),
-    .scan_out(scan_out)
-  );
+  assign kv_tvalid = 1'b0;
+  assign kv_tdata = 128'h0;
+  assign kv_tlast = 1'b0;
+  assign attn_req_valid = 1'b0;
+  assign attn_req_addr = 10'h0;
+  assign m_axi_awready = 1'b1;
+  assign m_axi_wready = 1'b1;
+  assign m_axi_bvalid = 1'b0;
+  assign m_axi_bresp = 2'b00;
+  assign cpl_ready = 1'b1;
+  assign scan_en = 1'b0;
+  assign scan_in = 16'h0;
 
   // verdict
   int errors;
