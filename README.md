@@ -76,10 +76,10 @@ pins are the start of the eight-lane part's `[frozen]` table.
 
 ### Release 2.2 against release 2.1
 
-Release 2.2's figures come from sign-off run 11 and its own checks, or from
-the working tree's build of the same RTL and flow, whose final layouts, chain
+Release 2.2's figures (commit 437047b) come from sign-off run 11 and its
+own checks, or from the working tree's build of the same RTL and flow, whose final layouts, chain
 tables and views run 11 rebuilt byte for byte ("working tree", run record
-"Release 2.2"). Release 2.1's come from sign-off
+"Release 2.2"). Release 2.1's (commit 8461ad9) come from sign-off
 run 10. Power is at the typical corner with zero-delay activity, the
 eight-lane part at 1.1 GHz over the workload window, the four-lane part at
 1.0 GHz; figures that rest on the SRAMs' typical-only views are estimates.
@@ -109,7 +109,7 @@ and hid the miss (run record "Release 2.2").
 ### The four-lane part against its targets
 
 Figures come from sign-off run 11 at `kvq4` and the part's own checks at 1.0
-GHz, or from the working tree's build of release 2.2, which run 11 rebuilt
+GHz, or from the working tree's build of release 2.2 (commit 437047b), which run 11 rebuilt
 byte for byte (run record "Release 2.2").
 
 | target | limit | `kvq4` | run |
